@@ -104,6 +104,52 @@ Tile ports
 
 A flit or credit is transferred in each cycle in which its valid or credit pin is high at the rising edge of ``core_clk``. A fabric word is transferred in each cycle in which valid and ready are both high. ``fab_in_ready`` does not depend on ``fab_in_valid`` in the same cycle, and ``fab_out_valid`` does not depend on ``fab_out_ready``. Once asserted, ``fab_out_valid`` stays high and ``fab_out_data`` stays stable until the word is taken.
 
+Port timing
+^^^^^^^^^^^
+
+Budgets are external delays from the mean clock arrival at the tile's registers, at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Load
+   * - ``mesh_*``
+     - ``core_clk``
+     - 458 ps
+     - 458 ps
+     - 10 fF
+   * - ``fab_*``
+     - ``core_clk``
+     - 470 ps
+     - 470 ps
+     - 20 fF
+   * - ``axi_*``
+     - ``cfg_clk``
+     - 950 ps
+     - 950 ps
+     - 10 fF
+   * - ``irq``
+     - ``cfg_clk``
+     -
+     - 470 ps
+     - 10 fF
+   * - other inputs
+     - ``core_clk``
+     - 470 ps
+     -
+     -
+   * - every port in scan shift
+     - scan clock
+     - 4 ns
+     - 4 ns
+     - 10 fF
+
+The mesh budget is tighter than the 330 ps that each tile could take alone, because the link between two abutting tiles has no register: of the 915 ps left after uncertainty, each tile gets half.
+
 Mesh
 ----
 

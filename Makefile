@@ -1,0 +1,31 @@
+LEVEL ?= pec_cluster
+LEVELS := pec_cluster pec_router pec_tile
+BUILD := build
+
+.PHONY: all test ci model signoff help
+
+all: test
+
+include tools/tools.mk
+include flow/flow.mk
+include model/murphi/model.mk
+
+# the checks that run at every landing
+test ci:
+	bash .ci/run
+
+# every level from a clean checkout through sign-off
+signoff:
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml || exit 1; \
+	done
+
+help:
+	@echo "make test                     the landing checks (.ci/run)"
+	@echo "make synth LEVEL=name         synthesis of one level"
+	@echo "make place LEVEL=name         floorplan through detailed placement"
+	@echo "make ci-place LEVEL=name      floorplan through global placement"
+	@echo "make eq LEVEL=name            equivalence of the placed netlist with the RTL"
+	@echo "make check-floorplan LEVEL=   floorplan and scan targets"
+	@echo "make model                    protocol models (outside CI)"
+	@echo "make signoff                  sign-off of every level"

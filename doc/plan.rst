@@ -1,0 +1,676 @@
+Bridport-PEC plan
+=================
+
+Bridport-PEC is one tile of a 16-tile mobile NPU, built on ASAP7 for a core clock of 1.06 GHz. It runs convolution and matrix layers on run-length-compressed INT8 weights and activations and multiplies only the pairs in which both operands are nonzero. Four cluster partitions do the arithmetic. One router partition holds the global buffer, the output staging and a 9-port mesh router that links the clusters, the four neighbour tiles and the buffer. The top level holds the AXI4-Lite register bank, the layer sequencer, the cross-cluster reduction, the requantizer and the output encoder. Behaviour at the ports and in the registers is specified in the Bridport-PEC interface.
+
+Figures marked as estimates rest on cell counts before the first synthesis, or on the SRAMs' views, which have a typical corner only. The first synthesis and the first full pass replace them, and the outline is fixed at RTL freeze.
+
+Levels and sizes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed
+     - Own cells (estimate)
+     - SRAM macros
+     - Layers
+   * - ``pec_cluster``
+     - 4 times (``u_cluster0`` to ``u_cluster3``)
+     - 20,000
+     - 2 fakeram_256x64 (weights), 2 fakeram7_128x64 (activations)
+     - M1 to M6
+   * - ``pec_router``
+     - once (``u_router``)
+     - 20,000
+     - 4 fakeram_256x64 (global buffer), 2 fakeram7_128x64 (output staging)
+     - M1 to M6
+   * - ``pec_tile``
+     - top
+     - 12,000
+     - none
+     - signals M1 to M7, power on M8 and M9
+
+The tile comes to about 112,000 placed cells and 22 macros. Each macro sits behind its wrapper (``pec_sram_256x64``, ``pec_sram_128x64``). The partitions are hardened once each and instantiated without parameter override.
+
+The size follows ``PES_PER_CLUSTER`` (P) in ``pec_pkg``, planned at 4 and allowed from 3 to 6 once the first synthesis gives the area. P is then chosen to come nearest to 112,000 placed cells. Peak throughput is 8P products a cycle, 32 at the planned size. A cluster's two weight SRAMs supply 10 entries a cycle (five from each), and every PE takes up to two. With each PE's list in one SRAM the peak holds up to 4 PEs. At 5 PEs one SRAM serves three PEs that need 6 entries, so the tile reaches 36 products a cycle instead of 40. At 6 PEs the cluster needs 12 entries against 10, so the tile stays at 40 instead of 48 even with striped lists. The architects are told before the size is chosen if the first synthesis points above 4.
+
+Operation
+---------
+
+The fabric port writes activations into the global buffer and sends weights to the clusters as packets. At the start of each pass the sequencer has the router send every cluster its activation list as one fill packet, into the activation bank that the cluster is not reading. In each cluster, run-length decoders turn the weight and activation words into coordinate lists, and the pair-delivery switch feeds them into credit-based queues, one pair of queues for each PE. Each PE intersects its weight list with the activation list, issues up to two products a cycle and accumulates them into one half of its psum file. After the last pass of a group the PEs drain that half to the top, which adds the four clusters' lanes, requantizes the sums to INT8, encodes them as run-length lists and writes them into the output staging, from which the fabric reads them. Packets between tiles cross the mesh, routed in x first and then in y.
+
+Pipeline and latencies
+^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Cycles
+     - Basis
+   * - SRAM clock to read data, into the decoder's register
+     - 1
+     - 218 ps clock-to-output, 240 ps with the 10% derate of a typical-only view, out of 915 ps
+   * - switch grant to PE queue write
+     - 3 planned
+     - with the credit return, within the 7-cycle loop below
+   * - PE queue credit back to the switch
+     - 2 planned
+     -
+   * - PE intersect and advance
+     - 1
+     - a loop by architecture
+   * - product multiply
+     - 1
+     - one registered stage
+   * - psum read, add and write of one slot
+     - 1
+     - a loop by architecture, so back-to-back updates of one slot need no bypass
+   * - requantize multiply
+     - 2
+     - two registered stages
+   * - mesh input register to mesh output register
+     - 4
+     - limit 6. Buffer write with route computation, switch allocation, switch traversal
+   * - mesh link credit round trip
+     - 7
+     - see below
+
+Flow control
+^^^^^^^^^^^^
+
+A mesh link is registered only at the routers' edges, so its credit round trip is 7 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - the sender's output register launches a flit and spends a credit
+   * - 1
+     - the receiver's input register takes the flit
+   * - 2
+     - the flit is written into the input buffer and its route computed
+   * - 3
+     - switch allocation takes the flit out of the buffer and frees its entry
+   * - 4
+     - the receiver's credit register drives ``in_credit``
+   * - 5
+     - the sender's credit input register takes the pulse
+   * - 6
+     - the sender's credit counter counts it
+   * - 7
+     - the sender can launch on the returned credit
+
+An input buffer must hold at least the round trip plus one, so it has 8 flits and a link runs at one flit a cycle. Any register later added to the top's mesh or credit wires lengthens the loop and requires a deeper buffer, so the top's wires carry none.
+
+The pair-delivery switch grants a decoded word to a PE queue only while it holds enough of that queue's credits: two at the base revision, one at the B1 stepping. A PE consumes up to two entries a cycle, so a full word of five entries lasts 2.5 cycles. A word keeps its credit for the loop L (from grant to queue write, and back through the credit return) plus the 2.5 cycles in which the PE uses it, so full rate needs L / 2.5 + 1 words outstanding. With a queue of Q words and a rule of R credits, at most Q - R + 1 words are outstanding after a grant, so L may not exceed 2.5 (Q - R). Five words give 7.5 cycles at the base rule and 10 at the B1 rule. The loop may therefore take up to 7 cycles, against the 5 planned, and the layout can add two registers to it without losing throughput. The activation queues follow the same rule, since the activation word is written into every PE's queue at once.
+
+The router holds two fill tokens for each cluster, one for each of its activation banks, so a fill packet that is let onto a cluster's output always has a free bank and streams without waiting (Bridport-PEC interface, Cluster fills).
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Clocks
+   * - ``core_clk``
+     - 0.943 ns (1.06 GHz)
+     - tile port
+     - every level
+   * - ``cfg_clk``
+     - 1.886 ns (530 MHz)
+     - tile port, divided by two from ``core_clk``'s source outside the tile
+     - the top's AXI4-Lite register bank only
+
+The rising edges of ``cfg_clk`` fall on every second rising edge of ``core_clk``, so paths between the two are timed as one synchronous system and no synchronizer is used. The chip must deliver both clocks to the tile's ports with matched arrival. Uncertainty is 28 ps for setup and 8 ps for hold on every clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Held by case analysis
+     - ``scan_en``
+     - Clocks
+   * - func
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - 0
+     - as above
+   * - shift
+     - ``test_mode`` = 1
+     - free, timed as an input at the shift budget
+     - both ports at 10 ns (100 MHz)
+
+The layout flow's own constraints hold neither pin, so that shift paths behind the clock gates get hold repair and the ``scan_en`` tree is timed. In shift, ``test_mode`` disables every SRAM's chip enable.
+
+Setup is timed at SS (0.63 V, 100 C), hold at FF (0.77 V, 0 C) and at SS, both with 5% early and late derates on cells and nets. Power and static IR drop are taken at TT (0.7 V, 25 C). The SRAM views have a typical corner only and are derated by 10%, so every slack through an SRAM is an estimate.
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` are active low and synchronous to their own clocks. Every register uses a synchronous reset, because no ASAP7 scan flop has an asynchronous one. Each level registers its reset once at its boundary in a ``pec_reset_pipe`` of ``RESET_STAGES`` = 3 and spreads it from the last stage, which has a full cycle to reach its registers. The partitions' pipes follow the top's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Stages at the top
+     - Stages in a partition
+     - Depth to the deepest registers
+   * - ``core_rst_n``
+     - 3
+     - 3
+     - 6
+   * - ``cfg_rst_n``
+     - 3
+     - none
+     - 3
+
+The shortest reset pulse is the depth of the deepest tree plus two cycles, 8 cycles of its own clock, for both resets. With the pin sampled low on 8 edges, the partitions' registers take their reset on two edges before the release enters the tree. Every clock gate's enable includes its local reset, so gated registers see the same edges. What the ports do around a reset is given in the Bridport-PEC interface, Clocks and resets.
+
+Floorplan
+---------
+
+Partition outlines
+^^^^^^^^^^^^^^^^^^
+
+The fakeram_256x64 is 16.72 x 42.0 um and the fakeram7_128x64 16.72 x 21.6 um. Their pins all lie on the left edge, on M4, so a macro faces its logic with its long edge and macros are stacked in columns. A partition's height is set by its column, and its width by its area at 52% utilization. Utilization is counted as sign-off counts it, as standard cells, taps and macros over the core area. Cell area is estimated at 0.12 um² a cell, within the 0.10 to 0.13 um² that ASAP7's 7.5-track cells average.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - ``pec_cluster``
+     - ``pec_router``
+   * - Column
+     - one column: 128x64, 256x64, 256x64, 128x64 from the bottom, on the outer edge
+     - two columns of three, on the west and east edges: 256x64 above the channel level, 256x64 and 128x64 below it
+   * - Column height
+     - 127.2 um of macros, 3 gaps of 2.16 um, core margin and row snapping: about 136 um
+     - 42.0 + 14.0 (gap at the channel level) + 42.0 + 2.16 + 21.6 = 121.8 um, with margins about 124 um
+   * - Macro area
+     - 2 x 702.2 + 2 x 361.2 = 2,127 um²
+     - 4 x 702.2 + 2 x 361.2 = 3,531 um²
+   * - Cell area (estimate)
+     - 20,000 x 0.12 = 2,400 um²
+     - 20,000 x 0.12 = 2,400 um²
+   * - Core at 52%
+     - (2,400 + 2,127) / 0.52 = 8,705 um²
+     - (2,400 + 3,531) / 0.52 = 11,406 um²
+   * - Outline
+     - 8,705 / 136 = 64 um wide, 64 x 136 um
+     - 11,406 / 124 = 92 um wide, 92 x 124 um
+   * - Width at 0.10 and 0.13 um² a cell
+     - 58 to 67 um
+     - 86 to 95 um
+
+At 52% the cells of a cluster fill about 39% of the area beside its column (2,400 um² over 45 x 136 um). The rest takes the growth that scan, the clock tree and hold repair bring, and the wiring of the switch, where congestion is expected. Note that the cluster keeps about 7,000 bits in flip-flops (the psum files hold 4 x 2 x 16 x 24 = 3,072 bits, the PE queues about 4,000), which as SDFHx1 scan flops (0.36 um²) come to about 2,500 um² alone. The cluster may therefore average more than 0.13 um² a cell. The floorplan then widens the clusters, which the aspect ratio allows up to about 110 um.
+
+Tile outline
+^^^^^^^^^^^^
+
+The clusters sit in the four quadrants and the router in a centre column, between the cluster pairs. The top's own logic fills the centre column above the router (TOP-N) and below it (TOP-S). Channels between partitions are 12 um wide.
+
+* Width: 0.5 + 64 + 12 + 92 + 12 + 64 + 0.5 = 245 um.
+* Height: 0.5 + 136 + 12 + 136 + 0.5 = 285 um.
+* Aspect ratio 285 / 245 = 1.16, within the 1.2 that counts as near square.
+
+At 0.10 um² a cell the sum would give 228 um, and the width would be held at 238 um by the aspect ratio. At 0.13 um² it gives 254 um. The clusters' columns fix the height, so the tile is about 285 um tall whatever the first synthesis gives. TOP-N and TOP-S together are about 14,300 um², far more than the top's 1,440 um² of cells (estimate) need, because the router is shorter than the tile. That room holds the port buffers and repeaters of the buses that converge on the router, the top's spare groups and decap cells.
+
+.. code-block:: text
+
+   y 285 +--------+------+-------------+------+--------+
+         |        |      |    TOP-N    |      |        |
+         |   C0   |      +-------------+      |   C1   |
+         |   N    |      | GB0     GB1 |      |   FN   |
+   148.5 +--------+      |             |      +--------+
+         |  mesh_w       |   router    |       mesh_e  |
+   136.5 +--------+      |             |      +--------+
+         |   C2   |      | GB2     GB3 |      |   C3   |
+         |   FS   |      | OS0     OS1 |      |   S    |
+         |        |      +-------------+      |        |
+         |        |      |    TOP-S    |      |        |
+     y 0 +--------+------+-------------+------+--------+
+   x     0      64.5   76.5         168.5   180.5    245
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Orientation
+     - x (um)
+     - y (um)
+   * - ``u_cluster0`` (C0)
+     - N
+     - 0.5 to 64.5
+     - 148.5 to 284.5
+   * - ``u_cluster1`` (C1)
+     - FN
+     - 180.5 to 244.5
+     - 148.5 to 284.5
+   * - ``u_cluster2`` (C2)
+     - FS
+     - 0.5 to 64.5
+     - 0.5 to 136.5
+   * - ``u_cluster3`` (C3)
+     - S
+     - 180.5 to 244.5
+     - 0.5 to 136.5
+   * - ``u_router``
+     - N
+     - 76.5 to 168.5
+     - 68.5 to 192.7
+   * - TOP-N
+     -
+     - 76.5 to 168.5
+     - 194.7 to 284.5
+   * - TOP-S
+     -
+     - 76.5 to 168.5
+     - 0.5 to 66.5
+   * - east-west channels
+     -
+     - 0.5 to 76.5 and 168.5 to 244.5
+     - 136.5 to 148.5
+   * - north-south channels
+     -
+     - 64.5 to 76.5 and 168.5 to 180.5
+     - 0.5 to 284.5
+
+In its own orientation (N) a cluster has its column on the west edge with the macros mirrored (MY), so their pins face east, and its own pins on the east edge. The decoders and the switch lie next to the weight SRAMs, the PEs between the switch and the east edge, and the drain and router link at the east edge. The mirrored copies (FN, FS, S) turn every cluster's pins towards the centre column. The router's west column is mirrored (MY) and its east column is not, so both face inward, and the 14 um gap in each column lies at the level of the east-west channel.
+
+Pins and keep-outs
+^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Pins
+   * - ``pec_cluster`` (own orientation)
+     - east, on M4
+     - every signal pin, in groups along the edge from the south: fill link, then clock, reset and scan, then the pass descriptor, then drain and ``mac_count``
+   * - ``pec_router``
+     - north, between the columns
+     - ``mesh_n_*``, the fill links (``clu_*``) of clusters 0 and 1
+   * -
+     - west and east, in the column gaps
+     - ``mesh_w_*`` and ``mesh_e_*``
+   * -
+     - south, between the columns
+     - ``mesh_s_*``, ``fab_*``, the fill links of clusters 2 and 3, ``gbf_*``, ``os_*``, ``tile_x``, ``tile_y``, clock, reset and scan
+   * - ``pec_tile``
+     - north, over the centre column
+     - ``mesh_n_*``
+   * -
+     - west and east, over the east-west channels
+     - ``mesh_w_*`` and ``mesh_e_*``, on M4 and M6
+   * -
+     - south, over the centre column
+     - ``mesh_s_*``, ``fab_*``, ``axi_*``, ``irq``, clocks, resets, ``tile_x``, ``tile_y``, ``scan_en``, ``test_mode``, scan chains
+
+Each mesh pin sits at the same position as its partner on the opposite edge (``mesh_n_out_data[i]`` at the same x as the northern neighbour's ``mesh_s_in_data[i]``), so tiles abut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Keep-out
+     - Size
+     - Purpose
+   * - macro halo
+     - 2.16 um on every side, no cells
+     - covers the gaps between stacked macros, where rows would get no taps
+   * - SRAM pin face
+     - 5.4 um in front of each column, at most 60% density
+     - the hold buffers on the SRAM inputs, which need about 50 ps at every corner (about five buffers an input)
+   * - cluster pin edge
+     - 2.16 um, at most 50% density
+     - pin access and port buffers
+   * - channels
+     - 12 um
+     - only the top's port buffers and repeaters
+
+Layers and channels
+^^^^^^^^^^^^^^^^^^^
+
+Partitions route signals on M2 to M6 and bring their supply pins out on M6. No signal is routed on M1 at any level, so every connection to a cell pin passes through V1, which the B1 stepping relies on. The top routes signals on M2 to M7 and uses M8 and M9 for power only.
+
+The east and west mesh buses cannot cross a partition, which takes M1 to M6, and cannot use M7, whose tracks run north and south and have lost a third to the chip's buses. They run in the east-west channels between the cluster pairs, on M2, M4 and M6, the horizontal layers. Each carries 154 wires (valid, 75 data bits and credit, each way). A 12 um channel holds 250 M4 tracks (48 nm pitch) and 187 M6 tracks (64 nm), 437 together, so the bus takes 35% of them. M2 adds about 300 tracks, partly taken by the rails and the buffers' pins, and is kept in reserve. North-south wires between the north clusters and TOP-S use the north-south channels on M3 and M5 (333 and 250 tracks) and M7 over the router.
+
+M7 has 3,828 tracks across the tile (64 nm pitch). A third of them, 1,276, is reserved for the chip's broadcast buses in four north-south bands, at the same positions in every tile. The bands lie over the cluster columns, where the top has no signals of its own, and leave the centre column and the channels whole. The gaps between bands carry the top's M7 power straps. The positions follow the planned outline and are fixed with it at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - x from the tile's west edge (um)
+     - Tracks
+   * - 1
+     - 8.2 to 28.6
+     - 319
+   * - 2
+     - 36.4 to 56.8
+     - 319
+   * - 3
+     - 188.2 to 208.6
+     - 319
+   * - 4
+     - 216.4 to 236.8
+     - 319
+
+Port budgets
+------------
+
+Tile
+^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay
+   * - ``mesh_n_*``, ``mesh_e_*``, ``mesh_s_*``, ``mesh_w_*``
+     - ``core_clk``
+     - 458 ps
+   * - ``fab_*``
+     - ``core_clk``
+     - 470 ps
+   * - ``core_rst_n``, ``tile_x``, ``tile_y``
+     - ``core_clk``
+     - 470 ps
+   * - ``axi_*``
+     - ``cfg_clk``
+     - 950 ps
+   * - ``irq``, ``cfg_rst_n``
+     - ``cfg_clk``
+     - 470 ps
+   * - scan chains, ``scan_en``, ``test_mode``
+     - shift
+     - 4 ns (470 ps in func)
+
+A mesh link has no register between two tiles, so the path from one router's output register to the neighbour's input register must close in 943 - 28 = 915 ps. A tile's sign-off sees only its own part. An external delay D leaves 915 - D inside each tile, and two abutting tiles close the link when 2 (915 - D) is at most 915, that is when D is at least 457.5 ps. The mesh ports are therefore constrained at 458 ps each way. The 330 ps of the specification's limits is only the minimum. At 330 ps each tile could keep 585 ps, and two such tiles would need 1,170 ps, 255 ps more than the cycle. The two tiles' mean clock arrivals must also agree within the uncertainty, which is for chip integration to hold.
+
+Top wires
+^^^^^^^^^
+
+Wire lengths come from the floorplan above. A buffered wire on M4 to M6 takes about 25 to 40 ps per 100 um on ASAP7, and the budgets use 40 ps, plus 20 ps for each port buffer or repeater.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wire
+     - Length
+     - Estimate
+   * - tile north edge to the router's north edge (``mesh_n_*``)
+     - 92 um
+     - 37 + 20 = 57 ps
+   * - tile south edge to the router's south edge (``mesh_s_*``, ``fab_*``)
+     - 69 um
+     - 27 + 20 = 47 ps
+   * - tile west or east edge to the router's column gap (``mesh_w_*``, ``mesh_e_*``)
+     - 77 um
+     - 31 + 20 = 51 ps
+   * - router north edge to a north cluster's fill pins
+     - about 60 um
+     - 24 + 20 = 44 ps
+   * - a north cluster's drain pins to TOP-S, the longest
+     - about 220 um
+     - 88 + 3 x 20 = 148 ps
+
+Partition pins
+^^^^^^^^^^^^^^
+
+Every partition port is registered next to its pin. Inside the partition an input keeps 300 ps for its buffers, hold buffers and the register's setup, and an output keeps 250 ps for the register's clock-to-output and its drive. The outside gets the rest of 915 ps. Budgets count from the mean clock arrival at the registers, and the minimum delay is 0 (hold between levels is closed at the top and checked by flat timing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Input delay
+     - Output delay
+   * - func, every partition pin
+     - 915 - 300 = 615 ps
+     - 915 - 250 = 665 ps
+   * - shift
+     - 5 ns
+     - 5 ns
+
+The shift budget is the tile's 4 ns plus 1 ns for the top's ``scan_en`` tree and chain wires. The AXI4-Lite ports and ``irq`` end at the top's register bank in TOP-S, which keeps 1,886 - 28 - 950 = 908 ps of ``cfg_clk`` for them, so no partition pin carries them. The outside shares hold as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Outside needs
+     - Budget
+   * - neighbour tile into a router mesh input
+     - 458 + 57 = 515 ps
+     - 615 ps
+   * - router mesh output to the neighbour
+     - 458 + 57 = 515 ps
+     - 665 ps
+   * - fabric into the router, and the router to the fabric
+     - 470 + 47 = 517 ps
+     - 615 and 665 ps
+   * - router fill link into a cluster
+     - 250 + 44 = 294 ps
+     - 615 ps
+   * - cluster drain to a register in TOP-S
+     - 148 ps of wire and the top's input path
+     - 665 ps
+
+Clocking
+--------
+
+Each level has one ``core_clk`` tree, built at that level. A partition's tree starts at its ``core_clk`` pin and takes the SRAM clock pins onto the register tree, so that every SRAM is clocked together with the registers that feed and take its data. Clock nets route on M4 and above. The edge registers of every port are clocked without a clock gate, because the port budgets count from the mean clock arrival and sign-off bounds the skew of port registers.
+
+Each routed partition's timing views are written one corner a session, from its constraints with no driving cell set, and give its measured insertion delay. The top balances its own ``core_clk`` registers against that delay, so that a register at the top and a register inside a partition see the same edge. The ``cfg_clk`` tree of the register bank is balanced against ``core_clk``'s register arrival, so that the synchronous paths between the two need little hold repair. Flat timing across the hierarchy confirms both.
+
+Clock gates are instances of ``pec_clock_gate`` (the ASAP7 ICG with a test enable) at the PE, psum bank, PE queue, decoder and router port level. Each enable is the functional enable or the local reset, and the test enable is ``scan_en``. Synthesis keeps every instantiated gate.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Power at TT
+   * - 12 fakeram_256x64 at 3.0 mW
+     - 36 mW
+   * - 10 fakeram7_128x64 at 2.0 mW
+     - 20 mW
+   * - logic, 112,000 cells at about 0.6 uW each (estimate)
+     - 67 mW
+   * - tile, over 245 x 285 um = 0.0698 mm²
+     - 123 mW, 1.76 W/mm²
+
+By level this is about 22 mW a cluster, 28 mW for the router and 7 mW for the top's own logic. The logic figure is a planning value, most of it in flops and the clock tree, and the workload's power run replaces it. The SRAM figures are the whole count. The SRAM views already draw 1.345 pJ a clock edge, 2.85 mW at 1.06 GHz, and sign-off adds the stated figure on top, so the flow and sign-off read run-time copies of the two views with their internal and leakage power removed, made by a script from the kit's files.
+
+Static IR drop
+^^^^^^^^^^^^^^
+
+The drops of the levels add along the path from a bump to a cell, so the 2% allowed on each rail is shared out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - At 0.7 V
+     - Measured from
+   * - each partition
+     - 0.4%
+     - 2.8 mV
+     - its M6 supply pins
+   * - top
+     - 1.6%
+     - 11.2 mV
+     - the bumps, down to the partitions' pins and the top's cells
+   * - total
+     - 2.0%
+     - 14 mV
+     -
+
+Bumps
+^^^^^
+
+M8 and M9 are fed from a bump array over the tile, at about 50 um pitch for each rail. VDD bumps stand at x = 12.25 + 49i and y = 11.875 + 47.5j, and VSS bumps at x = 36.75 + 49i and y = 35.625 + 47.5j, for i = 0 to 4 and j = 0 to 5. That is 30 bumps a rail and 60 a tile, each rail on a 49 x 47.5 um grid, with the two rails offset by half a pitch in both directions (about 34 um apart). The reasons are these:
+
+* A grid that ends in an M9 mesh, fed at points on the M9 straps under a 16 um bump pad with each rail's bumps 50 um apart, read 1.3% of drop at 1.6 W/mm² (sign-off command help, closing, asap7). Drop grows with the current density and with the square of the pitch. At the estimated 1.76 W/mm² the top's drop comes to about 1.3 x 1.76 / 1.6 = 1.43%, within 1.6%, and the array holds the share up to about 1.97 W/mm² (137 mW). A 70 um pitch would nearly double the drop.
+* 245 um is 5 x 49 and 285 um is 6 x 47.5, so every tile carries the same bumps and the array continues at the same pitch across tile borders.
+* At 123 mW each VDD bump carries about 5.9 mA.
+
+Grid
+^^^^
+
+Inside each partition, and in the top's own areas, cells are fed by rails on M1 and M2 under straps on M5 and M6 at 5.4 um pitch, and the SRAMs' M4 supply pins join the M5 straps. The top runs M7 straps, outside the broadcast bands, from the partitions' M6 pins up to M8 straps (east-west) and M9 straps (north-south), which pass under every bump row and column. Under a band a cluster is fed sideways on M6 from the straps beside it, which counts in the top's share.
+
+Cells are LVT first, with SLVT only where timing needs it and at most 35% of each level's cells. Clock gates stop idle PEs, queues, decoders and router ports.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Tile scan ports
+   * - cluster c
+     - 8, ``core_clk``
+     - 8c to 8c + 7
+   * - router
+     - 8, ``core_clk``
+     - 32 to 39
+   * - top
+     - 3 ``core_clk`` and 1 ``cfg_clk``
+     - 40 to 42, and 43
+
+Every chain holds one clock domain and at most about 1,000 flops, balanced within each level. Every flip-flop becomes an SDFHx1 after the floorplan, and the chains are stitched by location after global placement. SDFHx1 has only an inverted output, so each chain inverts once for every flop it passes, and the scan shift simulation expects each chain's parity. Scan ports are declared in each level's RTL with ``scan_out`` tied low until the flow stitches the chains. ``scan_en`` is buffered as a tree at each level and drives the test enable of every clock gate. Note that the cluster's flop storage alone is about 7,000 bits, so its chains will come close to the 1,000-flop mark.
+
+Spare cells
+-----------
+
+Spare cells are placed after global placement in groups of 11 cells: SDFHx1, NAND2x1, NOR2x1, AOI22x1, OAI22x1, AO22x1, XOR2x1, two INVx1, BUFx2 and the TIELOx1 that ties their inputs (ASAP7 has no mux cell). A group takes 1.34 um². Inputs are tied low through routed wires on M2 and above and outputs are left open. The gates are kept from optimization, and the flop is clocked from ``core_clk`` in the base revision, so a spare flop needs no new clock wiring. It is not marked dont_touch, because that stops the tree builder.
+
+The groups stand on a square grid whose pitch is the smaller of 30 um, which keeps every flop within 25 um of a group with room for legalization, and the pitch that spreads 2% of the level's cell area over its free area. Over the logic that the B1 stepping touches, a second grid at half the pitch is added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell area (estimate)
+     - 2%
+     - Groups on the grid
+     - Denser field
+   * - cluster
+     - 2,400 um²
+     - 48 um²
+     - 36, at about 13 um pitch
+     - over the switch's credit and grant logic
+   * - router
+     - 2,400 um²
+     - 48 um²
+     - 36, at about 13 um pitch
+     - none
+   * - top
+     - 1,440 um²
+     - 29 um²
+     - at least 22, at the 30 um limit over TOP-N and TOP-S
+     - around the requantizer and the status register
+
+The counts are recomputed from the synthesized cell area, and the flow reports the furthest flop from a group.
+
+B1 stepping
+-----------
+
+The base revision A0 is signed off first. The B1 stepping then makes two metal-only changes on the A0 databases:
+
+#. Cluster, all four instances: the pair-delivery switch grants to a PE queue with one free entry, where A0 waits for two. This is about 20 gates on the credit-to-grant path, in the densest region of the cluster. It waits for the architects' approval of the queue's full-flag timing.
+#. Top: a sticky saturation flag in the reserved bit 2 of ``STATUS``, set when any requantize lane clips and cleared by writing one. A set and a clear in the same cycle leave it set, as for ``DONE``, and either reset clears it, as for every register. It is one flop and a few gates. It waits for the customer's driver team.
+
+The flag's flop runs on ``core_clk``, because a clip lasts one ``core_clk`` cycle and a ``cfg_clk`` flop would miss half of them. It is a spare flop already on a ``core_clk`` leaf near the requantizer, and it joins one of the top's ``core_clk`` chains (40 to 42), whose parity then changes.
+
+Everything through M1 is frozen: base layers, M1 and V0, and every placement, clock buffers included. Only spare cells are used. The new connections are made on V1 and above, which A0 allows because no signal is routed on M1. A layer-by-layer comparison of the two GDS must show no difference below V1.
+
+A0 prepares the hooks that the changes need, as kept and named nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Kept net
+     - Use in B1
+   * - cluster
+     - ``credit_ok`` of each PE queue, the switch's credit compare
+     - replaced by the one-credit compare
+   * - top
+     - ``clip`` of each requantize lane
+     - sets the flag
+   * - top
+     - ``status_read_select``
+     - gates the flag onto the read data
+   * - top
+     - ``status_w1c_strobe``
+     - clears the flag
+   * - top
+     - ``status_reserved_tie`` into the AND-OR gate that gives ``status_reserved_read``
+     - the tie is replaced by the flag
+
+The flag also takes bit 2 of the write data, which other registers already use, and the top's two local resets from the last stages of its reset pipes.
+
+In A0 the paths from the credit counters through ``credit_ok`` to the grant registers are closed with 150 ps of extra setup margin. This is a constraint of the layout flow only, with its reason written beside it, and sign-off times the paths at the normal period. The margin is kept for the B1 gates and their wires, which the denser spare field holds within a few microns.
+
+Each change is an ECO script that runs on the signed-off A0 database, with the RTL change as a patch that make applies to a copy, so the A0 RTL and scripts stay as they are and make still rebuilds A0. The changed logic is synthesized from the patched RTL and mapped onto spare cells, and the B1 netlist is proved equal to the patched RTL. The cluster and the tile each have a B1 sign-off configuration with the same limits, a frozen table and their own targets. The cluster is changed once, and its B1 views serve all four instances. The router is unchanged, and its A0 views serve both revisions. The tile's B1 is its A0 database with the top's change and the B1 cluster. Both revisions are delivered at every level, each with its GDS, LEF, Liberty, netlist, SPEF, constraints, signed-off database, partition budgets and equivalence result.
+
+Verification
+------------
+
+A reference model and the specification come before the RTL. A self-checking top-level testbench is written from the Bridport-PEC interface by an engineer other than the RTL's author, and compared against the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Covers
+     - Runs
+   * - testbench cases
+     - every rule of the interface, every row of the design review table, the tile at several positions in the array, and each reset alone, in mid-traffic and with an access in the first cycle after it ends
+     - every landing
+   * - workload
+     - throughput (``FIGURE macs_per_cycle`` against 8 x ``pes_per_cluster``, the highest mean over 1,024 consecutive cycles) and the activity for power
+     - every landing and sign-off
+   * - protocol models (Murphi)
+     - the mesh link (flits, credits, wormhole ownership, two sources on one output, fill tokens) and the switch's grant pipeline cycle by cycle at both rules. Each counterexample becomes a testbench case
+     - ``make model``, outside CI
+   * - four-state reset simulation
+     - no control output unknown after reset
+     - sign-off
+   * - scan shift simulation
+     - every chain of every level, both revisions
+     - sign-off
+   * - flat timing across the hierarchy
+     - clock balance and hold between levels
+     - sign-off
+   * - flat timing of two abutted tiles, east-west and north-south
+     - the mesh link in one cycle
+     - first full pass, then sign-off
+   * - equivalence
+     - each level's netlist against its RTL, B1 against the patched RTL
+     - every landing (placed netlist) and sign-off
+   * - floorplan and scan check
+     - utilization, keep-outs, pin sides, macro orientation, chains and routing layers against this plan
+     - every landing
+   * - sign-off
+     - every level in both revisions
+     - ``make signoff``
