@@ -299,6 +299,8 @@ Each PE has 2 x 16 slots of 24 bits. A group accumulates into one half while the
 Reduction, requantize and encoding
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
+The reduction takes 2 cycles and each requantize lane 4. Trailing zeros of a group give no entries, and unused entries of a word are written as zero.
+
 For each group, output n = o x P + p for o < S and p < P is computed as:
 
 * ``sum`` = the 26-bit sum of slot o of PE p over the four clusters.
@@ -390,6 +392,10 @@ All registers are 32 bits wide at word addresses. Unlisted addresses and unliste
 
 Layer registers are copied into ``core_clk`` shadow registers at START. Writes during a layer take effect at the next START.
 
+``STATUS.BUSY`` reads 1 from the read that follows the START write. It falls after DONE has been set, so no read sees both BUSY and DONE low at a layer's end. ``PERF.PEAK`` counts the window still open, so a layer shorter than 1024 cycles reports its whole product count. A ``cfg_clk`` reset clears DONE and OS_COUNT0/1. BUSY, OS_FULL0/1 and PERF show ``core_clk`` state and are not cleared by it.
+
+AXI timing: the slave raises ``axi_awready`` and ``axi_wready`` together one cycle after both valids are seen, and ``axi_arready`` one cycle after ``axi_arvalid``. ``axi_bvalid`` and ``axi_rvalid`` follow one cycle after the handshake. Address bits 1:0 are ignored.
+
 An AXI write and a read of one register in the same cycle return the value from before the write. A write of 1 to ``STATUS.DONE`` in the cycle in which the hardware sets it leaves it set. The slave takes one write and one read at a time, and ``axi_awready`` and ``axi_wready`` rise together once both address and data are valid.
 
 Requests that meet
@@ -457,7 +463,7 @@ Cluster (pec_cluster)
      - 4
      - products issued in the cycle
 
-The pass descriptor holds lane p in bits ``18p+17 : 18p`` as ``{SRAM, BASE[7:0], LEN[8:0]}`` with the weight list for this pass already offset, and then in bits ``18P+21 : 18P`` the fields ``{release, last, first, log2s[2:0], act_bank, act_len[7:0], act_base[6:0]}``. ``first`` and ``last`` mark the group's first and last pass. ``release`` frees the activation bank (and returns a fill token) when the pass has read it. A pass starts once its activation bank has been filled. The cluster takes the next descriptor while the current pass runs, so consecutive passes need no idle cycle.
+The pass descriptor holds lane p in bits ``18p+17 : 18p`` as ``{SRAM, BASE[7:0], LEN[8:0]}`` with the weight list for this pass already offset, and then in bits ``18P+21 : 18P`` the fields ``{release, last, first, log2s[2:0], act_bank, act_len[7:0], act_base[6:0]}``. ``first`` and ``last`` mark the group's first and last pass. ``release`` frees the activation bank (and returns a fill token) when the pass has read it. ``act_bank`` is the count of passes since ``core_rst_n``, modulo 2, because the cluster fills its banks in turn from reset on, across layers. A pass starts once its activation bank has been filled. The cluster takes the next descriptor while the current pass runs, so consecutive passes need no idle cycle.
 
 Router (pec_router)
 ^^^^^^^^^^^^^^^^^^^
