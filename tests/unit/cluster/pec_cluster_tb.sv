@@ -1,0 +1,898 @@
+module pec_cluster_tb;
+  import pec_pkg::*;
+
+  localparam int P = PES_PER_CLUSTER;
+  localparam int MAX_CYCLES = 400000;
+
+  // list of {coordinate, value} entries and its run-length words
+  class ListData;
+    int          coordinate[$];
+    int          value[$];
+    logic [63:0] words[$];
+  endclass
+
+  class PassData;
+    ListData act;
+    ListData weights[P];
+    int      sram[P];
+    int      base[P];
+    int      fill;
+    int      bank;
+    int      act_base;
+    bit      release_bank;
+  endclass
+
+  class FillData;
+    int          base;
+    logic [63:0] words[$];
+  endclass
+
+  class WeightImage;
+    int          sram;
+    int          base;
+    logic [63:0] words[$];
+  endclass
+
+  // design under test
+  logic                       core_clk = 1'b0;
+  logic                       core_rst_n = 1'b0;
+  logic                       fill_valid = 1'b0;
+  logic [FLIT_W-1:0]          fill_flit = '0;
+  logic                       fill_act_free;
+  logic                       fill_wgt_ready;
+  logic                       pass_valid = 1'b0;
+  logic [PASS_DESC_W-1:0]     pass_desc = '0;
+  logic                       pass_ready;
+  logic [P-1:0]               drain_valid;
+  logic [P*PSUM_W-1:0]        drain_data;
+  logic [P-1:0]               drain_last;
+  logic [P-1:0]               drain_ready = '0;
+  logic [3:0]                 mac_count;
+  logic [SCAN_CHAINS_PART-1:0] scan_out;
+
+  pec_cluster dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in('0),
+    .scan_out(scan_out),
+    .fill_valid(fill_valid),
+    .fill_flit(fill_flit),
+    .fill_act_free(fill_act_free),
+    .fill_wgt_ready(fill_wgt_ready),
+    .pass_valid(pass_valid),
+    .pass_desc(pass_desc),
+    .pass_ready(pass_ready),
+    .drain_valid(drain_valid),
+    .drain_data(drain_data),
+    .drain_last(drain_last),
+    .drain_ready(drain_ready),
+    .mac_count(mac_count)
+  );
+
+  int period_ps = 943;
+
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      period_ps = int'(period_ns * 1000.0);
+    end
+  end
+
+  always begin
+    #(period_ps / 2);
+    core_clk = 1'b1;
+    #(period_ps - period_ps / 2);
+    core_clk = 1'b0;
+  end
+
+  // bench state
+  string     test_name = "random";
+  int        errors = 0;
+  int        cycle = 0;
+  bit        drain_stall = 1'b0;
+  bit        flit_gaps = 1'b0;
+  bit        junk_packets = 1'b0;
+  int        desc_gap = 0;
+  int        fill_delay = 0;
+  int        tokens = 2;
+  int        fills_sent = 0;
+  int        frees_seen = 0;
+  bit        stop_traffic = 1'b0;
+
+  PassData    passes[$];
+  FillData    fills[$];
+  WeightImage images[$];
+  int         layer_log2s;
+  int         layer_passes;
+  int         layer_groups;
+  int         weight_top[2];
+  int         weight_used[2];
+  int         fill_total = 0;
+  bit         overflow = 1'b0;
+
+  int         expected_data[P][$];
+  bit         expected_last[P][$];
+  longint     expected_products = 0;
+  longint     seen_products = 0;
+  int         mac_trace[$];
+  bit         tracing = 1'b0;
+
+  task automatic fail(string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("cycle %0d: ERROR %s", cycle, message);
+    end
+  endtask
+
+  function automatic int nonzero_value(int low, int high);
+    int v;
+    do begin
+      v = low + int'($urandom_range(high - low));
+    end while (v == 0);
+    return v;
+  endfunction
+
+  // list encoding
+  function automatic void encode(ListData list, bit split_runs, bit short_words, bit marker_word);
+    int runs[$];
+    int values[$];
+    int previous;
+    int index;
+    previous = -1;
+    foreach (list.coordinate[i]) begin
+      int gap;
+      gap = list.coordinate[i] - previous - 1;
+      while (gap > 15 || (split_runs && gap > 0 && $urandom_range(3) == 0)) begin
+        int run;
+        run = (gap > 15) ? 15 : $urandom_range(gap - 1);
+        runs.push_back(run);
+        values.push_back(0);
+        gap -= run + 1;
+      end
+      runs.push_back(gap);
+      values.push_back(list.value[i]);
+      previous = list.coordinate[i];
+    end
+
+    list.words.delete();
+    index = 0;
+    while (index < runs.size()) begin
+      logic [63:0] word;
+      int count;
+      count = short_words ? $urandom_range(1, 5) : 5;
+      if (count > runs.size() - index) begin
+        count = runs.size() - index;
+      end
+      word = {$urandom, $urandom};
+      word[63] = 1'b0;
+      word[62:60] = 3'(count);
+      for (int j = 0; j < count; j++) begin
+        word[12*j +: 8] = 8'(values[index + j]);
+        word[12*j+8 +: 4] = 4'(runs[index + j]);
+      end
+      list.words.push_back(word);
+      index += count;
+    end
+    if (marker_word || list.words.size() == 0) begin
+      logic [63:0] word;
+      word = {$urandom, $urandom};
+      word[63:60] = 4'b1000;
+      list.words.push_back(word);
+    end else begin
+      list.words[list.words.size() - 1][63] = 1'b1;
+    end
+  endfunction
+
+  // random sorted coordinates below a limit
+  function automatic ListData random_list(int size, int limit, int value_kind);
+    ListData list;
+    bit used[int];
+    int picked[$];
+    list = new();
+    if (size > limit) begin
+      size = limit;
+    end
+    while (picked.size() < size) begin
+      int c;
+      c = $urandom_range(limit - 1);
+      if (!used.exists(c)) begin
+        used[c] = 1'b1;
+        picked.push_back(c);
+      end
+    end
+    picked.sort();
+    foreach (picked[i]) begin
+      int v;
+      case (value_kind)
+        1: v = -128;
+        2: v = 127;
+        default: v = nonzero_value(-128, 127);
+      endcase
+      list.coordinate.push_back(picked[i]);
+      list.value.push_back(v);
+    end
+    return list;
+  endfunction
+
+  function automatic int place_weights(int sram, ListData list);
+    WeightImage image;
+    int base;
+    base = weight_top[sram];
+    weight_used[sram] += list.words.size();
+    if (weight_used[sram] > 256) begin
+      overflow = 1'b1;
+    end
+    image = new();
+    image.sram = sram;
+    image.base = base;
+    image.words = list.words;
+    images.push_back(image);
+    weight_top[sram] = (base + list.words.size()) % 256;
+    return base;
+  endfunction
+
+  function automatic int add_fill(ListData list, int base);
+    FillData fill;
+    fill = new();
+    fill.base = base;
+    fill.words = list.words;
+    fills.push_back(fill);
+    fill_total++;
+    return fills.size() - 1;
+  endfunction
+
+  function automatic int saturate(longint total);
+    if (total > 64'sd8388607) begin
+      return 8388607;
+    end
+    if (total < -64'sd8388607) begin
+      return -8388607;
+    end
+    return int'(total);
+  endfunction
+
+  // reference: every group, every PE, slot by slot in list order
+  function automatic void expect_layer();
+    int slots;
+    slots = 1 << layer_log2s;
+    for (int g = 0; g < layer_groups; g++) begin
+      for (int p = 0; p < P; p++) begin
+        int slot_value[32];
+        bit written[32];
+        for (int o = 0; o < 32; o++) begin
+          slot_value[o] = 0;
+          written[o] = 1'b0;
+        end
+        for (int i = 0; i < layer_passes; i++) begin
+          PassData pass;
+          int act_of[int];
+          pass = passes[g * layer_passes + i];
+          foreach (pass.act.coordinate[a]) begin
+            act_of[pass.act.coordinate[a]] = pass.act.value[a];
+          end
+          foreach (pass.weights[p].coordinate[w]) begin
+            int k;
+            int o;
+            k = pass.weights[p].coordinate[w] >> layer_log2s;
+            o = pass.weights[p].coordinate[w] & (slots - 1);
+            if (act_of.exists(k)) begin
+              int product;
+              product = pass.weights[p].value[w] * act_of[k];
+              expected_products++;
+              if (written[o]) begin
+                slot_value[o] = saturate(longint'(slot_value[o]) + longint'(product));
+              end else begin
+                slot_value[o] = product;
+                written[o] = 1'b1;
+              end
+            end
+          end
+        end
+        for (int o = 0; o < slots; o++) begin
+          expected_data[p].push_back(written[o] ? slot_value[o] : 0);
+          expected_last[p].push_back(o == slots - 1);
+        end
+      end
+    end
+  endfunction
+
+  // fill link: one flit a cycle, with gaps if asked
+  task automatic send_flit(logic [2:0] kind, logic last, logic [63:0] data);
+    if (flit_gaps) begin
+      repeat ($urandom_range(3) == 0 ? $urandom_range(1, 3) : 0) begin
+        @(negedge core_clk);
+        fill_valid = 1'b0;
+      end
+    end
+    @(negedge core_clk);
+    fill_valid = 1'b1;
+    fill_flit = {last, kind, 3'd0, 2'd0, 2'd0, data};
+  endtask
+
+  task automatic idle_link();
+    @(negedge core_clk);
+    fill_valid = 1'b0;
+    fill_flit = {$urandom, $urandom, $urandom};
+  endtask
+
+  task automatic send_packet(logic [2:0] kind, logic [63:0] header, logic [63:0] words[$]);
+    send_flit(kind, words.size() == 0, header);
+    foreach (words[i]) begin
+      if (stop_traffic) begin
+        return;
+      end
+      send_flit(kind, i == words.size() - 1, words[i]);
+    end
+    idle_link();
+  endtask
+
+  task automatic send_junk();
+    logic [63:0] words[$];
+    repeat ($urandom_range(3)) begin
+      words.push_back({$urandom, $urandom});
+    end
+    send_packet(3'($urandom_range(2, 7)), {$urandom, $urandom}, words);
+  endtask
+
+  task automatic load_weights();
+    while (!fill_wgt_ready) begin
+      @(negedge core_clk);
+    end
+    foreach (images[i]) begin
+      logic [63:0] header;
+      header = '0;
+      header[8] = 1'(images[i].sram);
+      header[7:0] = 8'(images[i].base);
+      header[63:9] = {$urandom, $urandom};
+      send_packet(KIND_WGT_FILL, header, images[i].words);
+    end
+    images.delete();
+  endtask
+
+  task automatic send_fills();
+    foreach (fills[f]) begin
+      logic [63:0] header;
+      if (stop_traffic) begin
+        return;
+      end
+      while (tokens == 0 && !stop_traffic) begin
+        @(negedge core_clk);
+      end
+      if (stop_traffic) begin
+        return;
+      end
+      repeat (fill_delay > 0 ? $urandom_range(fill_delay) : 0) begin
+        @(negedge core_clk);
+      end
+      if (junk_packets && $urandom_range(2) == 0) begin
+        send_junk();
+      end
+      tokens--;
+      header = {$urandom, $urandom};
+      header[6:0] = 7'(fills[f].base);
+      send_packet(KIND_ACT_FILL, header, fills[f].words);
+      fills_sent++;
+    end
+  endtask
+
+  task automatic send_passes();
+    foreach (passes[n]) begin
+      logic [PASS_DESC_W-1:0] desc;
+      PassData pass;
+      int position;
+      pass = passes[n];
+      position = n % layer_passes;
+      for (int p = 0; p < P; p++) begin
+        desc[LANE_DESC_W*p +: LANE_DESC_W] = {1'(pass.sram[p]), 8'(pass.base[p]), 9'(pass.weights[p].words.size())};
+      end
+      desc[LANE_DESC_W*P +: 22] = {pass.release_bank, position == layer_passes - 1, position == 0,
+                                    3'(layer_log2s), 1'(pass.bank), 8'(pass.act.words.size()), 7'(pass.act_base)};
+      repeat (desc_gap > 0 ? $urandom_range(desc_gap) : 0) begin
+        @(negedge core_clk);
+        pass_valid = 1'b0;
+      end
+      forever begin
+        @(negedge core_clk);
+        if (stop_traffic) begin
+          return;
+        end
+        pass_valid = 1'b1;
+        pass_desc = desc;
+        if (pass_ready) begin
+          break;
+        end
+      end
+    end
+    @(negedge core_clk);
+    pass_valid = 1'b0;
+  endtask
+
+  // monitors, all at the falling edge
+  always @(negedge core_clk) begin
+    cycle++;
+    if (cycle > MAX_CYCLES) begin
+      $display("ERROR watchdog at cycle %0d", cycle);
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    if (core_rst_n) begin
+      if (fill_act_free) begin
+        frees_seen++;
+        tokens++;
+        if (tokens > 2) begin
+          fail("more fill tokens returned than spent");
+        end
+      end
+
+      seen_products += mac_count;
+      if (tracing) begin
+        mac_trace.push_back(int'(mac_count));
+      end
+
+      for (int p = 0; p < P; p++) begin
+        drain_ready[p] = drain_stall ? ($urandom_range(3) != 0) : 1'b1;
+        if (drain_valid[p] && drain_ready[p]) begin
+          int value;
+          value = int'(signed'(drain_data[PSUM_W*p +: PSUM_W]));
+          if (expected_data[p].size() == 0) begin
+            fail($sformatf("lane %0d drained %0d with nothing expected", p, value));
+          end else begin
+            int want;
+            bit want_last;
+            want = expected_data[p].pop_front();
+            want_last = expected_last[p].pop_front();
+            if (value != want || drain_last[p] != want_last) begin
+              fail($sformatf("lane %0d drained %0d last %0b, expected %0d last %0b",
+                             p, value, drain_last[p], want, want_last));
+            end
+          end
+        end
+      end
+    end
+  end
+
+  function automatic bit drains_pending();
+    for (int p = 0; p < P; p++) begin
+      if (expected_data[p].size() != 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // run the prepared layer to its last drain
+  task automatic run_layer();
+    if (overflow) begin
+      fail("the layer's weight lists do not fit the SRAMs");
+    end
+    expect_layer();
+    load_weights();
+    fork
+      send_passes();
+      send_fills();
+    join
+    while (drains_pending()) begin
+      @(negedge core_clk);
+    end
+    passes.delete();
+    fills.delete();
+  endtask
+
+  task automatic reset_dut(int cycles);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    pass_valid = 1'b0;
+    fill_valid = 1'b0;
+    repeat (cycles) begin
+      @(negedge core_clk);
+    end
+    core_rst_n = 1'b1;
+    tokens = 2;
+    fill_total = 0;
+
+    // the cluster leaves reset three edges later and is ready at once
+    for (int edge_count = 1; edge_count <= 8; edge_count++) begin
+      @(negedge core_clk);
+      if ((pass_ready !== (edge_count >= 3)) || (fill_wgt_ready !== (edge_count >= 3))) begin
+        fail($sformatf("ready %0b %0b after %0d edges out of reset", pass_ready, fill_wgt_ready, edge_count));
+      end
+    end
+    if ($isunknown({fill_act_free, fill_wgt_ready, pass_ready, drain_valid, drain_last, mac_count, scan_out})) begin
+      fail("a control output is unknown after reset");
+    end
+  endtask
+
+  // layer builders
+  function automatic void new_layer(int log2s, int pass_count, int group_count);
+    layer_log2s = log2s;
+    layer_passes = pass_count;
+    layer_groups = group_count;
+    weight_top[0] = $urandom_range(255);
+    weight_top[1] = $urandom_range(255);
+    weight_used[0] = 0;
+    weight_used[1] = 0;
+    overflow = 1'b0;
+    passes.delete();
+    fills.delete();
+    images.delete();
+  endfunction
+
+  function automatic void new_fill(PassData pass);
+    pass.bank = fill_total % 2;
+    pass.fill = add_fill(pass.act, pass.act_base);
+  endfunction
+
+  // words past the end of a list, inside its length, carry nothing
+  function automatic void add_tail(ListData list);
+    if (list.words.size() > 0 && $urandom_range(7) == 0) begin
+      repeat ($urandom_range(1, 2)) begin
+        list.words.push_back({$urandom, $urandom});
+      end
+    end
+  endfunction
+
+  // random lists: sizes, coordinates, values and list shapes vary
+  function automatic void random_attempt(int log2s, int pass_count, int group_count, int max_weights,
+                                         int max_acts, bit share);
+    int act_limit;
+    new_layer(log2s, pass_count, group_count);
+    act_limit = 4096 >> log2s;
+    if (act_limit > 3 * max_acts + 8) begin
+      act_limit = 3 * max_acts + 8;
+    end
+    for (int n = 0; n < pass_count * group_count; n++) begin
+      PassData pass;
+      pass = new();
+      if (share && n % 2 == 1) begin
+        // two passes read one activation fill
+        pass.act = passes[n - 1].act;
+        pass.act_base = passes[n - 1].act_base;
+        pass.fill = passes[n - 1].fill;
+        pass.bank = passes[n - 1].bank;
+        passes[n - 1].release_bank = 1'b0;
+      end else begin
+        int size;
+        size = ($urandom_range(4) == 0) ? $urandom_range(1) : $urandom_range(max_acts);
+        pass.act = random_list(size, act_limit, 0);
+        encode(pass.act, 1'($urandom_range(1)), 1'($urandom_range(1)), $urandom_range(7) == 0);
+        if (pass.act.coordinate.size() == 0 && $urandom_range(1) == 0) begin
+          pass.act.words.delete();
+        end
+        add_tail(pass.act);
+        pass.act_base = $urandom_range(127);
+        new_fill(pass);
+      end
+      pass.release_bank = 1'b1;
+      for (int p = 0; p < P; p++) begin
+        int size;
+        size = ($urandom_range(4) == 0) ? $urandom_range(1) : $urandom_range(max_weights);
+        pass.weights[p] = random_list(size, act_limit << log2s, 0);
+        // most weights meet an activation
+        foreach (pass.weights[p].coordinate[w]) begin
+          if (pass.act.coordinate.size() > 0 && $urandom_range(3) != 0) begin
+            int k;
+            k = pass.act.coordinate[$urandom_range(pass.act.coordinate.size() - 1)];
+            pass.weights[p].coordinate[w] = (k << log2s) + $urandom_range((1 << log2s) - 1);
+          end
+        end
+        dedupe(pass.weights[p]);
+        encode(pass.weights[p], 1'($urandom_range(1)), 1'($urandom_range(1)), $urandom_range(7) == 0);
+        if (pass.weights[p].coordinate.size() == 0 && $urandom_range(1) == 0) begin
+          pass.weights[p].words.delete();
+        end
+        add_tail(pass.weights[p]);
+        pass.sram[p] = $urandom_range(1);
+        pass.base[p] = place_weights(pass.sram[p], pass.weights[p]);
+      end
+      passes.push_back(pass);
+    end
+  endfunction
+
+  // smaller lists until the layer fits both weight SRAMs
+  function automatic void random_layer(int log2s, int pass_count, int group_count, int max_weights,
+                                       int max_acts, bit share);
+    int fills_before;
+    fills_before = fill_total;
+    do begin
+      fill_total = fills_before;
+      random_attempt(log2s, pass_count, group_count, max_weights, max_acts, share);
+      max_weights = max_weights * 3 / 4;
+    end while (overflow);
+  endfunction
+
+  function automatic void dedupe(ListData list);
+    int value_of[int];
+    foreach (list.coordinate[i]) begin
+      value_of[list.coordinate[i]] = list.value[i];
+    end
+    list.coordinate.delete();
+    list.value.delete();
+    foreach (value_of[c]) begin
+      list.coordinate.push_back(c);
+      list.value.push_back(value_of[c]);
+    end
+  endfunction
+
+  // every weight matches; slots come in pairs, so no bank ever conflicts
+  function automatic void dense_layer(int log2s, int k_count, int pass_count, int group_count, int list_sets,
+                                      int weight_value, int act_value);
+    ListData sets[$];
+    int set_base[$];
+    int set_sram[$];
+    new_layer(log2s, pass_count, group_count);
+    for (int s = 0; s < list_sets * P; s++) begin
+      ListData list;
+      list = new();
+      for (int k = 0; k < k_count; k++) begin
+        for (int o = 0; o < (1 << log2s); o++) begin
+          list.coordinate.push_back((k << log2s) + o);
+          list.value.push_back(weight_value != 0 ? weight_value : nonzero_value(-128, 127));
+        end
+      end
+      encode(list, 1'b0, 1'b0, 1'b0);
+      sets.push_back(list);
+      set_sram.push_back((s % P) < P / 2 ? 0 : 1);
+      set_base.push_back(place_weights(set_sram[s], list));
+    end
+    for (int n = 0; n < pass_count * group_count; n++) begin
+      PassData pass;
+      pass = new();
+      pass.act = new();
+      for (int k = 0; k < k_count; k++) begin
+        pass.act.coordinate.push_back(k);
+        pass.act.value.push_back(act_value != 0 ? act_value : nonzero_value(-128, 127));
+      end
+      encode(pass.act, 1'b0, 1'b0, 1'b0);
+      pass.act_base = (n * 7) % 128;
+      new_fill(pass);
+      pass.release_bank = 1'b1;
+      for (int p = 0; p < P; p++) begin
+        int s;
+        s = (n % list_sets) * P + p;
+        pass.weights[p] = sets[s];
+        pass.sram[p] = set_sram[s];
+        pass.base[p] = set_base[s];
+      end
+      passes.push_back(pass);
+    end
+  endfunction
+
+  // one weight per activation, so activations retire two a cycle as well
+  function automatic void diagonal_layer(int log2s, int k_count, int pass_count, int group_count);
+    new_layer(log2s, pass_count, group_count);
+    for (int n = 0; n < pass_count * group_count; n++) begin
+      PassData pass;
+      pass = new();
+      pass.act = new();
+      for (int k = 0; k < k_count; k++) begin
+        pass.act.coordinate.push_back(k);
+        pass.act.value.push_back(nonzero_value(-128, 127));
+      end
+      encode(pass.act, 1'b0, 1'b0, 1'b0);
+      pass.act_base = 0;
+      new_fill(pass);
+      pass.release_bank = 1'b1;
+      for (int p = 0; p < P; p++) begin
+        ListData list;
+        list = new();
+        for (int k = 0; k < k_count; k++) begin
+          list.coordinate.push_back((k << log2s) + (1 << log2s) - 1 - (k + p) % (1 << log2s));
+          list.value.push_back(nonzero_value(-128, 127));
+        end
+        encode(list, 1'b0, 1'b0, 1'b0);
+        pass.weights[p] = list;
+        pass.sram[p] = p < P / 2 ? 0 : 1;
+        pass.base[p] = place_weights(pass.sram[p], list);
+      end
+      passes.push_back(pass);
+    end
+  endfunction
+
+  // PE 0 hits one slot every cycle, PE 1 two slots of one bank, PE 2 three
+  // slots of bank 1 per k, PE 3 one slot per k that moves
+  function automatic void conflict_layer();
+    int plan[P][$];
+    new_layer(3, 2, 2);
+    for (int k = 0; k < 40; k++) begin
+      plan[0].push_back((k << 3) + 5);
+      plan[1].push_back((k << 3) + 2);
+      plan[1].push_back((k << 3) + 4);
+      plan[2].push_back((k << 3) + 1);
+      plan[2].push_back((k << 3) + 3);
+      plan[2].push_back((k << 3) + 7);
+      plan[3].push_back((k << 3) + k % 8);
+    end
+    for (int n = 0; n < 4; n++) begin
+      PassData pass;
+      pass = new();
+      pass.act = new();
+      for (int k = 0; k < 40; k++) begin
+        pass.act.coordinate.push_back(k);
+        pass.act.value.push_back(nonzero_value(-128, 127));
+      end
+      encode(pass.act, 1'b1, 1'b1, 1'b0);
+      pass.act_base = 100;
+      new_fill(pass);
+      pass.release_bank = 1'b1;
+      for (int p = 0; p < P; p++) begin
+        ListData list;
+        list = new();
+        foreach (plan[p][i]) begin
+          list.coordinate.push_back(plan[p][i]);
+          list.value.push_back(nonzero_value(-128, 127));
+        end
+        encode(list, 1'b0, 1'b1, 1'b0);
+        pass.weights[p] = list;
+        pass.sram[p] = p % 2;
+        pass.base[p] = place_weights(pass.sram[p], list);
+      end
+      passes.push_back(pass);
+    end
+  endfunction
+
+  // throughput over the stretch of full passes
+  task automatic report_rate(int least_full_rate);
+    int best_window;
+    int longest;
+    int run;
+    int sum;
+    best_window = 0;
+    longest = 0;
+    run = 0;
+    sum = 0;
+    foreach (mac_trace[i]) begin
+      run = (mac_trace[i] == 2 * P) ? run + 1 : 0;
+      longest = (run > longest) ? run : longest;
+      sum += mac_trace[i];
+      if (i >= 1024) begin
+        sum -= mac_trace[i - 1024];
+      end
+      if (i >= 1023 && sum > best_window) begin
+        best_window = sum;
+      end
+    end
+    if (mac_trace.size() >= 1024) begin
+      $display("FIGURE pes_per_cluster %0d", P);
+      $display("FIGURE macs_per_cycle %0.3f", real'(best_window) / 1024.0);
+    end
+    $display("FIGURE full_rate_cycles %0d", longest);
+    if (longest < least_full_rate) begin
+      fail($sformatf("%0d cycles in a row at %0d products, fewer than %0d", longest, 2 * P, least_full_rate));
+    end
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    if ($test$plusargs("seed")) begin
+      int seed;
+      void'($value$plusargs("seed=%d", seed));
+      void'($urandom(seed));
+    end
+
+    weight_top[0] = 0;
+    weight_top[1] = 0;
+    reset_dut(10);
+
+    case (test_name)
+      "dense": begin
+        dense_layer(4, 4, 2, 2, 2, 0, 0);
+        run_layer();
+        dense_layer(0, 40, 3, 1, 1, 0, 0);
+        run_layer();
+        dense_layer(5, 2, 1, 3, 1, 0, 0);
+        run_layer();
+      end
+      "workload": begin
+        dense_layer(4, 8, 4, 8, 4, 0, 0);
+        tracing = 1'b1;
+        run_layer();
+        tracing = 1'b0;
+        report_rate(1024);
+      end
+      "diagonal": begin
+        diagonal_layer(4, 60, 3, 3);
+        tracing = 1'b1;
+        run_layer();
+        tracing = 1'b0;
+        report_rate(120);
+      end
+      "conflict": begin
+        conflict_layer();
+        run_layer();
+      end
+      "saturate": begin
+        // 540 products of 16384 a slot pass the limit on both sides
+        drain_stall = 1'b1;
+        dense_layer(1, 60, 9, 1, 1, -128, -128);
+        run_layer();
+        dense_layer(1, 60, 9, 1, 1, 127, -128);
+        run_layer();
+      end
+      "shapes": begin
+        // S = 1, 16 and 32, empty and one-entry lists, drain back-pressure
+        drain_stall = 1'b1;
+        random_layer(0, 3, 2, 3, 3, 1'b0);
+        run_layer();
+        random_layer(4, 2, 3, 2, 2, 1'b1);
+        run_layer();
+        random_layer(5, 2, 2, 20, 8, 1'b0);
+        run_layer();
+        random_layer(5, 1, 3, 1, 1, 1'b0);
+        run_layer();
+      end
+      "random": begin
+        drain_stall = 1'b1;
+        flit_gaps = 1'b1;
+        junk_packets = 1'b1;
+        desc_gap = 6;
+        fill_delay = 40;
+        for (int layer = 0; layer < 6; layer++) begin
+          random_layer($urandom_range(5), $urandom_range(1, 3), $urandom_range(1, 3), 40, 30, 1'($urandom_range(1)));
+          run_layer();
+        end
+      end
+      "reset": begin
+        // a reset in mid-traffic, then a clean layer
+        drain_stall = 1'b1;
+        random_layer(4, 3, 2, 60, 30, 1'b0);
+        expect_layer();
+        load_weights();
+        fork
+          send_passes();
+          send_fills();
+          begin
+            repeat (150) begin
+              @(negedge core_clk);
+            end
+            stop_traffic = 1'b1;
+          end
+        join
+        stop_traffic = 1'b0;
+        reset_dut(8);
+        for (int p = 0; p < P; p++) begin
+          expected_data[p].delete();
+          expected_last[p].delete();
+        end
+        if (drain_valid != '0 || fill_act_free || mac_count != '0) begin
+          fail("outputs active after reset");
+        end
+        expected_products = 0;
+        seen_products = 0;
+        random_layer(2, 2, 2, 40, 30, 1'b0);
+        run_layer();
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+
+    // quiet at the end: everything drained, counted and returned
+    repeat (50) begin
+      @(negedge core_clk);
+    end
+    if (drain_valid != '0) begin
+      fail("drain still valid at the end");
+    end
+    if (seen_products != expected_products) begin
+      fail($sformatf("mac_count summed to %0d, expected %0d products", seen_products, expected_products));
+    end
+    if (!fill_wgt_ready || !pass_ready) begin
+      fail("cluster not idle at the end");
+    end
+    if (test_name != "reset" && frees_seen != fills_sent) begin
+      fail($sformatf("%0d banks freed for %0d fills", frees_seen, fills_sent));
+    end
+
+    $display("products %0d cycles %0d", seen_products, cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
