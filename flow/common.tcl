@@ -1,0 +1,156 @@
+set level $::env(LEVEL)
+set level_dir $::env(LEVEL_DIR)
+set flow_dir $::env(FLOW_DIR)
+set platform $::env(PLATFORM_DIR)
+
+# technology, cells and blocks
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+foreach lef $::env(BLOCK_LEFS) {
+  read_lef $lef
+}
+
+# slow corner only: placement is judged at SS
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty $lib
+}
+foreach lib $::env(BLOCK_LIBS) {
+  read_liberty $lib
+}
+
+source $flow_dir/$level.cfg.tcl
+
+proc um {value} {
+  return [expr {round($value * 1000.0)}]
+}
+
+proc to_um {value} {
+  return [expr {$value / 1000.0}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+proc block_instances {master_pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [string match $master_pattern [$master getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_inst_names $found]
+}
+
+proc compare_inst_names {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
+# scan twin of a plain flop, empty for other cells
+proc scan_master_name {name} {
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $name -> drive vt]} {
+    return "SDFHx${drive}_ASAP7_75t_$vt"
+  }
+  if {[regexp {^DFFLQNx(\d)_ASAP7_75t_(\w+)$} $name -> drive vt]} {
+    return "SDFLx${drive}_ASAP7_75t_$vt"
+  }
+  return ""
+}
+
+# cell area without taps and macros, flops counted at the size of their scan twins
+proc standard_cell_area {{with_scan 1}} {
+  set db [ord::get_db]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    if {$with_scan} {
+      set twin [scan_master_name [$master getName]]
+      if {$twin ne ""} {
+        set master [$db findMaster $twin]
+      }
+    }
+    set area [expr {$area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+  }
+  return $area
+}
+
+# a partial blockage over a tap fails the placement check, so the strip is cut around tap columns
+proc create_keepout {x1 y1 x2 y2 density} {
+  set cuts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match TAPCELL* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set left [to_um [$box xMin]]
+    set right [to_um [$box xMax]]
+    if {$right > $x1 && $left < $x2 && [to_um [$box yMax]] > $y1 && [to_um [$box yMin]] < $y2} {
+      lappend cuts [list $left $right]
+    }
+  }
+  set start $x1
+  foreach cut [lsort -real -index 0 [lsort -unique $cuts]] {
+    lassign $cut left right
+    if {$left - $start > 0.2} {
+      create_blockage -region [list $start $y1 $left $y2] -max_density $density
+    }
+    set start [expr {max($start, $right)}]
+  }
+  if {$x2 - $start > 0.2} {
+    create_blockage -region [list $start $y1 $x2 $y2] -max_density $density
+  }
+}
+
+# reads the SDC and counts the lines that the timer says matched nothing
+proc read_constraints {report} {
+  with_output_to_variable messages {
+    read_sdc $::env(FLOW_SDC)
+  }
+  puts $messages
+  set unmatched {}
+  foreach line [split $messages "\n"] {
+    if {[regexp {not found|does nothing} $line]} {
+      lappend unmatched $line
+    }
+  }
+  set channel [open $report w]
+  puts $channel "constraints: $::env(FLOW_SDC)"
+  puts $channel "unmatched: [llength $unmatched]"
+  foreach line $unmatched {
+    puts $channel "  $line"
+  }
+  close $channel
+  return [llength $unmatched]
+}
+
+proc load_stage {stage} {
+  global level level_dir
+  read_db $level_dir/$stage.odb
+  read_constraints $level_dir/constraints.rpt
+}
+
+# cells added by scan, spares and repair need their supply pins joined
+proc save_stage {stage} {
+  global level_dir
+  global_connect
+  write_db $level_dir/$stage.odb
+  write_def $level_dir/$stage.def
+}
+
+proc set_wire_values {} {
+  global platform
+  source $platform/setRC.tcl
+}
+
+# thin and fractional drives crowd the pins, DFFHQx4 has no scan twin
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICGx1_*}

@@ -1,0 +1,116 @@
+BUILD ?= build
+LEVEL ?= pec_cluster
+PYTHON ?= python3
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad -exit -no_splash
+
+LEVEL_DIR ?= $(BUILD)/$(LEVEL)
+NETLIST ?= $(LEVEL_DIR)/synth/synth.v
+FLOW_SDC ?= constraints/$(LEVEL).flow.sdc
+
+# kit views, used in place
+KIT_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+CELL_LEFS ?= $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SLOW_LIBS ?= $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+  $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+SRAM_LEFS ?= $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+SRAM_LIBS ?= $(if $(VIEW_LIBS),$(VIEW_LIBS),$(KIT_LIB_DIR)/fakeram_256x64.lib $(KIT_LIB_DIR)/fakeram7_128x64.lib)
+
+# the tile places its partitions as blocks, from their own placed runs
+PARTITIONS = pec_cluster pec_router
+ifeq ($(LEVEL),pec_tile)
+PARTITION_LEFS = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part).lef)
+PARTITION_LIBS = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part).lib)
+else
+LEVEL_VIEWS = --output $(LEVEL_DIR)/$(LEVEL).lef --output $(LEVEL_DIR)/$(LEVEL).lib
+endif
+BLOCK_LEFS = $(SRAM_LEFS) $(PARTITION_LEFS)
+BLOCK_LIBS = $(SRAM_LIBS) $(PARTITION_LIBS)
+
+# each stage hashes the scripts that it sources
+LEVEL_SCRIPTS = flow/common.tcl flow/$(LEVEL).cfg.tcl
+FLOORPLAN_SCRIPTS = $(LEVEL_SCRIPTS) flow/floorplan.tcl flow/$(LEVEL).plan.tcl flow/pins.tcl flow/scan.tcl \
+  flow/grid_partition.tcl flow/grid_tile.tcl
+GLOBAL_SCRIPTS = $(LEVEL_SCRIPTS) flow/place_global.tcl flow/scan.tcl
+DETAIL_SCRIPTS = $(LEVEL_SCRIPTS) flow/place_detail.tcl flow/scan.tcl flow/spares.tcl
+CHECK_SCRIPTS = $(LEVEL_SCRIPTS) flow/ci_checks.tcl
+
+STAGE_ENV = \
+  --env LEVEL=$(LEVEL) \
+  --env LEVEL_DIR=$(LEVEL_DIR) \
+  --env FLOW_DIR=flow \
+  --env PLATFORM_DIR=$(PLATFORM_DIR) \
+  --env NETLIST=$(NETLIST) \
+  --env FLOW_SDC=$(FLOW_SDC) \
+  --env "CELL_LEFS=$(strip $(CELL_LEFS))" \
+  --env "BLOCK_LEFS=$(strip $(BLOCK_LEFS))" \
+  --env "SLOW_LIBS=$(strip $(SLOW_LIBS))" \
+  --env "BLOCK_LIBS=$(strip $(BLOCK_LIBS))"
+
+STAGE = $(PYTHON) flow/stage.py --dir $(LEVEL_DIR) $(STAGE_ENV) \
+  $(addprefix --input ,$(sort $(FLOW_SDC) $(wildcard constraints/$(LEVEL)*.sdc)) \
+  $(SRAM_LIBS) $(PARTITION_LEFS) $(PARTITION_LIBS))
+
+.PHONY: floorplan place-global place-detail place ci-place check-floorplan check-floorplan-bad \
+  picture partition-views flow-pnr
+
+flow-pnr:
+	@test -n "$(PNR)" || { echo "PNR names the place-and-route command; tools/tools.mk sets it"; exit 1; }
+
+partition-views: flow-pnr
+ifeq ($(LEVEL),pec_tile)
+	$(foreach part,$(PARTITIONS),$(MAKE) -f $(firstword $(MAKEFILE_LIST)) place-detail LEVEL=$(part) \
+	  LEVEL_DIR=$(BUILD)/$(part) NETLIST=$(BUILD)/$(part)/synth/synth.v FLOW_SDC=constraints/$(part).flow.sdc &&) true
+endif
+
+floorplan: flow-pnr partition-views $(SRAM_LIBS)
+	$(STAGE) --name floorplan $(addprefix --input ,$(FLOORPLAN_SCRIPTS) $(NETLIST)) \
+	  --output $(LEVEL_DIR)/floorplan.odb --output $(LEVEL_DIR)/floorplan.def \
+	  -- $(PNR) flow/floorplan.tcl
+
+place-global: floorplan
+	$(STAGE) --name place_global $(addprefix --input ,$(GLOBAL_SCRIPTS) $(LEVEL_DIR)/floorplan.odb) \
+	  --output $(LEVEL_DIR)/place_global.odb --output $(LEVEL_DIR)/place_global.def \
+	  -- $(PNR) flow/place_global.tcl
+
+place-detail: place-global
+	$(STAGE) --name place_detail $(addprefix --input ,$(DETAIL_SCRIPTS) $(LEVEL_DIR)/place_global.odb) \
+	  --output $(LEVEL_DIR)/place_detail.odb --output $(LEVEL_DIR)/place_detail.def $(LEVEL_VIEWS) \
+	  -- $(PNR) flow/place_detail.tcl
+
+place: place-detail
+
+# CI stops after global placement of the cluster and fails on the checks below
+ci-place: place-global
+	$(STAGE) --name ci_checks $(addprefix --input ,$(CHECK_SCRIPTS) $(LEVEL_DIR)/place_global.odb) \
+	  --output $(LEVEL_DIR)/ci_checks.rpt \
+	  -- $(PNR) flow/ci_checks.tcl
+
+CHECK_DEF ?= $(shell ls -t $(LEVEL_DIR)/place_detail.def $(LEVEL_DIR)/place_global.def 2>/dev/null | head -1)
+CHECK_ARGS = --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(addprefix --lef ,$(CELL_LEFS) $(BLOCK_LEFS))
+
+check-floorplan:
+	@test -n "$(CHECK_DEF)" || { echo "no placed DEF under $(LEVEL_DIR)"; exit 1; }
+	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --def $(CHECK_DEF) \
+	  --settings flow/$(LEVEL).cfg.tcl $(CHECK_ARGS)
+
+# the checker must reject this placement: a turned SRAM, a pin on the wrong edge, a cell in a halo
+check-floorplan-bad:
+	@mkdir -p $(BUILD)
+	@if $(PYTHON) scripts/check_floorplan.py --level pec_cluster \
+	    --def tests/cases/floorplan/bad_cluster.def --settings flow/pec_cluster.cfg.tcl \
+	    $(CHECK_ARGS) > $(BUILD)/check_floorplan_bad.txt; then \
+	  cat $(BUILD)/check_floorplan_bad.txt; echo "the bad floorplan passed"; exit 1; \
+	fi
+	@cat $(BUILD)/check_floorplan_bad.txt
+	@grep -q "FAIL macro orientation" $(BUILD)/check_floorplan_bad.txt
+	@grep -q "FAIL pin side" $(BUILD)/check_floorplan_bad.txt
+	@grep -q "FAIL keep-out" $(BUILD)/check_floorplan_bad.txt
+	@echo "check-floorplan-bad: rejected as expected"
+
+PICTURE ?= runs/$(LEVEL)_placed.png
+
+picture: place-detail
+	QT_QPA_PLATFORM=offscreen LEVEL_DIR=$(LEVEL_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  CELL_LEFS="$(strip $(CELL_LEFS))" BLOCK_LEFS="$(strip $(BLOCK_LEFS))" \
+	  PICTURE=$(PICTURE) $(OPENROAD) flow/picture.tcl

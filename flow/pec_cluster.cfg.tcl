@@ -1,0 +1,48 @@
+# floorplan
+set utilization 0.52
+set core_margin 0.54
+set row_pair 0.54
+set macro_gap 2.16
+set macro_halo 2.16
+set macro_orient MY
+set column_from_bottom {fakeram7_128x64 fakeram_256x64 fakeram_256x64 fakeram7_128x64}
+set pin_face_keepout 5.4
+set pin_face_density 60
+set pin_edge_keepout 2.16
+set pin_edge_density 50
+
+# pins, all on the inner edge, bottom towards the router
+set pin_layers_horizontal {M4}
+set pin_layers_vertical {M5}
+set pin_groups {
+  {right 0.03 0.40 {fill_valid fill_flit[*] fill_act_free fill_wgt_ready}}
+  {right 0.42 0.50 {core_clk core_rst_n scan_en test_mode scan_in[*] scan_out[*]}}
+  {right 0.52 0.63 {pass_valid pass_desc[*] pass_ready}}
+  {right 0.65 0.97 {drain_valid[*] drain_data[*] drain_last[*] drain_ready[*] mac_count[*]}}
+}
+
+# power grid
+set grid_script grid_partition.tcl
+set grid_pin_layer M6
+set grid_straps {
+  {M5 0.12 0.072 5.4 1.200}
+  {M6 0.288 0.096 5.4 0.513}
+}
+
+# scan
+set scan_domains {core_clk {0 1 2 3 4 5 6 7}}
+set scan_max_length 1000
+
+# placement
+set min_signal_layer M2
+set min_clock_layer M4
+set max_signal_layer M6
+set place_density 0.62
+
+# spare cells
+set spare_clock core_clk
+set spare_area_fraction 0.02
+set spare_reach 25.0
+set spare_fields {
+  {*switch* 0.5}
+}

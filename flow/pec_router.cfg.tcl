@@ -1,0 +1,52 @@
+# floorplan
+set utilization 0.52
+set core_margin 0.54
+set row_pair 0.54
+set macro_gap 2.16
+set macro_halo 2.16
+set middle_width 30.0
+set link_band 12.0
+set mesh_band 14.0
+set pin_face_keepout 5.4
+set pin_face_density 60
+
+# pins: mesh ports on the edges that face their tiles, links beside the clusters, the rest south
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M3 M5}
+set pin_groups {
+  {top 0.26 0.74 {mesh_n_*}}
+  {left {$mesh_low} {$mesh_high} {mesh_w_*}}
+  {right {$mesh_low} {$mesh_high} {mesh_e_*}}
+  {left {$mesh_high} {$link_high} {clu_fill_valid[0] clu_fill_flit[0:74] clu_act_free[0] clu_wgt_ready[0]}}
+  {right {$mesh_high} {$link_high} {clu_fill_valid[1] clu_fill_flit[75:149] clu_act_free[1] clu_wgt_ready[1]}}
+  {left {$link_low} {$mesh_low} {clu_fill_valid[2] clu_fill_flit[150:224] clu_act_free[2] clu_wgt_ready[2]}}
+  {right {$link_low} {$mesh_low} {clu_fill_valid[3] clu_fill_flit[225:299] clu_act_free[3] clu_wgt_ready[3]}}
+  {bottom 0.02 0.30 {fab_in_*}}
+  {bottom 0.30 0.52 {mesh_s_*}}
+  {bottom 0.52 0.80 {fab_out_*}}
+  {bottom 0.80 0.98 {os_* gbf_* core_clk core_rst_n scan_en test_mode scan_in[*] scan_out[*] tile_x[*] tile_y[*]}}
+}
+
+# power grid
+set grid_script grid_partition.tcl
+set grid_pin_layer M6
+set grid_straps {
+  {M5 0.12 0.072 5.4 1.200}
+  {M6 0.288 0.096 5.4 0.513}
+}
+
+# scan
+set scan_domains {core_clk {0 1 2 3 4 5 6 7}}
+set scan_max_length 1000
+
+# placement
+set min_signal_layer M2
+set min_clock_layer M4
+set max_signal_layer M6
+set place_density 0.62
+
+# spare cells
+set spare_clock core_clk
+set spare_area_fraction 0.02
+set spare_reach 25.0
+set spare_fields {}

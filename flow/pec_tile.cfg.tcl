@@ -1,0 +1,60 @@
+# floorplan
+set core_margin 1.08
+set channel 12.0
+set side_channel 12.0
+set macro_halo 1.08
+set cluster_orients {R0 MY MX R180}
+
+# M7 bands kept for the chip's broadcast buses, at the same places in every tile
+set reserved_layer M7
+set reserved_pitch 30.0
+set reserved_width 10.0
+set reserved_offset 0.0
+
+# pins: mesh ports face their neighbours, opposite ports mirrored so that tiles abut
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M3 M5}
+set pin_groups {
+  {top {$column_low + 0.36 * $column_span} {$column_low + 0.64 * $column_span} {mesh_n_*}}
+  {left {$channel_low} {$channel_high} {mesh_w_*}}
+  {bottom {$column_low} {$column_low + 0.22 * $column_span} {fab_in_*}}
+  {bottom {$column_low + 0.22 * $column_span} {$column_low + 0.36 * $column_span} {axi_* irq cfg_clk cfg_rst_n}}
+  {bottom {$column_low + 0.64 * $column_span} {$column_low + 0.78 * $column_span} {core_clk core_rst_n scan_en test_mode scan_in[*] scan_out[*] tile_x[*] tile_y[*]}}
+  {bottom {$column_low + 0.78 * $column_span} {$column_high} {fab_out_*}}
+}
+set pin_mirrors {
+  {mesh_n_ mesh_s_}
+  {mesh_w_ mesh_e_}
+}
+
+# power grid: partitions end on M6, the tile adds M7 to M9
+set grid_script grid_tile.tcl
+set grid_pin_layer M9
+set grid_straps {
+  {M5 0.12 0.072 5.4 0.300}
+  {M6 0.288 0.096 5.4 0.513}
+}
+set upper_straps {
+  {M7 0.544 4.0 30.0 24.0}
+  {M8 1.6 8.4 20.0 4.0}
+  {M9 1.6 8.4 30.0 22.0}
+}
+
+# scan: the tile's own chains, three on core_clk and one on cfg_clk
+set scan_domains {core_clk {40 41 42} cfg_clk {43}}
+set scan_max_length 1000
+
+# placement
+set min_signal_layer M2
+set min_clock_layer M4
+set max_signal_layer M7
+set place_density 0.70
+
+# spare cells
+set spare_clock core_clk
+set spare_area_fraction 0.02
+set spare_reach 25.0
+set spare_fields {
+  {*requant* 0.5}
+  {net:*status_* 0.5}
+}

@@ -1,0 +1,25 @@
+set platform $::env(PLATFORM_DIR)
+set level_dir $::env(LEVEL_DIR)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef [concat $::env(CELL_LEFS) $::env(BLOCK_LEFS)] {
+  read_lef $lef
+}
+read_def $level_dir/place_detail.def
+
+# blocks, pins and the cell density, without the grid: single cells vanish at this scale
+set options [list -display_option {{Heat Maps/Placement Density} true}]
+foreach option {Nets/Power Nets/Ground Nets/Signal Nets/Clock} {
+  lappend options -display_option [list $option false]
+}
+
+# the file must stay under 300 kB for the README
+set width 700
+while {$width >= 200} {
+  save_image -width $width {*}$options $::env(PICTURE)
+  if {[file size $::env(PICTURE)] < 300000} {
+    break
+  }
+  set width [expr {$width * 3 / 4}]
+}
+puts "picture: $::env(PICTURE), [file size $::env(PICTURE)] bytes at $width pixels"
