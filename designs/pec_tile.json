@@ -1,18 +1,43 @@
 {
   "top": "pec_tile",
-  "files": ["rtl/pec_pkg.sv", "rtl/*.sv"],
+  "files": [
+    "rtl/pec_pkg.sv",
+    "rtl/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "cfg_clk", "period_ns": 1.886, "target_ns": 1.886}
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.886,
+      "target_ns": 1.886
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "pec_tile_tb",
-    "files": ["tb/pec_tile_tb.sv"],
+    "files": [
+      "tb/pec_tile_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/*.hex"],
+    "data": [
+      "tests/cases/*.hex"
+    ],
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
@@ -31,9 +56,25 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/pec_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "pec_cluster",
+    "pec_router"
+  ],
   "platform": "asap7",
-  "flow": null,
-  "goal": {"figure": "bench_macs_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/pec_tile.cfg.tcl",
+    "sdc": [
+      "constraints/pec_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_macs_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,52 @@
+include = "signoff/pec_router.limits.toml"
+design = "designs/pec_router.json"
+
+[files]
+synth = "build/pec_router/synth/synth.v"
+def = "build/pec_router/final.def"
+gds = "build/pec_router/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pec_router.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pec_router.sdc"]
+
+# partition budgets, derived from the tile's budgets and the top's wires
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.615]
+output_ns = [0.0, 0.665]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeram_256x64"
+lib = "build/views/fakeram_256x64.lib"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+lib = "build/views/fakeram7_128x64.lib"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement, while the RTL ties scan_out low"
+
+[power]
+macro_mw.fakeram_256x64 = 3.0
+macro_mw.fakeram7_128x64 = 2.0
