@@ -1,0 +1,121 @@
+SIM = poppy sim
+SIM_TIMEOUT = timeout 1800
+CHECKS = $(BUILD)/checks
+CHECK_PYTHON ?= python3
+CHECK_PLATFORM = $(FLOW_HOME)/platforms/asap7
+CHECK_KIT_LEFS = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_SRAM_LEFS = $(CHECK_PLATFORM)/lef/fakeram_256x64.lef $(CHECK_PLATFORM)/lef/fakeram7_128x64.lef
+CHECK_SRAM_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv
+CHECK_PARTITIONS = pec_cluster pec_router
+CHECK_TOP = pec_tile
+
+.PHONY: four-state four-state-bad scan-shift scan-shift-bad flat-timing flat-timing-placed
+
+# control outputs known from reset release
+FOUR_STATE_DIR = $(CHECKS)/four_state
+
+four-state:
+	$(CHECK_PYTHON) scripts/check_four_state.py --out $(FOUR_STATE_DIR)
+	$(SIM_TIMEOUT) $(SIM) -f $(FOUR_STATE_DIR)/files.f --top four_state_tb --seed 1 --threads 4 \
+	  > $(FOUR_STATE_DIR)/sim.log 2>&1; status=$$?; \
+	  grep "^FOUR-STATE" $(FOUR_STATE_DIR)/sim.log | head -30; \
+	  test $$status -eq 0 && grep -q "^FOUR-STATE PASS" $(FOUR_STATE_DIR)/sim.log
+
+# one register's reset taken out of a copy of its file
+four-state-bad:
+	$(CHECK_PYTHON) scripts/check_four_state.py --out $(CHECKS)/four_state_bad \
+	  --break-list tests/cases/four_state/no_reset.txt
+	@if $(SIM_TIMEOUT) $(SIM) -f $(CHECKS)/four_state_bad/files.f --top four_state_tb --seed 1 --threads 4 \
+	    > $(CHECKS)/four_state_bad/sim.log 2>&1 && grep -q "^FOUR-STATE PASS" $(CHECKS)/four_state_bad/sim.log; then \
+	  echo "four-state-bad: the run without the reset passed"; exit 1; \
+	fi
+	@grep "^FOUR-STATE\|FAIL" $(CHECKS)/four_state_bad/sim.log | head -8
+	@grep -q "^FOUR-STATE X" $(CHECKS)/four_state_bad/sim.log
+	@echo "four-state-bad: rejected as expected"
+
+# scan shift through every chain
+SCAN_DIR = $(CHECKS)/$(LEVEL)/scan
+SCAN_CELLS = $(CHECKS)/cells/asap7_cells.v
+SCAN_LEVELS = $(LEVEL) $(if $(filter $(CHECK_TOP),$(LEVEL)),$(CHECK_PARTITIONS))
+SCAN_NETLISTS = $(foreach level,$(SCAN_LEVELS),$(CHECKS)/$(level)/scan/netlist.v)
+
+$(SCAN_CELLS): scripts/check_scan_shift.py
+	$(CHECK_PYTHON) scripts/check_scan_shift.py --cells $@
+
+$(CHECKS)/%/scan/netlist.v: $(BUILD)/%/place_global.def scripts/check_scan_netlist.tcl
+	mkdir -p $(dir $@)
+	PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_DEF=$< CHECK_NETLIST=$@ \
+	  CELL_LEFS="$(filter-out %tech_1x_201209.lef,$(CHECK_KIT_LEFS))" \
+	  BLOCK_LEFS="$(CHECK_SRAM_LEFS) $(if $(filter $(CHECK_TOP),$*),$(foreach part,$(CHECK_PARTITIONS),$(BUILD)/$(part)/$(part).lef))" \
+	  $(PNR) scripts/check_scan_netlist.tcl > $(dir $@)netlist.log 2>&1 || { tail -20 $(dir $@)netlist.log; rm -f $@; exit 1; }
+
+scan-shift: $(SCAN_CELLS) $(SCAN_NETLISTS)
+	@mkdir -p $(SCAN_DIR)
+	$(CHECK_PYTHON) scripts/check_scan_shift.py --top $(LEVEL) $(addprefix --netlist ,$(SCAN_NETLISTS)) \
+	  --report $(BUILD)/$(LEVEL)/scan_chains.rpt --models $(SCAN_CELLS) $(addprefix --models ,$(CHECK_SRAM_MODELS)) \
+	  --out $(SCAN_DIR) > $(SCAN_DIR)/trace.log 2>&1; trace=$$?; \
+	  grep "FAIL" $(SCAN_DIR)/trace.log; tail -1 $(SCAN_DIR)/trace.log; \
+	  test -f $(SCAN_DIR)/files.f || exit 1; \
+	  $(SIM_TIMEOUT) $(SIM) -f $(SCAN_DIR)/files.f --top scan_shift_tb -nospecify --threads 4 > $(SCAN_DIR)/sim.log 2>&1; \
+	  status=$$?; grep "^SCAN-SHIFT\|ERROR" $(SCAN_DIR)/sim.log | tail -12; \
+	  test $$trace -eq 0 && test $$status -eq 0 && grep -q "^SCAN-SHIFT PASS" $(SCAN_DIR)/sim.log
+
+# a small netlist with its second chain cut
+scan-shift-bad: $(SCAN_CELLS)
+	-$(CHECK_PYTHON) scripts/check_scan_shift.py --top scan_pair --netlist tests/cases/scan_shift/broken_chain.v \
+	  --report tests/cases/scan_shift/scan_chains.rpt --models $(SCAN_CELLS) --out $(CHECKS)/scan_shift_bad
+	@if $(SIM_TIMEOUT) $(SIM) -f $(CHECKS)/scan_shift_bad/files.f --top scan_shift_tb -nospecify \
+	    > $(CHECKS)/scan_shift_bad/sim.log 2>&1 && grep -q "^SCAN-SHIFT PASS" $(CHECKS)/scan_shift_bad/sim.log; then \
+	  echo "scan-shift-bad: the broken chain shifted"; exit 1; \
+	fi
+	@grep "^SCAN-SHIFT\|ERROR" $(CHECKS)/scan_shift_bad/sim.log
+	@grep -q "^SCAN-SHIFT chain 1: .* [1-9][0-9]* wrong" $(CHECKS)/scan_shift_bad/sim.log
+	@echo "scan-shift-bad: rejected as expected"
+
+# flat timing of the tile
+FLAT_DIR = $(CHECKS)/$(CHECK_TOP)/flat
+FLAT_RUNS = $(BUILD)/signoff
+FLAT_SPEF_slow = SS
+FLAT_SPEF_fast = FF
+FLAT_LIBS_slow = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+  $(wildcard $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+FLAT_LIBS_fast = $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+  $(wildcard $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*))))
+FLAT_SRAM_LIBS = $(BUILD)/views/fakeram_256x64.lib $(BUILD)/views/fakeram7_128x64.lib
+flat_level = {$(1) $(FLAT_RUNS)/$(1)/layout/final.v $(FLAT_RUNS)/$(1)/parasitics/$(FLAT_SPEF_$(2)).spef}
+placed_level = {$(1) $(BUILD)/$(1)/place_detail.v $(CHECKS)/$(1)/flat/estimate.spef}
+FLAT_ESTIMATES = $(foreach level,$(CHECK_TOP) $(CHECK_PARTITIONS),$(CHECKS)/$(level)/flat/estimate.spef)
+
+$(CHECKS)/%/flat/estimate.spef: $(BUILD)/%/place_detail.def scripts/check_flat_spef.tcl
+	mkdir -p $(dir $@)
+	PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_DEF=$< CHECK_SPEF=$@ CHECK_LIBS="$(FLAT_LIBS_slow) $(FLAT_SRAM_LIBS)" \
+	  CELL_LEFS="$(filter-out %tech_1x_201209.lef,$(CHECK_KIT_LEFS))" \
+	  BLOCK_LEFS="$(CHECK_SRAM_LEFS) $(if $(filter $(CHECK_TOP),$*),$(foreach part,$(CHECK_PARTITIONS),$(BUILD)/$(part)/$(part).lef))" \
+	  $(PNR) scripts/check_flat_spef.tcl > $(dir $@)spef.log 2>&1 || { tail -20 $(dir $@)spef.log; rm -f $@; exit 1; }
+
+# one session for each mode and corner
+define flat_session
+	@mkdir -p $(FLAT_DIR)
+	-@FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_TOP=$(CHECK_TOP) FLAT_REPORT=$(FLAT_DIR)/$(1)_$(2)_$(3).rpt \
+	  FLAT_TRIAL=$(if $(filter placed,$(1)),1,0) FLAT_CLOCKS_BUILT=$(if $(filter placed,$(1)),0,1) \
+	  FLAT_ESTIMATED=$(if $(filter placed,$(1)),1,0) \
+	  FLAT_SDC=constraints/$(CHECK_TOP).sdc FLAT_LEFS="$(CHECK_KIT_LEFS) $(CHECK_SRAM_LEFS)" \
+	  FLAT_LIBS="$(FLAT_LIBS_$(3)) $(FLAT_SRAM_LIBS)" \
+	  FLAT_LEVELS="$(foreach level,$(CHECK_TOP) $(CHECK_PARTITIONS),$(call $(1)_level,$(level),$(3)))" \
+	  timeout 1200 $(PNR) scripts/check_flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2)_$(3).log 2>&1; \
+	  echo $$? > $(FLAT_DIR)/$(1)_$(2)_$(3).status; grep "^FLAT" $(FLAT_DIR)/$(1)_$(2)_$(3).log \
+	  || { echo "FLAT $(2) $(3): no result, see $(FLAT_DIR)/$(1)_$(2)_$(3).log"; tail -5 $(FLAT_DIR)/$(1)_$(2)_$(3).log; }
+
+endef
+
+flat-timing:
+	@rm -f $(FLAT_DIR)/flat_*.status
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(call flat_session,flat,$(mode),$(corner))))
+	@test "$$(cat $(FLAT_DIR)/flat_*.status 2>/dev/null | grep -c '^0$$')" -eq 4
+
+# trial on the placed netlists
+flat-timing-placed: $(FLAT_ESTIMATES)
+	@rm -f $(FLAT_DIR)/placed_*.status
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(call flat_session,placed,$(mode),$(corner))))
+	@test "$$(cat $(FLAT_DIR)/placed_*.status 2>/dev/null | grep -c '^0$$')" -eq 4
