@@ -9,6 +9,8 @@ all: test
 include tools/tools.mk
 include flow/flow.mk
 include model/murphi/model.mk
+include tools/sim.mk
+include scripts/checks.mk
 
 # the checks that run at every landing
 test ci:
@@ -27,5 +29,8 @@ help:
 	@echo "make ci-place LEVEL=name      floorplan through global placement"
 	@echo "make eq LEVEL=name            equivalence of the placed netlist with the RTL"
 	@echo "make check-floorplan LEVEL=   floorplan and scan targets"
+	@echo "make picture LEVEL=name        layout picture of the last stage"
+	@echo "make check-own LEVEL=name      the project's own sign-off checks of a level"
+	@echo "make check-own-bad             each own check on its bad input"
 	@echo "make model                    protocol models (outside CI)"
 	@echo "make signoff                  sign-off of every level"

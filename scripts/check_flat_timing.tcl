@@ -1,0 +1,147 @@
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set top $::env(FLAT_TOP)
+set report $::env(FLAT_REPORT)
+set trial [expr {[info exists ::env(FLAT_TRIAL)] && $::env(FLAT_TRIAL)}]
+set unloaded {}
+if {[info exists ::env(FLAT_ESTIMATED)] && $::env(FLAT_ESTIMATED)} {
+  lappend unloaded "extracted parasitics (placement estimates instead)"
+}
+
+proc give_up {message} {
+  puts "FLAT $::mode $::corner: cannot run: $message"
+  exit 2
+}
+
+proc need_file {path what} {
+  if {$path eq "" || ![file isfile $path]} {
+    give_up "no $what ($path)"
+  }
+}
+
+# kit and SRAM views, then every level as a netlist
+foreach lef $::env(FLAT_LEFS) {
+  need_file $lef "LEF"
+  read_lef $lef
+}
+foreach lib $::env(FLAT_LIBS) {
+  need_file $lib "Liberty"
+  read_liberty $lib
+}
+set levels $::env(FLAT_LEVELS)
+foreach level $levels {
+  lassign $level module netlist spef
+  need_file $netlist "netlist of $module"
+  read_verilog $netlist
+}
+if {[catch {link_design -hier $top} message]} {
+  give_up "link: $message"
+}
+
+# parasitics of each level, a partition's under each of its instances
+set top_netlist [lindex $levels 0 1]
+set channel [open $top_netlist]
+set top_text [read $channel]
+close $channel
+
+proc read_parasitics {spef args} {
+  set divider /
+  set channel [open $spef]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
+      break
+    }
+  }
+  close $channel
+  if {$divider eq "/"} {
+    read_spef {*}$args $spef
+    return
+  }
+  # sign-off writes | as the divider where a flat name holds a slash, and the reader must follow it
+  if {[info commands sta::set_path_divider] eq ""} {
+    give_up "$spef divides names with '$divider', which this timer cannot follow"
+  }
+  sta::set_path_divider $divider
+  read_spef {*}$args $spef
+  sta::set_path_divider /
+}
+
+foreach level $levels {
+  lassign $level module netlist spef
+  if {$module eq $top} {
+    set instances {""}
+  } else {
+    set found [regexp -all -inline -line "^\\s*$module\\s+(\\S+)\\s*\\(" $top_text]
+    set instances [lsort [lmap {match name} $found { set name }]]
+    if {[llength $instances] == 0} {
+      give_up "$top has no instance of $module"
+    }
+  }
+  if {$spef eq ""} {
+    lappend unloaded "parasitics of $module"
+    continue
+  }
+  need_file $spef "parasitics of $module"
+  foreach instance $instances {
+    if {$instance eq ""} {
+      read_parasitics $spef
+    } else {
+      read_parasitics $spef -path $instance
+    }
+  }
+}
+
+with_output_to_variable annotation {report_parasitic_annotation}
+foreach line [split $annotation \n] {
+  if {[string match Found* $line]} {
+    puts "FLAT $mode $corner: [string trim $line]"
+  }
+}
+
+# constraints of the mode, as sign-off reads them
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built $::env(FLAT_CLOCKS_BUILT)
+need_file $::env(FLAT_SDC) "SDC"
+if {[catch {source $::env(FLAT_SDC)} message]} {
+  give_up "SDC: $message"
+}
+# the tile's SDC names no SRAM, so their typical-only views get the partitions' derate here
+set srams [get_lib_cells -quiet {*/fakeram_256x64 */fakeram7_128x64}]
+if {[llength $srams] > 0} {
+  set_timing_derate -early -cell_delay 0.90 $srams
+  set_timing_derate -late -cell_delay 1.10 $srams
+}
+if {$::clock_tree_built} {
+  foreach clock [all_clocks] {
+    set_propagated_clock $clock
+  }
+} else {
+  lappend unloaded "clock trees (clocks ideal)"
+}
+
+# slack
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set setup_total [total_negative_slack -max]
+set hold_total [total_negative_slack -min]
+set channel [open $report w]
+puts $channel "mode $mode, corner $corner"
+puts $channel "not loaded: [expr {[llength $unloaded] ? [join $unloaded {, }] : {nothing}}]"
+close $channel
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
+
+puts "FLAT $mode $corner: setup [format %.1f $setup] ps (total [format %.1f $setup_total]), hold [format %.1f $hold] ps (total [format %.1f $hold_total])"
+if {[llength $unloaded]} {
+  puts "FLAT $mode $corner: not loaded: [join $unloaded {, }]"
+}
+if {$setup < 0 || $hold < 0} {
+  puts "FLAT $mode $corner: FAIL"
+  exit 1
+}
+if {[llength $unloaded] && !$trial} {
+  puts "FLAT $mode $corner: FAIL, incomplete"
+  exit 1
+}
+puts "FLAT $mode $corner: [expr {$trial ? {PASS as a trial} : {PASS}}]"
+exit 0
