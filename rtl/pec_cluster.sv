@@ -347,9 +347,20 @@ module pec_cluster
 
   assign mac_count = mac_count_q;
 
+  // checks wait for the first reset, since registers start at random values
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the two weight decoders never write one queue in one cycle
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(weight_decoded_valid[0] && weight_decoded_valid[1] &&
                 (weight_decoded_list[0] & weight_decoded_list[1]) != '0));
     end

@@ -109,9 +109,20 @@ module pec_cluster_fill
   assign act_filled = filled_q;
   assign act_free = free_q;
 
+  // checks wait for the first reset, since registers start at random values
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the router sends an activation fill only into a free bank
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(header && kind_q == KIND_ACT_FILL && filled_q[bank_q]));
       assert (!(act_done && release_valid && release_bank == bank_q));
     end

@@ -146,9 +146,20 @@ module pec_cluster_pass_queue
     assign pe_last[p] = entry_q[pe_index][LAST_BIT];
   end
 
+  // checks wait for the first reset, since registers start at random values
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a consumer moves only onto a pass that is here
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(act_take && !act_valid));
       for (int p = 0; p < P; p++) begin
         assert (!(lane_take[p] && !lane_valid[p]));

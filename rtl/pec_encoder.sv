@@ -63,9 +63,14 @@ module pec_encoder
     .gated_clk(queue_clk)
   );
 
+  // Slots are written at constant indices. Yosys turns a part-select written
+  // at a variable index into a shift by a negative amount, and the Verilog
+  // that it writes for that shift simulates wrongly in Verilator.
   always_ff @(posedge queue_clk) begin
-    if (in_valid) begin
-      queue_q[SLOT_W*write_ptr_q +: SLOT_W] <= {in_last, nonzero, in_values};
+    for (int s = 0; s < SLOTS; s++) begin
+      if (in_valid && write_ptr_q == PTR_W'(s)) begin
+        queue_q[SLOT_W*s +: SLOT_W] <= {in_last, nonzero, in_values};
+      end
     end
   end
 
@@ -86,7 +91,15 @@ module pec_encoder
   // the credit goes back one cycle after the slot leaves
   assign slot_done = slot_done_q;
 
-  assign head = queue_q[SLOT_W*read_ptr_q +: SLOT_W];
+  always_comb begin
+    head = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (read_ptr_q == PTR_W'(s)) begin
+        head = queue_q[SLOT_W*s +: SLOT_W];
+      end
+    end
+  end
+
   assign queue_empty = queue_count_q == '0;
 
   // entries
@@ -305,10 +318,12 @@ module pec_encoder
       bank_done_q <= '0;
       count_load_q <= '0;
       layer_closed_q <= close_q && close_layer_q;
-      if (close_q) begin
-        bank_done_q[close_bank_q] <= 1'b1;
-        count_load_q[close_bank_q] <= 1'b1;
-        os_count_q[8*close_bank_q +: 8] <= close_count_q;
+      for (int b = 0; b < 2; b++) begin
+        if (close_q && close_bank_q == b[0]) begin
+          bank_done_q[b] <= 1'b1;
+          count_load_q[b] <= 1'b1;
+          os_count_q[8*b +: 8] <= close_count_q;
+        end
       end
 
       // held for two cycles so that cfg_clk sees it
@@ -328,8 +343,19 @@ module pec_encoder
   assign os_count_load = count_load_q | count_hold_q;
   assign os_count = os_count_q;
 
+  // checks wait for the first reset, since registers start at random values
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(in_valid && (queue_count_q == (PTR_W+1)'(SLOTS)) && !pop));
     end
   end

@@ -219,9 +219,20 @@ module pec_pair_switch
   assign act_free_valid = act_freeing;
   assign act_free_bank = act_bank_q;
 
+  // checks wait for the first reset, since registers start at random values
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a PE reads its list from one SRAM at a time
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert ((grant[0] & grant[1]) == '0);
     end
   end

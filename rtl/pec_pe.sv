@@ -449,9 +449,20 @@ module pec_pe
   assign pass_done = boundary;
   assign issued = issue_valid_q;
 
+  // checks wait for the first reset, since registers start at random values
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // two products of one cycle never share a bank
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(issue_valid_q == 2'b11 && issue_bank_q[0] == issue_bank_q[1]));
       assert (act_count_q <= 3'(ACT_SLOTS));
     end

@@ -53,6 +53,17 @@ module pec_pe_queue
     end
   end
 
+  // checks wait for the first reset, since registers start at random values
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // every reader has its own head and credit count
   for (genvar r = 0; r < READERS; r++) begin : gen_reader
     logic [POINTER_W-1:0] head_q;
@@ -103,7 +114,7 @@ module pec_pe_queue
     assign head_word[WIDTH*r +: WIDTH] = head;
 
     always_ff @(posedge core_clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         assert (!(pop[r] && count_q == '0));
         assert (!(write_valid && count_q == 3'(DEPTH)));
         assert (!(grant && credits_q == '0));

@@ -193,9 +193,20 @@ module pec_psum_file
   assign drain_data = out_data_q;
   assign drain_last = out_last_q;
 
+  // checks wait for the first reset, since registers start at random values
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the drain and the products never meet in one half, and drains stay in order
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       for (int b = 0; b < 2; b++) begin
         assert (!(product_valid[b] && drain_owns[product_entry[4*b+3]]));
       end

@@ -113,9 +113,20 @@ module pec_reduce
   assign sum_last = sum_last_q;
   assign sum = sum_q;
 
+  // checks wait for the first reset, since registers start at random values
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // credits never pass the encoder's queue depth
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (credits_q <= 4'(CREDITS));
     end
   end

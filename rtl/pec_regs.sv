@@ -84,7 +84,6 @@ module pec_regs
   logic [9:0]  write_word_q;
   logic [31:0] write_data_q;
   logic [3:0]  write_strobe_q;
-  logic        done_seen_q;
   logic        bvalid_q;
   logic        arready_q;
   logic        read_pending_q;
@@ -104,7 +103,6 @@ module pec_regs
       write_word_q <= '0;
       write_data_q <= '0;
       write_strobe_q <= '0;
-      done_seen_q <= 1'b0;
       bvalid_q <= 1'b0;
       arready_q <= 1'b0;
       read_pending_q <= 1'b0;
@@ -120,7 +118,6 @@ module pec_regs
         write_word_q <= awaddr;
         write_data_q <= wdata;
         write_strobe_q <= wstrb;
-        done_seen_q <= done_q;
       end
 
       if (read_fire) begin
@@ -222,9 +219,8 @@ module pec_regs
       os_count0_q <= '0;
       os_count1_q <= '0;
     end else begin
-      // a clear takes only a DONE that was set at its handshake, so a set in
-      // the cycle of the write, or in the cycle after, is kept
-      done_q <= done_set | (done_q & ~(status_w1c_strobe & write_data_q[1] & done_seen_q));
+      // a set wins over a clear that takes effect at the same edge
+      done_q <= done_set | (done_q & ~(status_w1c_strobe & write_data_q[1]));
 
       start_q <= write_pending_q & (write_word_q == ADDR_CTRL) & write_strobe_q[0] & write_data_q[0] & ~busy;
 

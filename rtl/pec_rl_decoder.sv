@@ -81,14 +81,19 @@ module pec_rl_decoder
     end
 
     // compaction: kept entry j lands at the number of kept entries below it
+    // Slots are written at constant indices. Yosys turns a part-select written
+    // at a variable index into a shift by a negative amount, and the Verilog
+    // that it writes for that shift simulates wrongly in Verilator.
     always_comb begin
       values = '0;
       offsets = '0;
       kept = '0;
       for (int j = 0; j < E; j++) begin
-        if (keep[j]) begin
-          values[VALUE_W*kept +: VALUE_W] = word[FIELD_W*j +: VALUE_W];
-          offsets[OFFSET_W*kept +: OFFSET_W] = offset[j];
+        for (int k = 0; k <= j; k++) begin
+          if (keep[j] && kept == 3'(k)) begin
+            values[VALUE_W*k +: VALUE_W] = word[FIELD_W*j +: VALUE_W];
+            offsets[OFFSET_W*k +: OFFSET_W] = offset[j];
+          end
         end
         kept = kept + 3'(keep[j]);
       end
@@ -248,9 +253,20 @@ module pec_rl_decoder
   assign out_list = stage2_list_q;
   assign out_word = stage2_word_q;
 
+  // checks wait for the first reset, since registers start at random values
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // one list per request
   always_ff @(posedge core_clk) begin
-    if (rst_n && request_valid) begin
+    if (rst_n && reset_seen && request_valid) begin
       assert ((request_list != '0) && ((request_list & (request_list - 1'b1)) == '0));
       assert ((request_read & (request_read - 1'b1)) == '0);
     end

@@ -266,8 +266,9 @@ module tb_regs;
       errors++;
     end
 
-    // a clear with the set at its handshake, or one cycle after, leaves DONE set
-    for (int delay = 0; delay < 2; delay++) begin
+    // a clear acts at the edge after its handshake: a set at that edge or
+    // later leaves DONE set, and a set at the handshake is cleared
+    for (int delay = 0; delay < 3; delay++) begin
       fork
         axi_write(12'h008, 32'h2, 4'h1);
         begin
@@ -278,7 +279,7 @@ module tb_regs;
           done_set = 1'b0;
         end
       join
-      expect_read(12'h008, 32'h2, "DONE set and cleared together");
+      expect_read(12'h008, (delay == 0) ? 32'h0 : 32'h2, $sformatf("DONE set %0d cycles after the clear's handshake", delay));
       axi_write(12'h008, 32'h2, 4'h1);
       expect_read(12'h008, 32'h0, "DONE cleared after");
       done_set = 1'b1;
