@@ -186,7 +186,7 @@ A packet is a header flit followed by zero or more data flits, each carrying one
 Routing
 ^^^^^^^
 
-The east neighbour has ``tile_x + 1``, the west neighbour ``tile_x - 1``, the south neighbour ``tile_y + 1`` and the north neighbour ``tile_y - 1``. A packet is routed in x first and then in y. A packet whose dst_x and dst_y equal ``tile_x`` and ``tile_y`` leaves the router at dst_port: ports 0 to 3 to cluster c, and ports 4 to 7 to the global buffer, which writes every packet it receives at the header's address (``header[9:0]``). Flits of one source and destination arrive in order.
+The east neighbour has ``tile_x + 1``, the west neighbour ``tile_x - 1``, the south neighbour ``tile_y + 1`` and the north neighbour ``tile_y - 1``. A packet is routed in x first and then in y. A packet whose dst_x and dst_y equal ``tile_x`` and ``tile_y`` leaves the router at dst_port: ports 0 to 3 to cluster c, and ports 4 to 7 to the global buffer, which writes every packet it receives at the header's address (``header[9:0]``). Flits of one source and destination arrive in order. A packet that would need a turn that x-then-y routing never makes (from y into x, or back out of the side it came in) is discarded whole at its input, and its credits are returned. Data flits follow their header's route whatever their own routing fields hold.
 
 The router is input-buffered with wormhole switching. An output is held by one input from the grant of a header flit until that packet's last flit has passed, so packets never interleave. Inputs that compete for a free output are served round robin. Which of two packets that arrive together for one output goes first is free, but both arrive whole and in their own order.
 
@@ -396,7 +396,7 @@ Layer registers are copied into ``core_clk`` shadow registers at START. Writes d
 
 AXI timing: the slave raises ``axi_awready`` and ``axi_wready`` together one cycle after both valids are seen, and ``axi_arready`` one cycle after ``axi_arvalid``. ``axi_bvalid`` and ``axi_rvalid`` follow one cycle after the handshake. Address bits 1:0 are ignored.
 
-An AXI write and a read of one register in the same cycle return the value from before the write. A write of 1 to ``STATUS.DONE`` in the cycle in which the hardware sets it leaves it set. The slave takes one write and one read at a time, and ``axi_awready`` and ``axi_wready`` rise together once both address and data are valid.
+An AXI write and a read of one register in the same cycle return the value from before the write. A write of 1 to ``STATUS.DONE`` takes effect at the ``cfg_clk`` edge after its handshake. If the hardware sets DONE at that same edge, DONE stays set. A clear that takes effect at any later edge clears it. The slave takes one write and one read at a time, and ``axi_awready`` and ``axi_wready`` rise together once both address and data are valid.
 
 Requests that meet
 ------------------
