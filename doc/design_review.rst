@@ -85,7 +85,7 @@ The plan was reviewed before design work began, by reviewers who had no part in 
    * - R2-2
      - high
      - An activation fill for a cluster that cannot yet take it blocks the global buffer's port. Output words queued behind it wait on the pass that would free the cluster's bank, and the tile deadlocks.
-     - Fill tokens. A fill packet enters a cluster's output only while the router holds a token for that cluster, that is, with its destination bank reserved (interface, Cluster fills).
+     - Fill tokens. A fill request is held outside the router's inputs until the router holds a token for its cluster, so a fill packet is made only with its destination bank reserved and never waits inside the router (interface, Cluster fills).
      - The mesh link model with fill tokens.
    * - R2-3
      - high

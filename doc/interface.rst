@@ -203,7 +203,7 @@ Without contention a flit presented at a mesh input in cycle t appears at the me
 Cluster fills
 ^^^^^^^^^^^^^
 
-A packet with dst_port 0 to 3 and kind activation fill is written into the activation bank that the cluster fills next (the banks are filled alternately, bank 0 first after reset), at ``header[6:0]``. Such packets come only from the router's own fill engine. The router holds two fill tokens per cluster after reset and regains one each time the cluster frees a bank. It takes a fill request from the sequencer only while it holds a token for that cluster, and spends the token when it takes the request. The packet then streams into the bank at up to one flit a cycle and never waits for the cluster, so a fill can never block the global buffer input while it waits for a pass. A token spent at the output instead would let a fill wait inside the router's global buffer input and hold up fabric packets behind it, which deadlocks the tile (see Bridport-PEC protocol models). Activation fills for a cluster must therefore not be sent by fabric op 1 or over the mesh. The router does not check this, and such a packet can overwrite a bank in use. Other tiles send activations to the global buffer instead.
+A packet with dst_port 0 to 3 and kind activation fill is written into the activation bank that the cluster fills next (the banks are filled alternately, bank 0 first after reset), at ``header[6:0]``. Such packets come only from the router's own fill engine. The router holds two fill tokens per cluster after reset and regains one each time the cluster frees a bank. It registers a fill request from the sequencer at the handshake and holds it, with ``gbf_ready`` low, until it holds a token for that cluster. The token is spent as the held request passes to the fill engine, and a held request never enters the global buffer input. The packet then streams into the bank at up to one flit a cycle and never waits for the cluster, so a fill can never block the global buffer input while it waits for a pass. A token spent at the output instead would let a fill wait inside the router's global buffer input and hold up fabric packets behind it, which deadlocks the tile (see Bridport-PEC protocol models). Activation fills for a cluster must therefore not be sent by fabric op 1 or over the mesh. The router does not check this, and such a packet can overwrite a bank in use. Other tiles send activations to the global buffer instead.
 
 A packet with kind weight fill is written into weight SRAM ``header[8]`` at ``header[7:0]``. Its header is let onto the cluster's output only while the cluster has no pass running or queued. Weights must be loaded before the layer starts. Packets of other kinds for a cluster are discarded whole by the cluster.
 

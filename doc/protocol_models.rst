@@ -89,7 +89,7 @@ Results
 
 Two sources sending multi-flit packets to one output never interleave, lose, repeat or reorder a flit, and no buffer overflows, at depth 2 with the local traffic and at the specified depth of 8 without it.
 
-The fill token rule prevents the deadlock only where a fill never waits for its token inside a router input. The router must therefore take a fill request (``gbf_valid`` and ``gbf_ready``) only while it holds a token for ``gbf_cluster``, and spend the token when it takes the request. ``gbf_ready`` is low while the router holds no token for that cluster. The fill's header then waits at most for the cluster output to be free, which a fill ahead of it leaves within its own length, because the cluster never refuses a flit.
+The fill token rule prevents the deadlock only where a fill never waits for its token inside a router input. The router therefore registers each fill request (``gbf_valid`` and ``gbf_ready``) and holds it outside the global buffer input, with ``gbf_ready`` low, until it holds a token for ``gbf_cluster``. The token is spent as the held request passes to the fill engine. This is the model's rule with the request register added, which the router needs because its ports are registered at the pins. The fill's header then waits at most for the cluster output to be free, which a fill ahead of it leaves within its own length, because the cluster never refuses a flit.
 
 The token rule covers only fills from the fill engine. An activation fill for a local cluster sent by fabric op 1, or arriving from the mesh, would enter a router input without a token and wait there, as in ``fill_token_at_grant``. Such packets must not be sent. The models do not cover them.
 
@@ -98,7 +98,7 @@ Counterexamples
 
 Without the token rule (``fill_no_token``), the router grants fill 4 the cluster output while bank 0 holds fill 2 for pass 2. The cluster holds the header back and the fill occupies the local input. Pass 2 waits for half 0, whose output words are behind fill 4. The trace and its testbench case are in ``tests/cases/murphi/fill_no_token_deadlock.txt``. The testbench case runs a layer of single-pass groups with the drain held back until fills run three passes ahead, with op 1 packets and an op 2 staging read queued behind, and checks that the layer completes and that cluster c never receives more fill headers than 2 plus its ``clu_act_free`` pulses.
 
-With the token spent at the header grant (``fill_token_at_grant``), fill 4's header waits for a token at the head of the local input. The token comes back only when pass 2 ends, and the output words that pass 2 needs are behind fill 4. The trace and its testbench case are in ``tests/cases/murphi/fill_token_at_grant_deadlock.txt``. The testbench case presents a fill request for a cluster whose two tokens are in use, with op 1 packets and an op 2 staging read behind it, and checks that ``gbf_ready`` stays low until the cluster's ``clu_act_free`` pulse while the fabric traffic passes.
+With the token spent at the header grant (``fill_token_at_grant``), fill 4's header waits for a token at the head of the local input. The token comes back only when pass 2 ends, and the output words that pass 2 needs are behind fill 4. The trace and its testbench case are in ``tests/cases/murphi/fill_token_at_grant_deadlock.txt``. The testbench case presents a fill request for a cluster whose two tokens are in use, with op 1 packets and an op 2 staging read behind it, and checks at the tile's ports that the fabric traffic passes and the staging read frees its bank while the request waits.
 
 Decisions
 ^^^^^^^^^

@@ -16,6 +16,7 @@ module pec_gb_inject
   input  logic [GB_ADDR_W-1:0] gbf_addr,
   input  logic [7:0]           gbf_len,
   input  logic [6:0]           gbf_dst_addr,
+  input  logic [CLUSTERS-1:0]  act_free,
 
   output logic [GB_ADDR_W-1:0] fill_read_addr,
   output logic                 fill_read_request,
@@ -41,11 +42,14 @@ module pec_gb_inject
   logic [1:0]           fill_cluster;
   logic [6:0]           fill_dst;
   logic                 fill_accept;
+  logic                 request_take;
   logic                 request_valid;
   logic [1:0]           request_cluster;
   logic [GB_ADDR_W-1:0] request_addr;
   logic [7:0]           request_len;
   logic [6:0]           request_dst;
+  logic [1:0]           tokens [CLUSTERS];
+  logic                 token_ok;
   logic                 fill_done;
 
   logic                 pending;
@@ -72,24 +76,42 @@ module pec_gb_inject
   logic                 gated_clk;
 
   // fill requests, registered at the edge
+  // a request waits here for its cluster's fill token, never in the global buffer input, where it would
+  // hold up the fabric packets and the staging read that the cluster needs to free a bank
+  assign request_take = gbf_valid & gbf_ready;
+
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       gbf_ready <= 1'b0;
       request_valid <= 1'b0;
     end else begin
-      gbf_ready <= ~((gbf_valid & gbf_ready) | request_valid | (fill_busy & ~fill_done));
-      request_valid <= gbf_valid & gbf_ready;
+      gbf_ready <= ~(request_take | request_valid | (fill_busy & ~fill_done));
+      request_valid <= request_take | (request_valid & ~fill_accept);
     end
   end
 
   always_ff @(posedge clk) begin
-    request_cluster <= gbf_cluster;
-    request_addr <= gbf_addr;
-    request_len <= gbf_len;
-    request_dst <= gbf_dst_addr;
+    if (request_take) begin
+      request_cluster <= gbf_cluster;
+      request_addr <= gbf_addr;
+      request_len <= gbf_len;
+      request_dst <= gbf_dst_addr;
+    end
   end
 
-  assign fill_accept = request_valid;
+  // fill tokens, two for each cluster, one spent as the fill engine takes a request
+  for (genvar c = 0; c < CLUSTERS; c++) begin : g_token
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        tokens[c] <= 2'd2;
+      end else begin
+        tokens[c] <= tokens[c] - 2'(fill_accept && request_cluster == 2'(c)) + 2'(act_free[c]);
+      end
+    end
+  end
+
+  assign token_ok = tokens[request_cluster] != 2'd0;
+  assign fill_accept = request_valid & token_ok;
 
   // packet ownership of the port
   // a fill goes first and a send takes the port while the fill engine is idle, which it is for at least a

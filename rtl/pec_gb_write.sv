@@ -17,6 +17,8 @@ module pec_gb_write
   input  logic                 write_done
 );
 
+  localparam int OWED_W = $clog2(DEPTH + 1);
+
   logic                 in_packet;
   logic [GB_ADDR_W-1:0] addr;
   logic                 header;
@@ -24,6 +26,8 @@ module pec_gb_write
 
   logic unused_count;
   logic [$clog2(DEPTH+1)-1:0] count;
+  logic [OWED_W-1:0]          owed;
+  logic [OWED_W-1:0]          due;
 
   assign header = flit_valid & ~in_packet;
   assign push = flit_valid & in_packet;
@@ -63,11 +67,17 @@ module pec_gb_write
   assign unused_count = ^count;
 
   // credits go back a cycle late to keep the bank arbitration out of the allocator's counter
+  // a header can arrive in the cycle in which the word before it is written, and as one credit goes back
+  // a cycle, the second is owed and returned later
+  assign due = owed + OWED_W'(header) + OWED_W'(write_done);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      owed <= '0;
       credit_return <= 1'b0;
     end else begin
-      credit_return <= header | write_done;
+      owed <= due - OWED_W'(due != '0);
+      credit_return <= due != '0;
     end
   end
 

@@ -113,7 +113,6 @@ module pec_router
   logic [FLIT_W-1:0]        flit [INPUTS];
   logic [OUTPUTS-1:0]       input_request [INPUTS];
   logic [INPUTS-1:0]        head_header;
-  logic [INPUTS-1:0]        head_act;
   logic [INPUTS-1:0]        head_wgt;
   logic [INPUTS-1:0]        head_last;
   logic [INPUTS-1:0]        pop;
@@ -245,7 +244,6 @@ module pec_router
       .grant(granted[i]),
       .request(input_request[i]),
       .head_header(head_header[i]),
-      .head_act(head_act[i]),
       .head_wgt(head_wgt[i]),
       .head_last(head_last[i]),
       .pop(pop[i]),
@@ -278,7 +276,7 @@ module pec_router
       .INPUTS(INPUTS),
       .LEGAL_INPUTS(legal_inputs(4'(o))),
       .CREDITS(o < 4 ? MESH_BUFFER_DEPTH : (o == GB_OUTPUT ? GB_WRITE_DEPTH : 0)),
-      .FILL_GATE(IS_CLUSTER)
+      .WEIGHT_GATE(IS_CLUSTER)
     ) u_output (
       .clk(core_clk),
       .rst_n(rst_n),
@@ -287,11 +285,9 @@ module pec_router
       .request(request[o]),
       .header(head_header),
       .last(head_last),
-      .act(head_act),
       .wgt(head_wgt),
       .grant(grant[o]),
       .credit_return(credit_return[o]),
-      .act_free(IS_CLUSTER & act_free[CLUSTER]),
       .wgt_ready(IS_CLUSTER & wgt_ready[CLUSTER]),
       .switch_flit(switch_flit),
       .out_valid(out_valid[o]),
@@ -367,6 +363,7 @@ module pec_router
     .gbf_addr(gbf_addr),
     .gbf_len(gbf_len),
     .gbf_dst_addr(gbf_dst_addr),
+    .act_free(act_free),
     .fill_read_addr(fill_read_addr),
     .fill_read_request(fill_read_request),
     .fill_read_free(fill_read_free),

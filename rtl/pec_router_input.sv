@@ -16,7 +16,6 @@ module pec_router_input
   input  logic              grant,
   output logic [8:0]        request,
   output logic              head_header,
-  output logic              head_act,
   output logic              head_wgt,
   output logic              head_last,
   output logic              pop,
@@ -30,7 +29,7 @@ module pec_router_input
   localparam logic [3:0] ROUTE_W = 4'd3;
   localparam logic [3:0] ROUTE_GB = 4'd8;
   localparam logic [3:0] ROUTE_DROP = 4'd15;
-  localparam int ENTRY_W = FLIT_W + 6;
+  localparam int ENTRY_W = FLIT_W + 5;
 
   logic [1:0]         dst_x;
   logic [1:0]         dst_y;
@@ -46,18 +45,18 @@ module pec_router_input
   logic [DEPTH-1:0]   full;
   logic [ENTRY_W-1:0] entry [DEPTH];
 
-  logic [6:0]         incoming_side;
-  logic [6:0]         next_side;
+  logic [5:0]         incoming_side;
+  logic [5:0]         next_side;
   logic               pop_valid;
-  logic [6:0]         pop_side;
+  logic [5:0]         pop_side;
   logic               stay_valid;
-  logic [6:0]         stay_side;
+  logic [5:0]         stay_side;
   logic [3:0]         current_route;
   logic [3:0]         pop_route;
   logic [3:0]         stay_route;
 
   logic               head_valid;
-  logic [6:0]         head_side;
+  logic [5:0]         head_side;
   logic [3:0]         head_route;
   logic [9:0]         request_q;
   logic               in_packet;
@@ -118,7 +117,7 @@ module pec_router_input
     );
 
     always_ff @(posedge gated_clk) begin
-      value <= {incoming_side[6:1], flit};
+      value <= {incoming_side[5:1], flit};
     end
 
     assign entry[e] = value;
@@ -127,7 +126,7 @@ module pec_router_input
   // the next head and its request are prepared from flops and the incoming flit, and pop only picks
   // between two candidates at the end of the allocation cycle, which keeps the allocation loop short
   assign next_ptr = {read_ptr[DEPTH-2:0], read_ptr[DEPTH-1]};
-  assign incoming_side = {kind == KIND_WGT_FILL, kind == KIND_ACT_FILL, write_route, flit[FLIT_LAST_BIT]};
+  assign incoming_side = {kind == KIND_WGT_FILL, write_route, flit[FLIT_LAST_BIT]};
 
   always_comb begin
     next_side = '0;
@@ -190,8 +189,7 @@ module pec_router_input
 
   assign request = request_q[8:0];
   assign head_header = ~in_packet;
-  assign head_wgt = head_side[6];
-  assign head_act = head_side[5];
+  assign head_wgt = head_side[5];
   assign head_last = head_side[0];
   assign drop = request_q[9];
   assign pop = grant | drop;

@@ -4,7 +4,7 @@ module pec_router_output
   parameter int                INPUTS = 5,
   parameter logic [INPUTS-1:0] LEGAL_INPUTS = '1,
   parameter int                CREDITS = 0,
-  parameter bit                FILL_GATE = 1'b0
+  parameter bit                WEIGHT_GATE = 1'b0
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -14,12 +14,10 @@ module pec_router_output
   input  logic [INPUTS-1:0]        request,
   input  logic [INPUTS-1:0]        header,
   input  logic [INPUTS-1:0]        last,
-  input  logic [INPUTS-1:0]        act,
   input  logic [INPUTS-1:0]        wgt,
   output logic [INPUTS-1:0]        grant,
 
   input  logic                     credit_return,
-  input  logic                     act_free,
   input  logic                     wgt_ready,
 
   input  logic [INPUTS*FLIT_W-1:0] switch_flit,
@@ -64,31 +62,13 @@ module pec_router_output
     assign ready = 1'b1;
   end
 
-  // cluster fill tokens and weight gate, with the spent token taken off a cycle later as for credits
-  if (FILL_GATE) begin : g_fill_gate
-    logic [1:0] tokens;
-    logic       token_spent;
-    logic       spent;
-    logic       token_ok;
-
-    assign token_spent = header_grant & |(grant & act);
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        spent <= 1'b0;
-        tokens <= 2'd2;
-      end else begin
-        spent <= token_spent;
-        tokens <= tokens - 2'(spent) + 2'(act_free);
-      end
-    end
-
-    assign token_ok = (tokens != 2'd0) & ~(spent & (tokens == 2'd1));
-    assign gate_ok = ~(act & {INPUTS{~token_ok}}) & ~(wgt & {INPUTS{~wgt_ready}});
+  // weight fill headers wait for wgt_ready, and activation fills pass because they took a token at the fill request
+  if (WEIGHT_GATE) begin : g_weight_gate
+    assign gate_ok = ~(wgt & {INPUTS{~wgt_ready}});
   end else begin : g_no_gate
     logic unused_gate;
 
-    assign unused_gate = ^{act, wgt, act_free, wgt_ready};
+    assign unused_gate = ^{wgt, wgt_ready};
     assign gate_ok = '1;
   end
 

@@ -186,6 +186,7 @@ module pec_router_tb;
   fifo #(int)        free_due [4];
   fifo #(int)        free_cycles [4];
   int                act_headers [4];
+  int                fill_tokens [4];
 
   logic [FAB_W-1:0]  fab_queue [$];
   bit                fab_holding;
@@ -422,7 +423,7 @@ module pec_router_tb;
     result = fab_queue.size() == 0 && fab_expect.size() == 0 && fill_queue.size() == 0 && !fill_holding;
     result = result && os_queue.size() == 0 && !fab_holding;
     for (int s = 0; s < 4; s++) begin
-      result = result && send_queue[s].size() == 0;
+      result = result && send_queue[s].size() == 0 && send_credit[s] == MESH_BUFFER_DEPTH;
     end
     for (int s = 0; s < SOURCES; s++) begin
       for (int o = 0; o < OUTPUTS; o++) begin
@@ -511,6 +512,7 @@ module pec_router_tb;
       free_due[s].clear();
       free_cycles[s].clear();
       act_headers[s] = 0;
+      fill_tokens[s] = 2;
     end
     for (int s = 0; s < SOURCES; s++) begin
       for (int o = 0; o < OUTPUTS; o++) begin
@@ -647,7 +649,7 @@ module pec_router_tb;
             end
           end else if (o >= 4) begin
             c = o - 4;
-            if (flit[FLIT_KIND_LSB +: 3] == KIND_ACT_FILL) begin
+            if (current[o].source == SOURCE_FILL) begin
               act_headers[c]++;
               allowed = 2;
               for (int i = 0; i < free_cycles[c].size(); i++) begin
@@ -675,7 +677,7 @@ module pec_router_tb;
           if (current_index[o] == current[o].flits.size()) begin
             current[o].last_cycle = cycle;
             done_packets.push_back(current[o]);
-            if (o >= 4 && flit[FLIT_KIND_LSB +: 3] == KIND_ACT_FILL && !free_hold[o - 4]) begin
+            if (o >= 4 && current[o].source == SOURCE_FILL && !free_hold[o - 4]) begin
               free_due[o - 4].push(cycle + free_delay[o - 4]);
             end
             current[o] = null;
@@ -720,6 +722,7 @@ module pec_router_tb;
         void'(free_due[c].pop());
         clu_act_free[c] <= 1'b1;
         free_cycles[c].push(cycle);
+        fill_tokens[c]++;
       end
       clu_wgt_ready[c] <= wgt_ready_set[c];
       wgt_history[c].push(wgt_ready_set[c]);
@@ -771,11 +774,13 @@ module pec_router_tb;
   endfunction
 
   // a fill request is taken when gbf_ready is high, and its packet is built from the model then
+  // the router may hold one request whose cluster has no token, and takes no other behind it
   function automatic void drive_fill();
     packet       p;
     logic [31:0] request;
     int          addr;
     int          length;
+    int          c;
     if (!fill_holding && fill_queue.size() != 0 && !reset_request) begin
       fill_holding = 1'b1;
     end
@@ -788,6 +793,13 @@ module pec_router_tb;
     if (fill_holding && gbf_ready) begin
       void'(fill_queue.pop_front());
       fill_holding = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        if (fill_tokens[k] < 0) begin
+          fail($sformatf("fill request taken while one for cluster %0d waits for a token", k));
+        end
+      end
+      c = int'(request[26:25]);
+      fill_tokens[c]--;
       p = new();
       p.id = next_id;
       next_id++;
@@ -1099,18 +1111,55 @@ module pec_router_tb;
   // fill tokens and the weight gate
   task automatic test_tokens();
     do_reset(2, 2);
+    fab_write(0, 40);
+    wait_quiet();
+
+    // two fills spend cluster 0's tokens, the third is held by the router and the fourth waits at the port
     free_hold[0] = 1'b1;
     for (int i = 0; i < 4; i++) begin
-      send_to(3, 4, KIND_ACT_FILL, 3);
+      fill(0, 8 * i, 3, i);
     end
-    send_to(1, 4, KIND_OUTPUT, 2);
+    fill(1, 40, 2, 0);
     cycles(100);
     if (act_headers[0] != 2) begin
       fail($sformatf("cluster 0 got %0d activation fills with 2 tokens", act_headers[0]));
     end
-    if (expect_queue[1][4].size() != 0) begin
-      fail("output words waited behind a fill without a token");
+    if (fill_queue.size() != 2 || !fill_holding) begin
+      fail($sformatf("the router took %0d fill requests, 3 expected", 5 - fill_queue.size()));
     end
+
+    // fabric packets, buffer and staging reads and mesh packets pass the held request
+    for (int a = 0; a < 4; a++) begin
+      os_write(0, a, random_word());
+    end
+    os_done_due[0].push(cycle + 8);
+    gb_next = 200;
+    for (int i = 0; i < 3; i++) begin
+      send_to(SOURCE_SEND, 1, KIND_OUTPUT, 3);
+      send_to(SOURCE_SEND, 8, KIND_OUTPUT, 2);
+    end
+    fab_gb_read(0, 8);
+    fab_os_read(0, 0, 2, 1'b1);
+    send_to(1, 4, KIND_OUTPUT, 2);
+    send_to(3, 4, KIND_ACT_FILL, 2);
+    cycles(300);
+    if (expect_queue[SOURCE_SEND][1].size() != 0 || expect_queue[SOURCE_SEND][8].size() != 0 || fab_expect.size() != 0) begin
+      fail("fabric traffic waited behind a fill request without a token");
+    end
+    if (os_bank_free !== 2'b11) begin
+      fail("the staging read behind a held fill request did not free its bank");
+    end
+    if (expect_queue[1][4].size() != 0 || expect_queue[3][4].size() != 0) begin
+      fail("mesh packets for cluster 0 waited for its fill token");
+    end
+    if (act_headers[0] != 2) begin
+      fail("a fill went ahead without a token");
+    end
+    if (fill_queue.size() != 2) begin
+      fail("a fill request was taken while another waited for a token");
+    end
+
+    // each free lets one held fill go
     for (int i = 0; i < 2; i++) begin
       free_due[0].push(cycle);
       cycles(30);
@@ -1125,9 +1174,8 @@ module pec_router_tb;
 
     // header-only fills back to back spend the two tokens and stop
     free_hold[2] = 1'b1;
-    for (int i = 0; i < 3; i++) begin
-      send_to(0, 6, KIND_ACT_FILL, 0);
-      send_to(1, 6, KIND_ACT_FILL, 0);
+    for (int i = 0; i < 6; i++) begin
+      fill(2, 0, 0, i);
     end
     cycles(60);
     if (act_headers[2] != 2) begin
@@ -1139,12 +1187,11 @@ module pec_router_tb;
     wait_quiet();
 
     // tokens counted to and from zero at full rate
-    for (int i = 0; i < 12; i++) begin
-      send_to(2, 4 + (i % 4), KIND_ACT_FILL, 0);
-      send_to(1, 4 + (i % 4), KIND_ACT_FILL, 1);
-    end
     for (int c = 0; c < 4; c++) begin
-      free_delay[c] = 1 + c;
+      free_delay[c] = 1 + 4 * c;
+    end
+    for (int i = 0; i < 36; i++) begin
+      fill((i / 3) % 4, 2 * i, i % 2, 0);
     end
     wait_quiet();
 
@@ -1200,9 +1247,33 @@ module pec_router_tb;
 
   // fabric writes, mesh writes, fill reads and fabric reads on the same banks
   task automatic test_gb_conflict();
+    int start;
     do_reset(1, 1);
     fab_write(700, 100);
     wait_quiet();
+
+    // packets into the buffer back to back, so that a header meets the write of the word before it
+    gb_next = 900;
+    for (int i = 0; i < 12; i++) begin
+      send_to(3, 8, 2, 1);
+    end
+    for (int i = 0; i < 6; i++) begin
+      send_to(SOURCE_SEND, 8, 2, 1);
+    end
+    wait_quiet();
+    check_gb();
+    start = cycle;
+    send_to(3, 8, 2, 40);
+    while ((send_queue[3].size() != 0 || send_credit[3] != MESH_BUFFER_DEPTH) && cycle - start < 1000) begin
+      @(posedge core_clk);
+    end
+    $display("41 flits into the buffer in %0d cycles", cycle - start);
+    if (cycle - start > 60) begin
+      fail("the buffer port lost credits to back-to-back packets");
+    end
+    wait_quiet();
+    check_gb();
+
     fab_ready_pct = 70;
     gb_next = 400;
     fab_write(0, 150);

@@ -2,7 +2,7 @@
 # builds the router bench with Verilator and runs its tests, or those named as arguments
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/unit_router
+build=${ROUTER_BUILD:-$root/build/unit_router}
 tests=${*:-"routing converge stream latency credits tokens fill gb_conflict fabric staging reset mixed"}
 
 mkdir -p "$build"
