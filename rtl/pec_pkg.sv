@@ -1,7 +1,7 @@
 package pec_pkg;
 
   // sizing
-  localparam int PES_PER_CLUSTER = 4;
+  localparam int PES_PER_CLUSTER = 3;
   localparam int CLUSTERS = 4;
 
   // mesh flit
