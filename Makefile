@@ -14,7 +14,7 @@ include scripts/checks.mk
 
 # the checks that run at every landing
 test ci:
-	bash .ci/run
+	bash scripts/ci.sh
 
 # every level from a clean checkout through sign-off
 signoff:
@@ -23,7 +23,7 @@ signoff:
 	done
 
 help:
-	@echo "make test                     the landing checks (.ci/run)"
+	@echo "make test                     the landing checks"
 	@echo "make synth LEVEL=name         synthesis of one level"
 	@echo "make place LEVEL=name         floorplan through detailed placement"
 	@echo "make ci-place LEVEL=name      floorplan through global placement"
