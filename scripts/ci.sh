@@ -41,14 +41,16 @@ model_group() {
   step model floorplan_check_bad make check-floorplan-bad
 }
 
-# the cluster through global placement, its equivalence, early sign-off and floorplan targets
+# the cluster through global placement, its equivalence and early sign-off, then the floorplan
+# targets on its detailed placement, which holds the spare groups
 cluster_group() {
   step cluster synth_pec_cluster make synth LEVEL=pec_cluster || return
   step cluster ci_place_pec_cluster make ci-place LEVEL=pec_cluster || return
   step cluster eq_pec_cluster make eq LEVEL=pec_cluster
   step cluster early_pec_cluster signoff run -j 2 signoff/pec_cluster.toml \
     --early build/pec_cluster/place_global.def --out build/ci/early_pec_cluster
-  step cluster check_floorplan_pec_cluster make check-floorplan LEVEL=pec_cluster
+  step cluster place_detail_pec_cluster make place LEVEL=pec_cluster && \
+    step cluster check_floorplan_pec_cluster make check-floorplan LEVEL=pec_cluster
 }
 
 # the router and the top by their netlists, since CI lays out no partition to the end
