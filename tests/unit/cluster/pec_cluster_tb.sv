@@ -11,15 +11,22 @@ module pec_cluster_tb;
     logic [63:0] words[$];
   endclass
 
+  // Lists and queues indexed by lane are kept in dynamic arrays, because
+  // writes and queue methods through an element of a fixed unpacked array
+  // whose size is not a power of two are lost in Verilator 5.046.
   class PassData;
     ListData act;
-    ListData weights[P];
+    ListData weights[];
     int      sram[P];
     int      base[P];
     int      fill;
     int      bank;
     int      act_base;
     bit      release_bank;
+
+    function new();
+      weights = new[P];
+    endfunction
   endclass
 
   class FillData;
@@ -112,8 +119,8 @@ module pec_cluster_tb;
   int         fill_total = 0;
   bit         overflow = 1'b0;
 
-  int         expected_data[P][$];
-  bit         expected_last[P][$];
+  int         expected_data[][$] = new[P];
+  bit         expected_last[][$] = new[P];
   longint     expected_products = 0;
   longint     seen_products = 0;
   int         mac_trace[$];
@@ -267,19 +274,21 @@ module pec_cluster_tb;
         end
         for (int i = 0; i < layer_passes; i++) begin
           PassData pass;
+          ListData weights;
           int act_of[int];
           pass = passes[g * layer_passes + i];
           foreach (pass.act.coordinate[a]) begin
             act_of[pass.act.coordinate[a]] = pass.act.value[a];
           end
-          foreach (pass.weights[p].coordinate[w]) begin
+          weights = pass.weights[p];
+          foreach (weights.coordinate[w]) begin
             int k;
             int o;
-            k = pass.weights[p].coordinate[w] >> layer_log2s;
-            o = pass.weights[p].coordinate[w] & (slots - 1);
+            k = weights.coordinate[w] >> layer_log2s;
+            o = weights.coordinate[w] & (slots - 1);
             if (act_of.exists(k)) begin
               int product;
-              product = pass.weights[p].value[w] * act_of[k];
+              product = weights.value[w] * act_of[k];
               expected_products++;
               if (written[o]) begin
                 slot_value[o] = saturate(longint'(slot_value[o]) + longint'(product));
@@ -567,25 +576,28 @@ module pec_cluster_tb;
       end
       pass.release_bank = 1'b1;
       for (int p = 0; p < P; p++) begin
+        ListData list;
         int size;
         size = ($urandom_range(4) == 0) ? $urandom_range(1) : $urandom_range(max_weights);
-        pass.weights[p] = random_list(size, act_limit << log2s, 0);
+        list = random_list(size, act_limit << log2s, 0);
+
         // most weights meet an activation
-        foreach (pass.weights[p].coordinate[w]) begin
+        foreach (list.coordinate[w]) begin
           if (pass.act.coordinate.size() > 0 && $urandom_range(3) != 0) begin
             int k;
             k = pass.act.coordinate[$urandom_range(pass.act.coordinate.size() - 1)];
-            pass.weights[p].coordinate[w] = (k << log2s) + $urandom_range((1 << log2s) - 1);
+            list.coordinate[w] = (k << log2s) + $urandom_range((1 << log2s) - 1);
           end
         end
-        dedupe(pass.weights[p]);
-        encode(pass.weights[p], 1'($urandom_range(1)), 1'($urandom_range(1)), $urandom_range(7) == 0);
-        if (pass.weights[p].coordinate.size() == 0 && $urandom_range(1) == 0) begin
-          pass.weights[p].words.delete();
+        dedupe(list);
+        encode(list, 1'($urandom_range(1)), 1'($urandom_range(1)), $urandom_range(7) == 0);
+        if (list.coordinate.size() == 0 && $urandom_range(1) == 0) begin
+          list.words.delete();
         end
-        add_tail(pass.weights[p]);
+        add_tail(list);
+        pass.weights[p] = list;
         pass.sram[p] = $urandom_range(1);
-        pass.base[p] = place_weights(pass.sram[p], pass.weights[p]);
+        pass.base[p] = place_weights(pass.sram[p], list);
       end
       passes.push_back(pass);
     end
@@ -661,8 +673,21 @@ module pec_cluster_tb;
   endfunction
 
   // one weight per activation, so activations retire two a cycle as well
-  function automatic void diagonal_layer(int log2s, int k_count, int pass_count, int group_count);
+  function automatic void diagonal_layer(int log2s, int k_count, int pass_count, int group_count, int list_sets);
+    ListData sets[$];
+    int set_base[$];
     new_layer(log2s, pass_count, group_count);
+    for (int s = 0; s < list_sets * P; s++) begin
+      ListData list;
+      list = new();
+      for (int k = 0; k < k_count; k++) begin
+        list.coordinate.push_back((k << log2s) + (1 << log2s) - 1 - (k + s % P) % (1 << log2s));
+        list.value.push_back(nonzero_value(-128, 127));
+      end
+      encode(list, 1'b0, 1'b0, 1'b0);
+      sets.push_back(list);
+      set_base.push_back(place_weights((s % P) < P / 2 ? 0 : 1, list));
+    end
     for (int n = 0; n < pass_count * group_count; n++) begin
       PassData pass;
       pass = new();
@@ -676,25 +701,21 @@ module pec_cluster_tb;
       new_fill(pass);
       pass.release_bank = 1'b1;
       for (int p = 0; p < P; p++) begin
-        ListData list;
-        list = new();
-        for (int k = 0; k < k_count; k++) begin
-          list.coordinate.push_back((k << log2s) + (1 << log2s) - 1 - (k + p) % (1 << log2s));
-          list.value.push_back(nonzero_value(-128, 127));
-        end
-        encode(list, 1'b0, 1'b0, 1'b0);
-        pass.weights[p] = list;
+        int s;
+        s = (n % list_sets) * P + p;
+        pass.weights[p] = sets[s];
         pass.sram[p] = p < P / 2 ? 0 : 1;
-        pass.base[p] = place_weights(pass.sram[p], list);
+        pass.base[p] = set_base[s];
       end
       passes.push_back(pass);
     end
   endfunction
 
-  // PE 0 hits one slot every cycle, PE 1 two slots of one bank, PE 2 three
-  // slots of bank 1 per k, PE 3 one slot per k that moves
+  // lane p of group g takes pattern (p + g) mod 4: one slot every cycle, two
+  // slots of one bank, three slots of bank 1 per k, or one slot per k that
+  // moves
   function automatic void conflict_layer();
-    int plan[P][$];
+    int plan[][$] = new[4];
     new_layer(3, 2, 2);
     for (int k = 0; k < 40; k++) begin
       plan[0].push_back((k << 3) + 5);
@@ -718,16 +739,25 @@ module pec_cluster_tb;
       new_fill(pass);
       pass.release_bank = 1'b1;
       for (int p = 0; p < P; p++) begin
-        ListData list;
-        list = new();
-        foreach (plan[p][i]) begin
-          list.coordinate.push_back(plan[p][i]);
-          list.value.push_back(nonzero_value(-128, 127));
-        end
-        encode(list, 1'b0, 1'b1, 1'b0);
-        pass.weights[p] = list;
         pass.sram[p] = p % 2;
-        pass.base[p] = place_weights(pass.sram[p], list);
+
+        // both passes of a group read the same weights
+        if (n % 2 == 1) begin
+          pass.weights[p] = passes[n - 1].weights[p];
+          pass.base[p] = passes[n - 1].base[p];
+        end else begin
+          ListData list;
+          int coordinates[$];
+          list = new();
+          coordinates = plan[(p + n / 2) % 4];
+          foreach (coordinates[i]) begin
+            list.coordinate.push_back(coordinates[i]);
+            list.value.push_back(nonzero_value(-128, 127));
+          end
+          encode(list, 1'b0, 1'b1, 1'b0);
+          pass.weights[p] = list;
+          pass.base[p] = place_weights(pass.sram[p], list);
+        end
       end
       passes.push_back(pass);
     end
@@ -786,14 +816,14 @@ module pec_cluster_tb;
         run_layer();
       end
       "workload": begin
-        dense_layer(4, 8, 4, 8, 4, 0, 0);
+        dense_layer(4, 8, 4, 8, 3, 0, 0);
         tracing = 1'b1;
         run_layer();
         tracing = 1'b0;
         report_rate(1024);
       end
       "diagonal": begin
-        diagonal_layer(4, 60, 3, 3);
+        diagonal_layer(4, 60, 3, 3, 3);
         tracing = 1'b1;
         run_layer();
         tracing = 1'b0;

@@ -2,7 +2,7 @@
 # builds the cluster bench with Verilator and runs the tests named, or all of them
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/unit_cluster
+build=${CLUSTER_BUILD:-$root/build/unit_cluster}
 tests=${*:-"dense workload diagonal conflict saturate shapes random reset"}
 
 mkdir -p "$build"
