@@ -313,7 +313,7 @@ The encoder packs the group's P x S outputs in order n into a list of list words
 Throughput
 ^^^^^^^^^^
 
-Each PE issues up to two products a cycle. Two products for one psum bank (slot bit 0) in one cycle, for one slot or two, are a bank conflict and the second waits a cycle. With every weight matching, no bank conflicts, and lists of the next pass already filled, every PE issues two products every cycle across pass boundaries, 8P products a cycle for the tile. ``PERF.PEAK`` reports the highest count of products issued in any aligned window of 1024 cycles since the layer started.
+Each PE issues up to two products a cycle. Two products for one psum bank (slot bit 0) in one cycle, for one slot or two, are a bank conflict and the second waits a cycle. With every weight matching, no bank conflicts, and lists of the next pass already filled, every PE issues two products every cycle across pass boundaries, 8P products a cycle for the tile. This holds for P up to 4. Above 4 the two weight SRAMs of a cluster, five entries a cycle each, bound the tile at 40 products a cycle. ``PERF.PEAK`` reports the highest count of products issued in any aligned window of 1024 cycles since the layer started.
 
 Registers
 ---------
