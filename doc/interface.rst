@@ -10,7 +10,7 @@ Clocks and resets
 
 Each level registers its reset once at its boundary and spreads it through a pipeline, ``RESET_STAGES`` registers in all. The top logic sees a reset pin three edges after it changes, and the clusters and the router see ``core_rst_n`` six edges after it changes, because their pipelines follow the top's. A reset pulse must last at least 8 cycles of its own clock. Every clock gate's enable includes the local reset, so gated registers are reset too.
 
-Ports count as in reset for as long as the logic behind them. Where a reset pin is sampled low at edge t0 and high again from edge t1 on, a ``core_clk`` port takes no transfer at edges t0 + 1 to t1 + 5 and can take one at t1 + 6, and a ``cfg_clk`` port takes none at ``cfg_clk`` edges t0 + 1 to t1 + 2 and can take one at t1 + 3. In that time ``fab_in_ready``, ``fab_out_valid``, every ``mesh_*_in_credit`` and ``mesh_*_out_valid`` are low (``core_rst_n``), and so are ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_rvalid`` and ``irq`` (``cfg_rst_n``). A neighbour tile follows the same rule, so no flit crosses a link in that time.
+Ports count as in reset for as long as the logic behind them. The top holds the port handshakes low from its own first reset register, so the window starts one edge after the pin, before the reset reaches the partitions. Where a reset pin is sampled low at edge t0 and high again from edge t1 on, a ``core_clk`` port takes no transfer at edges t0 + 1 to t1 + 5 and can take one at t1 + 6, and a ``cfg_clk`` port takes none at ``cfg_clk`` edges t0 + 1 to t1 + 2 and can take one at t1 + 3. In that time ``fab_in_ready``, ``fab_out_valid``, every ``mesh_*_in_credit`` and ``mesh_*_out_valid`` are low (``core_rst_n``), and so are ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_rvalid`` and ``irq`` (``cfg_rst_n``). A neighbour tile follows the same rule, so no flit crosses a link in that time.
 
 A reset of ``core_clk``'s domain alone (``core_rst_n`` low, ``cfg_rst_n`` high):
 
@@ -173,7 +173,7 @@ Flit
      - destination tile row
    * - 70:68
      - dst_port
-     - 0 to 3 cluster c, 4 global buffer, 5 output staging, 6 and 7 reserved
+     - 0 to 3 cluster c, 4 global buffer, 5 to 7 reserved (delivered to the global buffer)
    * - 73:71
      - kind
      - 0 activation fill, 1 weight fill, 2 output words, 3 descriptor, 4 to 7 reserved
@@ -251,7 +251,7 @@ Commands are taken in order, and a read returns all its words before a later rea
 Global buffer and fills
 -----------------------
 
-At the start of each pass the sequencer asks the router to send each cluster its activation list: ``act_words`` 64-bit words from the global buffer, as one activation fill packet to the cluster, with header address 0. Cluster c's list for pass n of the layer (counting across groups from 0) starts at word ``ACT.BASE + (4n + c) x ACT.WORDS`` modulo 1024.
+At the start of each pass the sequencer asks the router to send each cluster its activation list: ``act_words`` 64-bit words from the global buffer, as one activation fill packet to the cluster, with header address 0. Cluster c's list for pass n of the layer (counting across groups from 0) starts at word ``ACT.BASE + (4n + c) x ACT.WORDS`` modulo 1024. The tile gives no sign of which words a fill has read, so a layer's lists must fit in the buffer (4 x ACT.WORDS x passes at most 1024 words), and a longer layer is split into layers.
 
 One bank serves one access a cycle. Where a fabric write, a write from the mesh and a fill read meet on one bank, the fabric write goes first, the mesh write next, and the fill read waits. A read of a word in the cycle of its write returns either word; the testbench never depends on it.
 
@@ -313,7 +313,7 @@ The encoder packs the group's P x S outputs in order n into a list of list words
 Throughput
 ^^^^^^^^^^
 
-Each PE issues up to two products a cycle. Two products for one psum bank (slot bit 0) in one cycle, for one slot or two, are a bank conflict and the second waits a cycle. With every weight matching, no bank conflicts, and lists of the next pass already filled, every PE issues two products every cycle across pass boundaries, 8P products a cycle for the tile. This holds for P up to 4. Above 4 the two weight SRAMs of a cluster, five entries a cycle each, bound the tile at 40 products a cycle. ``PERF.PEAK`` reports the highest count of products issued in any aligned window of 1024 cycles since the layer started.
+Each PE issues up to two products a cycle. Two products for one psum bank (slot bit 0) in one cycle, for one slot or two, are a bank conflict and the second waits a cycle. With every weight matching, no bank conflicts, and lists of the next pass already filled, every PE issues two products every cycle across pass boundaries, 8P products a cycle for the tile. This needs S of at most 16, groups whose products take at least S cycles (the drain of a group overlaps the next), and at most two PEs' weight lists in one weight SRAM. It holds for P up to 4. Above 4 the two weight SRAMs of a cluster, five entries a cycle each, bound the tile at 40 products a cycle. ``PERF.PEAK`` reports the highest count of products issued in any aligned window of 1024 cycles since the layer started.
 
 Registers
 ---------

@@ -109,7 +109,7 @@ A mesh link is registered only at the routers' edges, so its credit round trip i
 
 An input buffer must hold at least the round trip plus one, so it has 8 flits and a link runs at one flit a cycle. Any register later added to the top's mesh or credit wires lengthens the loop and requires a deeper buffer, so the top's wires carry none.
 
-The pair-delivery switch grants a decoded word to a PE queue only while it holds enough of that queue's credits: two at the base revision, one at the B1 stepping. A PE consumes up to two entries a cycle, so a full word of five entries lasts 2.5 cycles. A word keeps its credit for the loop L (from grant to queue write, and back through the credit return) plus the 2.5 cycles in which the PE uses it, so full rate needs L / 2.5 + 1 words outstanding. With a queue of Q words and a rule of R credits, at most Q - R + 1 words are outstanding after a grant, so L may not exceed 2.5 (Q - R). Five words give 7.5 cycles at the base rule and 10 at the B1 rule. The loop may therefore take up to 7 cycles, against the 5 planned, and the layout can add two registers to it without losing throughput. The activation queues follow the same rule, since the activation word is written into every PE's queue at once.
+The pair-delivery switch grants a decoded word to a PE queue only while it holds enough of that queue's credits: two at the base revision, one at the B1 stepping. A PE consumes up to two entries a cycle, so a full word of five entries lasts 2.5 cycles. A word keeps its credit for the loop L (from grant to queue write, and back through the credit return) plus the 2.5 cycles in which the PE uses it, so full rate needs L / 2.5 + 1 words outstanding. With a queue of Q words and a rule of R credits, at most Q - R + 1 words are outstanding after a grant, so L may not exceed 2.5 (Q - R). Five words give 7.5 cycles at the base rule and 10 at the B1 rule. The loop may therefore take up to 7 cycles. The protocol model counts the switch's stages as a 7-cycle loop when the credit counter takes each grant from the grant register, and the RTL takes it from the arbiter's output, which shortens the loop by a cycle and is also what keeps the B1 rule from overflowing a queue (Bridport-PEC protocol models). The margin for added registers is therefore one cycle, not two. The activation queues follow the same rule, since the activation word is written into every PE's queue at once.
 
 The router holds two fill tokens for each cluster, one for each of its activation banks, so a fill packet that is let onto a cluster's output always has a free bank and streams without waiting (Bridport-PEC interface, Cluster fills).
 
