@@ -24,29 +24,34 @@ module pec_reduce
   localparam int P = PES_PER_CLUSTER;
   localparam int LANES = CLUSTERS * P;
 
-  logic [3:0] credits_q;
-  logic       fire;
+  logic [3:0]       credits_q;
+  logic [LANES-1:0] valid_q;
+  logic             ready_q;
+  logic             fire;
 
-  // one handshake for every lane of every cluster, while the encoder has room
-  assign fire = (&drain_valid) & (credits_q != 4'd0);
-  assign drain_ready = {LANES{fire}};
+  // The handshake runs from register to register, because the clusters lie far from the top's
+  // logic: the valids are sampled, ready is raised a cycle later, and the slot is taken the
+  // cycle after that. A slot every three cycles keeps up with the encoder, which takes P.
+  assign fire = ready_q;
+  assign drain_ready = {LANES{ready_q}};
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       credits_q <= 4'(CREDITS);
+      valid_q <= '0;
+      ready_q <= 1'b0;
     end else begin
       credits_q <= credits_q - 4'(fire) + 4'(slot_done);
+      valid_q <= fire ? '0 : drain_valid;
+      ready_q <= ~ready_q & (&valid_q) & (credits_q != 4'd0);
     end
   end
 
-  // stage 1: pairs of clusters added on the way in
-  localparam int PAIR_W = PSUM_W + 1;
-
-  logic                       capture_clk;
-  logic                       pairs_valid_q;
-  logic                       pairs_last_q;
-  logic [2*P*PAIR_W-1:0]      pairs_next;
-  logic [2*P*PAIR_W-1:0]      pairs_q;
+  // stage 1: the drain as it arrives
+  logic                              capture_clk;
+  logic                              raw_valid_q;
+  logic                              raw_last_q;
+  logic [LANES*PSUM_W-1:0]           raw_q;
 
   pec_clock_gate u_capture_gate (
     .clk(core_clk),
@@ -55,23 +60,44 @@ module pec_reduce
     .gated_clk(capture_clk)
   );
 
+  always_ff @(posedge capture_clk) begin
+    raw_q <= drain_data;
+    raw_last_q <= &drain_last;
+  end
+
+  // stage 2: pairs of clusters
+  localparam int PAIR_W = PSUM_W + 1;
+
+  logic                       pairs_clk;
+  logic                       pairs_valid_q;
+  logic                       pairs_last_q;
+  logic [2*P*PAIR_W-1:0]      pairs_next;
+  logic [2*P*PAIR_W-1:0]      pairs_q;
+
   for (genvar h = 0; h < 2; h++) begin : gen_pair
     for (genvar p = 0; p < P; p++) begin : gen_lane
       logic signed [PSUM_W-1:0] first;
       logic signed [PSUM_W-1:0] second;
 
-      assign first = signed'(drain_data[PSUM_W*((2*h)*P+p) +: PSUM_W]);
-      assign second = signed'(drain_data[PSUM_W*((2*h+1)*P+p) +: PSUM_W]);
+      assign first = signed'(raw_q[PSUM_W*((2*h)*P+p) +: PSUM_W]);
+      assign second = signed'(raw_q[PSUM_W*((2*h+1)*P+p) +: PSUM_W]);
       assign pairs_next[PAIR_W*(h*P+p) +: PAIR_W] = PAIR_W'(first) + PAIR_W'(second);
     end
   end
 
-  always_ff @(posedge capture_clk) begin
+  pec_clock_gate u_pairs_gate (
+    .clk(core_clk),
+    .enable(raw_valid_q | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(pairs_clk)
+  );
+
+  always_ff @(posedge pairs_clk) begin
     pairs_q <= pairs_next;
-    pairs_last_q <= &drain_last;
+    pairs_last_q <= raw_last_q;
   end
 
-  // stage 2: sum of the pairs
+  // stage 3: sum of the pairs
   logic                       sum_clk;
   logic                       sum_valid_q;
   logic                       sum_last_q;
@@ -101,10 +127,12 @@ module pec_reduce
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
+      raw_valid_q <= 1'b0;
       pairs_valid_q <= 1'b0;
       sum_valid_q <= 1'b0;
     end else begin
-      pairs_valid_q <= fire;
+      raw_valid_q <= fire;
+      pairs_valid_q <= raw_valid_q;
       sum_valid_q <= pairs_valid_q;
     end
   end
@@ -128,6 +156,7 @@ module pec_reduce
   always_ff @(posedge core_clk) begin
     if (rst_n && reset_seen) begin
       assert (credits_q <= 4'(CREDITS));
+      assert (!fire || (&drain_valid));
     end
   end
 
