@@ -36,7 +36,7 @@ The tile comes to about 112,000 placed cells and 22 macros. Each macro sits behi
 
 The size follows ``PES_PER_CLUSTER`` (P) in ``pec_pkg``, planned at 4 and allowed from 3 to 6 once the first synthesis gives the area. P is then chosen to come nearest to 112,000 placed cells. Peak throughput is 8P products a cycle, 32 at the planned size. A cluster's two weight SRAMs supply 10 entries a cycle (five from each), and every PE takes up to two. With each PE's list in one SRAM the peak holds up to 4 PEs. At 5 PEs one SRAM serves three PEs that need 6 entries, so the tile reaches 36 products a cycle instead of 40. At 6 PEs the cluster needs 12 entries against 10, so the tile stays at 40 instead of 48 even with striped lists. The architects are told before the size is chosen if the first synthesis points above 4.
 
-The first synthesis gave 29,781 cells for a cluster at P = 4 and 23,174 at P = 3, against the estimate of 20,000, because the psum files, queues and PE windows alone hold about 7,000 flip-flops at P = 3. With the growth seen at the first placement the tile would place about 168,000 cells at P = 4 and about 136,000 at P = 3, so P is set to 3 (run 1 in ``runs/``). Peak throughput is then 24 products a cycle, and the weight supply (10 entries a cycle against 6) does not bind.
+The first synthesis gave 29,744 cells for a cluster at P = 4 and 22,886 at P = 3, against the estimate of 20,000, because the psum files, queues and PE windows alone hold about 7,000 flip-flops at P = 3. With the growth seen at the first placement the tile would place about 169,000 cells at P = 4 and about 135,000 at P = 3, so P is set to 3 (run 1 in ``runs/``). Peak throughput is then 24 products a cycle, and the weight supply (10 entries a cycle against 6) does not bind.
 
 Operation
 ---------
