@@ -1,7 +1,7 @@
 Bridport-PEC design review
 ==========================
 
-The plan was reviewed before design work began, by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and reported only faults they could show. Each row below gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R2-1 to R2-6 come from the second review of the plan. Rows R3-1 to R3-10 come from a third review, made after ``PES_PER_CLUSTER`` was set to 3 and the plan was changed for the earlier rows, and their fix column gives the proposed fix, which the specification does not yet contain. The sections named are those of the Bridport-PEC interface and the Bridport-PEC plan.
+The plan was reviewed before design work began, by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and reported only faults they could show. Each row below gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R2-1 to R2-6 come from the second review of the plan. Rows R3-1 to R3-10 come from a third review, made after ``PES_PER_CLUSTER`` was set to 3 and the plan was changed for the earlier rows. Their fix column gives what was taken, or why the proposed fix was not. The sections named are those of the Bridport-PEC interface and the Bridport-PEC plan.
 
 .. list-table::
    :header-rows: 1
@@ -115,45 +115,45 @@ The plan was reviewed before design work began, by reviewers who had no part in 
    * - R3-2
      - medium
      - With ``ACT.WORDS`` = 128 a pass uses 512 of the global buffer's 1,024 words, so the lists of pass 2 start at the words of pass 0. A layer of three passes is correct only if the host rewrites words 0 to 511 after the fills of pass 0 have read them and before the fills of pass 2 start, which can be as soon as pass 0 has read its bank. No register, interrupt or port shows either event, so the result depends on the host's timing.
-     - Two registers, a read-only count of the passes whose fills have ended, which frees their words, and a pass count written by the host, which the sequencer waits for before it requests a pass's fills. Otherwise the interface limits a layer to 1,024 / (4 x ``ACT.WORDS``) passes (interface, Global buffer and fills).
+     - Taken as a limit. The interface requires a layer's activation lists to fit in the buffer (4 x ``ACT.WORDS`` x passes at most 1,024 words), and a longer layer is split into layers. The pass counters proposed were not added (interface, Global buffer and fills).
      - A testbench layer of four passes at 128 words in which the host rewrites the buffer by that rule, checked against the reference model.
    * - R3-3
      - medium
      - At P = 3 nothing in the interface keeps a cluster's three weight lists out of one SRAM. With ``WLIST_0`` to ``WLIST_2`` all in SRAM 0 and every weight matching, that SRAM's decoder gives 5 entries a cycle to PEs that need 6, so the tile issues at most 20 products a cycle against a goal of 24. The 2 + 1 split is stated only in the first synthesis record.
-     - The interface states that 8P products a cycle need at most two PEs' lists in one weight SRAM, and the workload splits its lists 2 + 1 (interface, Throughput).
+     - Taken. The interface states that 8P products a cycle need at most two PEs' weight lists in one weight SRAM. The workload keeps its lists split 2 + 1 (interface, Throughput).
      - The workload run. A testbench case with all three lists in one SRAM, checked against the reference model.
    * - R3-4
      - low
      - The interface says that every PE issues two products every cycle across pass boundaries when every weight matches, no bank conflicts occur and the next lists are filled. A PE drains one half at a time, one slot a cycle. With S = 16, one pass a group and two weight words (10 entries) a PE, a group takes 5 cycles and its drain 16, so a PE issues 10 products every 16 cycles and the tile 7.5 a cycle instead of 24. At S = 32 every group boundary waits at least 32 cycles by the interface's own rule.
-     - The interface adds that the figure needs S of at most 16 and groups of at least S cycles (interface, Throughput).
+     - Taken. The interface states the conditions: S of at most 16, groups whose products take at least S cycles, and at most two lists a weight SRAM (interface, Throughput).
      - The workload at S = 16 with long groups, as for DR-1.
    * - R3-5
      - medium
      - ``core_rst_n`` is sampled low at edge t0 while the fabric streams words. ``fab_in_ready`` comes from a router register, which takes its reset first at edge t0 + 6, so it can still be high at edges t0 + 1 to t0 + 6. Words are taken there, although the interface allows no transfer from t0 + 1, and all of them are lost. After release the register is first written at t1 + 6 and is seen high at t1 + 7 at the earliest, not at t1 + 6. The ``cfg_clk`` ports behave alike, with handshakes possible at t0 + 1 to t0 + 3 and the first one after release at t1 + 4 instead of t1 + 3.
-     - The interface gives the windows that the reset pipes make (no ``core_clk`` transfer at t0 + 7 to t1 + 6 and the first at t1 + 7, no ``cfg_clk`` transfer at t0 + 4 to t1 + 3 and the first at t1 + 4) and says that words taken at the edges before are lost. Masking the ports at the top with its first reset stage would move the start of the window to t0 + 1, but not its end (interface, Clocks and resets).
+     - Not taken, because the case does not arise. The top holds every port handshake low from its own first reset register, so no transfer is taken from t0 + 1, and the partitions' port registers leave reset so that the first transfer is taken at t1 + 6 (``core_clk``) and t1 + 3 (``cfg_clk``). The interface now says where the window starts (interface, Clocks and resets).
      - The reset cases at the tile ports, sampling every ready, valid and credit at each edge from t0 to t1 + 8.
    * - R3-6
      - high
      - At P = 3 the first synthesis gives a cluster 7,057 flops and 16,117 other cells. As SDFHx1 (0.36 um²) the flops alone take 2,541 um², more than the 2,400 um² that the floorplan allows for all the cluster's cells. With every other cell at the 0.044 um² of INVx1, the cluster needs at least 3,250 um², which fills the planned 64 x 136 um outline to 62% instead of 52%. At 52% the cluster must be at least 76 um wide, and the router (6,192 flops, 8,523 other cells) at least 95 um instead of 92. The tile is then at least 272 um wide, 5.55 bump pitches of 49 um, so the bump array, the M7 band positions and the channel coordinates no longer fit. With the plan's 0.6 uW a cell over the 136,000 placed cells that the record projects (138 mW), five bump columns at 54.4 um raise the top's drop to about 1.7% by the plan's own scaling, over its 1.6% share. These bounds leave out scan, clock trees, spares and repair.
-     - Derive the partition outlines from the cell area that synthesis reports at P = 3, and from them the tile width, a bump pitch that divides it (six columns), the band positions and the power table, before RTL freeze. The first synthesis record gives the areas beside the counts (plan, Floorplan and Power).
+     - Open until RTL freeze. The flow already derives each partition's outline from the cell area that synthesis reports and from 52% utilization, and the plan's outline, bump array, band positions and power table are replaced by the placed figures when the outline is fixed at RTL freeze (plan, Floorplan and Power).
      - The first floorplan run of each level at P = 3 and the floorplan check in CI. Static IR drop at sign-off.
    * - R3-7
      - medium
      - Each tile keeps 915 - 458 = 457 ps of a mesh link, so two abutting tiles use 914 of its 915 ps and leave 1 ps for any difference between their mean clock arrivals. The plan asks chip integration only to keep that difference within the 28 ps uncertainty. With one tile's registers 20 ps later than its neighbour's, both tiles pass their own sign-off, and the link from the later tile needs 457 + 457 + 20 = 934 ps, 19 ps more than it has.
-     - Give the difference in arrival its own figure X and set the mesh budget to (915 + X) / 2, for example 472 ps for X = 28. The router's 300 and 250 ps and the top's wires of up to 57 ps still fit in the 443 ps left inside (plan, Port budgets).
+     - Not taken. The link is one cycle with one clock uncertainty, and 915 ps is what is left after subtracting it once. The 28 ps covers jitter and the difference between the two tiles' clock arrivals together, and chip integration must hold the difference within it (plan, Port budgets).
      - Flat timing of two abutted tiles with their clock arrivals offset by X in each direction.
    * - R3-8
      - low
      - The plan counts the switch's credit loop as 3 + 2 = 5 cycles and leaves room for two more registers. The protocol models count the same stages as 7 cycles, because the queue write and the counter each add one. With the counter taking grants at the arbiter output, at most Q - R + 1 = 4 words are outstanding at the base rule, which covers a loop of 7.5 cycles. One more register makes the loop 8 and gives a PE 4 words in 10.5 cycles, 1.90 entries a cycle (95%).
-     - The plan states the loop as 7 cycles and fixes the counter's timing for A0. A counter that takes grants from the grant register allows five words outstanding and a loop of 10 cycles at the base rule, and B1 then uses the compare that subtracts a held grant (plan, Flow control).
+     - Taken. The plan states the loop as the model counts it and gives a margin of one cycle. The RTL's counter takes each grant from the arbiter's output, which is also what keeps the B1 rule safe (plan, Flow control).
      - The switch grant model with one register added to the loop. The workload.
    * - R3-9
      - low
      - The flit table gives ``dst_port`` 5 as the output staging, while Routing sends ports 4 to 7 to the global buffer at ``header[9:0]``. A packet for port 5 of this tile has two specified outcomes, and the interface gives no path from the router into the output staging.
-     - Mark 5 as reserved in the flit table, so that ports 4 to 7 all reach the global buffer (interface, Flit).
+     - Taken. Ports 5 to 7 are reserved and reach the global buffer (interface, Flit).
      - A routing case with ``dst_port`` 5.
    * - R3-10
      - low
      - The first synthesis record gives the top 1,678 registers at P = 4 and 1,682 at P = 3. The interface gives the top one ``WLIST`` register (18 bits) and one reduction and requantize lane (at least a 26-bit sum and an 8-bit result) for every PE, so P = 3 should have at least 52 fewer registers. Either part of the top does not follow ``PES_PER_CLUSTER`` or the figures are misplaced, and the choice of P and the areas rest on them.
-     - Check the top's lanes and registers against P, and repeat the synthesis at P = 3 before its area is used for the floorplan.
+     - Taken. Both sizes were synthesized again on one RTL: the top has 2,018 registers at P = 4 and 1,681 at P = 3, and the earlier P = 4 count came from an older RTL. The choice of P = 3 stands (run 1).
      - The repeated synthesis, with the top's registers listed by block.
