@@ -110,8 +110,8 @@ The plan was reviewed before design work began, by reviewers who had no part in 
    * - R3-1
      - high
      - A layer of four passes runs, and the host sends the next layer's weights for cluster 0 by fabric op 1. Their header reaches the head of the router's global buffer input while cluster 0 has a pass running, so ``clu_wgt_ready`` is low and the header waits there. The fill engine's packets enter through the same input, so no cluster receives its fill for pass 2. Cluster 0 keeps pass 2 queued, its ``clu_wgt_ready`` stays low, and the tile hangs with ``STATUS.BUSY`` at 1. If cluster 0 goes idle first, the weights overwrite an SRAM that the layer still reads whenever its lists are split 2 + 1. A weight packet from another tile waits in a mesh input in the same way.
-     - The interface allows weight packets for a cluster only while ``STATUS.BUSY`` is 0. The sequencer holds a new layer's first descriptors until the router reports that no weight packet is in its inputs (a new router output), so that weights sent just before START are written first (interface, Cluster fills).
-     - A testbench case that writes START in the cycle after the fabric takes the last weight word, checked against the reference model. The mesh link model with weight packets in the local input.
+     - Taken in the cluster. A pass's weight readers start only once its activation fill has begun, and ``fill_wgt_ready`` is high while no such pass is held, so a descriptor waiting for its fill never holds weights back, and weights sent before START, which precede the fills in the router's global buffer input, are written before any pass reads them. A weight packet sent during a layer, which the interface forbids, can still hang the tile when staging is full and the read that frees it waits behind the weights on the fabric input (interface, Cluster fills).
+     - The cluster unit tests ``weights_queued``, ``weights_in_flight`` and ``weights_running``, which hang or read stale weights on the RTL before the fix. A tile testbench case is not written yet.
    * - R3-2
      - medium
      - With ``ACT.WORDS`` = 128 a pass uses 512 of the global buffer's 1,024 words, so the lists of pass 2 start at the words of pass 0. A layer of three passes is correct only if the host rewrites words 0 to 511 after the fills of pass 0 have read them and before the fills of pass 2 start, which can be as soon as pass 0 has read its bank. No register, interrupt or port shows either event, so the result depends on the host's timing.

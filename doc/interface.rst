@@ -205,7 +205,7 @@ Cluster fills
 
 A packet with dst_port 0 to 3 and kind activation fill is written into the activation bank that the cluster fills next (the banks are filled alternately, bank 0 first after reset), at ``header[6:0]``. Such packets come only from the router's own fill engine. The router holds two fill tokens per cluster after reset and regains one each time the cluster frees a bank. It registers a fill request from the sequencer at the handshake and holds it, with ``gbf_ready`` low, until it holds a token for that cluster. The token is spent as the held request passes to the fill engine, and a held request never enters the global buffer input. The packet then streams into the bank at up to one flit a cycle and never waits for the cluster, so a fill can never block the global buffer input while it waits for a pass. A token spent at the output instead would let a fill wait inside the router's global buffer input and hold up fabric packets behind it, which deadlocks the tile (see Bridport-PEC protocol models). Activation fills for a cluster must therefore not be sent by fabric op 1 or over the mesh. The router does not check this, and such a packet can overwrite a bank in use. Other tiles send activations to the global buffer instead.
 
-A packet with kind weight fill is written into weight SRAM ``header[8]`` at ``header[7:0]``. Its header is let onto the cluster's output only while the cluster has no pass running or queued. Weights must be loaded before the layer starts. Packets of other kinds for a cluster are discarded whole by the cluster.
+A packet with kind weight fill is written into weight SRAM ``header[8]`` at ``header[7:0]``. Its header is let onto the cluster's output only while no pass whose activation fill has begun is held in the cluster. A pass's weight readers start once its activation fill has begun, and packets reach a cluster one at a time and in order, so weights sent by fabric op 1 before START are written before any pass reads them. Weights must be loaded before the layer starts. A weight packet sent during a layer waits until no such pass remains, and is then written between passes, which corrupts the layer's results. Weights sent over the mesh are not ordered with the fills. Packets of other kinds for a cluster are discarded whole by the cluster.
 
 Fabric
 ------
@@ -449,7 +449,7 @@ Cluster (pec_cluster)
    * - ``fill_wgt_ready``
      - out
      - 1
-     - level: no pass is running or queued, so weights may be written
+     - level: no pass whose activation fill has begun is held, so weights may be written
    * - ``pass_valid``, ``pass_desc``, ``pass_ready``
      - in, in, out
      - 1, 18P+22, 1
@@ -463,7 +463,7 @@ Cluster (pec_cluster)
      - 4
      - products issued in the cycle
 
-The pass descriptor holds lane p in bits ``18p+17 : 18p`` as ``{SRAM, BASE[7:0], LEN[8:0]}`` with the weight list for this pass already offset, and then in bits ``18P+21 : 18P`` the fields ``{release, last, first, log2s[2:0], act_bank, act_len[7:0], act_base[6:0]}``. ``first`` and ``last`` mark the group's first and last pass. ``release`` frees the activation bank (and returns a fill token) when the pass has read it. ``act_bank`` is the count of passes since ``core_rst_n``, modulo 2, because the cluster fills its banks in turn from reset on, across layers. A pass starts once its activation bank has been filled. The cluster takes the next descriptor while the current pass runs, so consecutive passes need no idle cycle.
+The pass descriptor holds lane p in bits ``18p+17 : 18p`` as ``{SRAM, BASE[7:0], LEN[8:0]}`` with the weight list for this pass already offset, and then in bits ``18P+21 : 18P`` the fields ``{release, last, first, log2s[2:0], act_bank, act_len[7:0], act_base[6:0]}``. ``first`` and ``last`` mark the group's first and last pass. ``release`` frees the activation bank (and returns a fill token) when the pass has read it. ``act_bank`` is the count of passes since ``core_rst_n``, modulo 2, because the cluster fills its banks in turn from reset on, across layers. A pass starts once its activation bank has been filled, and its weight readers start once that fill has begun. The cluster takes the next descriptor while the current pass runs, so consecutive passes need no idle cycle.
 
 Router (pec_router)
 ^^^^^^^^^^^^^^^^^^^

@@ -64,6 +64,7 @@ module pec_cluster
   logic [7:0]        fill_address;
   logic [WORD_W-1:0] fill_data;
   logic [1:0]        act_filled;
+  logic [1:0]        act_started;
   logic              act_free_valid;
   logic              act_free_bank;
 
@@ -75,6 +76,7 @@ module pec_cluster
     .release_valid(act_free_valid),
     .release_bank(act_free_bank),
     .act_filled(act_filled),
+    .act_started(act_started),
     .act_free(fill_act_free),
     .weight_write(fill_weight_write),
     .act_write(fill_act_write),
@@ -107,6 +109,7 @@ module pec_cluster
     .pass_desc(pass_desc),
     .pass_ready(pass_ready),
     .fill_wgt_ready(fill_wgt_ready),
+    .act_started(act_started),
     .lane_take(lane_take),
     .lane_valid(lane_valid),
     .lane_desc(lane_desc),

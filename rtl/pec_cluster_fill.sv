@@ -11,6 +11,7 @@ module pec_cluster_fill
   input  logic                  release_valid,
   input  logic                  release_bank,
   output logic [1:0]            act_filled,
+  output logic [1:0]            act_started,
   output logic                  act_free,
 
   // SRAM writes
@@ -108,6 +109,11 @@ module pec_cluster_fill
   assign write_data = flit_data_q;
   assign act_filled = filled_q;
   assign act_free = free_q;
+
+  // fill begun, so every packet ahead of it has been written
+  for (genvar b = 0; b < 2; b++) begin : gen_started
+    assign act_started[b] = filled_q[b] | (in_packet_q & act_packet_q & (bank_q == b[0]));
+  end
 
   // checks wait for the first reset, since registers start at random values
   bit reset_seen;

@@ -9,6 +9,7 @@ module pec_cluster_pass_queue
   input  logic [PASS_DESC_W-1:0]            pass_desc,
   output logic                              pass_ready,
   output logic                              fill_wgt_ready,
+  input  logic [1:0]                        act_started,
 
   // weight readers
   input  logic [PES_PER_CLUSTER-1:0]        lane_take,
@@ -49,8 +50,9 @@ module pec_cluster_pass_queue
   logic [1:0]             lane_place_q [P];
   logic [1:0]             act_place_q;
   logic [1:0]             pe_place_q [P];
+  logic [1:0]             started_q;
   logic                   ready_q;
-  logic                   empty_q;
+  logic                   weights_idle_q;
 
   // a PE's done comes late from its loop, so it only selects
   function automatic logic [1:0] step(logic [1:0] place, logic advance, logic retire);
@@ -64,6 +66,17 @@ module pec_cluster_pass_queue
   logic       push;
   logic       pop;
   logic [1:0] valid_next;
+  logic [1:0] started;
+  logic [1:0] started_next;
+
+  // weight readers wait until the pass's activation fill has begun, since the
+  // link delivers every weight packet sent ahead of it first, and the mark is
+  // kept until the pass leaves because its bank can be freed while they read
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      started[i] = valid_q[i] & (started_q[i] | act_started[entry_q[i][ACT_BANK_BIT]]);
+    end
+  end
 
   always_comb begin
     pop = valid_q[0];
@@ -76,6 +89,7 @@ module pec_cluster_pass_queue
     if (push) begin
       valid_next = valid_next[0] ? 2'b11 : 2'b01;
     end
+    started_next = pop ? {1'b0, started[1]} : started;
   end
 
   always_ff @(posedge core_clk) begin
@@ -92,6 +106,7 @@ module pec_cluster_pass_queue
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       valid_q <= '0;
+      started_q <= '0;
       act_place_q <= '0;
       for (int p = 0; p < P; p++) begin
         lane_place_q[p] <= '0;
@@ -99,6 +114,7 @@ module pec_cluster_pass_queue
       end
     end else begin
       valid_q <= valid_next;
+      started_q <= started_next;
       act_place_q <= step(act_place_q, act_take, pop);
       for (int p = 0; p < P; p++) begin
         lane_place_q[p] <= step(lane_place_q[p], lane_take[p], pop);
@@ -107,18 +123,20 @@ module pec_cluster_pass_queue
     end
   end
 
+  // weight packets may enter while no pass here has begun its fill, so that a
+  // descriptor waiting for its fill never holds back the packets ahead of it
   always_ff @(posedge core_clk) begin
     if (!port_rst_n) begin
       ready_q <= 1'b0;
-      empty_q <= 1'b0;
+      weights_idle_q <= 1'b0;
     end else begin
       ready_q <= ~valid_next[1];
-      empty_q <= ~valid_next[0];
+      weights_idle_q <= started_next == '0;
     end
   end
 
   assign pass_ready = ready_q;
-  assign fill_wgt_ready = empty_q;
+  assign fill_wgt_ready = weights_idle_q;
 
   // each consumer sees the entry at its place
   logic act_index;
@@ -135,7 +153,7 @@ module pec_cluster_pass_queue
     logic pe_index;
 
     assign lane_index = lane_place_q[p][0];
-    assign lane_valid[p] = lane_place_q[p][1] ? 1'b0 : valid_q[lane_index];
+    assign lane_valid[p] = lane_place_q[p][1] ? 1'b0 : started_q[lane_index];
     assign lane_desc[LANE_DESC_W*p +: LANE_DESC_W] = entry_q[lane_index][LANE_DESC_W*p +: LANE_DESC_W];
     assign lane_log2s[3*p +: 3] = entry_q[lane_index][LOG2S_LSB +: 3];
 

@@ -106,11 +106,13 @@ module pec_cluster_tb;
   int        tokens = 2;
   int        fills_sent = 0;
   int        frees_seen = 0;
+  int        descs_taken = 0;
   bit        stop_traffic = 1'b0;
 
   PassData    passes[$];
   FillData    fills[$];
   WeightImage images[$];
+  WeightImage late_image;
   int         layer_log2s;
   int         layer_passes;
   int         layer_groups;
@@ -125,6 +127,16 @@ module pec_cluster_tb;
   longint     seen_products = 0;
   int         mac_trace[$];
   bit         tracing = 1'b0;
+
+  // the router registers fill_wgt_ready before its output gate
+  logic router_wgt_ready = 1'b0;
+
+  always @(posedge core_clk) begin
+    router_wgt_ready <= fill_wgt_ready;
+    if (core_rst_n && pass_valid && pass_ready) begin
+      descs_taken++;
+    end
+  end
 
   task automatic fail(string message);
     errors++;
@@ -360,29 +372,33 @@ module pec_cluster_tb;
     images.delete();
   endtask
 
+  task automatic send_fill(int f);
+    logic [63:0] header;
+    while (tokens == 0 && !stop_traffic) begin
+      @(negedge core_clk);
+    end
+    if (stop_traffic) begin
+      return;
+    end
+    repeat (fill_delay > 0 ? $urandom_range(fill_delay) : 0) begin
+      @(negedge core_clk);
+    end
+    if (junk_packets && $urandom_range(2) == 0) begin
+      send_junk();
+    end
+    tokens--;
+    header = {$urandom, $urandom};
+    header[6:0] = 7'(fills[f].base);
+    send_packet(KIND_ACT_FILL, header, fills[f].words);
+    fills_sent++;
+  endtask
+
   task automatic send_fills();
     foreach (fills[f]) begin
-      logic [63:0] header;
       if (stop_traffic) begin
         return;
       end
-      while (tokens == 0 && !stop_traffic) begin
-        @(negedge core_clk);
-      end
-      if (stop_traffic) begin
-        return;
-      end
-      repeat (fill_delay > 0 ? $urandom_range(fill_delay) : 0) begin
-        @(negedge core_clk);
-      end
-      if (junk_packets && $urandom_range(2) == 0) begin
-        send_junk();
-      end
-      tokens--;
-      header = {$urandom, $urandom};
-      header[6:0] = 7'(fills[f].base);
-      send_packet(KIND_ACT_FILL, header, fills[f].words);
-      fills_sent++;
+      send_fill(f);
     end
   endtask
 
@@ -416,6 +432,41 @@ module pec_cluster_tb;
     end
     @(negedge core_clk);
     pass_valid = 1'b0;
+  endtask
+
+  // a weight packet behind the router's gate, with an idle cycle after each
+  // flit if asked, and the bench stops once the header is held for good,
+  // since the fill behind it can then never arrive
+  task automatic send_late_weights(bit gaps);
+    logic [63:0] header;
+    int held;
+    held = 0;
+    while (!router_wgt_ready) begin
+      @(negedge core_clk);
+      held++;
+      if (held == 4000) begin
+        fail($sformatf("weight header held for %0d cycles with %0d of %0d fills sent", held, fills_sent, fills.size()));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+    header = {$urandom, $urandom};
+    header[8] = 1'(late_image.sram);
+    header[7:0] = 8'(late_image.base);
+    send_flit(KIND_WGT_FILL, late_image.words.size() == 0, header);
+    foreach (late_image.words[i]) begin
+      if (gaps) begin
+        idle_link();
+      end
+      send_flit(KIND_WGT_FILL, i == late_image.words.size() - 1, late_image.words[i]);
+    end
+    idle_link();
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) begin
+      @(negedge core_clk);
+    end
   endtask
 
   // monitors, all at the falling edge
@@ -472,6 +523,14 @@ module pec_cluster_tb;
     return 1'b0;
   endfunction
 
+  task automatic finish_layer();
+    while (drains_pending()) begin
+      @(negedge core_clk);
+    end
+    passes.delete();
+    fills.delete();
+  endtask
+
   // run the prepared layer to its last drain
   task automatic run_layer();
     if (overflow) begin
@@ -483,11 +542,7 @@ module pec_cluster_tb;
       send_passes();
       send_fills();
     join
-    while (drains_pending()) begin
-      @(negedge core_clk);
-    end
-    passes.delete();
-    fills.delete();
+    finish_layer();
   endtask
 
   task automatic reset_dut(int cycles);
@@ -763,6 +818,77 @@ module pec_cluster_tb;
     end
   endfunction
 
+  // every lane's list in SRAM 0 from word 0, as a stale version that is
+  // loaded first and a fresh one in late_image that differs in its values
+  function automatic void swap_layer(bit stale_first_pass);
+    ListData fresh[] = new[P];
+    ListData stale[] = new[P];
+    int      base[P];
+    new_layer(2, 1, 2);
+    weight_top[0] = 0;
+    late_image = new();
+    late_image.sram = 0;
+    late_image.base = 0;
+    for (int p = 0; p < P; p++) begin
+      fresh[p] = new();
+      stale[p] = new();
+      for (int k = 0; k < 20; k++) begin
+        for (int o = 0; o < 4; o++) begin
+          if ($urandom_range(1) == 0) begin
+            int v;
+            v = nonzero_value(-128, 127);
+            fresh[p].coordinate.push_back((k << 2) + o);
+            fresh[p].value.push_back(v);
+            stale[p].coordinate.push_back((k << 2) + o);
+            stale[p].value.push_back(v == -128 ? 127 : -v);
+          end
+        end
+      end
+      encode(fresh[p], 1'b0, 1'b0, 1'b0);
+      encode(stale[p], 1'b0, 1'b0, 1'b0);
+      base[p] = place_weights(0, stale[p]);
+      foreach (fresh[p].words[i]) begin
+        late_image.words.push_back(fresh[p].words[i]);
+      end
+    end
+    for (int n = 0; n < 2; n++) begin
+      PassData pass;
+      pass = new();
+      pass.act = new();
+      for (int k = 0; k < 20; k++) begin
+        pass.act.coordinate.push_back(k);
+        pass.act.value.push_back(nonzero_value(-128, 127));
+      end
+      encode(pass.act, 1'b0, 1'b0, 1'b0);
+      pass.act_base = 40 * n;
+      new_fill(pass);
+      pass.release_bank = 1'b1;
+      for (int p = 0; p < P; p++) begin
+        pass.weights[p] = (stale_first_pass && n == 0) ? stale[p] : fresh[p];
+        pass.sram[p] = 0;
+        pass.base[p] = base[p];
+      end
+      passes.push_back(pass);
+    end
+  endfunction
+
+  function automatic longint pass_products(PassData pass);
+    longint count;
+    bit     act_here[int];
+    count = 0;
+    foreach (pass.act.coordinate[a]) begin
+      act_here[pass.act.coordinate[a]] = 1'b1;
+    end
+    for (int p = 0; p < P; p++) begin
+      foreach (pass.weights[p].coordinate[w]) begin
+        if (act_here.exists(pass.weights[p].coordinate[w] >> layer_log2s)) begin
+          count++;
+        end
+      end
+    end
+    return count;
+  endfunction
+
   // throughput over the stretch of full passes
   task automatic report_rate(int least_full_rate);
     int best_window;
@@ -893,6 +1019,57 @@ module pec_cluster_tb;
         seen_products = 0;
         random_layer(2, 2, 2, 40, 30, 1'b0);
         run_layer();
+      end
+      "weights_queued": begin
+        // the weights wait behind a descriptor that waits for its fill
+        swap_layer(1'b0);
+        expect_layer();
+        load_weights();
+        fork
+          send_passes();
+          begin
+            wait (descs_taken == 1);
+            wait_cycles(8);
+            send_late_weights(1'b0);
+            send_fills();
+          end
+        join
+        finish_layer();
+      end
+      "weights_in_flight": begin
+        // the weight header passes the gate in the cycle of the first descriptor
+        swap_layer(1'b0);
+        expect_layer();
+        load_weights();
+        fork
+          send_passes();
+          begin
+            send_late_weights(1'b1);
+            send_fills();
+          end
+        join
+        finish_layer();
+      end
+      "weights_running": begin
+        // weights for the second pass, sent while the first reads the same words
+        swap_layer(1'b1);
+        expect_layer();
+        load_weights();
+        fork
+          send_passes();
+          begin
+            send_fill(0);
+            wait (mac_count != 0);
+            wait_cycles(1);
+            send_late_weights(1'b0);
+            if (seen_products != pass_products(passes[0])) begin
+              fail($sformatf("weights written after %0d of the first pass's %0d products",
+                             seen_products, pass_products(passes[0])));
+            end
+            send_fill(1);
+          end
+        join
+        finish_layer();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
