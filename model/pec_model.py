@@ -436,11 +436,18 @@ class Packet:
     kind: int
     header: int
     data: list = dataclasses.field(default_factory=list)
+    # bits 73:64 of each data flit, where they differ from the header's; the router routes by the header alone
+    data_routes: list = None
 
     def flits(self):
         words = [self.header] + list(self.data)
-        return [make_flit(word, self.dst_x, self.dst_y, self.dst_port, self.kind, index == len(words) - 1)
-                for index, word in enumerate(words)]
+        flits = [make_flit(word, self.dst_x, self.dst_y, self.dst_port, self.kind, index == len(words) - 1)
+                 for index, word in enumerate(words)]
+        if self.data_routes is not None:
+            for index, route_bits in enumerate(self.data_routes):
+                flit = flits[index + 1]
+                flits[index + 1] = (flit & ~(0x3FF << 64)) | (route_bits & 0x3FF) << 64
+        return flits
 
 
 def route(x, y, dst_x, dst_y, dst_port):

@@ -44,6 +44,8 @@ module pec_tile_tb;
   localparam logic [7:0] OP_SAME_CYCLE = 8'h17;
   localparam logic [7:0] OP_DONE_RACE = 8'h18;
   localparam logic [7:0] OP_EXPECT_IRQ = 8'h19;
+  localparam logic [7:0] OP_EXPECT_OUTSTANDING = 8'h1A;
+  localparam logic [7:0] OP_ROUND_ROBIN = 8'h1B;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h004;
@@ -476,6 +478,31 @@ module pec_tile_tb;
     end
   end
 
+  // round robin at header grant
+  bit round_robin [SIDES];
+  int grant_count [SIDES];
+  int last_grant [SIDES][SOURCE_SLOTS];
+  bit waited [SIDES][SOURCE_SLOTS][SOURCE_SLOTS];
+
+  initial begin
+    for (int side = 0; side < SIDES; side++) round_robin[side] = 1'b0;
+  end
+
+  // Another source that had packets due when this one was last granted, and still has, must have been granted since.
+  task automatic check_round_robin(input int side, input int source);
+    grant_count[side]++;
+    if (last_grant[side][source] > 0) begin
+      for (int other = 0; other < SOURCES; other++) begin
+        if (other != source && waited[side][source][other] && expect_queue[side][other].size() != 0
+            && last_grant[side][other] < last_grant[side][source]) begin
+          fail($sformatf("mesh_%s_out granted %s twice while %s waited", side_name(side), side_name(source), side_name(other)));
+        end
+      end
+    end
+    last_grant[side][source] = grant_count[side];
+    for (int other = 0; other < SOURCES; other++) waited[side][source][other] = expect_queue[side][other].size() != 0;
+  endtask
+
   task automatic check_flit(input int side, input logic [FLIT_W-1:0] flit);
     logic [76:0] entry;
     int source;
@@ -491,6 +518,7 @@ module pec_tile_tb;
         return;
       end
       owner[side] = source;
+      if (round_robin[side]) check_round_robin(side, source);
     end
     source = owner[side];
     if (expect_queue[side][source].size() == 0) begin
@@ -540,7 +568,9 @@ module pec_tile_tb;
         end else if (hold_chance[side] > 0 && chance(hold_chance[side])) begin
           hold_left[side] = hold_length[side];
         end
-        if (core_drive && hold_left[side] == 0 && credit_due[side].size() != 0 && credit_due[side][0] <= core_edge) begin
+        // a hold chance above 255 keeps every credit back until the next mesh_config
+        if (core_drive && hold_chance[side] <= 255 && hold_left[side] == 0 && credit_due[side].size() != 0
+            && credit_due[side][0] <= core_edge) begin
           void'(credit_due[side].pop_front());
           mesh_out_credit[side] <= 1'b1;
         end else begin
@@ -950,8 +980,9 @@ module pec_tile_tb;
           for (int each = 0; each < SIDES; each++) begin
             if (record[2:0] == 3'd7 || int'(record[2:0]) == each) begin
               credit_delay[each] = int'(record[15:8]);
-              hold_chance[each] = int'(record[23:16]);
+              hold_chance[each] = int'(record[23:16]) | (int'(record[32]) << 8);
               hold_length[each] = int'(record[31:24]);
+              hold_left[each] = 0;
             end
           end
         end
@@ -966,6 +997,20 @@ module pec_tile_tb;
         OP_NOTE: $display("step %0d at core edge %0d", record[31:0], core_edge);
         OP_SAME_CYCLE: same_cycle(record);
         OP_DONE_RACE: done_race(record);
+        OP_EXPECT_OUTSTANDING: begin
+          for (int each = 0; each < SIDES; each++) begin
+            if (record[8 + each] && outstanding[each] != int'(record[7:0])) begin
+              fail($sformatf("mesh_%s_out has %0d flits without a credit back, expected %0d", side_name(each), outstanding[each], record[7:0]));
+            end
+          end
+        end
+        OP_ROUND_ROBIN: begin
+          for (int each = 0; each < SIDES; each++) begin
+            round_robin[each] = record[each];
+            grant_count[each] = 0;
+            for (int source = 0; source < SOURCE_SLOTS; source++) last_grant[each][source] = 0;
+          end
+        end
         OP_EXPECT_IRQ: begin
           @(posedge cfg_clk);
           if (irq != record[0]) fail($sformatf("irq is %0d, expected %0d", irq, record[0]));

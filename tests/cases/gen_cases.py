@@ -36,12 +36,16 @@ OP_NOTE = 0x16
 OP_SAME_CYCLE = 0x17
 OP_DONE_RACE = 0x18
 OP_EXPECT_IRQ = 0x19
+OP_EXPECT_OUTSTANDING = 0x1A
+OP_ROUND_ROBIN = 0x1B
 
 SIDE_INDEX = {"n": 0, "e": 1, "s": 2, "w": 3, "gb": 4}
 EXIT_NONE = 4
+MESH_CREDITS = 8
 FLAG_STREAM = 1
 FLAG_PROBE = 2
 ALL_SIDES = 7
+HOLD_ALL = 256
 
 
 class Script:
@@ -94,8 +98,9 @@ class Script:
     def wait(self, cycles):
         self.add(OP_WAIT, cycles, cycles)
 
-    def mesh(self, side, flit, exit, flags=0, gap=0):
-        self.add(OP_MESH, flit | SIDE_INDEX[side] << 76 | exit << 80 | flags << 84 | gap << 88, 3 + gap)
+    def mesh(self, side, flit, exit, flags=0, gap=0, dropped=False):
+        """One flit on a mesh input after gap idle cycles. A dropped flit is cut by a reset before its gap ends."""
+        self.add(OP_MESH, flit | SIDE_INDEX[side] << 76 | exit << 80 | flags << 84 | gap << 88, 3 if dropped else 3 + gap)
 
     def expect(self, source, flit, exit, flags=0):
         self.add(OP_EXPECT, flit | SIDE_INDEX[source] << 76 | exit << 80 | flags << 84)
@@ -104,7 +109,13 @@ class Script:
         self.add(OP_MESH_SYNC, timeout, 64)
 
     def mesh_config(self, side=ALL_SIDES, delay=1, hold_chance=0, hold_length=0):
-        self.add(OP_MESH_CONFIG, side | delay << 8 | hold_chance << 16 | hold_length << 24)
+        """Credit return on the mesh outputs: hold_chance is out of 256, and HOLD_ALL keeps every credit back."""
+        self.add(OP_MESH_CONFIG, side | delay << 8 | (hold_chance & 0xFF) << 16 | hold_length << 24 | (hold_chance >> 8) << 32)
+
+    def expect_outstanding(self, count, sides=model.SIDES):
+        """Flits sent on each named mesh output whose credits are still held back."""
+        mask = sum(1 << SIDE_INDEX[side] for side in sides)
+        self.add(OP_EXPECT_OUTSTANDING, count | mask << 8)
 
     def fabric_config(self, idle_chance=0, stall_chance=0, stall_length=0):
         """Chances are out of 256; a stall chance of 256 holds fab_out_ready low."""
@@ -130,6 +141,10 @@ class Script:
 
     def done_race(self, offset=0, measure=False):
         self.add(OP_DONE_RACE, (offset & 0xFFFFFFFF) | int(measure) << 32, 400)
+
+    def round_robin(self, sides=()):
+        """Check that the named mesh outputs serve competing sources in turn."""
+        self.add(OP_ROUND_ROBIN, sum(1 << SIDE_INDEX[side] for side in sides))
 
     def expect_irq(self, level):
         self.add(OP_EXPECT_IRQ, int(level), 4)
@@ -293,7 +308,9 @@ def workload(pes):
     reduction = (list_words * model.ENTRIES_PER_WORD // 4) // 5 * 5
     act_words = reduction // model.ENTRIES_PER_WORD
     rng = case.rng
-    layer = model.Layer(log2s=4, passes=1, groups=16, act_base=0, act_words=act_words, scale=1, shift=11, zero=0,
+    # as many single-pass groups as the buffer holds lists for, so that no fill reads a list twice
+    groups = model.BUFFER_WORDS // (model.CLUSTERS * act_words)
+    layer = model.Layer(log2s=4, passes=1, groups=groups, act_base=0, act_words=act_words, scale=1, shift=11, zero=0,
                         weight_lists=dense_weight_lists(pes, list_words))
     script.note(1)
     for cluster in range(model.CLUSTERS):
@@ -332,6 +349,39 @@ def dense32(pes):
         case.place_lists(layer, acts, weights)
         case.script.fabric_sync(64)
         case.run_layer(layer)
+
+    # even PEs put every product into psum bank 0 and issue one a cycle, so their weight queues back up while the odd
+    # PEs on the other SRAM run at two a cycle
+    case.script.note(3)
+    reduction = 100
+    list_words = 4 * reduction // model.ENTRIES_PER_WORD
+    layer = model.Layer(log2s=2, passes=1, groups=2, act_base=200, act_words=reduction // model.ENTRIES_PER_WORD, scale=1, shift=9,
+                        zero=0, weight_lists=dense_weight_lists(pes, list_words))
+    acts = [[model.encode_list([(k, nonzero(rng)) for k in range(reduction)]) for _ in range(model.CLUSTERS)] for _ in range(2)]
+    weights = [[[model.encode_list([(k * 4 + slot, nonzero(rng)) for k in range(reduction) for slot in ((0, 2) if pe % 2 == 0 else range(4))])]
+                for pe in range(pes)] for _ in range(model.CLUSTERS)]
+    case.place_lists(layer, acts, weights)
+    case.script.fabric_sync(64)
+    case.run_layer(layer)
+
+    # five weights for each activation, in slots that alternate the psum banks, so that every other cycle pairs the
+    # last weight of one activation with the first of the next: every PE must still issue two products a cycle. Ten
+    # passes of 25-word lists fill the buffer and keep the rate past the second 1024-cycle window. An even count of
+    # activations ends each pass on bank 1, so no pass boundary holds a bank conflict.
+    case.script.note(4)
+    act_words = 25
+    reduction = act_words * model.ENTRIES_PER_WORD - 1
+    groups = model.BUFFER_WORDS // (model.CLUSTERS * act_words)
+    list_words = 5 * reduction // model.ENTRIES_PER_WORD
+    layer = model.Layer(log2s=3, passes=1, groups=groups, act_base=0, act_words=act_words, scale=1, shift=10, zero=0,
+                        weight_lists=dense_weight_lists(pes, list_words))
+    acts = [[model.encode_list([(k, nonzero(rng)) for k in range(reduction)]) for _ in range(model.CLUSTERS)] for _ in range(groups)]
+    weights = [[[model.encode_list([(k * 8 + slot + k % 2, nonzero(rng)) for k in range(reduction) for slot in range(5)])]
+                for _ in range(pes)] for _ in range(model.CLUSTERS)]
+    case.place_lists(layer, acts, weights)
+    case.script.fabric_sync(64)
+    case.run_layer(layer)
+    case.script.axi_read(model.REG_PERF, 8 * pes * 1024, 0xFFFF)
     return case
 
 
@@ -475,6 +525,37 @@ def sparse(pes):
         case.place_lists(layer, acts, weights)
         case.script.fabric_sync(64)
         results.append(case.run_layer(layer))
+
+    # ACT.WORDS of 0: every activation list is empty, and every output is the zero point. The layer before leaves full
+    # words without end-of-list at the start of both activation banks, which the empty lists must not read.
+    case.script.note(len(setups) + 1)
+    lists = [model.WeightList((pe // 2) * 32, 16, pe % 2) for pe in range(pes)]
+    layer = model.Layer(log2s=3, passes=2, groups=1, act_base=512, act_words=8, scale=1, shift=6, zero=0, weight_lists=lists)
+    acts = [[model.encode_list([(k, nonzero(rng)) for k in range(40)]) for _ in range(model.CLUSTERS)] for _ in range(2)]
+    weights = [[[model.encode_list(sorted((w, nonzero(rng)) for w in rng.sample(range(320), 30))) for _ in range(2)]
+                for _ in range(pes)] for _ in range(model.CLUSTERS)]
+    case.place_lists(layer, acts, weights)
+    case.script.fabric_sync(64)
+    case.run_layer(layer)
+    layer = model.Layer(log2s=3, passes=2, groups=2, act_base=0, act_words=0, scale=3, shift=2, zero=-7, weight_lists=lists)
+    weights = [[[model.encode_list(sorted((w, nonzero(rng)) for w in rng.sample(range(200), 30))) for _ in range(2)]
+                for _ in range(pes)] for _ in range(model.CLUSTERS)]
+    case.place_lists(layer, [], weights)
+    case.script.fabric_sync(64)
+    empty = case.run_layer(layer)
+    assert all(value == -7 for group in empty.groups for value in group.outputs)
+
+    # weights far apart, whose value-0 entries for long runs land on activations: they are no products
+    case.script.note(len(setups) + 2)
+    lists = [model.WeightList((pe // 2) * 8, 8, pe % 2) for pe in range(pes)]
+    layer = model.Layer(log2s=0, passes=1, groups=1, act_base=700, act_words=24, scale=1, shift=3, zero=0, weight_lists=lists)
+    acts = [[model.encode_list([(k, nonzero(rng)) for k in range(120)]) for _ in range(model.CLUSTERS)]]
+    weights = [[[model.encode_list(sorted((w, nonzero(rng)) for w in rng.sample(range(120), 6)))] for _ in range(pes)]
+               for _ in range(model.CLUSTERS)]
+    case.place_lists(layer, acts, weights)
+    case.script.fabric_sync(64)
+    sparse_weights = case.run_layer(layer)
+    case.script.axi_read(model.REG_PERF, sparse_weights.products, 0xFFFF)
     entries = [entry for result in results for word in result.words for entry in model.unpack_word(word)[0]]
     assert (0, model.RUN_LIMIT) in entries and any(run for value, run in entries if value)
     return case
@@ -535,7 +616,9 @@ def requant(pes):
         words = [[[model.encode_list(pairs) for pairs in per_pass] for per_pass in per_pe] for per_pe in weights]
         case.place_lists(layer, [], words)
         case.script.fabric_sync(32)
-        case.run_layer(layer)
+        result = case.run_layer(layer)
+        # a layer this short fits in one window, so the peak is its whole product count
+        case.script.axi_read(model.REG_PERF, result.products, 0xFFFF)
     return case
 
 
@@ -699,7 +782,103 @@ def core_reset(pes):
     case.place_lists(layer, acts, weights)
     script.fabric_sync()
     case.run_layer(layer, write_registers=False)
+
+    script.note(4)
+    reset_with_open_mesh_outputs(case)
+    script.note(5)
+    reset_with_open_cluster_outputs(case)
+    script.note(6)
+    reset_during_send(case)
     return case
+
+
+ACROSS = (("w", "e", (3, 1)), ("e", "w", (0, 1)), ("n", "s", (1, 3)), ("s", "n", (1, 0)))
+STALLED_GAP = 5000
+
+
+def open_packet(case, source, packet, exit):
+    """Every flit of a packet but the last, which waits far longer than the reset that follows, so the packet is
+    still open at its output when the reset comes."""
+    flits = packet.flits()
+    for flit in flits[:-1]:
+        case.script.mesh(source, flit, exit)
+    case.script.mesh(source, flits[-1], exit, gap=STALLED_GAP, dropped=True)
+
+
+def core_reset_pulse(case, first_words):
+    """A core_clk reset with a buffer write ready for the first edge after it."""
+    case.script.core_reset(True)
+    case.script.core_reset(False)
+    case.tile.core_reset()
+    case.load_buffer(first_words[0], first_words[1])
+
+
+def reset_with_open_mesh_outputs(case):
+    """Each mesh output is owned by a packet whose input has gone quiet, with four flits whose credits the neighbour
+    holds back, when the reset comes. After it every output must send a new packet and hold exactly 8 credits."""
+    script = case.script
+    rng = case.rng
+    script.mesh_config(hold_chance=HOLD_ALL)
+    for side, exit, destination in ACROSS:
+        packet = model.Packet(*destination, 0, model.KIND_OUTPUT, rng.getrandbits(64), [rng.getrandbits(64) for _ in range(4)])
+        open_packet(case, side, packet, SIDE_INDEX[exit])
+    script.wait(100)
+    script.expect_outstanding(4)
+    core_reset_pulse(case, (20, [rng.getrandbits(64) for _ in range(2)]))
+    for side, exit, destination in ACROSS:
+        packet = model.Packet(*destination, 0, model.KIND_OUTPUT, rng.getrandbits(64), [rng.getrandbits(64) for _ in range(12)])
+        for flit in packet.flits():
+            script.mesh(side, flit, SIDE_INDEX[exit])
+    script.wait(100)
+    script.expect_outstanding(MESH_CREDITS)
+    script.mesh_config(delay=1)
+    script.mesh_sync()
+    script.fabric_sync()
+
+
+def reset_with_open_cluster_outputs(case):
+    """Weight fills from the four mesh inputs hold the four cluster outputs open through a reset. A layer whose lists
+    are written after it must then run as usual."""
+    script = case.script
+    rng = case.rng
+    for cluster, (side, _, _) in enumerate(ACROSS):
+        packet = model.weight_packet(case.tile.x, case.tile.y, cluster, cluster % 2, 200, [rng.getrandbits(64) for _ in range(3)])
+        open_packet(case, side, packet, EXIT_NONE)
+    script.wait(100)
+    core_reset_pulse(case, (40, [rng.getrandbits(64) for _ in range(2)]))
+    layer = small_layer(case, act_base=300, groups=2)
+    script.fabric_sync()
+    case.run_layer(layer)
+
+
+def reset_during_send(case):
+    """A long fabric packet streams east and a mesh packet holds the buffer output open when the reset comes."""
+    script = case.script
+    rng = case.rng
+    x, y = case.tile.x, case.tile.y
+    long = model.Packet(x + 1, y, 0, model.KIND_OUTPUT, 0x6000_0000 | rng.getrandbits(16), [rng.getrandbits(64) for _ in range(510)])
+    for flit in long.flits():
+        script.expect("gb", flit, SIDE_INDEX["e"])
+    script.fabric(model.send_command(long))
+    open_packet(case, "w", model.Packet(x, y, model.PORT_BUFFER, model.KIND_OUTPUT, 600, [rng.getrandbits(64) for _ in range(3)]),
+                EXIT_NONE)
+    script.wait(200)
+    core_reset_pulse(case, (600, [rng.getrandbits(64) for _ in range(8)]))
+    short = model.Packet(x + 1, y, 0, model.KIND_OUTPUT, 0x7000_0000 | rng.getrandbits(16), [rng.getrandbits(64) for _ in range(4)])
+    for flit in short.flits():
+        script.expect("gb", flit, SIDE_INDEX["e"])
+    script.fabric(model.send_command(short))
+    for side, address in (("w", 700), ("e", 720)):
+        packet = model.Packet(x, y, model.PORT_BUFFER, model.KIND_OUTPUT, address, [rng.getrandbits(64) for _ in range(10)])
+        for flit in packet.flits():
+            script.mesh(side, flit, EXIT_NONE)
+        case.tile.receive(packet)
+    script.mesh_sync()
+    script.fabric_sync()
+    case.read_buffer(600, 4)
+    case.read_buffer(700, 5)
+    case.read_buffer(720, 5)
+    script.out_sync()
 
 
 def cfg_reset(pes):
@@ -1068,6 +1247,22 @@ class Traffic:
             self.send(source, self.packet(source, (x, y), self.rng.randint(1, 6)))
         self.script.mesh_sync()
 
+    def turns(self, packets=5):
+        """Back-to-back packets from every input that may use an output, one output at a time."""
+        x, y = self.case.tile.x, self.case.tile.y
+        for exit in model.SIDES:
+            if not model.neighbour(x, y, exit):
+                continue
+            step_x, step_y = model.SIDE_STEP[exit]
+            destination = (x + step_x, y + step_y)
+            sources = [source for source in self.inputs + ["gb"] if LEGAL[source](x, y, *destination) and source != exit]
+            self.script.round_robin([exit])
+            for _ in range(packets):
+                for source in sources:
+                    self.send(source, self.packet(source, destination, self.rng.randint(2, 12)))
+            self.script.mesh_sync()
+        self.script.round_robin()
+
     def random(self, count, gap_chance=0.2):
         for _ in range(count):
             source = self.rng.choice(self.inputs + ["gb"])
@@ -1075,7 +1270,12 @@ class Traffic:
             local_port = None
             if destination == (self.case.tile.x, self.case.tile.y) and self.rng.random() < 0.2:
                 local_port = self.rng.randrange(4)
-            self.send(source, self.packet(source, destination, self.rng.randint(0, 10), local_port), gap_chance=gap_chance)
+            packet = self.packet(source, destination, self.rng.randint(0, 10), local_port)
+            # data flits whose own routing fields point elsewhere must still follow their header
+            exit = model.route(self.case.tile.x, self.case.tile.y, packet.dst_x, packet.dst_y, packet.dst_port)
+            if source != "gb" and not exit.startswith("c") and self.rng.random() < 0.3:
+                packet.data_routes = [self.rng.getrandbits(10) for _ in packet.data]
+            self.send(source, packet, gap_chance=gap_chance)
         self.script.mesh_sync(40000)
 
 
@@ -1090,13 +1290,29 @@ def mesh_position(case, weights_by_mesh):
     traffic.streams()
     script.mesh_config(delay=2, hold_chance=24, hold_length=10)
     traffic.converge()
+    traffic.turns()
     traffic.random(90)
     script.mesh_config(delay=1)
+    buffer_contention(case, traffic)
     if weights_by_mesh:
         mesh_layer(case, traffic)
     for start in range(0, model.BUFFER_WORDS, 256):
         case.read_buffer(start, 128)
     script.out_sync(40000)
+
+
+def buffer_contention(case, traffic):
+    """Mesh packets for the buffer while a fabric write streams into the same banks, so that mesh writes wait behind
+    fabric writes and queue up. The two regions are apart, and the whole buffer is read back later."""
+    rng = case.rng
+    x, y = case.tile.x, case.tile.y
+    for index, source in enumerate(traffic.inputs[:3]):
+        packet = model.Packet(x, y, model.PORT_BUFFER + index, model.KIND_OUTPUT, 30 + 97 * index,
+                              [rng.getrandbits(64) for _ in range(64 + 7 * index)])
+        traffic.send(source, packet)
+    case.load_buffer(512, [rng.getrandbits(64) for _ in range(480)])
+    case.script.mesh_sync()
+    case.script.fabric_sync()
 
 
 def mesh_layer(case, traffic):

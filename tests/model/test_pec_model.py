@@ -193,6 +193,14 @@ def test_flit_layout():
     assert model.flit_fields(flit) == {"data": 0x1234, "dst_x": 3, "dst_y": 2, "dst_port": 5, "kind": 1, "last": True}
 
 
+def test_data_flits_carry_their_own_routing_fields():
+    packet = model.Packet(2, 1, 0, model.KIND_OUTPUT, 0xA, [1, 2], data_routes=[0x3FF, 0])
+    header, middle, last = (model.flit_fields(flit) for flit in packet.flits())
+    assert (header["dst_x"], header["dst_y"], header["kind"], header["last"]) == (2, 1, model.KIND_OUTPUT, False)
+    assert (middle["data"], middle["dst_x"], middle["dst_port"], middle["kind"], middle["last"]) == (1, 3, 7, 7, False)
+    assert (last["data"], last["dst_x"], last["kind"], last["last"]) == (2, 0, 0, True)
+
+
 def test_streams_whole_packets_in_order():
     first = model.Packet(2, 1, 0, 2, 0xA, [1, 2])
     second = model.Packet(2, 1, 0, 2, 0xB, [3])
