@@ -102,7 +102,7 @@ Tile ports
      -
      - scan chains. Chains 8c to 8c+7 belong to cluster c, 32 to 39 to the router, 40 to 42 are the top's ``core_clk`` chains and 43 its ``cfg_clk`` chain
 
-A flit or credit is transferred in each cycle in which its valid or credit pin is high at the rising edge of ``core_clk``. A fabric word is transferred in each cycle in which valid and ready are both high. ``fab_in_ready`` does not depend on ``fab_in_valid`` in the same cycle, and ``fab_out_valid`` does not depend on ``fab_out_ready``. Once asserted, ``fab_out_valid`` stays high and ``fab_out_data`` stays stable until the word is taken.
+A flit or credit is transferred in each cycle in which its valid or credit pin is high at the rising edge of ``core_clk``. ``mesh_*_out_data`` reads 0 from reset until the first flit, and then holds the last flit while valid is low. A fabric word is transferred in each cycle in which valid and ready are both high. ``fab_in_ready`` does not depend on ``fab_in_valid`` in the same cycle, and ``fab_out_valid`` does not depend on ``fab_out_ready``. Once asserted, ``fab_out_valid`` stays high and ``fab_out_data`` stays stable until the word is taken.
 
 Port timing
 ^^^^^^^^^^^
