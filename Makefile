@@ -16,17 +16,28 @@ include scripts/checks.mk
 test ci:
 	bash scripts/ci.sh
 
-# every level from a clean checkout through sign-off
+# every level from a clean checkout through sign-off: the partitions first, since the top
+# is synthesized and laid out against their routed views
 signoff:
 	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml || exit 1; \
+	  $(MAKE) --no-print-directory synth LEVEL=$$level && \
+	  $(MAKE) --no-print-directory layout LEVEL=$$level || exit 1; \
 	done
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run -j 8 signoff/$$level.toml || status=1; \
+	done; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory check-own LEVEL=$$level || status=1; \
+	done; \
+	exit $$status
 
 help:
 	@echo "make test                     the landing checks"
 	@echo "make synth LEVEL=name         synthesis of one level"
 	@echo "make place LEVEL=name         floorplan through detailed placement"
 	@echo "make ci-place LEVEL=name      floorplan through global placement"
+	@echo "make layout LEVEL=name        through routing, GDS and, for a partition, its views"
 	@echo "make eq LEVEL=name            equivalence of the placed netlist with the RTL"
 	@echo "make check-floorplan LEVEL=   floorplan and scan targets"
 	@echo "make picture LEVEL=name        layout picture of the last stage"

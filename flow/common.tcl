@@ -12,12 +12,27 @@ foreach lef $::env(BLOCK_LEFS) {
   read_lef $lef
 }
 
-# slow corner only: placement is judged at SS
-foreach lib $::env(SLOW_LIBS) {
-  read_liberty $lib
+# placement is judged at SS alone, the tree and routing at SS and FF, and each view at its own corner
+set corners {slow}
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+  set corners $::env(CORNERS)
 }
-foreach lib $::env(BLOCK_LIBS) {
-  read_liberty $lib
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set kit_libs $::env([string toupper $corner]_LIBS)
+  set block_libs $::env(BLOCK_LIBS)
+  if {$corner ne "slow"} {
+    set block_libs $::env(BLOCK_[string toupper $corner]_LIBS)
+  }
+  foreach lib [concat $kit_libs $block_libs] {
+    if {[llength $corners] > 1} {
+      read_liberty -corner $corner $lib
+    } else {
+      read_liberty $lib
+    }
+  }
 }
 
 source $flow_dir/$level.cfg.tcl
@@ -113,6 +128,7 @@ proc create_keepout {x1 y1 x2 y2 density} {
 
 # reads the SDC and counts the lines that the timer says matched nothing
 proc read_constraints {report} {
+  global flow_dir
   with_output_to_variable messages {
     read_sdc $::env(FLOW_SDC)
   }

@@ -11,8 +11,12 @@ FLOW_SDC ?= constraints/$(LEVEL).flow.sdc
 # kit views, used in place
 KIT_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 CELL_LEFS ?= $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-SLOW_LIBS ?= $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
-  $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+# the kit also holds a later release of one FF library, and every corner stays on the first
+kit_libs = $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+  $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))))
+SLOW_LIBS ?= $(call kit_libs,SS)
+TYPICAL_LIBS ?= $(call kit_libs,TT)
+FAST_LIBS ?= $(call kit_libs,FF)
 SRAM_LEFS ?= $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 SRAM_LIBS ?= $(if $(VIEW_LIBS),$(VIEW_LIBS),$(KIT_LIB_DIR)/fakeram_256x64.lib $(KIT_LIB_DIR)/fakeram7_128x64.lib)
 
@@ -21,11 +25,14 @@ PARTITIONS = pec_cluster pec_router
 ifeq ($(LEVEL),pec_tile)
 PARTITION_LEFS = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part).lef)
 PARTITION_LIBS = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part).lib)
-else
-LEVEL_VIEWS = --output $(LEVEL_DIR)/$(LEVEL).lef --output $(LEVEL_DIR)/$(LEVEL).lib
+PARTITION_TYPICAL_LIBS = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part)_typical.lib)
+PARTITION_FAST_LIBS = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part)_fast.lib)
+PARTITION_GDS = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final.gds)
 endif
 BLOCK_LEFS = $(SRAM_LEFS) $(PARTITION_LEFS)
 BLOCK_LIBS = $(SRAM_LIBS) $(PARTITION_LIBS)
+BLOCK_TYPICAL_LIBS = $(SRAM_LIBS) $(PARTITION_TYPICAL_LIBS)
+BLOCK_FAST_LIBS = $(SRAM_LIBS) $(PARTITION_FAST_LIBS)
 
 # each stage hashes the scripts that it sources
 LEVEL_SCRIPTS = flow/common.tcl flow/$(LEVEL).cfg.tcl
@@ -45,21 +52,26 @@ STAGE_ENV = \
   --env "CELL_LEFS=$(strip $(CELL_LEFS))" \
   --env "BLOCK_LEFS=$(strip $(BLOCK_LEFS))" \
   --env "SLOW_LIBS=$(strip $(SLOW_LIBS))" \
-  --env "BLOCK_LIBS=$(strip $(BLOCK_LIBS))"
+  --env "TYPICAL_LIBS=$(strip $(TYPICAL_LIBS))" \
+  --env "FAST_LIBS=$(strip $(FAST_LIBS))" \
+  --env "BLOCK_LIBS=$(strip $(BLOCK_LIBS))" \
+  --env "BLOCK_TYPICAL_LIBS=$(strip $(BLOCK_TYPICAL_LIBS))" \
+  --env "BLOCK_FAST_LIBS=$(strip $(BLOCK_FAST_LIBS))"
 
 STAGE = $(PYTHON) flow/stage.py --dir $(LEVEL_DIR) $(STAGE_ENV) \
   $(addprefix --input ,$(sort $(FLOW_SDC) $(wildcard constraints/$(LEVEL)*.sdc)) \
-  $(SRAM_LIBS) $(PARTITION_LEFS) $(PARTITION_LIBS))
+  $(SRAM_LIBS) $(PARTITION_LEFS) $(PARTITION_LIBS) $(PARTITION_TYPICAL_LIBS) $(PARTITION_FAST_LIBS))
 
 .PHONY: floorplan place-global place-detail place ci-place check-floorplan check-floorplan-bad \
-  picture partition-views flow-pnr
+  picture picture-routed partition-views flow-pnr
 
 flow-pnr:
 	@test -n "$(PNR)" || { echo "PNR names the place-and-route command; tools/tools.mk sets it"; exit 1; }
 
+# the tile places its partitions by their routed views
 partition-views: flow-pnr
 ifeq ($(LEVEL),pec_tile)
-	$(foreach part,$(PARTITIONS),$(MAKE) -f $(firstword $(MAKEFILE_LIST)) place-detail LEVEL=$(part) \
+	$(foreach part,$(PARTITIONS),$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout LEVEL=$(part) \
 	  LEVEL_DIR=$(BUILD)/$(part) NETLIST=$(BUILD)/$(part)/synth/synth.v FLOW_SDC=constraints/$(part).flow.sdc &&) true
 endif
 
@@ -75,7 +87,7 @@ place-global: floorplan
 
 place-detail: place-global
 	$(STAGE) --name place_detail $(addprefix --input ,$(DETAIL_SCRIPTS) $(LEVEL_DIR)/place_global.odb) \
-	  --output $(LEVEL_DIR)/place_detail.odb --output $(LEVEL_DIR)/place_detail.def $(LEVEL_VIEWS) \
+	  --output $(LEVEL_DIR)/place_detail.odb --output $(LEVEL_DIR)/place_detail.def \
 	  -- $(PNR) flow/place_detail.tcl
 
 place: place-detail
@@ -108,9 +120,83 @@ check-floorplan-bad:
 	@grep -q "FAIL keep-out" $(BUILD)/check_floorplan_bad.txt
 	@echo "check-floorplan-bad: rejected as expected"
 
+# clock tree, routing and the final database, repaired and timed at SS and FF
+TIMING_CORNERS = slow fast
+TREE_SCRIPTS = $(LEVEL_SCRIPTS) flow/clock_tree.tcl flow/clocks.tcl flow/reports.tcl
+GLOBAL_ROUTE_SCRIPTS = $(LEVEL_SCRIPTS) flow/route_global.tcl flow/reports.tcl
+DETAIL_ROUTE_SCRIPTS = $(LEVEL_SCRIPTS) flow/route_detail.tcl
+FINAL_SCRIPTS = $(LEVEL_SCRIPTS) flow/final.tcl flow/reports.tcl
+VIEW_SCRIPTS = $(LEVEL_SCRIPTS) flow/block_views.tcl
+
+.PHONY: clock-tree route-global route-detail final gds block-views layout
+
+clock-tree: place-detail
+	$(STAGE) --name clock_tree --env "CORNERS=$(TIMING_CORNERS)" \
+	  $(addprefix --input ,$(TREE_SCRIPTS) $(LEVEL_DIR)/place_detail.odb) \
+	  --output $(LEVEL_DIR)/clock_tree.odb --output $(LEVEL_DIR)/clock_tree.def \
+	  -- $(PNR) flow/clock_tree.tcl
+
+route-global: clock-tree
+	$(STAGE) --name route_global --env "CORNERS=$(TIMING_CORNERS)" \
+	  $(addprefix --input ,$(GLOBAL_ROUTE_SCRIPTS) $(LEVEL_DIR)/clock_tree.odb) \
+	  --output $(LEVEL_DIR)/route_global.odb --output $(LEVEL_DIR)/route_global.def \
+	  -- $(PNR) flow/route_global.tcl
+
+route-detail: route-global
+	$(STAGE) --name route_detail --env "CORNERS=$(TIMING_CORNERS)" \
+	  $(addprefix --input ,$(DETAIL_ROUTE_SCRIPTS) $(LEVEL_DIR)/route_global.odb) \
+	  --output $(LEVEL_DIR)/route_detail.odb --output $(LEVEL_DIR)/route_detail.def \
+	  -- $(PNR) flow/route_detail.tcl
+
+# sign-off takes the DEF, the netlist and the parasitics of this stage
+final: route-detail
+	$(STAGE) --name final --env "CORNERS=$(TIMING_CORNERS)" \
+	  $(addprefix --input ,$(FINAL_SCRIPTS) $(LEVEL_DIR)/route_detail.odb) \
+	  --output $(LEVEL_DIR)/final.odb --output $(LEVEL_DIR)/final.def \
+	  --output $(LEVEL_DIR)/final.v --output $(LEVEL_DIR)/final.spef \
+	  -- $(PNR) flow/final.tcl
+
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: final
+	$(STAGE) --name gds \
+	  $(addprefix --input ,flow/gds_merge.py $(LEVEL_DIR)/final.def $(PARTITION_GDS)) \
+	  --env DESIGN=$(LEVEL) --env DEF_FILE=$(LEVEL_DIR)/final.def \
+	  --env TECH_FILE=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --env "LEF_FILES=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(strip $(CELL_LEFS) $(BLOCK_LEFS))" \
+	  --env "CELL_GDS=$(strip $(CELL_GDS))" --env "BLOCK_GDS=$(strip $(PARTITION_GDS))" \
+	  --env OUT_FILE=$(LEVEL_DIR)/final.gds --env "ALLOW_EMPTY=fakeram.*" \
+	  --output $(LEVEL_DIR)/final.gds \
+	  -- klayout -zz -r flow/gds_merge.py
+
+# a partition's views for the top, each corner in a session of its own
+block-views: final
+ifneq ($(LEVEL),pec_tile)
+	$(STAGE) --name views_slow --env CORNERS=slow \
+	  $(addprefix --input ,$(VIEW_SCRIPTS) $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.spef) \
+	  --output $(LEVEL_DIR)/$(LEVEL).lib --output $(LEVEL_DIR)/$(LEVEL).lef \
+	  -- $(PNR) flow/block_views.tcl
+	$(STAGE) --name views_typical --env CORNERS=typical \
+	  $(addprefix --input ,$(VIEW_SCRIPTS) $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.spef) \
+	  --output $(LEVEL_DIR)/$(LEVEL)_typical.lib \
+	  -- $(PNR) flow/block_views.tcl
+	$(STAGE) --name views_fast --env CORNERS=fast \
+	  $(addprefix --input ,$(VIEW_SCRIPTS) $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.spef) \
+	  --output $(LEVEL_DIR)/$(LEVEL)_fast.lib \
+	  -- $(PNR) flow/block_views.tcl
+endif
+
+layout: gds block-views
+
 PICTURE ?= runs/$(LEVEL)_placed.png
+ROUTED_PICTURE ?= runs/$(LEVEL)_routed.png
+PICTURE_ENV = QT_QPA_PLATFORM=offscreen LEVEL_DIR=$(LEVEL_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+  CELL_LEFS="$(strip $(CELL_LEFS))" BLOCK_LEFS="$(strip $(BLOCK_LEFS))"
 
 picture: place-detail
-	QT_QPA_PLATFORM=offscreen LEVEL_DIR=$(LEVEL_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  CELL_LEFS="$(strip $(CELL_LEFS))" BLOCK_LEFS="$(strip $(BLOCK_LEFS))" \
-	  PICTURE=$(PICTURE) $(OPENROAD) flow/picture.tcl
+	$(PICTURE_ENV) PICTURE_DEF=$(LEVEL_DIR)/place_detail.def PICTURE_ROUTES=0 PICTURE=$(PICTURE) \
+	  $(OPENROAD) flow/picture.tcl
+
+picture-routed: final
+	$(PICTURE_ENV) PICTURE_DEF=$(LEVEL_DIR)/final.def PICTURE_ROUTES=1 PICTURE=$(ROUTED_PICTURE) \
+	  $(OPENROAD) flow/picture.tcl

@@ -21,5 +21,6 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # partition supply pins on M6, joined by the M7 straps above them
-define_pdn_grid -name partitions -voltage_domains CORE -macro -default -halo {0 0 0 0}
+define_pdn_grid -name partitions -voltage_domains CORE -macro -default \
+  -halo [lrepeat 4 $partition_grid_halo]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078

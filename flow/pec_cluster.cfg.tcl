@@ -38,6 +38,7 @@ set min_signal_layer M2
 set min_clock_layer M4
 set max_signal_layer M6
 set place_density 0.62
+set place_global_options {}
 
 # spare cells
 set spare_clock core_clk
@@ -46,3 +47,26 @@ set spare_reach 25.0
 set spare_fields {
   {*switch* 0.5}
 }
+
+# clock tree
+set macro_clock_pin clk
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_leaf_buffer BUFx4_ASAP7_75t_L
+set clock_max_skew 30
+set clock_balance {}
+
+# repair after the tree and after global routing
+set setup_margin 10
+set hold_margin 20
+
+# routing
+set route_adjustments {M2-M6 0.25}
+set route_time_limit 3600
+# each threshold flavour fills its own gaps
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+  DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# final report
+set upper_layer_rc {}

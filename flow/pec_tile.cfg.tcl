@@ -34,6 +34,10 @@ set grid_straps {
   {M5 0.12 0.072 5.4 0.300}
   {M6 0.288 0.096 5.4 0.513}
 }
+# The top's straps stop where the rows stop, short of the partitions, so that wires reach the
+# partition pins beside them. Straps cut at the edge left detailed routing with spacing faults
+# wherever an M6 strap met the router's pin edge.
+set partition_grid_halo $macro_halo
 set upper_straps {
   {M7 0.544 4.0 30.0 24.0}
   {M8 1.6 8.4 20.0 4.0}
@@ -49,6 +53,7 @@ set min_signal_layer M2
 set min_clock_layer M4
 set max_signal_layer M7
 set place_density 0.70
+set place_global_options {}
 
 # spare cells
 set spare_clock core_clk
@@ -58,3 +63,27 @@ set spare_fields {
   {*requant* 0.5}
   {net:*status_* 0.5}
 }
+
+# clock tree
+set macro_clock_pin clk
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_leaf_buffer BUFx4_ASAP7_75t_L
+set clock_max_skew 30
+# the register bank's cfg_clk tree waits for core_clk's, to which it is synchronous
+set clock_balance {cfg_clk core_clk}
+
+# repair after the tree and after global routing
+set setup_margin 10
+set hold_margin 20
+
+# routing
+set route_adjustments {M2-M7 0.25}
+set route_time_limit 3600
+# each threshold flavour fills its own gaps
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+  DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# final report: sign-off values for the grid layers above M7
+set upper_layer_rc {{M8 8.4e-3} {M9 8.9e-3}}

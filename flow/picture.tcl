@@ -5,12 +5,20 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef [concat $::env(CELL_LEFS) $::env(BLOCK_LEFS)] {
   read_lef $lef
 }
-read_def $level_dir/place_detail.def
+read_def $::env(PICTURE_DEF)
 
-# blocks, pins and the cell density, without the grid: single cells vanish at this scale
-set options [list -display_option {{Heat Maps/Placement Density} true}]
-foreach option {Nets/Power Nets/Ground Nets/Signal Nets/Clock} {
-  lappend options -display_option [list $option false]
+# placed: blocks, pins and the cell density without the grid, since single cells vanish at this scale;
+# routed: the signal and clock wires over the blocks
+if {$::env(PICTURE_ROUTES)} {
+  set options [list -display_option {Nets/Signal true} -display_option {Nets/Clock true}]
+  foreach option {Nets/Power Nets/Ground {Instances/Physical/Fill cell}} {
+    lappend options -display_option [list $option false]
+  }
+} else {
+  set options [list -display_option {{Heat Maps/Placement Density} true}]
+  foreach option {Nets/Power Nets/Ground Nets/Signal Nets/Clock} {
+    lappend options -display_option [list $option false]
+  }
 }
 
 # the file must stay under 300 kB for the README

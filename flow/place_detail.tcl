@@ -6,6 +6,8 @@ load_stage place_global
 set_wire_values
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
+# sign-off wants a buffer between every switching port and the logic, and the spare share counts them
+buffer_ports -inputs -outputs
 insert_spare_cells
 
 # slew, load and fanout, the scan enable tree among them
@@ -49,7 +51,3 @@ puts [format "placed: worst slack %.1f ps, tns %.1f ps" $worst $tns]
 
 save_stage place_detail
 write_verilog $level_dir/place_detail.v
-if {$level ne "pec_tile"} {
-  write_abstract_lef $level_dir/$level.lef
-  write_timing_model -cell_name $level $level_dir/$level.lib
-}

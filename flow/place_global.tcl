@@ -10,7 +10,7 @@ global_placement -density $place_density
 stitch_scan_chains
 
 # timing-driven pass from there, at the real clock
-global_placement -timing_driven -virtual_cts -skip_initial_place -density $place_density
+global_placement -timing_driven -virtual_cts -skip_initial_place -density $place_density {*}$place_global_options
 
 estimate_parasitics -placement
 report_worst_slack -max

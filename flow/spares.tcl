@@ -177,6 +177,35 @@ proc insert_spare_cells {} {
     lappend points {*}$dense
   }
 
+  # flops that the grid leaves out of reach, in channels between blocks, get a group of their own
+  set covered_reach [expr {0.85 * $spare_reach}]
+  set extra 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    lassign [inst_center $inst] fx fy
+    set fx [to_um $fx]
+    set fy [to_um $fy]
+    set near 0
+    foreach point $points {
+      lassign $point x y
+      if {hypot($fx - $x, $fy - $y) <= $covered_reach} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      lappend points [list $fx $fy]
+      incr extra
+    }
+  }
+  if {$extra > 0} {
+    incr field_count $extra
+    lappend field_lines "flops out of the grid's reach: $extra groups"
+  }
+
   set index 0
   foreach point $points {
     lassign $point x y

@@ -1,0 +1,48 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/clocks.tcl
+source $flow_dir/reports.tcl
+
+load_stage place_detail
+set_wire_values
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+
+# The platform prices clock wires at 51 ohm/um, but they route on M4 and above, so the tree is
+# built on M5's values.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# The tree builder would put the SRAMs on a macro tree of their own, well ahead of the registers
+# that feed and take their data, so their clock pins are taken off now and joined to the register
+# tree afterwards.
+set sram_clocks [detach_macro_clocks fakeram*]
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+attach_macro_clocks $sram_clocks $clock_leaf_buffer
+buffer_bare_clock_ports $clock_leaf_buffer
+set clock_tree_built 1
+if {[llength [block_instances pec_*]] > 0} {
+  balance_blocks core_clk core_clk $clock_leaf_buffer slow
+}
+if {[llength $clock_balance] > 0} {
+  balance_clock {*}$clock_balance $clock_leaf_buffer slow
+}
+
+# port budgets now count from the registers' mean arrival
+read_constraints $level_dir/constraints.rpt
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clocks $level_dir/clock_tree.tree.rpt built
+
+# setup first, then hold at both corners with a margin
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clocks $level_dir/clock_tree.clock.rpt repaired
+if {[llength [block_instances pec_*]] > 0} {
+  report_block_clocks $level_dir/clock_tree.blocks.rpt core_clk core_clk
+}
+report_corners $level_dir/clock_tree
+save_stage clock_tree

@@ -1,0 +1,195 @@
+proc is_tree_cell {master} {
+  return [regexp {^(BUF|INV|HB)} [$master getName]]
+}
+
+proc is_register {master} {
+  return [expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}]
+}
+
+proc input_iterm {iterm} {
+  return [expr {[[$iterm getMTerm] getIoType] eq "INPUT"}]
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# takes the clock pins of matching macros off their nets and returns {pin net} pairs
+proc detach_macro_clocks {pattern} {
+  global macro_clock_pin
+  set detached {}
+  foreach inst [block_instances $pattern] {
+    set iterm [$inst findITerm $macro_clock_pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    $iterm disconnect
+    lappend detached [list $iterm $net]
+  }
+  puts "clocks: [llength $detached] macro clock pins taken off the tree"
+  return $detached
+}
+
+# nets below a root, through the tree's buffers and inverters, that drive registers uninverted
+proc leaf_nets {root} {
+  set leaves {}
+  set frontier [list [list $root 0]]
+  while {[llength $frontier] > 0} {
+    set frontier [lassign $frontier item]
+    lassign $item net inverted
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![input_iterm $iterm]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[is_register $master]} {
+        incr registers
+      } elseif {[is_tree_cell $master]} {
+        set out [output_iterm $inst]
+        if {$out ne "" && [$out getNet] ne "NULL"} {
+          set flips [string match INV* [$master getName]]
+          lappend frontier [list [$out getNet] [expr {$inverted ^ $flips}]]
+        }
+      }
+    }
+    if {$registers > 0 && !$inverted && $net ne $root} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Each macro clock pin gets a buffer of its own on the net that feeds the nearest leaf buffer, so
+# that it sees the same number of stages as the registers around it.
+proc attach_macro_clocks {detached buffer} {
+  global level_dir
+  set channel [open $level_dir/macro_clocks.rpt w]
+  foreach item $detached {
+    lassign $item iterm net
+    set name [[$iterm getInst] getName]
+    set leaves [leaf_nets $net]
+    if {[llength $leaves] == 0} {
+      $iterm connect $net
+      puts $channel "$name back on [$net getName], which has no tree"
+      continue
+    }
+    lassign [iterm_center $iterm] x y
+    set driver ""
+    set best_distance 1e30
+    foreach leaf $leaves {
+      foreach candidate [$leaf getITerms] {
+        if {[input_iterm $candidate]} {
+          continue
+        }
+        lassign [iterm_center $candidate] dx dy
+        set distance [expr {hypot($dx - $x, $dy - $y)}]
+        if {$distance < $best_distance} {
+          set driver [$candidate getInst]
+          set best_distance $distance
+        }
+      }
+    }
+    set parent ""
+    foreach candidate [$driver getITerms] {
+      if {[input_iterm $candidate] && [$candidate getNet] ne "NULL"} {
+        set parent [$candidate getNet]
+      }
+    }
+    $iterm connect $parent
+    set pin [get_pins -of_objects [get_cells $name] -filter "name == [[$iterm getMTerm] getName]"]
+    insert_buffer -load_pins $pin -buffer_cell $buffer -buffer_name macro_clock
+    puts $channel [format "%s on %s through a buffer of its own, beside leaf buffer %s %.1f um away" $name \
+      [$parent getName] [$driver getName] [to_um $best_distance]]
+  }
+  close $channel
+}
+
+# The tree builder may leave a clock of ten registers or fewer on its port net, which sign-off
+# counts as no tree, so such a port gets one buffer.
+proc buffer_bare_clock_ports {buffer} {
+  set count 0
+  foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+      set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+      set net [$bterm getNet]
+      set registers 0
+      foreach iterm [$net getITerms] {
+        if {[input_iterm $iterm] && [is_register [[$iterm getInst] getMaster]]} {
+          incr registers
+        }
+      }
+      if {$registers > 1} {
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer -buffer_name [get_name $clock]_root
+        incr count
+      }
+    }
+  }
+  puts "clocks: $count clock ports given a buffer"
+}
+
+proc clock_gap {clock reference scene} {
+  estimate_parasitics -placement
+  return [expr {[mean_clock_arrival $reference $scene] - [mean_clock_arrival $clock $scene]}]
+}
+
+# Delays a clock at its root until its registers' mean arrival at the slow corner is within half a
+# buffer of another clock's, so that paths between the two need little hold repair.
+proc balance_clock {clock reference buffer scene} {
+  global level_dir
+  set channel [open $level_dir/clock_balance.rpt w]
+  set port [lindex [get_property [get_clocks $clock] sources] 0]
+  set root [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+  set gap [clock_gap $clock $reference $scene]
+  set step 10.0
+  puts $channel [format "as built: %s %.1f ps before %s at %s" $clock $gap $reference $scene]
+  for {set added 1} {$added <= 16 && $gap > $step / 2} {incr added} {
+    insert_buffer -net [get_nets [$root getName]] -buffer_cell $buffer -buffer_name ${clock}_delay
+    set before $gap
+    set gap [clock_gap $clock $reference $scene]
+    set step [expr {max($before - $gap, 1.0)}]
+    puts $channel [format "%d buffers: %s %.1f ps before %s" $added $clock $gap $reference]
+  }
+  close $channel
+}
+
+proc block_gap {inst pin_name clock scene} {
+  estimate_parasitics -placement
+  set pin [get_pins "[$inst getName]/$pin_name"]
+  set inside [view_insertion [block_view $inst $scene] $pin_name]
+  return [expr {[mean_clock_arrival $clock $scene] - [pin_clock_arrival $pin $clock $scene] - $inside}]
+}
+
+# The tree builder balances the top's registers against the latest register inside each block, by
+# its view, so their mean arrival comes later than the blocks' own. Buffers in front of each block's
+# clock pin bring the block's mean register arrival level with the top's at the slow corner.
+proc balance_blocks {clock pin_name buffer scene} {
+  global level_dir
+  set channel [open $level_dir/block_balance.rpt w]
+  foreach inst [block_instances pec_*] {
+    set name [$inst getName]
+    set gap [block_gap $inst $pin_name $clock $scene]
+    set step 10.0
+    puts $channel [format "%s as built: inside registers %.1f ps before the top's" $name $gap]
+    for {set added 1} {$added <= 8 && $gap > $step / 2} {incr added} {
+      insert_buffer -load_pins [get_pins $name/$pin_name] -buffer_cell $buffer -buffer_name ${name}_clock_delay
+      set before $gap
+      set gap [block_gap $inst $pin_name $clock $scene]
+      set step [expr {max($before - $gap, 1.0)}]
+      puts $channel [format "%s %d buffers: %.1f ps before" $name $added $gap]
+    }
+  }
+  close $channel
+}

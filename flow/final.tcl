@@ -1,0 +1,33 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/reports.tcl
+
+read_db $level_dir/route_detail.odb
+
+# sign-off reads the DEF, written before extraction, which drops the router's patches
+write_db $level_dir/final.odb
+write_def $level_dir/final.def
+write_verilog $level_dir/final.v
+
+# the kit gives M8 and M9 no resistance, and the top's grid ends there
+foreach layer_rc $upper_layer_rc {
+  lassign $layer_rc layer resistance
+  set_layer_rc -layer $layer -resistance $resistance
+}
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $level_dir/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $level_dir/final.spef
+}
+
+# budgets from the extracted clock arrival
+set clock_tree_built 1
+read_constraints $level_dir/constraints.rpt
+set_propagated_clock [all_clocks]
+
+report_corners $level_dir/final
+report_clocks $level_dir/final.clock.rpt final
+if {[llength [block_instances pec_*]] > 0} {
+  report_block_clocks $level_dir/final.blocks.rpt core_clk core_clk
+}
+report_design_area
