@@ -1,0 +1,89 @@
+Runs
+====
+
+One row for each run that decided something. Slack is the worst setup slack at the slow corner and hold the worst hold slack at the fast corner, in ps; TNS is setup at the slow corner. Area is cell area without fill and taps, in um2. The records beside this file give the paths, causes and fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - 1 (r01)
+     - all, P = 4 and 3
+     - synthesis
+     - met by estimate (cluster, router); tile -16
+     -
+     -
+     -
+     -
+     - cluster 5,895, router 6,103 (P = 3)
+   * - 2 (r02)
+     - pec_cluster, P = 4
+     - detailed placement
+     - +34.4
+     - 0
+     -
+     -
+     -
+     - 6,038
+   * - 2 (r02)
+     - pec_router
+     - detailed placement
+     - +29.7
+     - 0
+     -
+     -
+     -
+     - 3,329
+   * - 2 (r02)
+     - pec_tile, P = 4
+     - detailed placement
+     - -5.4
+     - -11.0
+     -
+     -
+     -
+     - 1,960
+   * - 3 (r03)
+     - pec_tile, P = 3, first
+     - detailed placement
+     - -79.6
+     - -1,059.0
+     -
+     -
+     -
+     - 1,823
+   * - 3 (r03)
+     - pec_cluster, P = 3
+     - GDS
+     - +32.5
+     - 0
+     - +15.6
+     - 0
+     - 0
+     - 5,042
+   * - 3 (r03)
+     - pec_router
+     - GDS
+     - +36.5
+     - 0
+     - +14.5
+     - 2 (free tracks)
+     - 0
+     - 3,904
+   * - 3 (r03)
+     - pec_tile, P = 3
+     - GDS
+     - +19.8
+     - 0
+     - +17.3
+     - 0
+     - 0
+     - 2,527
