@@ -1,7 +1,7 @@
 Bridport-PEC design review
 ==========================
 
-The plan was reviewed before design work began, by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and reported only faults they could show. Each row below gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R2-1 to R2-6 come from the second review of the plan. Rows R3-1 to R3-10 come from a third review, made after ``PES_PER_CLUSTER`` was set to 3 and the plan was changed for the earlier rows. Their fix column gives what was taken, or why the proposed fix was not. The sections named are those of the Bridport-PEC interface and the Bridport-PEC plan.
+The plan was reviewed before design work began, from the requirements and the plan alone and apart from their writing. Each review worked concrete cases through the plan and kept only faults that a case could show. Each row below gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R2-1 to R2-6 come from the second review of the plan. Rows R3-1 to R3-10 come from a third review, made after ``PES_PER_CLUSTER`` was set to 3 and the plan was changed for the earlier rows. Their fix column gives what was taken, or why the proposed fix was not. The sections named are those of the Bridport-PEC interface and the Bridport-PEC plan.
 
 .. list-table::
    :header-rows: 1

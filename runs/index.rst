@@ -63,27 +63,27 @@ One row for each run that decided something. Slack is the worst setup slack at t
    * - 3 (r03)
      - pec_cluster, P = 3
      - GDS
-     - +32.5
+     - +19.6 (sign-off +27.1)
      - 0
-     - +15.6
+     - +14.0 (sign-off +16.6)
      - 0
      - 0
-     - 5,042
+     - 5,044
    * - 3 (r03)
      - pec_router
      - GDS
-     - +36.5
+     - +15.2 (sign-off +17.7)
      - 0
-     - +14.5
-     - 2 (free tracks)
+     - +17.5 (sign-off +17.2)
+     - 3 (free tracks)
      - 0
-     - 3,904
+     - 3,880
    * - 3 (r03)
      - pec_tile, P = 3
      - GDS
-     - +19.8
+     - +31.0 (sign-off +38.7)
      - 0
-     - +17.3
+     - +15.5 (sign-off +18.0)
      - 0
      - 0
-     - 2,527
+     - 2,447

@@ -21,7 +21,7 @@ The router overflowed global routing on 5 edges around its crossbar and fabric p
 Results
 -------
 
-Figures are the flow's own after routing, and sign-off's where named. The tile is timed through the partitions' views, not flat.
+Figures are the flow's own after routing, from the rebuild at commit f2db7a6 (``make synth`` and ``make layout`` for each level), and sign-off's where named. The tile is timed through the partitions' views, not flat. An earlier pass of the same flow, before the test controls' exception moved from a flow file into each level's flow constraints (which synthesis also reads), ended at +32.5, +36.5 and +19.8 ps setup.
 
 .. list-table::
    :header-rows: 1
@@ -36,34 +36,34 @@ Figures are the flow's own after routing, and sign-off's where named. The tile i
      - Cell area (um2)
      - Cells / buffers / flops
    * - ``pec_cluster``
-     - 85.8 x 135.0
-     - +32.5 / +145.1
-     - +45.5 / +15.6
-     - +40.5 / +13.8
+     - 86.2 x 135.0
+     - +19.6 / +140.3
+     - +45.3 / +14.0
+     - +27.1 / +16.6
      - 0
      - 0
-     - 5,041.5
-     - 29,777 / 5,168 / 7,256
+     - 5,043.5
+     - 29,953 / 4,941 / 7,261
    * - ``pec_router``
      - 68.9 x 158.8
-     - +36.5 / +134.1
-     - +30.1 / +14.5
-     - +48.2 / +12.9
-     - 2 edges, within free tracks
+     - +15.2 / +135.5
+     - +44.3 / +17.5
+     - +17.7 / +17.2
+     - 3 edges, within free tracks
      - 0
-     - 3,903.7
-     - 23,264 / 7,489 / 6,266
+     - 3,879.8
+     - 23,289 / 7,182 / 6,266
    * - ``pec_tile``
-     - 267.0 x 284.6
-     - +19.8 / +224.1
-     - +41.7 / +17.3
-     - +20.3 / +17.8
+     - 267.8 x 284.6
+     - +31.0 / +231.7
+     - +43.4 / +15.5
+     - +38.7 / +18.0
      - 0
      - 0
-     - 2,527.2 (own)
-     - 20,821 / 10,528 / 2,038
+     - 2,447.0 (own)
+     - 19,997 / 9,938 / 2,050
 
-.. list-table:: Clocks (sign-off's ``clocks`` check)
+.. list-table:: Clocks (sign-off's ``clocks`` check, same rebuild)
    :header-rows: 1
 
    * - Level
@@ -72,20 +72,22 @@ Figures are the flow's own after routing, and sign-off's where named. The tile i
      - Latency SS (ps)
      - Clock slew TT (ps, limit 60)
    * - ``pec_cluster``
-     - 20.6
-     - 12.6
-     - 164
-     - 35
+     - 16.3
+     - 9.6
+     - 161
+     - 31.0
    * - ``pec_router``
-     - 25.3
-     - 15.5
-     - 205
-     - 27
+     - 28.0
+     - 16.8
+     - 208
+     - 26.6
    * - ``pec_tile``
-     - 60.9
-     - 36.1
-     - core 393, cfg 418
-     - 29
+     - 54.5
+     - 39.5
+     - 355
+     - 31.1
+
+Sign-off's worst paths: in the cluster ``pass_valid`` to the pass queue's ready register (setup) and a scan hop between PE activation windows (hold, fast corner); in the router ``gbf_valid`` to the fill request register and a scan hop into the fabric queue; at the tile the requantizer's first multiply stage and a scan hop in the encoder.
 
 Before and after at the tile's detailed placement:
 
@@ -99,10 +101,10 @@ Before and after at the tile's detailed placement:
      - -79.6
      - -1,059.0
    * - drain registered first, test controls' setup dropped in the flow
-     - +41.3
+     - +62.2
      - 0
 
 Left open
 ---------
 
-About half of the tile's cells are buffers: 4,359 slew repeaters on the long top wires, 2,992 hold buffers and 2,411 rebuffers. ``cfg_clk`` ends 26 ps after ``core_clk`` at the slow corner after routing. Cell counts include buffers and spares but not taps or fill: the tile places about 4 x 28,287 + 21,717 + 16,744 = 151,600 cells after routing, against the target of about 112,000; at detailed placement, before the tree and route repair, it placed about 132,700.
+About half of the tile's cells are buffers (9,938 of 19,997): in the earlier pass 4,359 were slew repeaters on the long top wires, 2,992 hold buffers and 2,411 rebuffers. ``cfg_clk`` ends 26 ps after ``core_clk`` at the slow corner after routing. Cell counts include buffers and spares but not taps or fill: the tile places 4 x 28,463 + 21,742 + 15,919 = 151,513 cells after routing, against the target of about 112,000, and 4 x 25,683 + 17,845 + 13,957 = 134,534 at detailed placement, before the tree and the repairs after it.
