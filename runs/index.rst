@@ -87,3 +87,12 @@ One row for each run that decided something. Slack is the worst setup slack at t
      - 0
      - 0
      - 2,447
+   * - 4 (r04)
+     - pec_cluster, whole sign-off
+     - SIGNOFF PASS
+     - +27.1
+     - 0
+     - +16.6
+     - 0
+     - 0
+     - 5,043

@@ -41,6 +41,11 @@ name = "fakeram7_128x64"
 lib = "build/views/fakeram7_128x64.lib"
 model = ["tb/models/fakeram7_128x64.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["fill_flit[64]", "fill_flit[65]", "fill_flit[66]", "fill_flit[67]", "fill_flit[68]", "fill_flit[69]", "fill_flit[70]"]
+reason = "dst_x, dst_y and dst_port of a fill flit have been used by the router to reach this cluster; the cluster reads only data, kind and last"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
