@@ -8,7 +8,7 @@ The specification is in [doc/plan.rst](doc/plan.rst) (floorplan, clocking, budge
 
 ## Targets and results
 
-Figures come from commit 5871584 (RTL, constraints and flow as of f2db7a6), rebuilt with `make synth` and `make layout` at every level, unless the row names another run. Run records are in [runs/](runs/index.rst). **The design is not signed off**: no whole `signoff run` has been made yet, so the sign-off figures below come from its `slack`, `electrical` and `clocks` checks alone, and DRC, LVS, antennas, the grid, power, IR drop, equivalence of the final netlists and flat timing are unchecked.
+Figures come from commit 5871584 (RTL, constraints and flow as of f2db7a6), rebuilt with `make synth` and `make layout` at every level, unless the row names another run. Run records are in [runs/](runs/index.rst), with sign-off excerpts in [runs/signoff/](runs/signoff). **The design is not signed off.** The cluster passed a whole sign-off run (SIGNOFF PASS, run 4). The router and the tile have had only sign-off's `slack`, `electrical` and `clocks` checks, so their DRC, LVS, grid, power, IR drop, equivalence of the final netlists and the flat timing of the tile are unchecked.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -26,18 +26,20 @@ Figures come from commit 5871584 (RTL, constraints and flow as of f2db7a6), rebu
 | SLVT share | at most 35% at each level | 9.6%, 2.1%, 6.9% | `make check-cells` |
 | spare cells | at least 2% of cell area, every flop within 25 um | 2.38% / 8.1 um, 2.31% / 9.6 um, 3.99% / 19.4 um | `make check-floorplan` |
 | scan chains | about 1,000 flops a chain at most | 8 x 883, 8 x 769, 4 of 339 to 549 | `make check-floorplan`, `make scan-shift` |
-| static IR drop | 2% in all: 0.4% per partition, 1.6% at the top | not measured | open |
+| static IR drop | 2% in all: 0.4% per partition, 1.6% at the top | cluster 0.33%; router and tile not measured | sign-off `ir`, run 4 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | cluster 27 / 18, router 26 / 19, tile 29 / 18 | sign-off `mutants`, CI run of this commit |
-| equivalence | the CI flow's netlist equals the RTL | cluster placed netlist: equivalent | `make eq` |
+| equivalence | the CI flow's netlist equals the RTL, the final netlist the synthesized one | cluster placed netlist equivalent (`make eq`); cluster final netlist equivalent (sign-off `equiv`, run 4) | CI, run 4 |
+| coverage | 90% of lines and branches | cluster 100% / 99.6% | sign-off `coverage`, run 4 |
+| power on the workload | (no limit; feeds the IR drop) | cluster 17.7 mW, 10.1 mW of it in the SRAMs | sign-off `power`, run 4 |
 | router DRC after detailed routing | 0 | 0 at every level | flow, run 3 |
 
 ## Status
 
-Closed: the specification ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst)) and the review table, both protocol models (`make model`), the reference model and the twelve-run tile testbench, the full-size RTL at three PEs a cluster, constraints by mode, and every level taken to a routed GDS whose `slack`, `electrical` and `clocks` checks pass.
+Closed: the specification ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst)) and the review table, both protocol models (`make model`), the reference model and the twelve-run tile testbench, the full-size RTL at three PEs a cluster, constraints by mode, every level taken to a routed GDS whose `slack`, `electrical` and `clocks` checks pass, and SIGNOFF PASS for `pec_cluster`.
 
 Open:
 
-* no whole sign-off run at any level yet, and therefore no power or IR-drop figure, no DRC or LVS of the GDS, no equivalence of the final netlists and no flat timing;
+* no whole sign-off run of the router or the tile yet, and therefore no power or IR-drop figure, DRC or LVS of their GDS, equivalence of their final netlists or flat timing of the tile;
 * coverage is not measured in CI yet, and RTL freeze with the tile's outline is not declared;
 * the flat timing check of two abutted tiles in both directions (design review R2-1) is not built;
 * the placed cell count is about 20% over the target at the smallest size the architecture allows, with half of the top's cells buffers on its long wires;
