@@ -96,3 +96,12 @@ One row for each run that decided something. Slack is the worst setup slack at t
      - 0
      - 0
      - 5,043
+   * - 5 (r05)
+     - pec_router, whole sign-off
+     - SIGNOFF FAIL (lvs wells, IR 0.441%)
+     - +17.7
+     - 0
+     - +17.2
+     - 3 (free tracks)
+     - 0
+     - 3,880

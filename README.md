@@ -8,7 +8,7 @@ The specification is in [doc/plan.rst](doc/plan.rst) (floorplan, clocking, budge
 
 ## Targets and results
 
-Figures come from commit 5871584 (RTL, constraints and flow as of f2db7a6), rebuilt with `make synth` and `make layout` at every level, unless the row names another run. Run records are in [runs/](runs/index.rst), with sign-off excerpts in [runs/signoff/](runs/signoff). **The design is not signed off.** The cluster passed a whole sign-off run (SIGNOFF PASS, run 4). The router and the tile have had only sign-off's `slack`, `electrical` and `clocks` checks, so their DRC, LVS, grid, power, IR drop, equivalence of the final netlists and the flat timing of the tile are unchecked.
+Figures come from commit 5871584 (RTL, constraints and flow as of f2db7a6), rebuilt with `make synth` and `make layout` at every level, unless the row names another run. Run records are in [runs/](runs/index.rst), with sign-off excerpts in [runs/signoff/](runs/signoff). **The design is not signed off.** The cluster passed a whole sign-off run (SIGNOFF PASS, run 4). The router's whole run failed on n-wells without a tap and on IR drop (0.441% against 0.4%), both listed in `signoff/pending` (run 5). The tile has had only sign-off's `slack`, `electrical` and `clocks` checks, so its DRC, LVS, grid, power, IR drop, equivalence of the final netlist and flat timing are unchecked.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -26,11 +26,11 @@ Figures come from commit 5871584 (RTL, constraints and flow as of f2db7a6), rebu
 | SLVT share | at most 35% at each level | 9.6%, 2.1%, 6.9% | `make check-cells` |
 | spare cells | at least 2% of cell area, every flop within 25 um | 2.38% / 8.1 um, 2.31% / 9.6 um, 3.99% / 19.4 um | `make check-floorplan` |
 | scan chains | about 1,000 flops a chain at most | 8 x 883, 8 x 769, 4 of 339 to 549 | `make check-floorplan`, `make scan-shift` |
-| static IR drop | 2% in all: 0.4% per partition, 1.6% at the top | cluster 0.33%; router and tile not measured | sign-off `ir`, run 4 |
+| static IR drop | 2% in all: 0.4% per partition, 1.6% at the top | cluster 0.33%, router 0.441% (over its share); tile not measured | sign-off `ir`, runs 4 and 5 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | cluster 27 / 18, router 26 / 19, tile 29 / 18 | sign-off `mutants`, CI run of this commit |
 | equivalence | the CI flow's netlist equals the RTL, the final netlist the synthesized one | cluster placed netlist equivalent (`make eq`); cluster final netlist equivalent (sign-off `equiv`, run 4) | CI, run 4 |
-| coverage | 90% of lines and branches | cluster 100% / 99.6% | sign-off `coverage`, run 4 |
-| power on the workload | (no limit; feeds the IR drop) | cluster 17.7 mW, 10.1 mW of it in the SRAMs | sign-off `power`, run 4 |
+| coverage | 90% of lines and branches | cluster 100% / 99.6%, router 99.5% / 99.4% | sign-off `coverage`, runs 4 and 5 |
+| power on the workload | (no limit; feeds the IR drop) | cluster 17.7 mW (10.1 mW in the SRAMs), router 19.9 mW (16.1 mW) | sign-off `power`, runs 4 and 5 |
 | router DRC after detailed routing | 0 | 0 at every level | flow, run 3 |
 
 ## Status
@@ -39,7 +39,7 @@ Closed: the specification ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc
 
 Open:
 
-* no whole sign-off run of the router or the tile yet, and therefore no power or IR-drop figure, DRC or LVS of their GDS, equivalence of their final netlists or flat timing of the tile;
+* the router fails its whole sign-off on n-wells without a tap between the global buffer columns and on IR drop at its bottom edge (`signoff/pending`); the tile has had no whole sign-off run, which needs both partitions to pass first, and no flat timing with real parasitics;
 * coverage is not measured in CI yet, and RTL freeze with the tile's outline is not declared;
 * the flat timing check of two abutted tiles in both directions (design review R2-1) is not built;
 * the placed cell count is about 20% over the target at the smallest size the architecture allows, with half of the top's cells buffers on its long wires;
