@@ -10,7 +10,7 @@ CHECK_SRAM_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv
 CHECK_PARTITIONS = pec_cluster pec_router
 CHECK_TOP = pec_tile
 
-.PHONY: four-state four-state-bad scan-shift scan-shift-bad flat-timing flat-timing-placed
+.PHONY: four-state four-state-bad scan-shift scan-shift-bad flat-timing flat-timing-bad flat-timing-placed mesh-timing mesh-timing-bad
 
 # control outputs known from reset release
 FOUR_STATE_DIR = $(CHECKS)/four_state
@@ -97,12 +97,12 @@ $(CHECKS)/%/flat/estimate.spef: $(BUILD)/%/place_detail.def scripts/check_flat_s
 # one session for each mode and corner
 define flat_session
 	@mkdir -p $(FLAT_DIR)
-	-@FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_TOP=$(CHECK_TOP) FLAT_REPORT=$(FLAT_DIR)/$(1)_$(2)_$(3).rpt \
+	-@FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_TOP=$(CHECK_TOP) FLAT_REPORT=$(FLAT_DIR)/$(1)_$(2)_$(3).rpt $(4) \
 	  FLAT_TRIAL=$(if $(filter placed,$(1)),1,0) FLAT_CLOCKS_BUILT=$(if $(filter placed,$(1)),0,1) \
 	  FLAT_ESTIMATED=$(if $(filter placed,$(1)),1,0) \
 	  FLAT_SDC=constraints/$(CHECK_TOP).sdc FLAT_LEFS="$(CHECK_KIT_LEFS) $(CHECK_SRAM_LEFS)" \
 	  FLAT_LIBS="$(FLAT_LIBS_$(3)) $(FLAT_SRAM_LIBS)" \
-	  FLAT_LEVELS="$(foreach level,$(CHECK_TOP) $(CHECK_PARTITIONS),$(call $(1)_level,$(level),$(3)))" \
+	  FLAT_LEVELS="$(foreach level,$(CHECK_TOP) $(CHECK_PARTITIONS),$(call $(if $(filter placed,$(1)),placed,flat)_level,$(level),$(3)))" \
 	  timeout 1200 $(PNR) scripts/check_flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2)_$(3).log 2>&1; \
 	  echo $$? > $(FLAT_DIR)/$(1)_$(2)_$(3).status; grep "^FLAT" $(FLAT_DIR)/$(1)_$(2)_$(3).log \
 	  || { echo "FLAT $(2) $(3): no result, see $(FLAT_DIR)/$(1)_$(2)_$(3).log"; tail -5 $(FLAT_DIR)/$(1)_$(2)_$(3).log; }
@@ -114,8 +114,53 @@ flat-timing:
 	$(foreach mode,func shift,$(foreach corner,slow fast,$(call flat_session,flat,$(mode),$(corner))))
 	@test "$$(cat $(FLAT_DIR)/flat_*.status 2>/dev/null | grep -c '^0$$')" -eq 4
 
+# the same run with 400 ps more setup uncertainty on core_clk
+flat-timing-bad:
+	@rm -f $(FLAT_DIR)/flat_bad_*.status
+	$(call flat_session,flat_bad,func,slow,FLAT_EXTRA=tests/cases/flat_timing/late_clock.tcl)
+	@if grep -q '^0$$' $(FLAT_DIR)/flat_bad_func_slow.status; then \
+	  echo "flat-timing-bad: the late clock passed"; exit 1; fi
+	@grep -q "^FLAT func slow: setup -" $(FLAT_DIR)/flat_bad_func_slow.log
+	@echo "flat-timing-bad: rejected as expected"
+
 # trial on the placed netlists
 flat-timing-placed: $(FLAT_ESTIMATES)
 	@rm -f $(FLAT_DIR)/placed_*.status
 	$(foreach mode,func shift,$(foreach corner,slow fast,$(call flat_session,placed,$(mode),$(corner))))
 	@test "$$(cat $(FLAT_DIR)/placed_*.status 2>/dev/null | grep -c '^0$$')" -eq 4
+
+# three abutted tiles, timed flat over their mesh links
+MESH_CASE = tests/cases/mesh_pair
+MESH_WRAPPER = $(FLAT_DIR)/pec_tile_mesh.v
+
+$(MESH_WRAPPER): $(FLAT_RUNS)/$(CHECK_TOP)/layout/final.v scripts/mesh_wrapper.py
+	@mkdir -p $(dir $@)
+	$(CHECK_PYTHON) scripts/mesh_wrapper.py --netlist $< --module $(CHECK_TOP) > $@.tmp && mv $@.tmp $@
+
+define mesh_session
+	@mkdir -p $(FLAT_DIR)
+	-@FLAT_MODE=func FLAT_CORNER=$(2) FLAT_TOP=pec_tile_mesh FLAT_REPORT=$(FLAT_DIR)/$(1)_$(2).rpt \
+	  FLAT_TRIAL=0 FLAT_CLOCKS_BUILT=1 FLAT_ESTIMATED=0 $(3) \
+	  FLAT_WRAPPER=$(MESH_WRAPPER) FLAT_LINKS="east_* north_*" \
+	  FLAT_SDC=$(MESH_CASE)/pec_tile_mesh.sdc FLAT_LEFS="$(CHECK_KIT_LEFS) $(CHECK_SRAM_LEFS)" \
+	  FLAT_LIBS="$(FLAT_LIBS_$(2)) $(FLAT_SRAM_LIBS)" \
+	  FLAT_LEVELS="$(foreach level,$(CHECK_TOP) $(CHECK_PARTITIONS),$(call flat_level,$(level),$(2)))" \
+	  timeout 2400 $(PNR) scripts/check_flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1; \
+	  echo $$? > $(FLAT_DIR)/$(1)_$(2).status; grep "^FLAT" $(FLAT_DIR)/$(1)_$(2).log \
+	  || { echo "FLAT $(1) $(2): no result, see $(FLAT_DIR)/$(1)_$(2).log"; tail -5 $(FLAT_DIR)/$(1)_$(2).log; }
+
+endef
+
+mesh-timing: $(MESH_WRAPPER)
+	@rm -f $(FLAT_DIR)/mesh_*.status
+	$(foreach corner,slow fast,$(call mesh_session,mesh,$(corner)))
+	@test "$$(cat $(FLAT_DIR)/mesh_*.status 2>/dev/null | grep -c '^0$$')" -eq 2
+
+# the same tiles with the clock at 500 ps
+mesh-timing-bad: $(MESH_WRAPPER)
+	@rm -f $(FLAT_DIR)/mesh_bad_*.status
+	$(call mesh_session,mesh_bad,slow,MESH_PERIOD=500)
+	@if grep -q '^0$$' $(FLAT_DIR)/mesh_bad_slow.status; then \
+	  echo "mesh-timing-bad: the 500 ps clock passed"; exit 1; fi
+	@grep -q "^FLAT func slow: .*link nets, setup -" $(FLAT_DIR)/mesh_bad_slow.log
+	@echo "mesh-timing-bad: rejected as expected"
