@@ -34,6 +34,23 @@ foreach level $levels {
   need_file $netlist "netlist of $module"
   read_verilog $netlist
 }
+
+# a wrapper of several abutted copies of the first level, which then stand under its instances
+set tile [lindex $levels 0 0]
+set copies {""}
+set wrapper ""
+if {[info exists ::env(FLAT_WRAPPER)] && $::env(FLAT_WRAPPER) ne ""} {
+  set wrapper $::env(FLAT_WRAPPER)
+  need_file $wrapper "wrapper netlist"
+  read_verilog $wrapper
+  set channel [open $wrapper]
+  set found [regexp -all -inline -line "^\\s*$tile\\s+(\\S+)\\s*\\(" [read $channel]]
+  close $channel
+  set copies [lsort [lmap {match name} $found { set name }]]
+  if {[llength $copies] == 0} {
+    give_up "$top has no instance of $tile"
+  }
+}
 if {[catch {link_design -hier $top} message]} {
   give_up "link: $message"
 }
@@ -68,13 +85,13 @@ proc read_parasitics {spef args} {
 
 foreach level $levels {
   lassign $level module netlist spef
-  if {$module eq $top} {
+  if {$module eq $tile} {
     set instances {""}
   } else {
     set found [regexp -all -inline -line "^\\s*$module\\s+(\\S+)\\s*\\(" $top_text]
     set instances [lsort [lmap {match name} $found { set name }]]
     if {[llength $instances] == 0} {
-      give_up "$top has no instance of $module"
+      give_up "$tile has no instance of $module"
     }
   }
   if {$spef eq ""} {
@@ -82,20 +99,48 @@ foreach level $levels {
     continue
   }
   need_file $spef "parasitics of $module"
-  foreach instance $instances {
-    if {$instance eq ""} {
-      read_parasitics $spef
-    } else {
-      read_parasitics $spef -path $instance
+  foreach copy $copies {
+    foreach instance $instances {
+      set path [join [lsearch -all -inline -not -exact [list $copy $instance] ""] /]
+      if {$path eq ""} {
+        read_parasitics $spef
+      } else {
+        read_parasitics $spef -path $path
+      }
     }
   }
 }
 
-with_output_to_variable annotation {report_parasitic_annotation}
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 foreach line [split $annotation \n] {
   if {[string match Found* $line]} {
     puts "FLAT $mode $corner: [string trim $line]"
   }
+}
+set channel [open [file rootname $report].annotation w]
+puts $channel $annotation
+close $channel
+
+# drivers without parasitics count only where their net has no load (open spare outputs, unused
+# carry outputs); any other is a net that the extraction missed
+set loaded_drivers 0
+foreach line [lrange [split $annotation \n] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0} {
+    give_up "unannotated driver $name is not a pin"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    incr loaded_drivers
+  }
+}
+puts "FLAT $mode $corner: $loaded_drivers unannotated drivers with loads"
+if {$loaded_drivers > 0} {
+  lappend unloaded "parasitics of $loaded_drivers loaded nets"
 }
 
 # constraints of the mode, as sign-off reads them
@@ -104,6 +149,11 @@ set ::clock_tree_built $::env(FLAT_CLOCKS_BUILT)
 need_file $::env(FLAT_SDC) "SDC"
 if {[catch {source $::env(FLAT_SDC)} message]} {
   give_up "SDC: $message"
+}
+# a bad case's own constraints, after the mode's
+if {[info exists ::env(FLAT_EXTRA)] && $::env(FLAT_EXTRA) ne ""} {
+  need_file $::env(FLAT_EXTRA) "extra constraints"
+  source $::env(FLAT_EXTRA)
 }
 # the tile's SDC names no SRAM, so their typical-only views get the partitions' derate here
 set srams [get_lib_cells -quiet {*/fakeram_256x64 */fakeram7_128x64}]
@@ -132,6 +182,23 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -d
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
 
 puts "FLAT $mode $corner: setup [format %.1f $setup] ps (total [format %.1f $setup_total]), hold [format %.1f $hold] ps (total [format %.1f $hold_total])"
+
+# paths over the wrapper's links, between the copies
+if {$wrapper ne ""} {
+  set links [get_nets -quiet $::env(FLAT_LINKS)]
+  if {[llength $links] == 0} {
+    give_up "no link net matches '$::env(FLAT_LINKS)'"
+  }
+  foreach {delay name} {max setup min hold} {
+    set paths [find_timing_paths -through $links -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+      give_up "no $name path crosses the links"
+    }
+    set link_$name [get_property [lindex $paths 0] slack]
+    report_checks -through $links -path_delay $delay -format full_clock_expanded -digits 1 >> $report
+  }
+  puts "FLAT $mode $corner: over [llength $links] link nets, setup [format %.1f $link_setup] ps, hold [format %.1f $link_hold] ps"
+}
 if {[llength $unloaded]} {
   puts "FLAT $mode $corner: not loaded: [join $unloaded {, }]"
 }

@@ -33,7 +33,7 @@ ir-split-cases:
 
 # every own check of a level, run to the end
 OWN_CHECKS = $(if $(filter $(CHECK_TOP),$(LEVEL)),four-state) scan-shift check-cells check-floorplan \
-  $(if $(filter $(CHECK_TOP),$(LEVEL)),ir-split flat-timing)
+  $(if $(filter $(CHECK_TOP),$(LEVEL)),ir-split flat-timing mesh-timing)
 
 check-own:
 	@passed=0; failed=0; \
