@@ -106,7 +106,8 @@ check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --def $(CHECK_DEF) \
 	  --settings flow/$(LEVEL).cfg.tcl $(CHECK_ARGS)
 
-# the checker must reject this placement: a turned SRAM, a pin on the wrong edge, a cell in a halo
+# the checker must reject these placements: a turned SRAM, a pin on the wrong edge, a cell in a halo,
+# and a tile whose channels beside the router are 14.3 um wide
 check-floorplan-bad:
 	@mkdir -p $(BUILD)
 	@if $(PYTHON) scripts/check_floorplan.py --level pec_cluster \
@@ -118,6 +119,13 @@ check-floorplan-bad:
 	@grep -q "FAIL macro orientation" $(BUILD)/check_floorplan_bad.txt
 	@grep -q "FAIL pin side" $(BUILD)/check_floorplan_bad.txt
 	@grep -q "FAIL keep-out" $(BUILD)/check_floorplan_bad.txt
+	@if $(PYTHON) scripts/check_floorplan.py --level pec_tile \
+	    --def tests/cases/floorplan/bad_tile.def --settings flow/pec_tile.cfg.tcl \
+	    $(CHECK_ARGS) --lef tests/cases/floorplan/bad_tile_blocks.lef > $(BUILD)/check_floorplan_bad_tile.txt; then \
+	  cat $(BUILD)/check_floorplan_bad_tile.txt; echo "the bad tile floorplan passed"; exit 1; \
+	fi
+	@grep "channels" $(BUILD)/check_floorplan_bad_tile.txt
+	@grep -q "FAIL channels" $(BUILD)/check_floorplan_bad_tile.txt
 	@echo "check-floorplan-bad: rejected as expected"
 
 # clock tree, routing and the final database, repaired and timed at SS and FF

@@ -381,8 +381,36 @@ def check_design(report, design, settings, macros, target, level):
         report.check("M7 reservation", share >= target["reserved_m7"] - 1e-3,
                      f"{len(bands)} bands, {share:.3f} of the width, target {target['reserved_m7']:.3f}")
 
+    if "channel" in target:
+        check_channels(report, blocks, macros, target["channel"])
+
     check_chains(report, design, macros, target, level)
     check_spares(report, design, macros, target, cell_area)
+
+
+def check_channels(report, blocks, macros, limit):
+    # a channel lies between two partitions whose facing edges overlap, with no partition between
+    boxes = {name: placed_box(item, macros) for name, item in blocks.items()}
+    channels = []
+    for axis in (0, 1):
+        other = 1 - axis
+        for a, box_a in boxes.items():
+            for b, box_b in boxes.items():
+                if a == b or box_b[axis] < box_a[axis + 2] - 1e-6:
+                    continue
+                low = max(box_a[other], box_b[other])
+                high = min(box_a[other + 2], box_b[other + 2])
+                if high <= low + 1e-6:
+                    continue
+                between = [c for c, box_c in boxes.items() if c not in (a, b)
+                           and box_c[axis + 2] > box_a[axis + 2] + 1e-6 and box_c[axis] < box_b[axis] - 1e-6
+                           and box_c[other + 2] > low + 1e-6 and box_c[other] < high - 1e-6]
+                if not between:
+                    channels.append((box_b[axis] - box_a[axis + 2], a, b))
+    wide = [f"{a}-{b} {gap:.3f} um" for gap, a, b in sorted(channels, reverse=True) if gap > limit + 1e-6]
+    widths = ", ".join(f"{a}-{b} {gap:.3f}" for gap, a, b in sorted(channels, reverse=True))
+    report.check("channels", bool(channels) and not wide,
+                 f"{len(channels)} channels, at most {limit} um: {widths or 'none found'}")
 
 
 def driver_map(design, macros):
