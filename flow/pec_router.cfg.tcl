@@ -30,8 +30,11 @@ set pin_groups {
 # power grid
 set grid_script grid_partition.tcl
 set grid_pin_layer M6
+# M5 pairs stand symmetric about the middle column, so that one lies 1.4 um inside each SRAM pin
+# face, where the SRAM clock buffers and hold buffers gather; at an offset of 1.2 the nearest was
+# 4 um away and the bottom corners dropped 0.44% (run 5)
 set grid_straps {
-  {M5 0.12 0.072 5.4 1.200}
+  {M5 0.12 0.072 5.4 4.056}
   {M6 0.288 0.096 5.4 0.513}
 }
 

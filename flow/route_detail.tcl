@@ -6,6 +6,11 @@ set_propagated_clock [all_clocks]
 set_wire_values
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
+# the pin-face keepouts steer placement only; the filler treats them as hard, and rows left
+# empty under them cut the n-wells between a keepout and the next tap, so they go first
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 # fillers go in first, so that the router sees every row full
 filler_placement $fill_cells
 check_placement -verbose

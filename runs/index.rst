@@ -105,3 +105,12 @@ One row for each run that decided something. Slack is the worst setup slack at t
      - 3 (free tracks)
      - 0
      - 3,880
+   * - 6 (r06)
+     - pec_router, whole sign-off
+     - SIGNOFF PASS
+     - +23.6
+     - 0
+     - +16.0
+     - 6 (free tracks)
+     - 0
+     - 3,899
