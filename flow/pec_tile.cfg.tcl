@@ -38,10 +38,12 @@ set grid_straps {
 # partition pins beside them. Straps cut at the edge left detailed routing with spacing faults
 # wherever an M6 strap met the router's pin edge.
 set partition_grid_halo $macro_halo
+# every second M9 pair lies under a column of the bump array (53.4816 um, a fifth of the width),
+# VDD under the even columns and VSS under the odd ones
 set upper_straps {
   {M7 0.544 4.0 30.0 24.0}
   {M8 1.6 8.4 20.0 4.0}
-  {M9 1.6 8.4 30.0 22.0}
+  {M9 1.6 8.4 26.7408 2.2904}
 }
 
 # scan: the tile's own chains, three on core_clk and one on cfg_clk

@@ -12,7 +12,12 @@ set router_master [$router getMaster]
 set router_width [to_um [$router_master getWidth]]
 set router_height [to_um [$router_master getHeight]]
 
-set core_width [snap_up [expr {2 * $cluster_width + 2 * $side_channel + $router_width}] 0.432]
+# columns from the west: the router's and the east clusters' edges are snapped down onto the
+# vertical tracks, so that neither side channel grows past its width
+set left_x [snap_up $core_margin 0.144]
+set router_x [snap_down [expr {$left_x + $cluster_width + $side_channel}] 0.144]
+set right_x [snap_down [expr {$router_x + $router_width + $side_channel}] 0.144]
+set core_width [snap_up [expr {$right_x + $cluster_width - $core_margin}] 0.432]
 set core_height [snap_up [expr {2 * $cluster_height + $channel}] 0.54]
 if {$router_height > $core_height} {
   error "the router ($router_height um) is taller than the tile core ($core_height um)"
@@ -47,8 +52,7 @@ proc track_y {y height orient} {
 
 # clusters mirrored so that each inner edge faces the centre column
 set upper_y [expr {$core_bottom + $cluster_height + $channel}]
-set right_x [expr {$core_right - $cluster_width}]
-set quadrant_x [list $core_left $right_x $core_left $right_x]
+set quadrant_x [list $left_x $right_x $left_x $right_x]
 set quadrant_y [list $upper_y $upper_y $core_bottom $core_bottom]
 foreach inst $clusters orient $cluster_orients x $quadrant_x y $quadrant_y {
   set x [snap_up $x 0.144]
@@ -75,7 +79,6 @@ foreach mterm [$router_master getMTerms] {
 }
 set router_mesh_y [expr {$mesh_count > 0 ? $mesh_sum / $mesh_count : $router_height / 2}]
 set channel_middle [expr {$core_bottom + $cluster_height + $channel / 2}]
-set router_x [snap_up [expr {($die_width - $router_width) / 2}] 0.144]
 set router_y [expr {$channel_middle - $router_mesh_y}]
 set router_y [expr {min(max($router_y, $core_bottom + 2.16), $core_top - 2.16 - $router_height)}]
 set router_y [snap_up $router_y 0.192]

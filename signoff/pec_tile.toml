@@ -52,3 +52,71 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement, while the RTL ties scan_out low"
+
+# the bump array over the tile, each bump fed at three points on the M9 strap under its pad
+# written by scripts/bump_sources.py --width 267.408 --height 284.58 --columns 5 --rows 6 --first-column 13.37 --second-rail-column 30.111
+[power]
+sources.VDD = [
+  ["M9", 13.370, 5.857], ["M9", 13.370, 11.857], ["M9", 13.370, 17.858],
+  ["M9", 13.370, 53.288], ["M9", 13.370, 59.288], ["M9", 13.370, 65.287],
+  ["M9", 13.370, 100.718], ["M9", 13.370, 106.718], ["M9", 13.370, 112.718],
+  ["M9", 13.370, 148.147], ["M9", 13.370, 154.147], ["M9", 13.370, 160.147],
+  ["M9", 13.370, 195.577], ["M9", 13.370, 201.577], ["M9", 13.370, 207.577],
+  ["M9", 13.370, 243.007], ["M9", 13.370, 249.007], ["M9", 13.370, 255.007],
+  ["M9", 66.852, 5.857], ["M9", 66.852, 11.857], ["M9", 66.852, 17.858],
+  ["M9", 66.852, 53.288], ["M9", 66.852, 59.288], ["M9", 66.852, 65.287],
+  ["M9", 66.852, 100.718], ["M9", 66.852, 106.718], ["M9", 66.852, 112.718],
+  ["M9", 66.852, 148.147], ["M9", 66.852, 154.147], ["M9", 66.852, 160.147],
+  ["M9", 66.852, 195.577], ["M9", 66.852, 201.577], ["M9", 66.852, 207.577],
+  ["M9", 66.852, 243.007], ["M9", 66.852, 249.007], ["M9", 66.852, 255.007],
+  ["M9", 120.333, 5.857], ["M9", 120.333, 11.857], ["M9", 120.333, 17.858],
+  ["M9", 120.333, 53.288], ["M9", 120.333, 59.288], ["M9", 120.333, 65.287],
+  ["M9", 120.333, 100.718], ["M9", 120.333, 106.718], ["M9", 120.333, 112.718],
+  ["M9", 120.333, 148.147], ["M9", 120.333, 154.147], ["M9", 120.333, 160.147],
+  ["M9", 120.333, 195.577], ["M9", 120.333, 201.577], ["M9", 120.333, 207.577],
+  ["M9", 120.333, 243.007], ["M9", 120.333, 249.007], ["M9", 120.333, 255.007],
+  ["M9", 173.815, 5.857], ["M9", 173.815, 11.857], ["M9", 173.815, 17.858],
+  ["M9", 173.815, 53.288], ["M9", 173.815, 59.288], ["M9", 173.815, 65.287],
+  ["M9", 173.815, 100.718], ["M9", 173.815, 106.718], ["M9", 173.815, 112.718],
+  ["M9", 173.815, 148.147], ["M9", 173.815, 154.147], ["M9", 173.815, 160.147],
+  ["M9", 173.815, 195.577], ["M9", 173.815, 201.577], ["M9", 173.815, 207.577],
+  ["M9", 173.815, 243.007], ["M9", 173.815, 249.007], ["M9", 173.815, 255.007],
+  ["M9", 227.296, 5.857], ["M9", 227.296, 11.857], ["M9", 227.296, 17.858],
+  ["M9", 227.296, 53.288], ["M9", 227.296, 59.288], ["M9", 227.296, 65.287],
+  ["M9", 227.296, 100.718], ["M9", 227.296, 106.718], ["M9", 227.296, 112.718],
+  ["M9", 227.296, 148.147], ["M9", 227.296, 154.147], ["M9", 227.296, 160.147],
+  ["M9", 227.296, 195.577], ["M9", 227.296, 201.577], ["M9", 227.296, 207.577],
+  ["M9", 227.296, 243.007], ["M9", 227.296, 249.007], ["M9", 227.296, 255.007],
+]
+sources.VSS = [
+  ["M9", 30.111, 29.572], ["M9", 30.111, 35.572], ["M9", 30.111, 41.572],
+  ["M9", 30.111, 77.002], ["M9", 30.111, 83.002], ["M9", 30.111, 89.002],
+  ["M9", 30.111, 124.433], ["M9", 30.111, 130.433], ["M9", 30.111, 136.433],
+  ["M9", 30.111, 171.862], ["M9", 30.111, 177.862], ["M9", 30.111, 183.862],
+  ["M9", 30.111, 219.292], ["M9", 30.111, 225.292], ["M9", 30.111, 231.292],
+  ["M9", 30.111, 266.723], ["M9", 30.111, 272.723], ["M9", 30.111, 278.723],
+  ["M9", 83.593, 29.572], ["M9", 83.593, 35.572], ["M9", 83.593, 41.572],
+  ["M9", 83.593, 77.002], ["M9", 83.593, 83.002], ["M9", 83.593, 89.002],
+  ["M9", 83.593, 124.433], ["M9", 83.593, 130.433], ["M9", 83.593, 136.433],
+  ["M9", 83.593, 171.862], ["M9", 83.593, 177.862], ["M9", 83.593, 183.862],
+  ["M9", 83.593, 219.292], ["M9", 83.593, 225.292], ["M9", 83.593, 231.292],
+  ["M9", 83.593, 266.723], ["M9", 83.593, 272.723], ["M9", 83.593, 278.723],
+  ["M9", 137.074, 29.572], ["M9", 137.074, 35.572], ["M9", 137.074, 41.572],
+  ["M9", 137.074, 77.002], ["M9", 137.074, 83.002], ["M9", 137.074, 89.002],
+  ["M9", 137.074, 124.433], ["M9", 137.074, 130.433], ["M9", 137.074, 136.433],
+  ["M9", 137.074, 171.862], ["M9", 137.074, 177.862], ["M9", 137.074, 183.862],
+  ["M9", 137.074, 219.292], ["M9", 137.074, 225.292], ["M9", 137.074, 231.292],
+  ["M9", 137.074, 266.723], ["M9", 137.074, 272.723], ["M9", 137.074, 278.723],
+  ["M9", 190.556, 29.572], ["M9", 190.556, 35.572], ["M9", 190.556, 41.572],
+  ["M9", 190.556, 77.002], ["M9", 190.556, 83.002], ["M9", 190.556, 89.002],
+  ["M9", 190.556, 124.433], ["M9", 190.556, 130.433], ["M9", 190.556, 136.433],
+  ["M9", 190.556, 171.862], ["M9", 190.556, 177.862], ["M9", 190.556, 183.862],
+  ["M9", 190.556, 219.292], ["M9", 190.556, 225.292], ["M9", 190.556, 231.292],
+  ["M9", 190.556, 266.723], ["M9", 190.556, 272.723], ["M9", 190.556, 278.723],
+  ["M9", 244.037, 29.572], ["M9", 244.037, 35.572], ["M9", 244.037, 41.572],
+  ["M9", 244.037, 77.002], ["M9", 244.037, 83.002], ["M9", 244.037, 89.002],
+  ["M9", 244.037, 124.433], ["M9", 244.037, 130.433], ["M9", 244.037, 136.433],
+  ["M9", 244.037, 171.862], ["M9", 244.037, 177.862], ["M9", 244.037, 183.862],
+  ["M9", 244.037, 219.292], ["M9", 244.037, 225.292], ["M9", 244.037, 231.292],
+  ["M9", 244.037, 266.723], ["M9", 244.037, 272.723], ["M9", 244.037, 278.723],
+]
