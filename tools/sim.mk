@@ -151,10 +151,12 @@ define mesh_session
 
 endef
 
+# with one clock arrival, and with t1 and t2 taking the clock 28 ps after t0
 mesh-timing: $(MESH_WRAPPER)
 	@rm -f $(FLAT_DIR)/mesh_*.status
 	$(foreach corner,slow fast,$(call mesh_session,mesh,$(corner)))
-	@test "$$(cat $(FLAT_DIR)/mesh_*.status 2>/dev/null | grep -c '^0$$')" -eq 2
+	$(foreach corner,slow fast,$(call mesh_session,mesh_skew,$(corner),MESH_SKEW=28))
+	@test "$$(cat $(FLAT_DIR)/mesh_*.status 2>/dev/null | grep -c '^0$$')" -eq 4
 
 # the same tiles with the clock at 500 ps
 mesh-timing-bad: $(MESH_WRAPPER)
