@@ -9,7 +9,8 @@ LINKS = [
     ("east", "t0", "mesh_e", "t1", "mesh_w"),
     ("north", "t0", "mesh_n", "t2", "mesh_s"),
 ]
-SHARED = ("core_clk", "scan_en", "test_mode")
+SHARED = ("scan_en", "test_mode")
+# each tile takes its clock from a port of its own, so that the arrivals can differ
 
 
 def tile_ports(text, module):
@@ -52,19 +53,22 @@ def main():
         if key[1] not in ports:
             raise SystemExit(f"mesh_wrapper: {args.module} has no port {key[1]}")
 
+    tiles = sorted({link[1] for link in LINKS} | {link[3] for link in LINKS})
+    inputs = list(SHARED) + [f"core_clk_{tile}" for tile in tiles]
     lines = [f"// written by scripts/mesh_wrapper.py from {args.netlist}",
-             f"module {args.top} ({', '.join(SHARED)});"]
-    lines += [f"  input {name};" for name in SHARED]
+             f"module {args.top} ({', '.join(inputs)});"]
+    lines += [f"  input {name};" for name in inputs]
     declared = set()
     for (tile, port), net in sorted(nets.items()):
         if net not in declared:
             lines.append(declaration(ports[port][1], net))
             declared.add(net)
-    tiles = sorted({link[1] for link in LINKS} | {link[3] for link in LINKS})
     for tile in tiles:
         connections = []
         for port, (direction, width) in ports.items():
-            if port in SHARED:
+            if port == "core_clk":
+                net = f"core_clk_{tile}"
+            elif port in SHARED:
                 net = port
             elif (tile, port) in nets:
                 net = nets[(tile, port)]
