@@ -1,5 +1,7 @@
 include = "signoff/pec_tile.limits.toml"
 design = "designs/pec_tile.json"
+# cfg_clk is divided by two from core_clk's source outside the tile, so its edges keep a fixed phase
+related_clocks = [["core_clk", "cfg_clk"]]
 
 # the partitions' views from their own layouts; an early run without them blanks these by -D
 [vars]
@@ -46,6 +48,16 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 lib = "build/views/fakeram7_128x64.lib"
 model = ["tb/models/fakeram7_128x64.sv"]
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_bresp[1]", "axi_rresp[0]", "axi_rresp[1]"]
+reason = "every AXI4-Lite response is OKAY; unlisted addresses read 0 and ignore writes (Bridport-PEC interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "all registers are 32 bits wide at word addresses, so the byte offset within a word is not decoded; axi_wstrb selects the bytes"
 
 [[inserted]]
 hold = { scan_en = 0 }
