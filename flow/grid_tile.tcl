@@ -11,6 +11,25 @@ foreach strap [concat $grid_straps $upper_straps] {
   lassign $strap layer width spacing pitch offset
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
+# The drop analysis draws each partition's current at the middle of its M6 supply pins, so
+# an M7 pair crosses the middle of every partition; with the regular straps alone the pins
+# carried it 13 to 16 um sideways and the clusters dropped 3%.
+set middles {}
+foreach inst [block_instances *] {
+  set box [$inst getBBox]
+  lappend middles [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+set core_left [to_um [[[ord::get_db_block] getCoreArea] xMin]]
+set pair_step [expr {$middle_strap_width + $middle_strap_spacing}]
+foreach middle [lsort -real -unique $middles] {
+  set reach [expr {($pair_step + $middle_strap_width) / 2}]
+  set position [expr {fmod($middle - $reserved_offset, $reserved_pitch)}]
+  if {$position - $reach < $reserved_width || $position + $reach > $reserved_pitch} {
+    error "the M7 pair over x = $middle um would enter a reserved band"
+  }
+  add_pdn_stripe -grid core -layer M7 -width $middle_strap_width -spacing $middle_strap_spacing \
+    -pitch [expr {2 * $pair_step}] -number_of_straps 1 -offset [expr {$middle - $core_left - $pair_step / 2}]
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

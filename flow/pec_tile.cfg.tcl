@@ -38,13 +38,15 @@ set grid_straps {
 # partition pins beside them. Straps cut at the edge left detailed routing with spacing faults
 # wherever an M6 strap met the router's pin edge.
 set partition_grid_halo $macro_halo
-# every second M9 pair lies under a column of the bump array (53.4816 um, a fifth of the width),
-# VDD under the even columns and VSS under the odd ones
+# every fourth M9 pair lies under a column of the bump array (53.4816 um, a fifth of the width),
+# VDD under the VDD columns and VSS under the VSS columns
 set upper_straps {
   {M7 0.544 4.0 30.0 24.0}
-  {M8 1.6 8.4 20.0 4.0}
-  {M9 1.6 8.4 26.7408 2.2904}
+  {M8 1.6 3.4 10.0 4.0}
+  {M9 1.6 3.4 13.3704 7.2904}
 }
+set middle_strap_width 1.088
+set middle_strap_spacing 0.4
 
 # scan: the tile's own chains, three on core_clk and one on cfg_clk
 set scan_domains {core_clk {40 41 42} cfg_clk {43}}

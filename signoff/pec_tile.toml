@@ -66,7 +66,7 @@ stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement, while the RTL ties scan_out low"
 
 # the bump array over the tile, each bump fed at three points on the M9 strap under its pad
-# written by scripts/bump_sources.py --width 267.408 --height 284.58 --columns 5 --rows 6 --first-column 13.37 --second-rail-column 30.111
+# written by scripts/bump_sources.py --width 267.408 --height 284.58 --columns 5 --rows 6 --first-column 13.37 --second-rail-column 35.11
 [power]
 sources.VDD = [
   ["M9", 13.370, 5.857], ["M9", 13.370, 11.857], ["M9", 13.370, 17.858],
@@ -101,34 +101,34 @@ sources.VDD = [
   ["M9", 227.296, 243.007], ["M9", 227.296, 249.007], ["M9", 227.296, 255.007],
 ]
 sources.VSS = [
-  ["M9", 30.111, 29.572], ["M9", 30.111, 35.572], ["M9", 30.111, 41.572],
-  ["M9", 30.111, 77.002], ["M9", 30.111, 83.002], ["M9", 30.111, 89.002],
-  ["M9", 30.111, 124.433], ["M9", 30.111, 130.433], ["M9", 30.111, 136.433],
-  ["M9", 30.111, 171.862], ["M9", 30.111, 177.862], ["M9", 30.111, 183.862],
-  ["M9", 30.111, 219.292], ["M9", 30.111, 225.292], ["M9", 30.111, 231.292],
-  ["M9", 30.111, 266.723], ["M9", 30.111, 272.723], ["M9", 30.111, 278.723],
-  ["M9", 83.593, 29.572], ["M9", 83.593, 35.572], ["M9", 83.593, 41.572],
-  ["M9", 83.593, 77.002], ["M9", 83.593, 83.002], ["M9", 83.593, 89.002],
-  ["M9", 83.593, 124.433], ["M9", 83.593, 130.433], ["M9", 83.593, 136.433],
-  ["M9", 83.593, 171.862], ["M9", 83.593, 177.862], ["M9", 83.593, 183.862],
-  ["M9", 83.593, 219.292], ["M9", 83.593, 225.292], ["M9", 83.593, 231.292],
-  ["M9", 83.593, 266.723], ["M9", 83.593, 272.723], ["M9", 83.593, 278.723],
-  ["M9", 137.074, 29.572], ["M9", 137.074, 35.572], ["M9", 137.074, 41.572],
-  ["M9", 137.074, 77.002], ["M9", 137.074, 83.002], ["M9", 137.074, 89.002],
-  ["M9", 137.074, 124.433], ["M9", 137.074, 130.433], ["M9", 137.074, 136.433],
-  ["M9", 137.074, 171.862], ["M9", 137.074, 177.862], ["M9", 137.074, 183.862],
-  ["M9", 137.074, 219.292], ["M9", 137.074, 225.292], ["M9", 137.074, 231.292],
-  ["M9", 137.074, 266.723], ["M9", 137.074, 272.723], ["M9", 137.074, 278.723],
-  ["M9", 190.556, 29.572], ["M9", 190.556, 35.572], ["M9", 190.556, 41.572],
-  ["M9", 190.556, 77.002], ["M9", 190.556, 83.002], ["M9", 190.556, 89.002],
-  ["M9", 190.556, 124.433], ["M9", 190.556, 130.433], ["M9", 190.556, 136.433],
-  ["M9", 190.556, 171.862], ["M9", 190.556, 177.862], ["M9", 190.556, 183.862],
-  ["M9", 190.556, 219.292], ["M9", 190.556, 225.292], ["M9", 190.556, 231.292],
-  ["M9", 190.556, 266.723], ["M9", 190.556, 272.723], ["M9", 190.556, 278.723],
-  ["M9", 244.037, 29.572], ["M9", 244.037, 35.572], ["M9", 244.037, 41.572],
-  ["M9", 244.037, 77.002], ["M9", 244.037, 83.002], ["M9", 244.037, 89.002],
-  ["M9", 244.037, 124.433], ["M9", 244.037, 130.433], ["M9", 244.037, 136.433],
-  ["M9", 244.037, 171.862], ["M9", 244.037, 177.862], ["M9", 244.037, 183.862],
-  ["M9", 244.037, 219.292], ["M9", 244.037, 225.292], ["M9", 244.037, 231.292],
-  ["M9", 244.037, 266.723], ["M9", 244.037, 272.723], ["M9", 244.037, 278.723],
+  ["M9", 35.110, 29.572], ["M9", 35.110, 35.572], ["M9", 35.110, 41.572],
+  ["M9", 35.110, 77.002], ["M9", 35.110, 83.002], ["M9", 35.110, 89.002],
+  ["M9", 35.110, 124.433], ["M9", 35.110, 130.433], ["M9", 35.110, 136.433],
+  ["M9", 35.110, 171.862], ["M9", 35.110, 177.862], ["M9", 35.110, 183.862],
+  ["M9", 35.110, 219.292], ["M9", 35.110, 225.292], ["M9", 35.110, 231.292],
+  ["M9", 35.110, 266.723], ["M9", 35.110, 272.723], ["M9", 35.110, 278.723],
+  ["M9", 88.592, 29.572], ["M9", 88.592, 35.572], ["M9", 88.592, 41.572],
+  ["M9", 88.592, 77.002], ["M9", 88.592, 83.002], ["M9", 88.592, 89.002],
+  ["M9", 88.592, 124.433], ["M9", 88.592, 130.433], ["M9", 88.592, 136.433],
+  ["M9", 88.592, 171.862], ["M9", 88.592, 177.862], ["M9", 88.592, 183.862],
+  ["M9", 88.592, 219.292], ["M9", 88.592, 225.292], ["M9", 88.592, 231.292],
+  ["M9", 88.592, 266.723], ["M9", 88.592, 272.723], ["M9", 88.592, 278.723],
+  ["M9", 142.073, 29.572], ["M9", 142.073, 35.572], ["M9", 142.073, 41.572],
+  ["M9", 142.073, 77.002], ["M9", 142.073, 83.002], ["M9", 142.073, 89.002],
+  ["M9", 142.073, 124.433], ["M9", 142.073, 130.433], ["M9", 142.073, 136.433],
+  ["M9", 142.073, 171.862], ["M9", 142.073, 177.862], ["M9", 142.073, 183.862],
+  ["M9", 142.073, 219.292], ["M9", 142.073, 225.292], ["M9", 142.073, 231.292],
+  ["M9", 142.073, 266.723], ["M9", 142.073, 272.723], ["M9", 142.073, 278.723],
+  ["M9", 195.555, 29.572], ["M9", 195.555, 35.572], ["M9", 195.555, 41.572],
+  ["M9", 195.555, 77.002], ["M9", 195.555, 83.002], ["M9", 195.555, 89.002],
+  ["M9", 195.555, 124.433], ["M9", 195.555, 130.433], ["M9", 195.555, 136.433],
+  ["M9", 195.555, 171.862], ["M9", 195.555, 177.862], ["M9", 195.555, 183.862],
+  ["M9", 195.555, 219.292], ["M9", 195.555, 225.292], ["M9", 195.555, 231.292],
+  ["M9", 195.555, 266.723], ["M9", 195.555, 272.723], ["M9", 195.555, 278.723],
+  ["M9", 249.036, 29.572], ["M9", 249.036, 35.572], ["M9", 249.036, 41.572],
+  ["M9", 249.036, 77.002], ["M9", 249.036, 83.002], ["M9", 249.036, 89.002],
+  ["M9", 249.036, 124.433], ["M9", 249.036, 130.433], ["M9", 249.036, 136.433],
+  ["M9", 249.036, 171.862], ["M9", 249.036, 177.862], ["M9", 249.036, 183.862],
+  ["M9", 249.036, 219.292], ["M9", 249.036, 225.292], ["M9", 249.036, 231.292],
+  ["M9", 249.036, 266.723], ["M9", 249.036, 272.723], ["M9", 249.036, 278.723],
 ]
