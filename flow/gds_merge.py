@@ -72,6 +72,9 @@ for cell in merged.each_cell():
         print("gds_merge: cell %s is placed nowhere" % cell.name)
         errors += 1
 
-merged.write(settings["out_file"])
+# no timestamps, so that the same layout always gives the same file
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+merged.write(settings["out_file"], options)
 print("gds_merge: wrote %s, %d cells" % (settings["out_file"], merged.cells()))
 sys.exit(1 if errors else 0)
