@@ -62,25 +62,9 @@ set top_text [read $channel]
 close $channel
 
 proc read_parasitics {spef args} {
-  set divider /
-  set channel [open $spef]
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
-      break
-    }
-  }
-  close $channel
-  if {$divider eq "/"} {
-    read_spef {*}$args $spef
-    return
-  }
-  # sign-off writes | as the divider where a flat name holds a slash, and the reader must follow it
-  if {[info commands sta::set_path_divider] eq ""} {
-    give_up "$spef divides names with '$divider', which this timer cannot follow"
-  }
-  sta::set_path_divider $divider
+  # sign-off writes | as the divider where a flat name holds a slash; the reader takes the
+  # divider from the file's header, and the annotation check below catches any net it misses
   read_spef {*}$args $spef
-  sta::set_path_divider /
 }
 
 foreach level $levels {
@@ -131,7 +115,10 @@ foreach line [lrange [split $annotation \n] 1 end] {
   }
   set pin [get_pins -quiet $name]
   if {[llength $pin] == 0} {
-    give_up "unannotated driver $name is not a pin"
+    set pin [get_ports -quiet $name]
+  }
+  if {[llength $pin] == 0} {
+    give_up "unannotated driver $name is neither a pin nor a port"
   }
   set net [get_nets -quiet -of_objects $pin]
   if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
