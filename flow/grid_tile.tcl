@@ -12,8 +12,9 @@ foreach strap [concat $grid_straps $upper_straps] {
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 # The drop analysis draws each partition's current at the middle of its M6 supply pins, so
-# an M7 pair crosses the middle of every partition; with the regular straps alone the pins
-# carried it 13 to 16 um sideways and the clusters dropped 3%.
+# two M7 pairs cross the middle of every partition; with the regular straps alone the pins
+# carried it 13 to 16 um sideways and the clusters dropped 3%. M7 may be at most 0.64 um
+# wide, so the pairs are doubled rather than widened.
 set middles {}
 foreach inst [block_instances *] {
   set box [$inst getBBox]
@@ -21,14 +22,16 @@ foreach inst [block_instances *] {
 }
 set core_left [to_um [[[ord::get_db_block] getCoreArea] xMin]]
 set pair_step [expr {$middle_strap_width + $middle_strap_spacing}]
+set pair_pitch [expr {2 * $pair_step}]
+set group_span [expr {($middle_pairs - 1) * $pair_pitch + $pair_step + $middle_strap_width}]
 foreach middle [lsort -real -unique $middles] {
-  set reach [expr {($pair_step + $middle_strap_width) / 2}]
   set position [expr {fmod($middle - $reserved_offset, $reserved_pitch)}]
-  if {$position - $reach < $reserved_width || $position + $reach > $reserved_pitch} {
-    error "the M7 pair over x = $middle um would enter a reserved band"
+  if {$position - $group_span / 2 < $reserved_width || $position + $group_span / 2 > $reserved_pitch} {
+    error "the M7 pairs over x = $middle um would enter a reserved band"
   }
+  set first [expr {$middle - (($middle_pairs - 1) * $pair_pitch + $pair_step) / 2}]
   add_pdn_stripe -grid core -layer M7 -width $middle_strap_width -spacing $middle_strap_spacing \
-    -pitch [expr {2 * $pair_step}] -number_of_straps 1 -offset [expr {$middle - $core_left - $pair_step / 2}]
+    -pitch $pair_pitch -number_of_straps $middle_pairs -offset [expr {$first - $core_left}]
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

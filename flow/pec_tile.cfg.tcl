@@ -45,8 +45,9 @@ set upper_straps {
   {M8 1.6 3.4 10.0 4.0}
   {M9 1.6 3.4 13.3704 7.2904}
 }
-set middle_strap_width 1.088
+set middle_strap_width 0.544
 set middle_strap_spacing 0.4
+set middle_pairs 2
 
 # scan: the tile's own chains, three on core_clk and one on cfg_clk
 set scan_domains {core_clk {40 41 42} cfg_clk {43}}
