@@ -24,10 +24,10 @@ step() {
   return 1
 }
 
-# testbench, coverage bars and mutants at every level, the partitions where they stand in the tile
+# testbench, coverage and mutants at every level, the partitions where they stand in the tile
 bench_group() {
   for level in pec_cluster pec_router pec_tile; do
-    step bench "bench_$level" signoff run -j 4 "signoff/$level.toml" --only lock,design,bench,mutants \
+    step bench "bench_$level" signoff run -j 4 "signoff/$level.toml" --only lock,design,bench,coverage,mutants \
       --out "build/ci/signoff_$level"
   done
 }
