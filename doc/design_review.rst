@@ -81,7 +81,7 @@ The plan was reviewed before design work began, from the requirements and the pl
      - high
      - Two abutting tiles that each meet a 330 ps mesh budget may each use 585 ps inside, and 585 + 585 = 1,170 ps misses the link's 915 ps by 255 ps.
      - Mesh ports are constrained at 458 ps in and out, so each tile keeps half of the link (plan, Port budgets).
-     - Flat timing of two abutted tiles in both directions, at the first full pass.
+     - ``make mesh-timing``: three routed tiles timed flat with their extracted parasitics, every mesh link of both axes both ways (runs 8 and 9).
    * - R2-2
      - high
      - An activation fill for a cluster that cannot yet take it blocks the global buffer's port. Output words queued behind it wait on the pass that would free the cluster's bank, and the tile deadlocks.
@@ -135,13 +135,13 @@ The plan was reviewed before design work began, from the requirements and the pl
    * - R3-6
      - high
      - At P = 3 the first synthesis gives a cluster 7,057 flops and 16,117 other cells. As SDFHx1 (0.36 um²) the flops alone take 2,541 um², more than the 2,400 um² that the floorplan allows for all the cluster's cells. With every other cell at the 0.044 um² of INVx1, the cluster needs at least 3,250 um², which fills the planned 64 x 136 um outline to 62% instead of 52%. At 52% the cluster must be at least 76 um wide, and the router (6,192 flops, 8,523 other cells) at least 95 um instead of 92. The tile is then at least 272 um wide, 5.55 bump pitches of 49 um, so the bump array, the M7 band positions and the channel coordinates no longer fit. With the plan's 0.6 uW a cell over the 136,000 placed cells that the record projects (138 mW), five bump columns at 54.4 um raise the top's drop to about 1.7% by the plan's own scaling, over its 1.6% share. These bounds leave out scan, clock trees, spares and repair.
-     - Open until RTL freeze. The flow already derives each partition's outline from the cell area that synthesis reports and from 52% utilization, and the plan's outline, bump array, band positions and power table are replaced by the placed figures when the outline is fixed at RTL freeze (plan, Floorplan and Power).
-     - The first floorplan run of each level at P = 3 and the floorplan check in CI. Static IR drop at sign-off.
+     - Taken at RTL freeze. Each partition's outline follows from its synthesized cell area at 52% utilization, and the tile's outline (267.408 x 284.58 um), bump array (53.48 x 47.43 um a rail), M7 bands and power table are derived from the measured partitions (plan, Floorplan, Power and RTL freeze). The tile's grid was strengthened after its first whole sign-off read 3.0% of drop with the re-derived bumps (run 7).
+     - The floorplan check (channels, utilization, M7 reservation) and static IR drop at sign-off with the bump array as sources (runs 7 to 9).
    * - R3-7
      - medium
      - Each tile keeps 915 - 458 = 457 ps of a mesh link, so two abutting tiles use 914 of its 915 ps and leave 1 ps for any difference between their mean clock arrivals. The plan asks chip integration only to keep that difference within the 28 ps uncertainty. With one tile's registers 20 ps later than its neighbour's, both tiles pass their own sign-off, and the link from the later tile needs 457 + 457 + 20 = 934 ps, 19 ps more than it has.
      - Not taken. The link is one cycle with one clock uncertainty, and 915 ps is what is left after subtracting it once. The 28 ps covers jitter and the difference between the two tiles' clock arrivals together, and chip integration must hold the difference within it (plan, Port budgets).
-     - Flat timing of two abutted tiles with their clock arrivals offset by X in each direction.
+     - ``make mesh-timing`` runs the three abutted tiles also with two of them clocked 28 ps after the third, which covers both directions of each link (runs 8 and 9).
    * - R3-8
      - low
      - The plan counts the switch's credit loop as 3 + 2 = 5 cycles and leaves room for two more registers. The protocol models count the same stages as 7 cycles, because the queue write and the counter each add one. With the counter taking grants at the arbiter output, at most Q - R + 1 = 4 words are outstanding at the base rule, which covers a loop of 7.5 cycles. One more register makes the loop 8 and gives a PE 4 words in 10.5 cycles, 1.90 entries a cycle (95%).

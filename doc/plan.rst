@@ -3,7 +3,7 @@ Bridport-PEC plan
 
 Bridport-PEC is one tile of a 16-tile mobile NPU, built on ASAP7 for a core clock of 1.06 GHz. It runs convolution and matrix layers on run-length-compressed INT8 weights and activations and multiplies only the pairs in which both operands are nonzero. Four cluster partitions do the arithmetic. One router partition holds the global buffer, the output staging and a 9-port mesh router that links the clusters, the four neighbour tiles and the buffer. The top level holds the AXI4-Lite register bank, the layer sequencer, the cross-cluster reduction, the requantizer and the output encoder. Behaviour at the ports and in the registers is specified in the Bridport-PEC interface.
 
-Figures marked as estimates rest on cell counts before the first synthesis, or on the SRAMs' views, which have a typical corner only. The first synthesis and the first full pass replace them, and the outline is fixed at RTL freeze.
+Figures marked as estimates rest on cell counts before the first synthesis, or on the SRAMs' views, which have a typical corner only. The first synthesis and the first full pass replaced the cell counts, and the outline was fixed at RTL freeze.
 
 Levels and sizes
 ----------------
@@ -218,29 +218,28 @@ At 52% the cells of a cluster fill about 39% of the area beside its column (2,40
 Tile outline
 ^^^^^^^^^^^^
 
-The clusters sit in the four quadrants and the router in a centre column, between the cluster pairs. The top's own logic fills the centre column above the router (TOP-N) and below it (TOP-S). Channels between partitions are 12 um wide.
+The clusters sit in the four quadrants and the router in a centre column, between the cluster pairs. The top's own logic fills the centre column above the router (TOP-N) and below it (TOP-S). The outline below is the one fixed at RTL freeze. It follows from the partitions' measured outlines at the first full pass (runs 3 and 6), each laid out at 52% utilization, and from channels of at most 12 um:
 
-* Width: 0.5 + 64 + 12 + 92 + 12 + 64 + 0.5 = 245 um.
-* Height: 0.5 + 136 + 12 + 136 + 0.5 = 285 um.
-* Aspect ratio 285 / 245 = 1.16, within the 1.2 that counts as near square.
+* Width: the west clusters start at 1.152 um, on the vertical tracks inside the 1.08 um core margin. The router starts 11.88 um east of them and the east clusters 11.88 um east of the router, since each edge is moved down onto the vertical tracks (0.144 um) rather than past 12 um. The east clusters end at 1.152 + 86.184 + 11.88 + 68.904 + 11.88 + 86.184 = 266.184 um, the core is rounded up to the row grid (265.248 um), and the die is 267.408 um wide.
+* Height: two cluster rows of 135.0 um and a 12 um channel give a core of 282.42 um, rounded to row pairs, and a die of 284.58 um.
+* Area: 267.408 x 284.58 = 76,099 um² (0.0761 mm²), with an aspect ratio of 1.06.
 
-At 0.10 um² a cell the sum would give 228 um, and the width would be held at 238 um by the aspect ratio. At 0.13 um² it gives 254 um. The clusters' columns fix the height, so the tile is about 285 um tall whatever the first synthesis gives. TOP-N and TOP-S together are about 14,300 um², far more than the top's 1,440 um² of cells (estimate) need, because the router is shorter than the tile. That room holds the port buffers and repeaters of the buses that converge on the router, the top's spare groups and decap cells.
+The planning estimate was 245 x 285 um. The height is as planned, because the cluster column sets it. The width grew by 22 um, because the clusters came out at 86 um instead of 64, with three PEs and about 7,000 flip-flops each, while the router came out narrower and taller than planned (its height now follows its area, not its column).
 
 .. code-block:: text
 
-   y 285 +--------+------+-------------+------+--------+
-         |        |      |    TOP-N    |      |        |
-         |   C0   |      +-------------+      |   C1   |
-         |   N    |      | GB0     GB1 |      |   FN   |
-   148.5 +--------+      |             |      +--------+
-         |  mesh_w       |   router    |       mesh_e  |
-   136.5 +--------+      |             |      +--------+
-         |   C2   |      | GB2     GB3 |      |   C3   |
-         |   FS   |      | OS0     OS1 |      |   S    |
-         |        |      +-------------+      |        |
-         |        |      |    TOP-S    |      |        |
-     y 0 +--------+------+-------------+------+--------+
-   x     0      64.5   76.5         168.5   180.5    245
+   y 284.6 +--------+------+-------------+------+--------+
+           |        |      |    TOP-N    |      |        |
+           |   C0   |      +-------------+      |   C1   |
+           |   N    |      | GB0     GB2 |      |   FN   |
+     148.1 +--------+      | GB1     GB3 |      +--------+
+           |  mesh_w       |   router    |       mesh_e  |
+     136.1 +--------+      |             |      +--------+
+           |   C2   |      | OS0     OS1 |      |   C3   |
+           |   FS   |      +-------------+      |   S    |
+           |        |      |    TOP-S    |      |        |
+       y 0 +--------+------+-------------+------+--------+
+   x       0      87.3   99.2         168.1   180.0    267.4
 
 .. list-table::
    :header-rows: 1
@@ -251,42 +250,44 @@ At 0.10 um² a cell the sum would give 228 um, and the width would be held at 23
      - y (um)
    * - ``u_cluster0`` (C0)
      - N
-     - 0.5 to 64.5
-     - 148.5 to 284.5
+     - 1.152 to 87.336
+     - 148.08 to 283.08
    * - ``u_cluster1`` (C1)
      - FN
-     - 180.5 to 244.5
-     - 148.5 to 284.5
+     - 180.0 to 266.184
+     - 148.08 to 283.08
    * - ``u_cluster2`` (C2)
      - FS
-     - 0.5 to 64.5
-     - 0.5 to 136.5
+     - 1.152 to 87.336
+     - 1.104 to 136.104
    * - ``u_cluster3`` (C3)
      - S
-     - 180.5 to 244.5
-     - 0.5 to 136.5
+     - 180.0 to 266.184
+     - 1.104 to 136.104
    * - ``u_router``
      - N
-     - 76.5 to 168.5
-     - 68.5 to 192.7
+     - 99.216 to 168.12
+     - 94.08 to 252.84
    * - TOP-N
      -
-     - 76.5 to 168.5
-     - 194.7 to 284.5
+     - 87.336 to 180.0
+     - 252.84 to 283.5
    * - TOP-S
      -
-     - 76.5 to 168.5
-     - 0.5 to 66.5
+     - 87.336 to 180.0
+     - 1.08 to 94.08
    * - east-west channels
      -
-     - 0.5 to 76.5 and 168.5 to 244.5
-     - 136.5 to 148.5
-   * - north-south channels
+     - 1.152 to 87.336 and 180.0 to 266.184
+     - 136.104 to 148.08 (11.976 um)
+   * - north-south channels, beside the router
      -
-     - 64.5 to 76.5 and 168.5 to 180.5
-     - 0.5 to 284.5
+     - 87.336 to 99.216 and 168.12 to 180.0 (11.88 um)
+     - 94.08 to 252.84
 
-In its own orientation (N) a cluster has its column on the west edge with the macros mirrored (MY), so their pins face east, and its own pins on the east edge. The decoders and the switch lie next to the weight SRAMs, the PEs between the switch and the east edge, and the drain and router link at the east edge. The mirrored copies (FN, FS, S) turn every cluster's pins towards the centre column. The router's west column is mirrored (MY) and its east column is not, so both face inward, and the 14 um gap in each column lies at the level of the east-west channel.
+The router is placed in y so that its west mesh pins lie level with the east-west channel. ``make check-floorplan`` measures every channel between two partitions that face each other with nothing between them.
+
+In its own orientation (N) a cluster has its column on the west edge with the macros mirrored (MY), so their pins face east, and its own pins on the east edge. The decoders and the switch lie next to the weight SRAMs, the PEs between the switch and the east edge, and the drain and router link at the east edge. The mirrored copies (FN, FS, S) turn every cluster's pins towards the centre column. The router's west column is mirrored (MY) and its east column is not, so both face inward. Each column holds two global buffer SRAMs at the top and one output staging SRAM at the bottom, and the stretch between them carries the east and west mesh pins and the cluster links.
 
 Pins and keep-outs
 ^^^^^^^^^^^^^^^^^^
@@ -302,13 +303,13 @@ Pins and keep-outs
      - every signal pin, in groups along the edge from the south: fill link, then clock, reset and scan, then the pass descriptor, then drain and ``mac_count``
    * - ``pec_router``
      - north, between the columns
-     - ``mesh_n_*``, the fill links (``clu_*``) of clusters 0 and 1
+     - ``mesh_n_*``
    * -
-     - west and east, in the column gaps
-     - ``mesh_w_*`` and ``mesh_e_*``
+     - west and east, between the staging and global buffer SRAMs
+     - ``mesh_w_*`` and ``mesh_e_*`` in the middle, the fill links (``clu_*``) of clusters 0 and 1 above them and of clusters 2 and 3 below them, each on its cluster's side
    * -
      - south, between the columns
-     - ``mesh_s_*``, ``fab_*``, the fill links of clusters 2 and 3, ``gbf_*``, ``os_*``, ``tile_x``, ``tile_y``, clock, reset and scan
+     - ``fab_in_*``, ``mesh_s_*``, ``fab_out_*``, then ``gbf_*``, ``os_*``, ``tile_x``, ``tile_y``, clock, reset and scan
    * - ``pec_tile``
      - north, over the centre column
      - ``mesh_n_*``
@@ -347,26 +348,7 @@ Partitions route signals on M2 to M6 and bring their supply pins out on M6. No s
 
 The east and west mesh buses cannot cross a partition, which takes M1 to M6, and cannot use M7, whose tracks run north and south and have lost a third to the chip's buses. They run in the east-west channels between the cluster pairs, on M2, M4 and M6, the horizontal layers. Each carries 154 wires (valid, 75 data bits and credit, each way). A 12 um channel holds 250 M4 tracks (48 nm pitch) and 187 M6 tracks (64 nm), 437 together, so the bus takes 35% of them. M2 adds about 300 tracks, partly taken by the rails and the buffers' pins, and is kept in reserve. North-south wires between the north clusters and TOP-S use the north-south channels on M3 and M5 (333 and 250 tracks) and M7 over the router.
 
-M7 has 3,828 tracks across the tile (64 nm pitch). A third of them, 1,276, is reserved for the chip's broadcast buses in four north-south bands, at the same positions in every tile. The bands lie over the cluster columns, where the top has no signals of its own, and leave the centre column and the channels whole. The gaps between bands carry the top's M7 power straps. The positions follow the planned outline and are fixed with it at RTL freeze.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Band
-     - x from the tile's west edge (um)
-     - Tracks
-   * - 1
-     - 8.2 to 28.6
-     - 319
-   * - 2
-     - 36.4 to 56.8
-     - 319
-   * - 3
-     - 188.2 to 208.6
-     - 319
-   * - 4
-     - 216.4 to 236.8
-     - 319
+M7 has 4,178 tracks across the tile (64 nm pitch). A third of them is reserved for the chip's broadcast buses, in nine north-south bands 10 um wide, one every 30 um from the tile's west edge (0 to 10, 30 to 40, and so on to 240 to 250 um). Together they take 90 um of the 267.4 um width, 33.7%, about 1,400 tracks. Every tile has the same outline and its bands start at its west edge, so a bus lies at the same position in every tile of a column of the array. Spread evenly, the bands leave two thirds of the M7 tracks over every region, so the top's north-south wires over the router and in the channels always find tracks. The top's M7 power straps stand in the gaps between bands. The bands are fixed with the outline at RTL freeze.
 
 Port budgets
 ------------
@@ -486,17 +468,22 @@ Power
    :header-rows: 1
 
    * - Source
-     - Power at TT
+     - Planned at TT
+     - Measured on the workload at TT
    * - 12 fakeram_256x64 at 3.0 mW
      - 36 mW
+     - 36 mW (stated figure)
    * - 10 fakeram7_128x64 at 2.0 mW
      - 20 mW
-   * - logic, 112,000 cells at about 0.6 uW each (estimate)
-     - 67 mW
-   * - tile, over 245 x 285 um = 0.0698 mm²
-     - 123 mW, 1.76 W/mm²
+     - 20 mW (stated figure)
+   * - logic
+     - 67 mW (112,000 cells at about 0.6 uW each)
+     - 36.7 mW
+   * - tile
+     - 123 mW over 0.0698 mm², 1.76 W/mm²
+     - 92.7 mW over 0.0761 mm², 1.22 W/mm²
 
-By level this is about 22 mW a cluster, 28 mW for the router and 7 mW for the top's own logic. The logic figure is a planning value, most of it in flops and the clock tree, and the workload's power run replaces it. The SRAM figures are the whole count. The SRAM views already draw 1.345 pJ a clock edge, 2.85 mW at 1.06 GHz, and sign-off adds the stated figure on top, so the flow and sign-off read run-time copies of the two views with their internal and leakage power removed, made by a script from the kit's files.
+The plan's figures were about 22 mW a cluster, 28 mW for the router and 7 mW for the top's own logic. Sign-off's power check, on the workload run of the tile's testbench, measured 17.7 mW a cluster (10.0 mW of it in the SRAMs), 20.0 mW for the router (16.1 mW in the SRAMs) and 1.7 mW for the top's own logic (runs 6 to 9). The logic draws about half of the planned figure on this workload; no other workload was measured. The SRAM figures are the whole count and rest on the stated power alone, so every power and drop figure is an estimate. The SRAM views already draw 1.345 pJ a clock edge, 2.85 mW at 1.06 GHz, and sign-off adds the stated figure on top, so the flow and sign-off read run-time copies of the two views with their internal and leakage power removed, made by a script from the kit's files.
 
 Static IR drop
 ^^^^^^^^^^^^^^
@@ -526,16 +513,18 @@ The drops of the levels add along the path from a bump to a cell, so the 2% allo
 Bumps
 ^^^^^
 
-M8 and M9 are fed from a bump array over the tile, at about 50 um pitch for each rail. VDD bumps stand at x = 12.25 + 49i and y = 11.875 + 47.5j, and VSS bumps at x = 36.75 + 49i and y = 35.625 + 47.5j, for i = 0 to 4 and j = 0 to 5. That is 30 bumps a rail and 60 a tile, each rail on a 49 x 47.5 um grid, with the two rails offset by half a pitch in both directions (about 34 um apart). The reasons are these:
+M8 and M9 are fed from a bump array over the tile, at about 50 um pitch for each rail. With the outline fixed at RTL freeze, VDD bumps stand at x = 13.37 + 53.48i and y = 11.86 + 47.43j, and VSS bumps at x = 35.11 + 53.48i and y = 35.57 + 47.43j, for i = 0 to 4 and j = 0 to 5. That is 30 bumps a rail and 60 a tile, each rail on a 53.48 x 47.43 um grid. The reasons are these:
 
-* A grid that ends in an M9 mesh, fed at points on the M9 straps under a 16 um bump pad with each rail's bumps 50 um apart, read 1.3% of drop at 1.6 W/mm² (sign-off command help, closing, asap7). Drop grows with the current density and with the square of the pitch. At the estimated 1.76 W/mm² the top's drop comes to about 1.3 x 1.76 / 1.6 = 1.43%, within 1.6%, and the array holds the share up to about 1.97 W/mm² (137 mW). A 70 um pitch would nearly double the drop.
-* 245 um is 5 x 49 and 285 um is 6 x 47.5, so every tile carries the same bumps and the array continues at the same pitch across tile borders.
-* At 123 mW each VDD bump carries about 5.9 mA.
+* A grid that ends in an M9 mesh, fed at points on the M9 straps under a 16 um bump pad with each rail's bumps 50 um apart, read 1.3% of drop at 1.6 W/mm² (sign-off command help, closing, asap7). Drop grows with the current density and with the square of the pitch.
+* 267.408 um is 5 x 53.48 and 284.58 um is 6 x 47.43, so every tile carries the same bumps and the array continues at the same pitch across tile borders.
+* Every fourth M9 pair (13.37 um pitch) lies under a bump column, VDD under the VDD columns and VSS under the VSS columns, so the rails' columns stand 21.74 um apart rather than half a pitch.
+
+Sign-off feeds each bump at three points on the M9 strap under its pad, 6 um apart, as ``[power] sources`` in the tile's sign-off configuration, written by ``scripts/bump_sources.py``.
 
 Grid
 ^^^^
 
-Inside each partition, and in the top's own areas, cells are fed by rails on M1 and M2 under straps on M5 and M6 at 5.4 um pitch, and the SRAMs' M4 supply pins join the M5 straps. The top runs M7 straps, outside the broadcast bands, from the partitions' M6 pins up to M8 straps (east-west) and M9 straps (north-south), which pass under every bump row and column. Under a band a cluster is fed sideways on M6 from the straps beside it, which counts in the top's share.
+Inside each partition, and in the top's own areas, cells are fed by rails on M1 and M2 under straps on M5 and M6 at 5.4 um pitch, and the SRAMs' M4 supply pins join the M5 straps. The top runs M7 straps, outside the broadcast bands, from the partitions' M6 pins up to M8 straps (east-west, 10 um pitch) and M9 straps (north-south, 13.37 um pitch), which pass under every bump column. A wider M7 pair (1.088 um) crosses the middle of each partition, where the drop analysis draws the partition's current from its M6 pins; the middles of all five partitions fall between the broadcast bands, and the flow stops if one does not. Under a band a cluster is fed sideways on M6 from the straps beside it, which counts in the top's share.
 
 Cells are LVT first, with SLVT only where timing needs it and at most 35% of each level's cells. Clock gates stop idle PEs, queues, decoders and router ports.
 
@@ -592,6 +581,13 @@ The groups stand on a square grid whose pitch is the smaller of 30 um, which kee
      - around the requantizer and the status register
 
 The counts are recomputed from the synthesized cell area, and the flow reports the furthest flop from a group.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit a83cb5c, its last change. By then every level had been taken to GDS and through a whole sign-off run, and none of those runs called for an RTL change (runs 4 to 9 in ``runs/``). The tile's outline is fixed with it at 267.408 x 284.58 um (76,099 um²), from partitions of 86.184 x 135.0 um (``pec_cluster``) and 68.904 x 158.76 um (``pec_router``), as derived under Floorplan. The bump array and the M7 bands follow the outline.
+
+From freeze on, an RTL change needs a reason from a report, a review row or a failing test, and its commit names that reason. CI measures line and branch coverage at every level from freeze on.
 
 B1 stepping
 -----------
