@@ -114,3 +114,39 @@ One row for each run that decided something. Slack is the worst setup slack at t
      - 6 (free tracks)
      - 0
      - 3,899
+   * - 7 (r07)
+     - pec_tile, whole sign-off
+     - SIGNOFF FAIL (IR 3.02%)
+     - +45.9
+     - 0
+     - +14.8
+     - not kept
+     - 0
+     - 2,455
+   * - 8 (r08)
+     - pec_cluster and pec_router again, whole sign-off
+     - SIGNOFF PASS (both)
+     - +27.1, +23.6
+     - 0
+     - +16.6, +16.0
+     - 0, 6 (free tracks)
+     - 0
+     - 5,044, 3,899
+   * - 8 (r08)
+     - pec_tile, whole sign-off
+     - SIGNOFF FAIL (DRC M7.W.2, 6 markers)
+     - +50.1
+     - 0
+     - +18.0
+     - 1 (one edge)
+     - 0
+     - 2,425
+   * - 9 (r09)
+     - pec_tile, whole sign-off
+     - SIGNOFF PASS
+     - +37.7
+     - 0
+     - +16.5
+     - 2 (one edge short)
+     - 0
+     - 2,479

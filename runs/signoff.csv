@@ -27,3 +27,18 @@ pec_router,setup_slack_ns,0.023577
 pec_router,synth_cells,14770
 pec_router,timed_endpoints,33309
 pec_router,wire_length_um,215833
+pec_tile,bench_macs_per_cycle,24
+pec_tile,bench_pes_per_cluster,3
+pec_tile,cell_area_um2,2478.53
+pec_tile,core_area_um2,74911.3
+pec_tile,die_area_um2,76099
+pec_tile,excepted_endpoints,0
+pec_tile,exceptions,2
+pec_tile,hold_slack_ns,0.016513
+pec_tile,macs_per_cycle_over_peak,0
+pec_tile,period_ns,0.943
+pec_tile,power_mw,92.6044
+pec_tile,setup_slack_ns,0.037686
+pec_tile,synth_cells,9344
+pec_tile,timed_endpoints,13305
+pec_tile,wire_length_um,227646
