@@ -150,3 +150,12 @@ One row for each run that decided something. Slack is the worst setup slack at t
      - 2 (one edge short)
      - 0
      - 2,479
+   * - 10 (r10)
+     - every level, ``make signoff`` from a clean checkout
+     - SIGNOFF PASS at every level, own checks pass
+     - as runs 8 and 9
+     - 0
+     - as runs 8 and 9
+     - as runs 8 and 9
+     - 0
+     - as runs 8 and 9

@@ -10,7 +10,7 @@ The specification is in [doc/plan.rst](doc/plan.rst) (floorplan, clocking, budge
 
 The RTL is frozen (as of commit a83cb5c), and the tile's outline is fixed at 267.408 x 284.58 um (plan, RTL freeze). Figures come from the layouts of commit c4c6be9 (flow, constraints and configuration; the RTL is that of a83cb5c), built with `make synth` and `make layout` at every level, and from the whole sign-off runs on them: run 8 for `pec_cluster` and `pec_router`, run 9 for `pec_tile`. Run records are in [runs/](runs/index.rst), with sign-off excerpts in [runs/signoff/](runs/signoff).
 
-Every level passed a whole sign-off run with `--record`: SIGNOFF PASS for `pec_cluster` and `pec_router` (run 8) and for `pec_tile` (run 9), and the project's own checks passed on the same layouts. These were separate runs, on layouts rebuilt in a cache folder. `make signoff` has not yet been run as one run from a clean checkout, and the design counts as signed off only after such a run. `signoff/pending` is empty. DRC ran on the windows that sign-off samples (157 of 783 at the tile).
+**The base revision is signed off.** `make signoff`, run from a clean checkout of commit 3f764cf, rebuilt every level and gave SIGNOFF PASS for `pec_cluster`, `pec_router` and `pec_tile`, and the project's own checks passed (run 10). Its figures equal those of runs 8 and 9, which sign-off's `record` check compared. `signoff/pending` is empty. DRC ran on the windows that sign-off samples (157 of 783 at the tile).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -41,11 +41,10 @@ Power and IR drop rest on the SRAMs' stated power (3.0 and 2.0 mW), since their 
 
 ## Status
 
-Closed: the specification and the review table, both protocol models (`make model`), the reference model and the twelve-run tile testbench, the full-size RTL at three PEs a cluster, constraints by mode, RTL freeze with the tile's outline, every level taken to GDS, SIGNOFF PASS at every level (runs 8 and 9) and the project's own checks listed above.
+Closed: the specification and the review table, both protocol models (`make model`), the reference model and the twelve-run tile testbench, the full-size RTL at three PEs a cluster, constraints by mode, RTL freeze with the tile's outline, every level taken to GDS, and the sign-off of the base revision: SIGNOFF PASS at every level in one run of `make signoff` from a clean checkout, with the project's own checks listed above (run 10).
 
 Open:
 
-* `make signoff` from a clean checkout, as one run, has not been made; the levels passed in separate runs.
 * The design has 163,816 placed cells against the target of about 112,000, at the smallest size the architecture allows (three PEs a cluster); sign-off counts 116,182 logic cells from synthesis. Half of the top's own cells are buffers on its long wires.
 * A weight packet sent during a layer, which the interface forbids, can still hang the tile when output staging is full (design review R3-1).
 * The drop analysis draws a partition's current at the middle of its supply pins; the tile's grid crosses every partition's middle with two M7 pairs for that reason (run 7). A partition's real current enters over all its straps, so the top's drop at the partitions is likely overstated; it was not measured another way.
