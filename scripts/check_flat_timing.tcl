@@ -61,12 +61,6 @@ set channel [open $top_netlist]
 set top_text [read $channel]
 close $channel
 
-proc read_parasitics {spef args} {
-  # sign-off writes | as the divider where a flat name holds a slash; the reader takes the
-  # divider from the file's header, and the annotation check below catches any net it misses
-  read_spef {*}$args $spef
-}
-
 foreach level $levels {
   lassign $level module netlist spef
   if {$module eq $tile} {
@@ -83,13 +77,15 @@ foreach level $levels {
     continue
   }
   need_file $spef "parasitics of $module"
+  # sign-off writes | as the divider where a flat name holds a slash; the reader takes the
+  # divider from the file's header, and the annotation check below catches any net it misses
   foreach copy $copies {
     foreach instance $instances {
       set path [join [lsearch -all -inline -not -exact [list $copy $instance] ""] /]
       if {$path eq ""} {
-        read_parasitics $spef
+        read_spef $spef
       } else {
-        read_parasitics $spef -path $path
+        read_spef -path $path $spef
       }
     }
   }
