@@ -14,28 +14,28 @@ The RTL is frozen (as of commit a83cb5c), and the tile's outline is fixed at 267
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk at SS, 5% OCV, 28 ps uncertainty | 0.943 ns, setup slack >= 0 | cluster +27.1, router +23.6, tile +37.7 ps | sign-off `slack` |
-| hold at FF and SS | slack >= 0 | cluster +16.6, router +16.0, tile +16.5 ps | sign-off `slack` |
+| core_clk at SS, 5% OCV, 28 ps uncertainty | 0.943 ns, setup slack >= 0 | cluster +27.1, router +23.6, tile +37.7 ps | sign-off `slack`, runs 8 and 9 |
+| hold at FF and SS | slack >= 0 | cluster +16.6, router +16.0, tile +16.5 ps | sign-off `slack`, runs 8 and 9 |
 | flat timing across the hierarchy | slack >= 0 in func and shift, at SS and FF | func setup +29.9 ps at SS, hold +15.9 ps at FF; shift setup +2,783 ps, hold +15.9 ps | `make flat-timing`, run 9 |
 | mesh links between abutting tiles | 915 ps from one tile's output register to the next tile's input register | three abutted tiles: setup +254.3 ps at SS, hold +128.4 ps at FF over the links; with two tiles clocked 28 ps late, +265.9 and +112.3 ps | `make mesh-timing`, run 9 |
 | placed cells | about 112,000 | 163,816 placed (4 x 29,953 + 23,500 + 20,504); 116,182 logic cells from synthesis over all levels | sign-off `size` and `placement`, runs 8 and 9 |
 | SRAM macros | 22 | 22 (4 x 4 in the clusters, 6 in the router) | netlists |
-| throughput | 8 x PES_PER_CLUSTER products a cycle, at least 24 | 24.0 at P = 3 (highest mean over 1,024 cycles) | bench workload run |
+| throughput | 8 x PES_PER_CLUSTER products a cycle, at least 24 | 24.0 at P = 3 (highest mean over 1,024 cycles) | bench workload run, sign-off `bench`, runs 8 and 9 |
 | mesh hop | at most 6 cycles | 4 cycles | bench mesh runs, router unit bench |
-| outline | near square, fixed at RTL freeze | 267.408 x 284.58 um, aspect ratio 1.06 | tile floorplan |
-| partition utilization at start | 52% | 52.1% cluster, 52.3% router (of the rows, before the tree) | `make check-floorplan` |
-| channels between partitions | at most 12 um | 11.88 um beside the router, 11.976 um between the cluster rows | `make check-floorplan` |
+| outline | near square, fixed at RTL freeze | 267.408 x 284.58 um, aspect ratio 1.06 | tile floorplan, run 9 |
+| partition utilization at start | 52% | 52.1% cluster, 52.3% router (of the rows, before the tree) | `make check-floorplan`, run 8 |
+| channels between partitions | at most 12 um | 11.88 um beside the router, 11.976 um between the cluster rows | `make check-floorplan`, run 9 |
 | routing layers | partitions M1 to M6, tile M1 to M7, M8 and M9 power | as set; no pin above its level's layer | `make check-floorplan` |
-| M7 reserved for broadcast buses | one third of the tracks | 9 bands of 10 um, 33.7% of the width | `make check-floorplan` |
-| SLVT share | at most 35% at each level | 9.6%, 1.4%, 9.3% | `make check-cells` |
-| spare cells | at least 2% of cell area, every flop within 25 um | 2.38% / 8.1 um, 2.32% / 9.1 um, 4.04% / 19.4 um | `make check-floorplan` |
-| scan chains | about 1,000 flops a chain at most, every chain shifts | 8 x 883, 8 x 769, 4 of 339 to 549; all 44 chains of the tile shift | `make check-floorplan`, `make scan-shift` |
-| static IR drop | 2% in all: 0.4% per partition, 1.6% at the top | cluster 0.33%, router 0.24%, top 1.08% with the bump array as sources; totals 1.32% (VDD) and 1.39% (VSS) | sign-off `ir`, `make ir-split` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | cluster 27 / 18, router 26 / 19, tile 29 / 18 | sign-off `mutants` |
-| equivalence | the CI flow's netlist equals the RTL, the final netlist the synthesized one | every level's final netlist equivalent (sign-off `equiv`); the cluster's placed netlist in CI (`make eq`) | sign-off, CI |
-| coverage | 90% of lines and branches | cluster 100% / 99.6%, router 99.5% / 99.4%, tile 99.9% / 99.5% | sign-off `coverage` |
-| power on the workload | (no limit; feeds the IR drop) | cluster 17.7 mW (10.0 mW in the SRAMs), router 20.0 mW (16.1 mW), tile 92.6 mW in all | sign-off `power` |
-| DRC and LVS | no class of error beyond a stock block's | clean at every level, on sign-off's sampled windows; LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-off `drc`, `lvs` |
+| M7 reserved for broadcast buses | one third of the tracks | 9 bands of 10 um, 33.7% of the width | `make check-floorplan`, run 9 |
+| SLVT share | at most 35% at each level | 9.6%, 1.4%, 8.2% | `make check-cells`, layouts of runs 8 and 9 |
+| spare cells | at least 2% of cell area, every flop within 25 um | 2.38% / 8.1 um, 2.32% / 9.1 um, 3.96% / 20.0 um | `make check-floorplan`, layouts of runs 8 and 9 |
+| scan chains | about 1,000 flops a chain at most, every chain shifts | 8 x 883, 8 x 769, 4 of 339 to 549; all 44 chains of the tile shift | `make check-floorplan`, `make scan-shift`, runs 8 and 9 |
+| static IR drop | 2% in all: 0.4% per partition, 1.6% at the top | cluster 0.33%, router 0.24%, top 1.08% with the bump array as sources; totals 1.32% (VDD) and 1.39% (VSS) | sign-off `ir`, `make ir-split`, runs 8 and 9 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | cluster 27 / 18, router 26 / 19, tile 29 / 18 | sign-off `mutants`, runs 8 and 9 |
+| equivalence | the CI flow's netlist equals the RTL, the final netlist the synthesized one | every level's final netlist equivalent (sign-off `equiv`); the cluster's placed netlist in CI (`make eq`) | sign-off, runs 8 and 9; CI |
+| coverage | 90% of lines and branches | cluster 100% / 99.6%, router 99.5% / 99.4%, tile 99.9% / 99.5% | sign-off `coverage`, runs 8 and 9 |
+| power on the workload | (no limit; feeds the IR drop) | cluster 17.7 mW (10.0 mW in the SRAMs), router 20.0 mW (16.1 mW), tile 92.6 mW in all | sign-off `power`, runs 8 and 9 |
+| DRC and LVS | no class of error beyond a stock block's | clean at every level, on sign-off's sampled windows; LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-off `drc`, `lvs`, runs 8 and 9 |
 
 Power and IR drop rest on the SRAMs' stated power (3.0 and 2.0 mW), since their views carry none of their own, and every slack through an SRAM rests on views with a typical corner only, derated by 10%. Both are estimates for that reason.
 
