@@ -70,3 +70,9 @@ min = 24.0
 figure = "macs_per_cycle_over_peak"
 value = "bench_macs_per_cycle - 8.0 * bench_pes_per_cluster"
 min = 0.0
+
+# outline fixed at RTL freeze: 267.408 x 284.58 um
+[[goal]]
+figure = "die_area_um2"
+min = 76098.0
+max = 76100.0
