@@ -1,4 +1,4 @@
-.PHONY: check-cells check-cells-bad ir-split ir-split-cases check-own check-own-bad
+.PHONY: check-cells check-cells-bad cell-classes cell-classes-bad ir-split ir-split-cases check-own check-own-bad
 
 # SLVT share of the placed level
 # Spare area and reach are held by check-floorplan, so they are not repeated here.
@@ -13,6 +13,25 @@ check-cells-bad:
 	  echo "check-cells-bad: the SLVT-heavy placement passed"; exit 1; \
 	fi
 	@echo "check-cells-bad: rejected as expected"
+
+# placed cells of the routed level by class, and of the whole tile with four clusters
+CLASS_REPORT = $(BUILD)/$(LEVEL)/cell_classes.rpt
+
+cell-classes:
+	$(CHECK_PYTHON) scripts/cell_classes.py --level $(LEVEL) --def $(BUILD)/$(LEVEL)/final.def \
+	  --netlist $(BUILD)/$(LEVEL)/synth/synth.v --out $(CLASS_REPORT)
+	@if [ "$(LEVEL)" = "$(CHECK_TOP)" ]; then \
+	  $(CHECK_PYTHON) scripts/cell_classes.py --out $(BUILD)/cell_classes_total.rpt \
+	    $(foreach part,$(CHECK_PARTITIONS),--total $(BUILD)/$(part)/cell_classes.rpt:$(if $(filter pec_cluster,$(part)),4,1)) \
+	    --total $(CLASS_REPORT):1; fi
+
+# a placed cell that no class names
+cell-classes-bad:
+	@if $(CHECK_PYTHON) scripts/cell_classes.py --level pec_case --def tests/cases/cell_classes/unknown.def \
+	  --netlist tests/cases/cell_classes/synth.v; then \
+	  echo "cell-classes-bad: the unnamed cell passed"; exit 1; \
+	fi
+	@echo "cell-classes-bad: rejected as expected"
 
 # IR drop split between the levels
 # Sign-off solves the drop at the typical corner, so the shares count from 0.7 V.
@@ -32,7 +51,7 @@ ir-split-cases:
 	@echo "ir-split-cases: rejected as expected"
 
 # every own check of a level, run to the end
-OWN_CHECKS = $(if $(filter $(CHECK_TOP),$(LEVEL)),four-state) scan-shift check-cells check-floorplan \
+OWN_CHECKS = $(if $(filter $(CHECK_TOP),$(LEVEL)),four-state) scan-shift check-cells cell-classes check-floorplan \
   $(if $(filter $(CHECK_TOP),$(LEVEL)),ir-split flat-timing mesh-timing)
 
 check-own:
@@ -46,7 +65,7 @@ check-own:
 
 check-own-bad:
 	@passed=0; failed=0; \
-	for check in four-state-bad scan-shift-bad check-cells-bad ir-split-cases; do \
+	for check in four-state-bad scan-shift-bad check-cells-bad cell-classes-bad ir-split-cases; do \
 	  echo "== $$check"; \
 	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
