@@ -15,7 +15,12 @@ set_wire_rc -clock -layer $clock_wire_layer
 # tree afterwards.
 set sram_clocks [detach_macro_clocks fakeram*]
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+# CTS_ARGS adds options that the place-and-route tool's make include gives its tree builder
+set tree_options {}
+if {[info exists ::env(CTS_ARGS)]} {
+  set tree_options $::env(CTS_ARGS)
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew {*}$tree_options
 attach_macro_clocks $sram_clocks $clock_leaf_buffer
 buffer_bare_clock_ports $clock_leaf_buffer
 set clock_tree_built 1

@@ -139,7 +139,7 @@ VIEW_SCRIPTS = $(LEVEL_SCRIPTS) flow/block_views.tcl
 .PHONY: clock-tree route-global route-detail final gds block-views layout
 
 clock-tree: place-detail
-	$(STAGE) --name clock_tree --env "CORNERS=$(TIMING_CORNERS)" \
+	$(STAGE) --name clock_tree --env "CORNERS=$(TIMING_CORNERS)" --env "CTS_ARGS=$(CTS_ARGS)" \
 	  $(addprefix --input ,$(TREE_SCRIPTS) $(LEVEL_DIR)/place_detail.odb) \
 	  --output $(LEVEL_DIR)/clock_tree.odb --output $(LEVEL_DIR)/clock_tree.def \
 	  -- $(PNR) flow/clock_tree.tcl
