@@ -1,6 +1,12 @@
 FLOW_HOME ?= /opt/orfs/flow
 PNR = laypnr -exit -no_splash -threads 4
 
+# Options of laypnr's tree builder beyond OpenROAD's, by level. At the top, one clock gate in the
+# reduction clocks registers both below and above the router, and its tree then ran the height of
+# the die; -clone_clock_gates lets the builder give each group of registers a copy of the gate.
+CTS_ARGS_pec_tile = -clone_clock_gates
+CTS_ARGS ?= $(CTS_ARGS_$(LEVEL))
+
 comma := ,
 space := $(subst ,, )
 
