@@ -16,7 +16,10 @@ import sys
 # (class, test on the instance name) in the order they are tried; the first match counts
 NAME_CLASSES = [
     ("spares", re.compile(r"^spare_\d+_")),
-    ("clock tree", re.compile(r"^(clkbuf_|clkload|clkinv|macro_clock\d|\w+_clock_delay\d|(core|cfg)_clk_(delay|root)\d*$)")),
+    # the tree's buffers, the flow's balancing buffers, and copies of clock gates with the
+    # buffers that the tree builder puts on their enables
+    ("clock tree", re.compile(r"^(clkbuf_|clkload|clkinv|macro_clock\d|\w+_clock_delay\d|(core|cfg)_clk_(delay|root)\d*$"
+                              r"|clone_\d+_|clkgate_enable\d+$)")),
     ("hold buffers", re.compile(r"^hold\d+$")),
     ("slew repeaters", re.compile(r"^(load_slew|max_length|max_cap|wire)\d+$")),
     ("setup rebuffers", re.compile(r"^(rebuffer|split|clone)\d+$")),
