@@ -13,6 +13,8 @@ set pin_face_density 60
 # pins: mesh ports on the edges that face their tiles, links beside the clusters, the rest south
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M3 M5}
+# The staging and global-buffer ports stand over their logic, west of the fabric outputs: at the
+# east end their wires ran 15 um west along the edge, the only gcells over capacity in global routing.
 set pin_groups {
   {top 0.26 0.74 {mesh_n_*}}
   {left {$mesh_low} {$mesh_high} {mesh_w_*}}
@@ -23,8 +25,8 @@ set pin_groups {
   {right {$link_low} {$mesh_low} {clu_fill_valid[3] clu_fill_flit[225:299] clu_act_free[3] clu_wgt_ready[3]}}
   {bottom 0.02 0.30 {fab_in_*}}
   {bottom 0.30 0.52 {mesh_s_*}}
-  {bottom 0.52 0.80 {fab_out_*}}
-  {bottom 0.80 0.98 {os_* gbf_* core_clk core_rst_n scan_en test_mode scan_in[*] scan_out[*] tile_x[*] tile_y[*]}}
+  {bottom 0.52 0.70 {os_* gbf_* core_clk core_rst_n scan_en test_mode scan_in[*] scan_out[*] tile_x[*] tile_y[*]}}
+  {bottom 0.70 0.98 {fab_out_*}}
 }
 
 # power grid
@@ -65,9 +67,12 @@ set clock_leaf_buffer BUFx4_ASAP7_75t_L
 set clock_max_skew 30
 set clock_balance {}
 
-# repair after the tree and after global routing
+# repair after the tree and after global routing. Sign-off's hold slack came out about 1 ps under
+# the hold margin here (8 ps gave +6.9 ps, 12 ps gave +10.6 ps), and a path inside the partition
+# lost at most 0.7 ps more when timed flat across the tile (flat timing of run 9), so 8 ps leaves
+# about 6 ps at sign-off. At 20 ps, two thirds of the hold buffers padded scan paths.
 set setup_margin 10
-set hold_margin 20
+set hold_margin 8
 
 # routing
 # M3 and M5 carry the crossbar out of the middle column, and at 0.25 it overflowed there
