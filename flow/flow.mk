@@ -63,7 +63,7 @@ STAGE = $(PYTHON) flow/stage.py --dir $(LEVEL_DIR) $(STAGE_ENV) \
   $(SRAM_LIBS) $(PARTITION_LEFS) $(PARTITION_LIBS) $(PARTITION_TYPICAL_LIBS) $(PARTITION_FAST_LIBS))
 
 .PHONY: floorplan place-global place-detail place ci-place check-floorplan check-floorplan-bad \
-  picture picture-routed partition-views flow-pnr
+  picture picture-routed partition-views flow-pnr repeater-nets
 
 flow-pnr:
 	@test -n "$(PNR)" || { echo "PNR names the place-and-route command; tools/tools.mk sets it"; exit 1; }
@@ -195,6 +195,14 @@ ifneq ($(LEVEL),pec_tile)
 endif
 
 layout: gds block-views
+
+# the nets that carry the repair buffers of the final layout, grouped by the kind of net
+repeater-nets: final
+	$(STAGE) --name repeater_nets \
+	  $(addprefix --input ,$(LEVEL_SCRIPTS) scripts/repeater_nets.tcl $(LEVEL_DIR)/final.odb) \
+	  --env REPEATER_REPORT=$(LEVEL_DIR)/repeater_nets.tsv --output $(LEVEL_DIR)/repeater_nets.tsv \
+	  -- $(PNR) scripts/repeater_nets.tcl
+	$(PYTHON) scripts/repeater_groups.py $(LEVEL_DIR)/repeater_nets.tsv --out $(LEVEL_DIR)/repeater_groups.rpt
 
 PICTURE ?= runs/$(LEVEL)_placed.png
 ROUTED_PICTURE ?= runs/$(LEVEL)_routed.png

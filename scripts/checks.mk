@@ -1,4 +1,4 @@
-.PHONY: check-cells check-cells-bad cell-classes cell-classes-bad ir-split ir-split-cases check-own check-own-bad
+.PHONY: check-cells check-cells-bad cell-classes cell-classes-bad repeater-groups-bad ir-split ir-split-cases check-own check-own-bad
 
 # SLVT share of the placed level
 # Spare area and reach are held by check-floorplan, so they are not repeated here.
@@ -33,6 +33,13 @@ cell-classes-bad:
 	fi
 	@echo "cell-classes-bad: rejected as expected"
 
+# a table line that lacks a field
+repeater-groups-bad:
+	@if $(CHECK_PYTHON) scripts/repeater_groups.py tests/cases/repeater_groups/nine_fields.tsv; then \
+	  echo "repeater-groups-bad: the short line passed"; exit 1; \
+	fi
+	@echo "repeater-groups-bad: rejected as expected"
+
 # IR drop split between the levels
 # Sign-off solves the drop at the typical corner, so the shares count from 0.7 V.
 IR_ARGS = $(addprefix --partition ,$(CHECK_PARTITIONS)) --top $(CHECK_TOP) --power VDD --ground VSS --supply 0.7
@@ -65,7 +72,7 @@ check-own:
 
 check-own-bad:
 	@passed=0; failed=0; \
-	for check in four-state-bad scan-shift-bad check-cells-bad cell-classes-bad ir-split-cases; do \
+	for check in four-state-bad scan-shift-bad check-cells-bad cell-classes-bad repeater-groups-bad ir-split-cases; do \
 	  echo "== $$check"; \
 	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
