@@ -20,6 +20,10 @@ set tree_options {}
 if {[info exists ::env(CTS_ARGS)]} {
   set tree_options $::env(CTS_ARGS)
 }
+# a level may name the clock nets that get the tree's non-default rule
+if {[info exists clock_ndr]} {
+  lappend tree_options -apply_ndr $clock_ndr
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew {*}$tree_options
 attach_macro_clocks $sram_clocks $clock_leaf_buffer
 buffer_bare_clock_ports $clock_leaf_buffer

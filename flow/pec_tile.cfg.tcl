@@ -76,12 +76,20 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_leaf_buffer BUFx4_ASAP7_75t_L
 set clock_max_skew 30
+# The upper half of the tree's levels get the non-default rule, as in the partitions. Where blocks
+# cover most of the core the tree builder would give it to every net, those into the partitions'
+# clock pins too, and the wire into the router's pin, amid its staging ports, then left the one
+# gcell edge over capacity in global routing.
+set clock_ndr half
 # the register bank's cfg_clk tree waits for core_clk's, to which it is synchronous
 set clock_balance {cfg_clk core_clk}
 
-# repair after the tree and after global routing
+# repair after the tree and after global routing. Sign-off's hold slack came out about 1 ps over
+# the hold margin (slack-only runs on side builds: 8 ps gave +8.9 ps, 12 ps +11.1 ps, 20 ps
+# +13.8 ps), and flat timing of run 9 found hold across the tile 0.6 ps worse than the top's own.
+# The top's registers now spread over 21 ps at SS, against 56 ps in run 9.
 set setup_margin 10
-set hold_margin 20
+set hold_margin 8
 
 # routing
 set route_adjustments {M2-M7 0.25}
