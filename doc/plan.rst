@@ -300,7 +300,7 @@ Pins and keep-outs
      - Pins
    * - ``pec_cluster`` (own orientation)
      - east, on M4
-     - every signal pin, in groups along the edge from the south: fill link, then clock, reset and scan, then the pass descriptor, then drain and ``mac_count``
+     - every signal pin, in groups along the edge from the south: the pass descriptor, then the fill link, then clock, reset and scan, then drain and ``mac_count``. The pass descriptor runs from the top's sequencer to all four clusters, which are mirrored in y, so its pins sit nearest the channel between the cluster rows (run 11)
    * - ``pec_router``
      - north, between the columns
      - ``mesh_n_*``
@@ -309,7 +309,7 @@ Pins and keep-outs
      - ``mesh_w_*`` and ``mesh_e_*`` in the middle, the fill links (``clu_*``) of clusters 0 and 1 above them and of clusters 2 and 3 below them, each on its cluster's side
    * -
      - south, between the columns
-     - ``fab_in_*``, ``mesh_s_*``, ``fab_out_*``, then ``gbf_*``, ``os_*``, ``tile_x``, ``tile_y``, clock, reset and scan
+     - ``fab_in_*``, ``mesh_s_*``, then ``gbf_*``, ``os_*``, ``tile_x``, ``tile_y``, clock, reset and scan over the logic that they feed, then ``fab_out_*`` (run 11)
    * - ``pec_tile``
      - north, over the centre column
      - ``mesh_n_*``

@@ -11,13 +11,16 @@ set pin_face_density 60
 set pin_edge_keepout 2.16
 set pin_edge_density 50
 
-# pins, all on the inner edge, bottom towards the router
+# pins, all on the inner edge, bottom towards the router. The pass descriptor comes from the
+# top's sequencer below the router to all four clusters, which are mirrored in y, so its pins sit
+# nearest the channel between the cluster rows: from the middle of the edge its 64 wires spanned
+# 253 um and carried 1,022 of the top's repair buffers.
 set pin_layers_horizontal {M4}
 set pin_layers_vertical {M5}
 set pin_groups {
-  {right 0.03 0.40 {fill_valid fill_flit[*] fill_act_free fill_wgt_ready}}
+  {right 0.03 0.12 {pass_valid pass_desc[*] pass_ready}}
+  {right 0.14 0.40 {fill_valid fill_flit[*] fill_act_free fill_wgt_ready}}
   {right 0.42 0.50 {core_clk core_rst_n scan_en test_mode scan_in[*] scan_out[*]}}
-  {right 0.52 0.63 {pass_valid pass_desc[*] pass_ready}}
   {right 0.65 0.97 {drain_valid[*] drain_data[*] drain_last[*] drain_ready[*] mac_count[*]}}
 }
 
