@@ -29,7 +29,7 @@ attach_macro_clocks $sram_clocks $clock_leaf_buffer
 buffer_bare_clock_ports $clock_leaf_buffer
 set clock_tree_built 1
 if {[llength [block_instances pec_*]] > 0} {
-  balance_blocks core_clk core_clk $clock_leaf_buffer slow
+  balance_blocks core_clk core_clk $clock_buffers slow
 }
 if {[llength $clock_balance] > 0} {
   balance_clock {*}$clock_balance $clock_leaf_buffer slow

@@ -174,21 +174,37 @@ proc block_gap {inst pin_name clock scene} {
 
 # The tree builder balances the top's registers against the latest register inside each block, by
 # its view, so their mean arrival comes later than the blocks' own. Buffers in front of each block's
-# clock pin bring the block's mean register arrival level with the top's at the slow corner.
-proc balance_blocks {clock pin_name buffer scene} {
+# clock pin bring the block's mean register arrival level with the top's at the slow corner. Each
+# buffer takes the size, of the tree's buffers, that leaves the smallest gap, and stays only if it
+# makes the gap smaller: one size alone put the router 14 ps late where it had been 19 ps early.
+proc balance_blocks {clock pin_name buffers scene} {
   global level_dir
   set channel [open $level_dir/block_balance.rpt w]
   foreach inst [block_instances pec_*] {
     set name [$inst getName]
     set gap [block_gap $inst $pin_name $clock $scene]
-    set step 10.0
     puts $channel [format "%s as built: inside registers %.1f ps before the top's" $name $gap]
-    for {set added 1} {$added <= 8 && $gap > $step / 2} {incr added} {
-      insert_buffer -load_pins [get_pins $name/$pin_name] -buffer_cell $buffer -buffer_name ${name}_clock_delay
-      set before $gap
+    for {set added 1} {$added <= 8 && $gap > 0} {incr added} {
+      set buffer [get_full_name [insert_buffer -load_pins [get_pins $name/$pin_name] \
+        -buffer_cell [lindex $buffers 0] -buffer_name ${name}_clock_delay]]
+      set best_cell ""
+      set best_gap ""
+      foreach cell $buffers {
+        replace_cell $buffer $cell
+        set trial [block_gap $inst $pin_name $clock $scene]
+        if {$best_gap eq "" || abs($trial) < abs($best_gap)} {
+          set best_cell $cell
+          set best_gap $trial
+        }
+      }
+      if {abs($best_gap) >= abs($gap)} {
+        remove_buffers [get_cells $buffer]
+        puts $channel [format "%s: no buffer size brings it nearer" $name]
+        break
+      }
+      replace_cell $buffer $best_cell
       set gap [block_gap $inst $pin_name $clock $scene]
-      set step [expr {max($before - $gap, 1.0)}]
-      puts $channel [format "%s %d buffers: %.1f ps before" $name $added $gap]
+      puts $channel [format "%s %d buffers, the last %s: %.1f ps before" $name $added $best_cell $gap]
     }
   }
   close $channel
