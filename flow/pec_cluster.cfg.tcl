@@ -63,7 +63,7 @@ set clock_balance {}
 # repair after the tree and after global routing. Sign-off's hold slack came out 3 to 5 ps under
 # the hold margin here (12 ps gave +6.9 ps, 8 ps gave +4.8 ps), and a path inside the partition lost at
 # most 0.7 ps more when timed flat across the tile (flat timing of run 9), so 12 ps leaves about
-# 6 ps at sign-off. At 20 ps, two thirds of the hold buffers padded scan paths that needed none.
+# 6 ps at sign-off. At 20 ps, most of the hold buffers sat on nets into a scan input.
 set setup_margin 10
 set hold_margin 12
 

@@ -68,9 +68,11 @@ set clock_max_skew 30
 set clock_balance {}
 
 # repair after the tree and after global routing. Sign-off's hold slack came out about 1 ps under
-# the hold margin here (8 ps gave +6.9 ps, 12 ps gave +10.6 ps), and a path inside the partition
-# lost at most 0.7 ps more when timed flat across the tile (flat timing of run 9), so 8 ps leaves
-# about 6 ps at sign-off. At 20 ps, two thirds of the hold buffers padded scan paths.
+# the hold margin in trials (8 ps gave +6.9 ps, 12 ps gave +10.6 ps, run 11), and a path inside
+# the partition lost at most 0.7 ps more when timed flat across the tile (flat timing of run 9).
+# With the staging ports moved, sign-off read +2.3 ps at 8 ps, on an input port's budget path,
+# and flat timing across the tile +8.4 ps (run 12). At 20 ps, two thirds of the hold buffers sat
+# on nets into a scan input.
 set setup_margin 10
 set hold_margin 8
 
