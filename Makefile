@@ -42,6 +42,8 @@ help:
 	@echo "make check-floorplan LEVEL=   floorplan and scan targets"
 	@echo "make picture LEVEL=name        layout picture of the last stage"
 	@echo "make check-own LEVEL=name      the project's own sign-off checks of a level"
+	@echo "make cell-classes LEVEL=name   placed cells of the routed level by class"
+	@echo "make repeater-nets LEVEL=name  the nets that carry the level's repair buffers"
 	@echo "make check-own-bad             each own check on its bad input"
 	@echo "make model                    protocol models (outside CI)"
 	@echo "make signoff                  sign-off of every level"

@@ -32,11 +32,77 @@ Levels and sizes
      - none
      - signals M1 to M7, power on M8 and M9
 
-The tile comes to about 112,000 placed cells and 22 macros. Each macro sits behind its wrapper (``pec_sram_256x64``, ``pec_sram_128x64``). The partitions are hardened once each and instantiated without parameter override.
+The requirements give the tile about 112,000 placed cells and 22 macros; the measured size is under Cells by class below. Each macro sits behind its wrapper (``pec_sram_256x64``, ``pec_sram_128x64``). The partitions are hardened once each and instantiated without parameter override.
 
 The size follows ``PES_PER_CLUSTER`` (P) in ``pec_pkg``, planned at 4 and allowed from 3 to 6 once the first synthesis gives the area. P is then chosen to come nearest to 112,000 placed cells. Peak throughput is 8P products a cycle, 32 at the planned size. A cluster's two weight SRAMs supply 10 entries a cycle (five from each), and every PE takes up to two. With each PE's list in one SRAM the peak holds up to 4 PEs. At 5 PEs one SRAM serves three PEs that need 6 entries, so the tile reaches 36 products a cycle instead of 40. At 6 PEs the cluster needs 12 entries against 10, so the tile stays at 40 instead of 48 even with striped lists. The architects are told before the size is chosen if the first synthesis points above 4.
 
 The first synthesis gave 29,744 cells for a cluster at P = 4 and 22,886 at P = 3, against the estimate of 20,000, because the psum files, queues and PE windows alone hold about 7,000 flip-flops at P = 3. With the growth seen at the first placement the tile would place about 169,000 cells at P = 4 and about 135,000 at P = 3, so P is set to 3 (run 1 in ``runs/``). Peak throughput is then 24 products a cycle, and the weight supply (10 entries a cycle against 6) does not bind.
+
+Cells by class
+^^^^^^^^^^^^^^
+
+At P = 3, the smallest size that the architecture allows, the tile places 146,906 cells over its four clusters, the router and the top (run 12), of which 113,906 are synthesized logic. The requirements' figure of about 112,000 is near the synthesized logic alone; the layout adds 29% on top of it, so the planned size is corrected to about 147,000 placed cells. ``make cell-classes`` counts each level's final layout by class: a cell is synthesized logic when the synthesized netlist has an instance of its name (scan swaps keep the name), and the layout's own cells are told apart by the names that the flow's steps give them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - ``pec_cluster`` (each)
+     - ``pec_router``
+     - ``pec_tile`` top
+     - Tile in all
+   * - synthesized logic
+     - 22,628
+     - 14,184
+     - 9,210
+     - 113,906
+   * - setup rebuffers
+     - 1,497
+     - 1,266
+     - 2,194
+     - 9,448
+   * - hold buffers
+     - 1,313
+     - 2,048
+     - 1,236
+     - 8,536
+   * - spares
+     - 858
+     - 627
+     - 627
+     - 4,686
+   * - slew repeaters
+     - 6
+     - 16
+     - 4,241
+     - 4,281
+   * - port buffers
+     - 253
+     - 1,317
+     - 524
+     - 2,853
+   * - clock tree
+     - 279
+     - 361
+     - 234
+     - 1,711
+   * - logic rebuilt by repair
+     - 215
+     - 388
+     - 198
+     - 1,446
+   * - ties
+     - 0
+     - 0
+     - 39
+     - 39
+   * - placed
+     - 27,049
+     - 20,207
+     - 18,503
+     - 146,906
+
+The base layouts of runs 8 and 9 placed 163,816 cells: 23,629 hold buffers, 9,835 setup rebuffers and 4,412 slew repeaters among them (run 11). Most of the partitions' hold buffers padded scan paths from a flop to the next one's scan input, which a 20 ps hold margin asked for and sign-off did not; the margins now follow from measured slack (Clocking). At the top, the pass descriptor's 64 wires to the four clusters carried 1,022 repair buffers, and the reduction's registers above the router added a long clock branch and hold buffers on the drain wires. ``make repeater-nets`` names the nets that carry each level's repair buffers, with their spans. The top's slew repeaters sit mostly on short nets behind weak drivers (full-adder outputs and the scan flops' QN) and on the fabric and mesh wires of about 100 um between the router's south edge and the tile's ports.
 
 Operation
 ---------
@@ -460,6 +526,10 @@ Each level has one ``core_clk`` tree, built at that level. A partition's tree st
 Each routed partition's timing views are written one corner a session, from its constraints with no driving cell set, and give its measured insertion delay. The top balances its own ``core_clk`` registers against that delay, so that a register at the top and a register inside a partition see the same edge. The ``cfg_clk`` tree of the register bank is balanced against ``core_clk``'s register arrival, so that the synchronous paths between the two need little hold repair. Flat timing across the hierarchy confirms both.
 
 Clock gates are instances of ``pec_clock_gate`` (the ASAP7 ICG with a test enable) at the PE, psum bank, PE queue, decoder and router port level. Each enable is the functional enable or the local reset, and the test enable is ``scan_en``. Synthesis keeps every instantiated gate.
+
+At the top, one clock gate of the reduction clocks registers below the router and above it, next to the north clusters' drain pins. Its branch ran the height of the die and ended about 24 ps later once routed than the tree builder had estimated, which set the top's register spread at 56 ps (run 9). The tree builder now gives each group of that gate's registers a copy of the gate, and the spread is about 18 ps at SS and 14 ps at FF (runs 11 and 12). Each buffer that the top puts in front of a partition's clock pin takes the size that brings the partition's mean register arrival nearest the top's; with one size the router's registers ended 17 ps after the top's. The partitions' own insertion delays now differ by 2 ps at SS (cluster 162 ps, router 164 ps, by their views), since the router's clock pin moved with its staging ports to the middle of its south edge. The top gives the tree's non-default rule to the upper half of its levels, as the partitions do, and not to the wires into the partitions' clock pins.
+
+Hold is repaired to a margin that each level measured: sign-off's hold slack against the margin in slack-only runs at two or three margins, and the 0.7 ps by which flat timing across the tile found a partition's path worse than alone (run 9). The margins are 12 ps in the cluster, 8 ps in the router and 8 ps at the top (run 11), where all three were 20 ps.
 
 Power
 -----

@@ -159,3 +159,21 @@ One row for each run that decided something. Slack is the worst setup slack at t
      - as runs 8 and 9
      - 0
      - as runs 8 and 9
+   * - 11 (r11)
+     - every level, closure trials on side builds
+     - slack-only sign-off on trial layouts
+     - see the record
+     - 0
+     - cluster +4.8 / +6.9, router +6.9 / +10.6, tile +8.9 / +11.1 / +13.8 at the trial margins
+     - router 1 at first, 0 after repair; tile 0
+     - not run
+     - see the record
+   * - 12 (r12)
+     - pec_cluster, pec_router, pec_tile, whole sign-off of the closed base revision
+     - SIGNOFF PASS at every level, own checks pass
+     - +32.4, +48.0, +51.0
+     - 0
+     - +9.6, +2.3, +8.9
+     - 0, 0 (1 at first), 0
+     - 0
+     - 4,809, 3,638, 2,329

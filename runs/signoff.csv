@@ -1,44 +1,44 @@
 name,figure,value
 pec_cluster,bench_macs_per_cycle,24
 pec_cluster,bench_pes_per_cluster,3
-pec_cluster,cell_area_um2,5043.46
+pec_cluster,cell_area_um2,4808.8
 pec_cluster,core_area_um2,8866.04
 pec_cluster,die_area_um2,11634.8
 pec_cluster,excepted_endpoints,0
 pec_cluster,exceptions,2
-pec_cluster,hold_slack_ns,0.016638
+pec_cluster,hold_slack_ns,0.009588
 pec_cluster,period_ns,0.943
-pec_cluster,power_mw,17.7318
-pec_cluster,setup_slack_ns,0.027063
+pec_cluster,power_mw,17.5696
+pec_cluster,setup_slack_ns,0.032406
 pec_cluster,synth_cells,23097
 pec_cluster,timed_endpoints,36427
-pec_cluster,wire_length_um,173330
+pec_cluster,wire_length_um,169134
 pec_router,bench_macs_per_cycle,24
 pec_router,bench_pes_per_cluster,3
-pec_router,cell_area_um2,3898.94
+pec_router,cell_area_um2,3637.56
 pec_router,core_area_um2,10694.5
 pec_router,die_area_um2,10939.2
 pec_router,excepted_endpoints,0
 pec_router,exceptions,2
-pec_router,hold_slack_ns,0.015975
+pec_router,hold_slack_ns,0.002264
 pec_router,period_ns,0.943
-pec_router,power_mw,19.9852
-pec_router,setup_slack_ns,0.023577
+pec_router,power_mw,19.7958
+pec_router,setup_slack_ns,0.047962
 pec_router,synth_cells,14770
 pec_router,timed_endpoints,33309
-pec_router,wire_length_um,215833
+pec_router,wire_length_um,207187
 pec_tile,bench_macs_per_cycle,24
 pec_tile,bench_pes_per_cluster,3
-pec_tile,cell_area_um2,2478.53
+pec_tile,cell_area_um2,2329.2
 pec_tile,core_area_um2,74911.3
 pec_tile,die_area_um2,76099
 pec_tile,excepted_endpoints,0
 pec_tile,exceptions,2
-pec_tile,hold_slack_ns,0.016513
+pec_tile,hold_slack_ns,0.008896
 pec_tile,macs_per_cycle_over_peak,0
 pec_tile,period_ns,0.943
-pec_tile,power_mw,92.6044
-pec_tile,setup_slack_ns,0.037686
-pec_tile,synth_cells,9344
-pec_tile,timed_endpoints,13305
-pec_tile,wire_length_um,227646
+pec_tile,power_mw,92.2125
+pec_tile,setup_slack_ns,0.051029
+pec_tile,synth_cells,9295
+pec_tile,timed_endpoints,13452
+pec_tile,wire_length_um,214152

@@ -8,52 +8,55 @@ The specification is in [doc/plan.rst](doc/plan.rst) (floorplan, clocking, budge
 
 ## Targets and results
 
-The RTL is frozen (as of commit a83cb5c), and the tile's outline is fixed at 267.408 x 284.58 um (plan, RTL freeze). Figures come from the layouts of commit c4c6be9 (flow, constraints and configuration; the RTL is that of a83cb5c), built with `make synth` and `make layout` at every level, and from the whole sign-off runs on them: run 8 for `pec_cluster` and `pec_router`, run 9 for `pec_tile`. Run records are in [runs/](runs/index.rst), with sign-off excerpts in [runs/signoff/](runs/signoff).
+The RTL is frozen (as of commit a83cb5c), and the tile's outline is fixed at 267.408 x 284.58 um (plan, RTL freeze), which the tile's locked limits now hold as a goal. Figures come from the layouts of commit 0ab59b8 (flow, constraints and configuration; the RTL is that of a83cb5c), built with `make synth` and `make layout` at every level, and from the whole sign-off runs on them, run 12, with the project's own checks on the same layouts. Run records are in [runs/](runs/index.rst), with sign-off excerpts in [runs/signoff/](runs/signoff).
 
-**The base revision is signed off.** `make signoff`, run from a clean checkout of commit 3f764cf, rebuilt every level and gave SIGNOFF PASS for `pec_cluster`, `pec_router` and `pec_tile`, and the project's own checks passed (run 10). Its figures equal those of runs 8 and 9, which sign-off's `record` check compared. `signoff/pending` is empty. DRC ran on the windows that sign-off samples (157 of 783 at the tile).
+**The base revision is signed off**, in its closed form: SIGNOFF PASS for `pec_cluster`, `pec_router` and `pec_tile` in whole runs with `--record` on the layouts of commit 0ab59b8, and every own check passes (run 12). This closure (runs 11 and 12) cut the placed cells from 163,816 to 146,906, the top's clock skew from 55.8 to 18.5 ps and left no gcell edge over capacity when detailed routing starts; the earlier sign-off of run 10 (commit 3f764cf, `make signoff` from a clean checkout) stands for the layouts before it. `signoff/pending` is empty. DRC ran on the windows that sign-off samples (157 of 783 at the tile).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk at SS, 5% OCV, 28 ps uncertainty | 0.943 ns, setup slack >= 0 | cluster +27.1, router +23.6, tile +37.7 ps | sign-off `slack`, runs 8 and 9 |
-| hold at FF and SS | slack >= 0 | cluster +16.6, router +16.0, tile +16.5 ps | sign-off `slack`, runs 8 and 9 |
-| flat timing across the hierarchy | slack >= 0 in func and shift, at SS and FF | func setup +29.9 ps at SS, hold +15.9 ps at FF; shift setup +2,783 ps, hold +15.9 ps | `make flat-timing`, run 9 |
-| mesh links between abutting tiles | 915 ps from one tile's output register to the next tile's input register | three abutted tiles: setup +254.3 ps at SS, hold +128.4 ps at FF over the links; with two tiles clocked 28 ps late, +265.9 and +112.3 ps | `make mesh-timing`, run 9 |
-| placed cells | about 112,000 | 163,816 placed (4 x 29,953 + 23,500 + 20,504); 116,182 logic cells from synthesis over all levels | sign-off `size` and `placement`, runs 8 and 9 |
+| core_clk at SS, 5% OCV, 28 ps uncertainty | 0.943 ns, setup slack >= 0 | cluster +32.4, router +48.0, tile +51.0 ps | sign-off `slack`, run 12 |
+| hold at FF and SS | slack >= 0 | cluster +9.6, router +2.3, tile +8.9 ps; the router's worst is an input port's budget path, which the tile replaces with its own wiring | sign-off `slack`, run 12 |
+| flat timing across the hierarchy | slack >= 0 in func and shift, at SS and FF | func setup +31.7 ps at SS, hold +8.4 ps at FF; shift setup +3,555 ps, hold +8.4 ps | `make flat-timing`, run 12 |
+| mesh links between abutting tiles | 915 ps from one tile's output register to the next tile's input register | three abutted tiles: setup +251.8 ps at SS, hold +112.3 ps at FF over the links; with two tiles clocked 28 ps late, +223.8 and +90.3 ps | `make mesh-timing`, run 12 |
+| placed cells | about 112,000 (the plan, corrected from the measured classes: about 147,000 placed at P = 3) | 146,906 placed (4 x 27,049 + 20,207 + 18,503), of which 113,906 synthesized logic; synthesis gives 116,139 logic cells over all levels; 163,816 placed before (run 10) | sign-off `size` and `placement`, `make cell-classes`, run 12 |
 | SRAM macros | 22 | 22 (4 x 4 in the clusters, 6 in the router) | netlists |
-| throughput | 8 x PES_PER_CLUSTER products a cycle, at least 24 | 24.0 at P = 3 (highest mean over 1,024 cycles) | bench workload run, sign-off `bench`, runs 8 and 9 |
+| throughput | 8 x PES_PER_CLUSTER products a cycle, at least 24 | 24.0 at P = 3 (highest mean over 1,024 cycles) | bench workload run, sign-off `bench`, run 12 |
 | mesh hop | at most 6 cycles | 4 cycles | bench mesh runs, router unit bench |
-| outline | near square, fixed at RTL freeze | 267.408 x 284.58 um, aspect ratio 1.06 | tile floorplan, run 9 |
-| partition utilization at start | 52% | 52.1% cluster, 52.3% router (of the rows, before the tree) | `make check-floorplan`, run 8 |
-| channels between partitions | at most 12 um | 11.88 um beside the router, 11.976 um between the cluster rows | `make check-floorplan`, run 9 |
+| outline | near square, fixed at RTL freeze | 267.408 x 284.58 um (76,099 um²), aspect ratio 1.06 | sign-off `goals`, run 12 |
+| clock skew | the tree's aim 30 ps; port registers within 5% of the period | tile 18.5 ps (55.8 ps in run 9), port skew 13.9 of 47.15 ps; cluster 21.7, router 25.9 ps | sign-off `clocks`, run 12 |
+| global routing | no gcell edge over capacity when detailed routing starts | none at any level (router 1 at first, cleared by repair) | the flow's global route, run 12 |
+| partition utilization at start | 52% | 51.9% cluster, 52.4% router (of the rows, before the tree) | `make check-floorplan`, run 12 |
+| channels between partitions | at most 12 um | 11.88 um beside the router, 11.976 um between the cluster rows | `make check-floorplan`, run 12 |
 | routing layers | partitions M1 to M6, tile M1 to M7, M8 and M9 power | as set; no pin above its level's layer | `make check-floorplan` |
-| M7 reserved for broadcast buses | one third of the tracks | 9 bands of 10 um, 33.7% of the width | `make check-floorplan`, run 9 |
-| SLVT share | at most 35% at each level | 9.6%, 1.4%, 8.2% | `make check-cells`, layouts of runs 8 and 9 |
-| spare cells | at least 2% of cell area, every flop within 25 um | 2.38% / 8.1 um, 2.32% / 9.1 um, 3.96% / 20.0 um | `make check-floorplan`, layouts of runs 8 and 9 |
-| scan chains | about 1,000 flops a chain at most, every chain shifts | 8 x 883, 8 x 769, 4 of 339 to 549; all 44 chains of the tile shift | `make check-floorplan`, `make scan-shift`, runs 8 and 9 |
-| static IR drop | 2% in all: 0.4% per partition, 1.6% at the top | cluster 0.33%, router 0.24%, top 1.08% with the bump array as sources; totals 1.32% (VDD) and 1.39% (VSS) | sign-off `ir`, `make ir-split`, runs 8 and 9 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | cluster 27 / 18, router 26 / 19, tile 29 / 18 | sign-off `mutants`, runs 8 and 9 |
-| equivalence | the CI flow's netlist equals the RTL, the final netlist the synthesized one | every level's final netlist equivalent (sign-off `equiv`); the cluster's placed netlist in CI (`make eq`) | sign-off, runs 8 and 9; CI |
-| coverage | 90% of lines and branches | cluster 100% / 99.6%, router 99.5% / 99.4%, tile 99.9% / 99.5% | sign-off `coverage`, runs 8 and 9 |
-| power on the workload | (no limit; feeds the IR drop) | cluster 17.7 mW (10.0 mW in the SRAMs), router 20.0 mW (16.1 mW), tile 92.6 mW in all | sign-off `power`, runs 8 and 9 |
-| DRC and LVS | no class of error beyond a stock block's | clean at every level, on sign-off's sampled windows; LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-off `drc`, `lvs`, runs 8 and 9 |
+| M7 reserved for broadcast buses | one third of the tracks | 9 bands of 10 um, 33.7% of the width | `make check-floorplan`, run 12 |
+| SLVT share | at most 35% at each level | 9.1%, 1.5%, 9.0% | `make check-cells`, run 12 |
+| spare cells | at least 2% of cell area, every flop within 25 um | 2.32% / 7.8 um, 2.32% / 10.6 um, 4.14% / 18.0 um | `make check-floorplan`, run 12 |
+| scan chains | about 1,000 flops a chain at most, every chain shifts | 8 of 882 to 883, 8 of 768 to 769, 4 of 339 to 549; all 44 chains of the tile shift | `make check-floorplan`, `make scan-shift`, run 12 |
+| static IR drop | 2% in all: 0.4% per partition, 1.6% at the top | cluster 0.37%, router 0.28%, top 1.07% with the bump array as sources; totals 1.44% (VDD) and 1.37% (VSS) | sign-off `ir`, `make ir-split`, run 12 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | cluster 27 / 18, router 26 / 19, tile 29 / 18 | sign-off `mutants`, run 12 |
+| equivalence | the CI flow's netlist equals the RTL, the final netlist the synthesized one | every level's final netlist equivalent (sign-off `equiv`), the top's with its 45 copies of clock gates; the cluster's placed netlist in CI (`make eq`) | sign-off, run 12; CI |
+| coverage | 90% of lines and branches | cluster 100% / 99.6%, router 99.5% / 99.4%, tile 99.9% / 99.5% | sign-off `coverage`, run 12 |
+| power on the workload | (no limit; feeds the IR drop) | cluster 17.6 mW (10.1 mW in the SRAMs), router 19.8 mW (16.1 mW), tile 92.2 mW in all | sign-off `power`, run 12 |
+| DRC and LVS | no class of error beyond a stock block's | clean at every level, on sign-off's sampled windows; LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-off `drc`, `lvs`, run 12 |
 
 Power and IR drop rest on the SRAMs' stated power (3.0 and 2.0 mW), since their views carry none of their own, and every slack through an SRAM rests on views with a typical corner only, derated by 10%. Both are estimates for that reason.
 
 ## Status
 
-Closed: the specification and the review table, both protocol models (`make model`), the reference model and the twelve-run tile testbench, the full-size RTL at three PEs a cluster, constraints by mode, RTL freeze with the tile's outline, every level taken to GDS, and the sign-off of the base revision: SIGNOFF PASS at every level in one run of `make signoff` from a clean checkout, with the project's own checks listed above (run 10).
+Closed: the specification and the review table, both protocol models (`make model`), the reference model and the twelve-run tile testbench, the full-size RTL at three PEs a cluster, constraints by mode, RTL freeze with the tile's outline, every level taken to GDS, the sign-off of the base revision (run 10), and its closure (runs 11 and 12): placed cells counted by class at every level (`make cell-classes`), hold repaired to margins measured at each level, the nets of the repair buffers named (`make repeater-nets`), the cluster's pass-descriptor pins and the router's staging ports moved along the data flow, copies of the top's clock gates, partition clocks balanced by buffer size, no gcell edge over capacity before detailed routing, and SIGNOFF PASS at every level on the result with the own checks listed above.
 
 Open:
 
-* The design has 163,816 placed cells against the target of about 112,000, at the smallest size the architecture allows (three PEs a cluster); sign-off counts 116,182 logic cells from synthesis. Half of the top's own cells are buffers on its long wires.
+* The tile places 146,906 cells against the requirements' figure of about 112,000, at the smallest size the architecture allows (three PEs a cluster). Synthesized logic alone is 113,906 placed cells; the plan's size is corrected to about 147,000 (plan, Cells by class). The top's 4,241 slew repeaters sit mostly behind weak drivers (full-adder outputs and scan flops' QN) and on the 100-um fabric and mesh wires between the router and the tile's ports; none of the changes of run 11 aimed at them.
 * A weight packet sent during a layer, which the interface forbids, can still hang the tile when output staging is full (design review R3-1).
 * The drop analysis draws a partition's current at the middle of its supply pins; the tile's grid crosses every partition's middle with two M7 pairs for that reason (run 7). A partition's real current enters over all its straps, so the top's drop at the partitions is likely overstated; it was not measured another way.
-* The skew at the top is 55.8 ps (run 9, up from 33.5 ps in run 8 with no change to the tree's settings); it passes sign-off's clock checks and was not looked into.
+* The partitions' own register spread stays over the tree's 30 ps aim (cluster 52.5 ps, router 36.0 ps at SS by the flow's clock report; sign-off's clock skew 21.7 and 25.9 ps); it passes sign-off's clock checks, and copies of clock gates did not lower it (run 11).
+* The router's hold slack at sign-off is +2.3 ps, on an input port's budget path; across the tile, flat timing finds +8.4 ps.
 * The B1 stepping is not started.
 
 ## Building and testing
 
-`make test` runs the landing checks (the README's test command; `.ci/run` installs what they use and calls it). It runs the testbench with coverage and mutants at every level, the model tests, the cluster's flow through global and detailed placement with its equivalence, early sign-off at every level, the floorplan check and every own check on its bad input. `make signoff` rebuilds every level from a clean checkout to GDS and runs the whole sign-off and the own checks (`make check-own LEVEL=...`: scan shift, four-state reset, cell mix, floorplan, IR split, flat timing and mesh timing). Other targets: `make help`.
+`make test` runs the landing checks (the README's test command; `.ci/run` installs what they use and calls it). It runs the testbench with coverage and mutants at every level, the model tests, the cluster's flow through global and detailed placement with its equivalence, early sign-off at every level, the floorplan check and every own check on its bad input. `make signoff` rebuilds every level from a clean checkout to GDS and runs the whole sign-off and the own checks (`make check-own LEVEL=...`: scan shift, four-state reset, cell mix, placed cells by class, floorplan, IR split, flat timing and mesh timing). `make repeater-nets LEVEL=...` names the nets that carry a level's repair buffers, and `scripts/clock_summary.py` gives its clock figures. Other targets: `make help`.
 
 The project needs these installed tools: the sign-off command `signoff`, which is the project's sign-off (only SIGNOFF PASS is signed off), the synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, Yosys, Verilator, KLayout and, for `make model` only, rumur. The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`. Build results go to `build/`, which may be a link to a cache folder. Every result rebuilds from the committed files.
 
