@@ -1,7 +1,7 @@
 Run 12: the closed base revision, laid out and signed off
 =========================================================
 
-Every level was laid out with ``make synth`` and ``make layout`` from commit 0ab59b8, which holds the changes that run 11 kept, and each went through a whole sign-off run with ``--record``, one at a time: ``pec_router`` (its layout unchanged since commit 80889c6), then ``pec_cluster``, then ``pec_tile``. The later changes to the clock-tree script left the partitions' DEF and GDS byte for byte as they were (their hashes were compared before and after the rebuild). ``make check-own`` then ran at every level on the same layouts.
+Every level was laid out with ``make synth`` and ``make layout`` from commit 0ab59b8, which holds the changes that run 11 kept, and each went through a whole sign-off run with ``--record``, one at a time: ``pec_router`` (its layout unchanged since commit 80889c6), then ``pec_cluster``, then ``pec_tile``. The later changes to the clock-tree script left the partitions' DEF and GDS byte for byte as they were (their hashes were compared before and after the rebuild). Commit c37d375, which changed only comments in the partitions' settings, rebuilds every level to the same DEF, GDS, netlist, parasitics, views and LEF, by the same comparison. ``make check-own`` then ran at every level on the same layouts.
 
 ::
 

@@ -8,7 +8,7 @@ The specification is in [doc/plan.rst](doc/plan.rst) (floorplan, clocking, budge
 
 ## Targets and results
 
-The RTL is frozen (as of commit a83cb5c), and the tile's outline is fixed at 267.408 x 284.58 um (plan, RTL freeze), which the tile's locked limits now hold as a goal. Figures come from the layouts of commit 0ab59b8 (flow, constraints and configuration; the RTL is that of a83cb5c), built with `make synth` and `make layout` at every level, and from the whole sign-off runs on them, run 12, with the project's own checks on the same layouts. Run records are in [runs/](runs/index.rst), with sign-off excerpts in [runs/signoff/](runs/signoff).
+The RTL is frozen (as of commit a83cb5c), and the tile's outline is fixed at 267.408 x 284.58 um (plan, RTL freeze), which the tile's locked limits now hold as a goal. Figures come from the layouts of commit 0ab59b8 (flow, constraints and configuration; the RTL is that of a83cb5c; commit c37d375 and later rebuild the same files), built with `make synth` and `make layout` at every level, and from the whole sign-off runs on them, run 12, with the project's own checks on the same layouts. Run records are in [runs/](runs/index.rst), with sign-off excerpts in [runs/signoff/](runs/signoff).
 
 **The base revision is signed off**, in its closed form: SIGNOFF PASS for `pec_cluster`, `pec_router` and `pec_tile` in whole runs with `--record` on the layouts of commit 0ab59b8, and every own check passes (run 12). This closure (runs 11 and 12) cut the placed cells from 163,816 to 146,906, the top's clock skew from 55.8 to 18.5 ps and left no gcell edge over capacity when detailed routing starts; the earlier sign-off of run 10 (commit 3f764cf, `make signoff` from a clean checkout) stands for the layouts before it. `signoff/pending` is empty. DRC ran on the windows that sign-off samples (157 of 783 at the tile).
 
