@@ -11,6 +11,7 @@ include flow/flow.mk
 include model/murphi/model.mk
 include tools/sim.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # the checks that run at every landing
 test ci:
@@ -45,5 +46,6 @@ help:
 	@echo "make cell-classes LEVEL=name   placed cells of the routed level by class"
 	@echo "make repeater-nets LEVEL=name  the nets that carry the level's repair buffers"
 	@echo "make check-own-bad             each own check on its bad input"
+	@echo "make b1-rtl                   the RTL of the B1 stepping, patched in a copy"
 	@echo "make model                    protocol models (outside CI)"
 	@echo "make signoff                  sign-off of every level"
