@@ -343,10 +343,10 @@ All registers are 32 bits wide at word addresses. Unlisted addresses and unliste
      - writing 1 starts a layer when ``STATUS.BUSY`` is 0, and is ignored otherwise. Reads 0
    * - 0x008
      - STATUS
-     - 0 BUSY, 1 DONE, 2 reserved, 3 OS_FULL0, 4 OS_FULL1
-     - RO, W1C, RO, RO, RO
+     - 0 BUSY, 1 DONE, 2 SAT (B1; reserved in A0), 3 OS_FULL0, 4 OS_FULL1
+     - RO, W1C, W1C (B1; RO in A0), RO, RO
      - 0
-     - BUSY is high from START until the layer's last word is in output staging. DONE is set at that point. Bit 2 reads 0 (kept for a later stepping)
+     - BUSY is high from START until the layer's last word is in output staging. DONE is set at that point. SAT is set when a requantize lane clips (B1 stepping below). In A0 bit 2 reads 0 and a write to it does nothing
    * - 0x00C
      - IRQ_EN
      - 0 DONE
@@ -398,6 +398,15 @@ AXI timing: the slave raises ``axi_awready`` and ``axi_wready`` together one cyc
 
 An AXI write and a read of one register in the same cycle return the value from before the write. A write of 1 to ``STATUS.DONE`` takes effect at the ``cfg_clk`` edge after its handshake. If the hardware sets DONE at that same edge, DONE stays set. A clear that takes effect at any later edge clears it. The slave takes one write and one read at a time, and ``axi_awready`` and ``axi_wready`` rise together once both address and data are valid.
 
+B1 stepping
+^^^^^^^^^^^
+
+The B1 stepping is a metal-only change of the base revision (A0) that software can see in two ways.
+
+``STATUS.SAT`` (bit 2) is a sticky saturation flag. It is set at the ``core_clk`` edge that ends a cycle in which any requantize lane puts out a clipped value (``out`` outside -128 to 127 before clipping, under Reduction, requantize and encoding). It stays set until a write with bit 2 set to ``STATUS``, or until either reset (``core_rst_n`` or ``cfg_rst_n``) reaches the top, and is 0 after either. The flag is a ``core_clk`` register and the clear comes from the ``cfg_clk`` register bank, so a clear acts at both ``core_clk`` edges of the ``cfg_clk`` cycle after the write's handshake, the second being the ``cfg_clk`` edge at which a write of 1 to DONE takes effect. A clip at either edge wins over the clear at that edge. A clip at the first edge is therefore cleared again at the second unless a lane clips there too. A write with bit 2 clear, and writes to bit 2 in A0, leave the flag as it is. Reads see the flag as it stood at the ``cfg_clk`` edge that latches the read data, as for BUSY.
+
+The pair-delivery switch grants a decoded word to a PE queue that holds one credit, where A0 waits for two. A queue of five words can then have up to five words outstanding instead of four, which covers a longer loop from grant to credit return. Results are the same in both revisions. Only the cycle at which a PE receives a word, and so the throughput on workloads that the queues limit, may differ. ``PERF.PEAK`` shows the difference.
+
 Requests that meet
 ------------------
 
@@ -419,6 +428,8 @@ Requests that meet
    * - AXI write and read of one register in one cycle
      - the read returns the old value
    * - write-one-to-clear of DONE and its hardware set in one cycle
+     - the flag stays set
+   * - write-one-to-clear of SAT and a clip at the same ``core_clk`` edge (B1)
      - the flag stays set
    * - activation fill into a bank that a pass still reads
      - cannot happen: the fill waits at the router for a token, which the cluster returns when the pass ends
