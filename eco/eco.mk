@@ -3,7 +3,7 @@ B1_DIR = $(BUILD)/b1
 B1_RTL = $(B1_DIR)/rtl
 B1_PATCHES = $(sort $(wildcard eco/*.patch))
 
-.PHONY: b1-rtl
+.PHONY: b1-rtl b1-eco b1-layout b1 b1-scan-shift
 
 b1-rtl: $(B1_RTL)/.patched
 
@@ -15,3 +15,31 @@ $(B1_RTL)/.patched: $(RTL_SOURCES) $(B1_PATCHES)
 	  patch --directory=$(B1_DIR) --strip=1 --quiet --forward < $$patch || exit 1; \
 	done
 	touch $@
+
+# a level's ECO on its signed-off base database; the level's change file names the edits
+A0_DIR = $(BUILD)/$(LEVEL)
+
+b1-eco:
+	@test -f $(A0_DIR)/final.odb || { echo "b1-eco: no $(A0_DIR)/final.odb, which make layout LEVEL=$(LEVEL) writes"; exit 1; }
+	$(STAGE) --name eco --env ECO_START=$(A0_DIR)/final.odb \
+	  $(addprefix --input ,$(LEVEL_SCRIPTS) flow/eco.tcl flow/$(LEVEL).eco.tcl $(A0_DIR)/final.odb $(A0_DIR)/scan_chains.rpt) \
+	  --output $(LEVEL_DIR)/route_detail.odb --output $(LEVEL_DIR)/route_detail.def --output $(LEVEL_DIR)/eco.rpt \
+	  --output $(LEVEL_DIR)/scan_chains.rpt \
+	  -- $(PNR) flow/eco.tcl
+
+# the ECO, then the base revision's final, GDS and view stages in the B1 folder; the B1 tile
+# takes the B1 cluster and the base router
+B1_LEVEL_VARS = LEVEL_DIR=$(B1_DIR)/$(LEVEL) FINAL_DEPENDS=b1-eco PARTITION_DIR_pec_cluster=$(B1_DIR)/pec_cluster
+
+b1-layout:
+	$(MAKE) --no-print-directory layout LEVEL=$(LEVEL) $(B1_LEVEL_VARS)
+
+b1: b1-rtl
+	$(MAKE) --no-print-directory b1-synth b1-layout LEVEL=pec_cluster
+	$(MAKE) --no-print-directory b1-synth b1-layout LEVEL=pec_tile
+
+# every chain of B1 shifts, from the final netlists, the router's being A0's
+b1-scan-shift:
+	$(MAKE) --no-print-directory scan-shift LEVEL=$(LEVEL) SCAN_STAGE=final CHECKS=$(B1_DIR)/checks \
+	  CHECK_DIR_pec_cluster=$(B1_DIR)/pec_cluster CHECK_DIR_pec_tile=$(B1_DIR)/pec_tile \
+	  CHECK_DIR_pec_router=$(BUILD)/pec_router

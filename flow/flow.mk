@@ -21,13 +21,15 @@ SRAM_LEFS ?= $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7
 SRAM_LIBS ?= $(if $(VIEW_LIBS),$(VIEW_LIBS),$(KIT_LIB_DIR)/fakeram_256x64.lib $(KIT_LIB_DIR)/fakeram7_128x64.lib)
 
 # the tile places its partitions as blocks, from their own placed runs
+# (a revision may take a partition from another folder: PARTITION_DIR_name)
 PARTITIONS = pec_cluster pec_router
+part_dir = $(if $(PARTITION_DIR_$(1)),$(PARTITION_DIR_$(1)),$(BUILD)/$(1))
 ifeq ($(LEVEL),pec_tile)
-PARTITION_LEFS = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part).lef)
-PARTITION_LIBS = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part).lib)
-PARTITION_TYPICAL_LIBS = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part)_typical.lib)
-PARTITION_FAST_LIBS = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part)_fast.lib)
-PARTITION_GDS = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final.gds)
+PARTITION_LEFS = $(foreach part,$(PARTITIONS),$(call part_dir,$(part))/$(part).lef)
+PARTITION_LIBS = $(foreach part,$(PARTITIONS),$(call part_dir,$(part))/$(part).lib)
+PARTITION_TYPICAL_LIBS = $(foreach part,$(PARTITIONS),$(call part_dir,$(part))/$(part)_typical.lib)
+PARTITION_FAST_LIBS = $(foreach part,$(PARTITIONS),$(call part_dir,$(part))/$(part)_fast.lib)
+PARTITION_GDS = $(foreach part,$(PARTITIONS),$(call part_dir,$(part))/final.gds)
 endif
 BLOCK_LEFS = $(SRAM_LEFS) $(PARTITION_LEFS)
 BLOCK_LIBS = $(SRAM_LIBS) $(PARTITION_LIBS)
@@ -157,7 +159,10 @@ route-detail: route-global
 	  -- $(PNR) flow/route_detail.tcl
 
 # sign-off takes the DEF, the netlist and the parasitics of this stage
-final: route-detail
+# a metal-only revision starts its final stage from its ECO instead
+FINAL_DEPENDS ?= route-detail
+
+final: $(FINAL_DEPENDS)
 	$(STAGE) --name final --env "CORNERS=$(TIMING_CORNERS)" \
 	  $(addprefix --input ,$(FINAL_SCRIPTS) $(LEVEL_DIR)/route_detail.odb) \
 	  --output $(LEVEL_DIR)/final.odb --output $(LEVEL_DIR)/final.def \
