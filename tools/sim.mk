@@ -43,17 +43,25 @@ SCAN_NETLISTS = $(foreach level,$(SCAN_LEVELS),$(CHECKS)/$(level)/scan/netlist.v
 $(SCAN_CELLS): scripts/check_scan_shift.py
 	$(CHECK_PYTHON) scripts/check_scan_shift.py --cells $@
 
-$(CHECKS)/%/scan/netlist.v: $(BUILD)/%/place_global.def scripts/check_scan_netlist.tcl
-	mkdir -p $(dir $@)
-	PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_DEF=$< CHECK_NETLIST=$@ \
+# the chains as stitched after global placement; a metal-only revision checks its final netlist,
+# from its own folders (CHECK_DIR_level)
+SCAN_STAGE ?= place_global
+check_dir = $(if $(CHECK_DIR_$(1)),$(CHECK_DIR_$(1)),$(BUILD)/$(1))
+
+define scan_netlist_rule
+$(CHECKS)/$(1)/scan/netlist.v: $(call check_dir,$(1))/$(SCAN_STAGE).def scripts/check_scan_netlist.tcl
+	mkdir -p $$(dir $$@)
+	PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_DEF=$$< CHECK_NETLIST=$$@ \
 	  CELL_LEFS="$(filter-out %tech_1x_201209.lef,$(CHECK_KIT_LEFS))" \
-	  BLOCK_LEFS="$(CHECK_SRAM_LEFS) $(if $(filter $(CHECK_TOP),$*),$(foreach part,$(CHECK_PARTITIONS),$(BUILD)/$(part)/$(part).lef))" \
-	  $(PNR) scripts/check_scan_netlist.tcl > $(dir $@)netlist.log 2>&1 || { tail -20 $(dir $@)netlist.log; rm -f $@; exit 1; }
+	  BLOCK_LEFS="$(CHECK_SRAM_LEFS) $(if $(filter $(CHECK_TOP),$(1)),$(foreach part,$(CHECK_PARTITIONS),$(call check_dir,$(part))/$(part).lef))" \
+	  $(PNR) scripts/check_scan_netlist.tcl > $$(dir $$@)netlist.log 2>&1 || { tail -20 $$(dir $$@)netlist.log; rm -f $$@; exit 1; }
+endef
+$(foreach level,$(CHECK_TOP) $(CHECK_PARTITIONS),$(eval $(call scan_netlist_rule,$(level))))
 
 scan-shift: $(SCAN_CELLS) $(SCAN_NETLISTS)
 	@mkdir -p $(SCAN_DIR)
 	$(CHECK_PYTHON) scripts/check_scan_shift.py --top $(LEVEL) $(addprefix --netlist ,$(SCAN_NETLISTS)) \
-	  --report $(BUILD)/$(LEVEL)/scan_chains.rpt --models $(SCAN_CELLS) $(addprefix --models ,$(CHECK_SRAM_MODELS)) \
+	  --report $(call check_dir,$(LEVEL))/scan_chains.rpt --models $(SCAN_CELLS) $(addprefix --models ,$(CHECK_SRAM_MODELS)) \
 	  --out $(SCAN_DIR) > $(SCAN_DIR)/trace.log 2>&1; trace=$$?; \
 	  grep "FAIL" $(SCAN_DIR)/trace.log; tail -1 $(SCAN_DIR)/trace.log; \
 	  test -f $(SCAN_DIR)/files.f || exit 1; \

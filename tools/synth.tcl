@@ -1,5 +1,11 @@
-lassign $argv level build
-set out $build/$level/synth
+# a revision's own RTL and output folder may follow the level and the build folder
+lassign $argv level build rtl out
+if {$rtl eq ""} {
+  set rtl rtl
+}
+if {$out eq ""} {
+  set out $build/$level/synth
+}
 set threads 4
 if {[info exists ::env(SYNTH_THREADS)]} {
   set threads $::env(SYNTH_THREADS)
@@ -45,9 +51,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # sources
-set sources [lsort [glob rtl/*.sv]]
-set package [lsearch -exact $sources rtl/pec_pkg.sv]
-set sources [linsert [lreplace $sources $package $package] 0 rtl/pec_pkg.sv]
+set sources [lsort [glob $rtl/*.sv]]
+set package [lsearch -exact $sources $rtl/pec_pkg.sv]
+set sources [linsert [lreplace $sources $package $package] 0 $rtl/pec_pkg.sv]
 if {$level eq "pec_tile"} {
   read_rtl -top $level -blackbox pec_cluster -blackbox pec_router $sources
 } else {

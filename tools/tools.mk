@@ -28,7 +28,7 @@ ifeq ($(LEVEL),pec_tile)
 SYNTH_BLOCKS = $(wildcard $(BUILD)/pec_cluster/pec_cluster.lib $(BUILD)/pec_router/pec_router.lib)
 endif
 
-.PHONY: views synth eq
+.PHONY: views synth eq b1-synth
 
 views: $(VIEW_LIBS)
 
@@ -45,6 +45,18 @@ $(SYNTH_DIR)/synth.v: tools/synth.tcl $(RTL_SOURCES) constraints/$(LEVEL).sdc co
 	  { tail -20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	@grep -h FLOW-040 $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/vt.txt
+
+# synthesis of a level's B1 RTL, the reference for the ECO's equivalence
+B1_SYNTH_DIR = $(BUILD)/b1/$(LEVEL)/synth
+
+b1-synth: $(B1_SYNTH_DIR)/synth.v
+
+$(B1_SYNTH_DIR)/synth.v: tools/synth.tcl $(BUILD)/b1/rtl/.patched constraints/$(LEVEL).sdc constraints/$(LEVEL).flow.sdc \
+  $(VIEW_LIBS) $(SYNTH_BLOCKS)
+	mkdir -p $(B1_SYNTH_DIR)
+	gatesyn tools/synth.tcl $(LEVEL) $(BUILD) $(BUILD)/b1/rtl $(B1_SYNTH_DIR) > $(B1_SYNTH_DIR)/synth.log 2>&1 || \
+	  { tail -20 $(B1_SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	@grep -h FLOW-040 $(B1_SYNTH_DIR)/synth.log
 
 # equivalence of the last netlist of the CI flow with the RTL
 # eqcheck refuses paths through links, such as build, and inputs beside its job file.
