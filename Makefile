@@ -12,6 +12,7 @@ include model/murphi/model.mk
 include tools/sim.mk
 include scripts/checks.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 # the checks that run at every landing
 test ci:
@@ -49,3 +50,4 @@ help:
 	@echo "make b1-rtl                   the RTL of the B1 stepping, patched in a copy"
 	@echo "make model                    protocol models (outside CI)"
 	@echo "make signoff                  sign-off of every level"
+	@echo "make handoff                  the hand-off of each laid-out revision to chip integration"
