@@ -699,7 +699,11 @@ The flag also takes bit 2 of the write data, which other registers already use, 
 
 In A0 the paths from the credit counters through ``credit_ok`` to the grant registers are closed with 150 ps of extra setup margin. This is a constraint of the layout flow only, with its reason written beside it, and sign-off times the paths at the normal period. The margin is kept for the B1 gates and their wires, which the denser spare field holds within a few microns.
 
-Each change is an ECO script that runs on the signed-off A0 database, with the RTL change as a patch that make applies to a copy, so the A0 RTL and scripts stay as they are and make still rebuilds A0. The changed logic is synthesized from the patched RTL and mapped onto spare cells, and the B1 netlist is proved equal to the patched RTL. The cluster and the tile each have a B1 sign-off configuration with the same limits, a frozen table and their own targets. The cluster is changed once, and its B1 views serve all four instances. The router is unchanged, and its A0 views serve both revisions. The tile's B1 is its A0 database with the top's change and the B1 cluster. Both revisions are delivered at every level, each with its GDS, LEF, Liberty, netlist, SPEF, constraints, signed-off database, partition budgets and equivalence result.
+Each change is an ECO script that runs on the signed-off A0 database, with the RTL change as a patch that make applies to a copy, so the A0 RTL and scripts stay as they are and make still rebuilds A0. The changed logic is mapped onto spare cells by hand from the patched RTL's cones, and the B1 netlist is proved equal to the patched RTL's synthesis and to the patched RTL. The cluster and the tile each have a B1 sign-off configuration with the same limits, a frozen table and their own targets. The cluster is changed once, and its B1 views serve all four instances. The router is unchanged, and its A0 views serve both revisions. The tile's B1 is its A0 database with the top's change and the B1 cluster. Both revisions are delivered at every level, each with its GDS, LEF, Liberty, netlist, SPEF, constraints, signed-off database, partition budgets and equivalence result.
+
+The cluster's change turns each of the six ``credit_ok`` compares (three weight queues with one reader, the activation queue with three) from two credits to one. With a 3-bit count, one credit or more is the A0 compare or bit 0, so each compare gets a spare inverter and a spare NAND: ``credit_ok = nand(not credit_ok_a0, not count[0])``, the last from the QN of the count's bit-0 flop. The inverter and NAND add about 70 ps to the credit-to-grant path at SS, within the 150 ps that A0 holds for it.
+
+The top's flag is a spare SDFHx1 next to the three lanes' clip registers. Its QN is the inverted flag, and spare gates make the next state ``(clip0 | clip1 | clip2 | (flag & ~clear)) & core_reset_n & cfg_reset_n`` as two AOI22, a NOR2 and two NAND2, with spare inverters for the flag and for ``write_data_q[2]``, whose flop gives only QN. The clear, ``status_w1c_strobe & write_data_q[2]``, comes from ``cfg_clk`` registers and lasts one ``cfg_clk`` cycle, so it acts at two ``core_clk`` edges. A clip at the first of them is cleared again at the second, which the interface states. The flop joins chain 41 in front of the nearest requantizer flop, which makes that chain 549 flops long and inverts it.
 
 Verification
 ------------
