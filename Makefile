@@ -48,6 +48,8 @@ help:
 	@echo "make repeater-nets LEVEL=name  the nets that carry the level's repair buffers"
 	@echo "make check-own-bad             each own check on its bad input"
 	@echo "make b1-rtl                   the RTL of the B1 stepping, patched in a copy"
+	@echo "make bench-a0                 the tile testbench's runs on the base revision"
+	@echo "make bench-b1                 the same runs on the B1 stepping, with +revision=b1"
 	@echo "make model                    protocol models (outside CI)"
 	@echo "make signoff                  sign-off of every level"
 	@echo "make handoff                  the hand-off of each laid-out revision to chip integration"

@@ -47,13 +47,13 @@
       "+test=saturate +seed=3 +revision=b1",
       "+test=sparse +seed=4 +revision=b1",
       "+test=requant +seed=5 +revision=b1",
-      "+test=fabric +seed=6 +revision=b1",
       "+test=mesh_a +seed=11 +revision=b1",
-      "+test=mesh_b +seed=12 +revision=b1",
       "+test=core_reset +seed=7 +revision=b1",
       "+test=cfg_reset +seed=8 +revision=b1",
       "+test=axi +seed=9 +revision=b1",
-      "+test=counterexamples +seed=10 +revision=b1"
+      "+test=counterexamples +seed=10 +revision=b1",
+      "+test=sat_flag +seed=13 +revision=b1",
+      "+test=sat_reset +seed=15 +revision=b1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -41,7 +41,11 @@ REG_OS_COUNT = (0x040, 0x044)
 
 STATUS_BUSY = 1 << 0
 STATUS_DONE = 1 << 1
+STATUS_SAT = 1 << 2
 STATUS_OS_FULL = (1 << 3, 1 << 4)
+
+# A0 is the base revision; B1 adds the sticky STATUS.SAT
+REVISIONS = ("a0", "b1")
 
 
 def pes_per_cluster(package=None):
@@ -247,6 +251,11 @@ class LayerResult:
     def words(self):
         return [word for group in self.groups for word in group.words]
 
+    @property
+    def clipped(self):
+        """Whether any requantize lane clipped in the layer."""
+        return any(any(group.clipped) for group in self.groups)
+
 
 class Unknown(Exception):
     """A word was used that the testbench has not written since the last reset."""
@@ -306,10 +315,13 @@ class Staging:
 class Tile:
     """One tile: global buffer, weight SRAMs, the layer datapath and output staging."""
 
-    def __init__(self, pes, x=0, y=0):
+    def __init__(self, pes, x=0, y=0, revision="a0"):
+        if revision not in REVISIONS:
+            raise ValueError(f"revision {revision!r} is none of {', '.join(REVISIONS)}")
         self.pes = pes
         self.x = x
         self.y = y
+        self.revision = revision
         self.staging = Staging()
         self.core_reset()
 
@@ -317,6 +329,22 @@ class Tile:
         self.buffer = [None] * BUFFER_WORDS
         self.weights = [[[None] * WEIGHT_WORDS for _ in range(2)] for _ in range(CLUSTERS)]
         self.staging.reset()
+        self.saturated = False
+
+    def cfg_reset(self):
+        self.saturated = False
+
+    # registers
+
+    @property
+    def status_sat(self):
+        """STATUS bit 2 once the last layer has ended: the sticky flag in B1, always 0 in A0."""
+        return STATUS_SAT if self.saturated else 0
+
+    def write_status(self, value, strobe=0xF):
+        """A STATUS write. In B1 a one in bit 2 clears the flag; in A0 the bit ignores writes."""
+        if self.revision == "b1" and strobe & 1 and value & STATUS_SAT:
+            self.saturated = False
 
     # memories
 
@@ -398,7 +426,10 @@ class Tile:
                             products += 1
                 pass_cycles.append(longest + layer.list_words)
             groups.append(self._finish_group(layer, psum))
-        return LayerResult(groups, products, pass_cycles)
+        result = LayerResult(groups, products, pass_cycles)
+        if self.revision == "b1" and result.clipped:
+            self.saturated = True
+        return result
 
     def _finish_group(self, layer, psum):
         sums, outputs, clipped = [], [], []

@@ -46,6 +46,16 @@ module pec_tile_tb;
   localparam logic [7:0] OP_EXPECT_IRQ = 8'h19;
   localparam logic [7:0] OP_EXPECT_OUTSTANDING = 8'h1A;
   localparam logic [7:0] OP_ROUND_ROBIN = 8'h1B;
+  localparam logic [7:0] OP_SAT = 8'h1C;
+  localparam logic [7:0] OP_SAT_RACE = 8'h1D;
+  localparam logic [7:0] OP_CORE_FIRST_READ = 8'h1E;
+  localparam logic [7:0] OP_QUEUES = 8'h1F;
+  localparam logic [7:0] OP_PEAK = 8'h20;
+
+  // what STATUS.SAT must read in B1
+  localparam logic [1:0] SAT_CLEAR = 2'd0;
+  localparam logic [1:0] SAT_SET = 2'd1;
+  localparam logic [1:0] SAT_EITHER = 2'd2;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h004;
@@ -167,6 +177,22 @@ module pec_tile_tb;
   int flits_checked = 0;
   int reads_checked = 0;
   string test_name = "";
+  string revision = "a0";
+  bit revision_b1 = 1'b0;
+  logic [1:0] sat_expected = SAT_CLEAR;
+  int sat_reads = 0;
+
+  // The probe wrapper (pec_tile_probes) sets these from outside. Only the make targets compile it, because sign-off's
+  // testbench may not look inside the tile.
+  bit probe_attached = 1'b0;
+  int probe_clip_edge = -1;
+  int probe_clips = 0;
+  int probe_tight_weight = 0;
+  int probe_tight_act = 0;
+  int probe_tight_edge = -1;
+  int probe_tight_queue = 0;
+  int probe_overfull = 0;
+  int probe_outstanding_max = 0;
 
   task automatic fail(input string text);
     errors++;
@@ -262,6 +288,11 @@ module pec_tile_tb;
     cfg_window = cfg_held ? (cfg_edge >= cfg_t0 + 1) : (cfg_edge <= cfg_t1 + 2);
     cfg_drive = !cfg_held && (cfg_edge + 1 > cfg_t1 + 2);
   end
+
+  // the core_clk edge of cfg_clk edge e is 2e + cfg_core_offset
+  int cfg_core_offset = 0;
+
+  always @(posedge cfg_clk) cfg_core_offset = core_edge - 2 * cfg_edge;
 
   // quiet ports during reset
   always @(posedge core_clk) begin
@@ -662,6 +693,18 @@ module pec_tile_tb;
     end while (!(axi_rvalid && axi_rready));
     data = axi_rdata;
     if (axi_rresp != 2'b00) fail($sformatf("read response %0d for %h, expected OKAY", axi_rresp, address));
+    if (address[11:2] == REG_STATUS[11:2]) check_sat(data[2]);
+  endtask
+
+  // STATUS bit 2 on every read of STATUS: 0 in A0, the flag as the script expects it in B1
+  task automatic check_sat(input logic value);
+    if (!revision_b1) begin
+      sat_reads++;
+      if (value !== 1'b0) fail("STATUS bit 2 reads 1 in A0, where it is reserved");
+    end else if (sat_expected != SAT_EITHER) begin
+      sat_reads++;
+      if (value !== sat_expected[0]) fail($sformatf("STATUS.SAT reads %0d, expected %0d", value, sat_expected[0]));
+    end
   endtask
 
   task automatic write_register(input logic [11:0] address, input logic [31:0] data);
@@ -790,6 +833,7 @@ module pec_tile_tb;
   task automatic cfg_reset(input logic [135:0] record);
     logic [31:0] value;
     int handshake;
+    string register_name;
     if (record[0]) begin
       axi_read(REG_ID, 0, value, handshake);
       read_reference = read_latency;
@@ -817,12 +861,14 @@ module pec_tile_tb;
       axi_rready = 1'b1;
       @(posedge cfg_clk);
       $display("cfg_clk reset released at cfg edge %0d", cfg_t1);
-      axi_read(REG_ID, cfg_t1 + 3, value, handshake);
+      register_name = "ID";
+      if (record[2]) register_name = "STATUS";
+      axi_read(record[2] ? REG_STATUS : REG_ID, cfg_t1 + 3, value, handshake);
       if (read_latency != read_reference) begin
         fail($sformatf("the read at t1 + 3 took %0d cycles to be accepted, %0d before the reset", read_latency, read_reference));
       end
-      if (value != {24'h504543, 8'(PES)}) fail($sformatf("ID reads %h after the cfg_clk reset", value));
-      $display("read presented at t1 + 3 accepted after %0d cycles, as before the reset", read_latency);
+      if (!record[2] && value != {24'h504543, 8'(PES)}) fail($sformatf("ID reads %h after the cfg_clk reset", value));
+      $display("read of %s presented at t1 + 3 accepted after %0d cycles, as before the reset", register_name, read_latency);
       axi_write(REG_SPARE, 32'h0, 4'hf, 0, handshake);
       if (write_latency != write_reference) begin
         fail($sformatf("the first write took %0d cycles to be accepted, %0d before the reset", write_latency, write_reference));
@@ -925,9 +971,131 @@ module pec_tile_tb;
     $display("FIGURE pes_per_cluster %0d", identity[7:0]);
   endtask
 
+  // The first cfg_clk edge at or after t1 + 6 of the core_clk reset takes a read of STATUS, with the latency of the
+  // last read before it.
+  task automatic core_first_read();
+    logic [31:0] status;
+    int reference;
+    int lead;
+    int handshake;
+    reference = read_latency;
+    do @(posedge cfg_clk); while (core_held || core_t1 < core_t0);
+    lead = core_t1 + 6 - core_edge;
+    if (lead < 3) begin
+      fail("the script reached the first access too late after the core_clk reset");
+      return;
+    end
+    axi_read(REG_STATUS, cfg_edge + (lead + 1) / 2, status, handshake);
+    if (read_latency != reference) begin
+      fail($sformatf("the read after the core_clk reset took %0d cycles to be accepted, %0d before it", read_latency, reference));
+    end
+    if (status[0]) fail("STATUS.BUSY reads 1 after the core_clk reset");
+    $display("read of STATUS presented at core edge %0d (t1 + %0d) accepted after %0d cycles", 2 * (handshake - read_latency)
+             + cfg_core_offset, 2 * (handshake - read_latency) + cfg_core_offset - core_t1, read_latency);
+  endtask
+
+  // A clear of SAT acts at the two core_clk edges of the cfg_clk cycle after its handshake. No port shows on which
+  // core_clk edge a lane clips, so the layer is first measured through the requantize probe and then repeated with the
+  // clear placed on its last clip: on the second edge where the clip falls on a cfg_clk edge, else on the first.
+  int race_offset = -1;
+  int race_clips = 0;
+  int race_landed [2] = '{0, 0};
+  string edge_name [2] = '{"first", "second"};
+
+  task automatic sat_race(input logic [135:0] record);
+    int timeout;
+    int start;
+    int start_core;
+    int clips_before;
+    int target;
+    int clear;
+    int second;
+    logic [31:0] status;
+    timeout = int'(record[63:32]);
+    if (record[1:0] == 2'd2) begin
+      if (race_landed[0] == 0) fail("no clear of SAT met a clip at its first core_clk edge");
+      if (race_landed[1] == 0) fail("no clear of SAT met a clip at its second core_clk edge");
+      return;
+    end
+    sat_expected = SAT_EITHER;
+    clips_before = probe_clips;
+    axi_write(REG_CTRL, 32'h1, 4'hf, 0, start);
+    start_core = 2 * start + cfg_core_offset;
+    if (!probe_attached) begin
+      fail("only the requantize probe shows the clip's core_clk edge, and this build has none");
+      wait_status(32'h2, 32'h2, timeout, status);
+    end else if (record[1:0] == 2'd0) begin
+      wait_status(32'h2, 32'h2, timeout, status);
+      race_clips = probe_clips - clips_before;
+      race_offset = probe_clip_edge - start_core;
+      if (race_clips == 0) fail("the layer for the clear race put out no clipped value");
+      $display("last clip %0d core_clk edges after START, %0d clipping cycles", race_offset, race_clips);
+    end else if (race_offset < 0) begin
+      fail("the clear race has no measured layer");
+      wait_status(32'h2, 32'h2, timeout, status);
+    end else begin
+      second = race_offset % 2 == 0;
+      target = start + (race_offset - 1 - second) / 2;
+      axi_write(REG_STATUS, 32'h4, 4'hf, target - write_latency, clear);
+      wait_status(32'h2, 32'h2, timeout, status);
+      if (clear != target) begin
+        fail($sformatf("the clear of SAT was accepted at cfg edge %0d, not %0d", clear, target));
+      end else if (probe_clips - clips_before != race_clips || probe_clip_edge - start_core != race_offset) begin
+        fail($sformatf("the last clip came %0d core_clk edges after START in %0d cycles, %0d in %0d when measured",
+                       probe_clip_edge - start_core, probe_clips - clips_before, race_offset, race_clips));
+      end else begin
+        race_landed[second]++;
+        sat_expected = second ? SAT_SET : SAT_CLEAR;
+        $display("clear acting at core edges %0d and %0d, last clip at %0d: on its %s edge", 2 * clear + cfg_core_offset + 1,
+                 2 * clear + cfg_core_offset + 2, probe_clip_edge, edge_name[second]);
+        read_register(REG_STATUS, status);
+      end
+    end
+    write_register(REG_STATUS, 32'h6);
+    sat_expected = SAT_CLEAR;
+    read_register(REG_STATUS, status);
+    if (status[1]) fail("DONE stays set after the clear");
+  endtask
+
+  // Grants to a PE queue that holds at most one credit, counted by the queue probes since the last mark. B1 must
+  // show some on a run made for it, and A0 none on any run.
+  int tight_weight_mark = 0;
+  int tight_act_mark = 0;
+  string queue_kind [2] = '{"weight", "activation"};
+
+  task automatic queues(input logic [135:0] record);
+    int weight;
+    int act;
+    if (!probe_attached) begin
+      fail("only the queue probes show grants against a queue's credits, and this build has none");
+      return;
+    end
+    weight = probe_tight_weight - tight_weight_mark;
+    act = probe_tight_act - tight_act_mark;
+    tight_weight_mark = probe_tight_weight;
+    tight_act_mark = probe_tight_act;
+    if (!record[0]) return;
+    $display("grants to a queue one word from full: %0d weight, %0d activation; most words granted and not popped: %0d",
+             weight, act, probe_outstanding_max);
+    if (probe_tight_edge >= 0) begin
+      $display("the run's first at core edge %0d, to the %s queue of cluster %0d PE %0d", probe_tight_edge,
+               queue_kind[probe_tight_queue / (CLUSTERS * PES)], probe_tight_queue % (CLUSTERS * PES) / PES,
+               probe_tight_queue % PES);
+    end
+    if (revision_b1 && weight + act == 0) fail("no grant found a queue one word from full");
+  endtask
+
+  task automatic peak(input logic [135:0] record);
+    logic [31:0] value;
+    read_register(REG_PERF, value);
+    $display("peak with %0d entries a weight word: PERF.PEAK %0d, %0.3f products a cycle", record[7:0], value[15:0],
+             real'(value[15:0]) / 1024.0);
+  endtask
+
   task automatic run_script();
     logic [135:0] record;
     logic [31:0] value;
+    logic [31:0] mask;
     int handshake;
     int side;
     for (int index = 0; index < SCRIPT_DEPTH; index++) begin
@@ -943,10 +1111,13 @@ module pec_tile_tb;
         end
         OP_AXI_WRITE: axi_write(record[43:32], record[31:0], record[47:44], 0, handshake);
         OP_AXI_READ: begin
+          // STATUS bit 2 is judged by the revision alone
+          mask = record[95:64];
+          if (record[43:34] == REG_STATUS[11:2]) mask[2] = 1'b0;
           read_register(record[43:32], value);
           reads_checked++;
-          if ((value & record[95:64]) != (record[31:0] & record[95:64])) begin
-            fail($sformatf("register %h reads %h, expected %h under mask %h", record[43:32], value, record[31:0], record[95:64]));
+          if ((value & mask) != (record[31:0] & mask)) begin
+            fail($sformatf("register %h reads %h, expected %h under mask %h", record[43:32], value, record[31:0], mask));
           end
         end
         OP_FABRIC: fab_queue.push_back(record[127:0]);
@@ -1015,6 +1186,11 @@ module pec_tile_tb;
           @(posedge cfg_clk);
           if (irq != record[0]) fail($sformatf("irq is %0d, expected %0d", irq, record[0]));
         end
+        OP_SAT: sat_expected = record[1:0];
+        OP_SAT_RACE: sat_race(record);
+        OP_CORE_FIRST_READ: core_first_read();
+        OP_QUEUES: queues(record);
+        OP_PEAK: peak(record);
         default: begin
           fail($sformatf("unknown script operation %h at record %0d", record[135:128], index));
           return;
@@ -1029,6 +1205,13 @@ module pec_tile_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("case=%s", case_file)) case_file = {"tests/cases/", test_name, ".hex"};
     if ($value$plusargs("seed=%d", seed)) random_state = random_state ^ (32'(seed) * 32'd2654435761);
+    void'($value$plusargs("revision=%s", revision));
+    revision_b1 = revision == "b1";
+    if (!revision_b1 && revision != "a0") begin
+      $display("ERROR revision %s is neither a0 nor b1", revision);
+      $display("BENCH FAIL: no revision");
+      $finish;
+    end
     for (int index = 0; index < SCRIPT_DEPTH; index++) script[index] = '0;
     $readmemh(case_file, script);
     if (script[0][135:128] != OP_HEADER) begin
@@ -1038,7 +1221,8 @@ module pec_tile_tb;
     end
     tile_x = script[0][41:40];
     tile_y = script[0][43:42];
-    $display("test %s from %s, %0d PEs per cluster, tile (%0d, %0d), period %0.3f ns", test_name, case_file, PES, tile_x, tile_y, period_ns);
+    $display("test %s from %s, revision %s, %0d PEs per cluster, tile (%0d, %0d), period %0.3f ns", test_name, case_file,
+             revision, PES, tile_x, tile_y, period_ns);
 
     // power-up: both resets together, 12 cfg_clk cycles
     repeat (12) @(posedge cfg_clk);
@@ -1051,6 +1235,13 @@ module pec_tile_tb;
     wait_core(16);
     $display("checked %0d fabric words, %0d flits and %0d register reads in %0d core cycles", words_checked, flits_checked, reads_checked, core_edge);
     if (flits_checked != 0) $display("most flits outstanding on one mesh output: %0d; longest hop: %0d cycles", outstanding_max, hop_latency_max);
+    $display("STATUS bit 2 judged in %0d reads", sat_reads);
+    if (probe_attached) begin
+      $display("probes: %0d clipping cycles; %0d weight and %0d activation grants to a queue one word from full",
+               probe_clips, probe_tight_weight, probe_tight_act);
+      if (!revision_b1 && probe_tight_weight + probe_tight_act != 0) fail("A0 granted to a PE queue that held one credit");
+      if (probe_overfull != 0) fail($sformatf("%0d grants to a PE queue that held no credit", probe_overfull));
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

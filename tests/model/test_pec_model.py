@@ -91,9 +91,9 @@ def test_saturation_order():
     assert model.saturate(near + 16129 - 16129) == near
 
 
-def tile_with(pes, weights, acts, slots_log2, passes=1, groups=1, words=None):
+def tile_with(pes, weights, acts, slots_log2, passes=1, groups=1, words=None, revision="a0"):
     """A tile whose every cluster holds the given lists. weights[pe][pass] and acts[pass] are (coordinate, value) pairs."""
-    tile = model.Tile(pes)
+    tile = model.Tile(pes, revision=revision)
     act_words = words or max(len(model.encode_list(pairs)) for pairs in acts)
     for number, pairs in enumerate(acts):
         for cluster in range(model.CLUSTERS):
@@ -223,3 +223,68 @@ def test_fabric_commands():
     assert (command[0] >> 64) & 0x7FF == (packet.flits()[0] >> 64) & 0x3FF
     assert (command[0] >> 32) & 0xFFFFFFFF == 0x1FF
     assert model.staging_read_command(1, 6, 3, True) == model.OP_STAGING_READ | 3 << 8 | (128 + 6) << 16 | 1 << 26
+
+
+def clipping_tile(revision, weight=5, zero=0):
+    """A one-output layer whose sum is 4 x weight x 10, so 200 for the default weight."""
+    tile, layer = tile_with(1, [[[(0, weight)]]], [[(0, 10)]], slots_log2=0, revision=revision)
+    layer.zero = zero
+    return tile, layer
+
+
+def test_revision_defaults_to_a0():
+    assert model.Tile(3).revision == "a0"
+    with pytest.raises(ValueError):
+        model.Tile(3, revision="b2")
+
+
+def test_a0_status_bit_2_reads_zero():
+    tile, layer = clipping_tile("a0")
+    assert tile.run_layer(layer).clipped
+    assert tile.status_sat == 0
+    tile.write_status(model.STATUS_SAT)
+    assert tile.status_sat == 0
+
+
+def test_b1_flag_is_set_by_a_clip_and_held():
+    tile, layer = clipping_tile("b1")
+    assert tile.status_sat == 0
+    assert tile.run_layer(layer).clipped
+    assert tile.status_sat == model.STATUS_SAT
+    layer.zero = -100
+    assert not tile.run_layer(layer).clipped
+    assert tile.status_sat == model.STATUS_SAT
+
+
+@pytest.mark.parametrize("weight, zero", [(5, -73), (-5, 72)])
+def test_b1_flag_needs_a_clip(weight, zero):
+    # the outputs are exactly 127 and -128
+    tile, layer = clipping_tile("b1", weight, zero)
+    result = tile.run_layer(layer)
+    assert result.groups[0].outputs[0] in (127, -128)
+    assert not result.clipped
+    assert tile.status_sat == 0
+
+
+@pytest.mark.parametrize("value, strobe, cleared", [
+    (model.STATUS_SAT, 0xF, True),
+    (model.STATUS_SAT, 0x1, True),
+    (0xFFFF_FFFF, 0xF, True),
+    (model.STATUS_SAT, 0xE, False),
+    (model.STATUS_DONE, 0xF, False),
+    (0xFFFF_FFFF & ~model.STATUS_SAT, 0xF, False),
+    (0, 0xF, False),
+])
+def test_b1_write_one_clears(value, strobe, cleared):
+    tile, layer = clipping_tile("b1")
+    tile.run_layer(layer)
+    tile.write_status(value, strobe)
+    assert tile.status_sat == (0 if cleared else model.STATUS_SAT)
+
+
+@pytest.mark.parametrize("reset", ["core_reset", "cfg_reset"])
+def test_b1_either_reset_clears(reset):
+    tile, layer = clipping_tile("b1")
+    tile.run_layer(layer)
+    getattr(tile, reset)()
+    assert tile.status_sat == 0
