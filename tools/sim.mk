@@ -15,8 +15,10 @@ CHECK_TOP = pec_tile
 # control outputs known from reset release
 FOUR_STATE_DIR = $(CHECKS)/four_state
 
+FOUR_STATE_DESIGN ?= designs/$(CHECK_TOP).json
+
 four-state:
-	$(CHECK_PYTHON) scripts/check_four_state.py --out $(FOUR_STATE_DIR)
+	$(CHECK_PYTHON) scripts/check_four_state.py --design $(FOUR_STATE_DESIGN) --out $(FOUR_STATE_DIR)
 	$(SIM_TIMEOUT) $(SIM) -f $(FOUR_STATE_DIR)/files.f --top four_state_tb --seed 1 --threads 4 \
 	  > $(FOUR_STATE_DIR)/sim.log 2>&1; status=$$?; \
 	  grep "^FOUR-STATE" $(FOUR_STATE_DIR)/sim.log | head -30; \
@@ -91,7 +93,9 @@ FLAT_LIBS_slow = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE S
 FLAT_LIBS_fast = $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
   $(wildcard $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*))))
 FLAT_SRAM_LIBS = $(BUILD)/views/fakeram_256x64.lib $(BUILD)/views/fakeram7_128x64.lib
-flat_level = {$(1) $(FLAT_RUNS)/$(1)/layout/final.v $(FLAT_RUNS)/$(1)/parasitics/$(FLAT_SPEF_$(2)).spef}
+# a level's sign-off run is named after it, unless FLAT_RUN_level names another (a revision's)
+flat_run = $(if $(FLAT_RUN_$(1)),$(FLAT_RUN_$(1)),$(1))
+flat_level = {$(1) $(FLAT_RUNS)/$(call flat_run,$(1))/layout/final.v $(FLAT_RUNS)/$(call flat_run,$(1))/parasitics/$(FLAT_SPEF_$(2)).spef}
 placed_level = {$(1) $(BUILD)/$(1)/place_detail.v $(CHECKS)/$(1)/flat/estimate.spef}
 FLAT_ESTIMATES = $(foreach level,$(CHECK_TOP) $(CHECK_PARTITIONS),$(CHECKS)/$(level)/flat/estimate.spef)
 
@@ -141,7 +145,7 @@ flat-timing-placed: $(FLAT_ESTIMATES)
 MESH_CASE = tests/cases/mesh_pair
 MESH_WRAPPER = $(FLAT_DIR)/pec_tile_mesh.v
 
-$(MESH_WRAPPER): $(FLAT_RUNS)/$(CHECK_TOP)/layout/final.v scripts/mesh_wrapper.py
+$(MESH_WRAPPER): $(FLAT_RUNS)/$(call flat_run,$(CHECK_TOP))/layout/final.v scripts/mesh_wrapper.py
 	@mkdir -p $(dir $@)
 	$(CHECK_PYTHON) scripts/mesh_wrapper.py --netlist $< --module $(CHECK_TOP) > $@.tmp && mv $@.tmp $@
 
@@ -174,3 +178,39 @@ mesh-timing-bad: $(MESH_WRAPPER)
 	  echo "mesh-timing-bad: the 500 ps clock passed"; exit 1; fi
 	@grep -q "^FLAT func slow: .*link nets, setup -" $(FLAT_DIR)/mesh_bad_slow.log
 	@echo "mesh-timing-bad: rejected as expected"
+
+# The tile testbench inside its probe wrapper runs the base revision's sign-off runs and then the B1 runs, on rtl/ for
+# A0 and on the patched copy with +revision=b1 for B1. On A0 the B1 runs check that STATUS bit 2 stays 0 and that no
+# grant finds a queue with one credit.
+BENCH_B1_RUNS = +test=sat_flag\ +seed=13 +test=sat_race\ +seed=14 +test=sat_reset\ +seed=15 +test=queue_credit\ +seed=16
+BENCH_RTL_a0 = rtl
+BENCH_RTL_b1 = $(B1_RTL)
+BENCH_PLUSARG_a0 =
+BENCH_PLUSARG_b1 = +revision=b1
+
+.PHONY: bench-a0 bench-b1
+
+bench-b1: b1-rtl
+
+bench-a0 bench-b1: bench-%:
+	@rm -rf $(BUILD)/bench_$*
+	@mkdir -p $(BUILD)/bench_$*
+	@{ echo $(BENCH_RTL_$*)/pec_pkg.sv; ls $(BENCH_RTL_$*)/*.sv | grep -v '/pec_pkg\.sv$$'; ls tb/models/*.sv; \
+	  echo tb/pec_tile_tb.sv; echo tb/pec_tile_probes.sv; } > $(BUILD)/bench_$*/files.f
+	@{ $(CHECK_PYTHON) -c 'import json; print("\n".join(json.load(open("designs/pec_tile.json"))["bench"]["plusargs"]))'; \
+	  for run in $(BENCH_B1_RUNS); do echo "$$run"; done; } > $(BUILD)/bench_$*/runs.txt
+	@status=0; \
+	while read -r args; do \
+	  log=$(BUILD)/bench_$*/$$(echo "$$args" | tr -d '+' | tr ' =' '_-').log; \
+	  start=$$(date +%s%N); \
+	  $(SIM_TIMEOUT) $(SIM) -f $(BUILD)/bench_$*/files.f --top pec_tile_probes --timescale 1ns/1ps --threads 4 \
+	    $$args $(BENCH_PLUSARG_$*) < /dev/null > $$log 2>&1; \
+	  code=$$?; \
+	  tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+	  if [ $$code -eq 0 ] && [ "$$(grep '^BENCH' $$log | tail -1)" = "BENCH PASS" ]; then verdict=PASS; \
+	  else verdict=FAIL; status=1; fi; \
+	  echo "$$verdict $$args $(BENCH_PLUSARG_$*) ($$((tenths / 10)).$$((tenths % 10)) s)"; \
+	  grep -h "^FIGURE macs_per_cycle\|^peak with\|^grants to a queue\|^the run's first\|^clear acting\|^ERROR" $$log | head -8 | \
+	    sed 's/^/  /'; \
+	done < $(BUILD)/bench_$*/runs.txt; \
+	exit $$status
