@@ -3,7 +3,7 @@ B1_DIR = $(BUILD)/b1
 B1_RTL = $(B1_DIR)/rtl
 B1_PATCHES = $(sort $(wildcard eco/*.patch))
 
-.PHONY: b1-rtl b1-eco b1-layout b1 b1-scan-shift
+.PHONY: b1-rtl b1-eco b1-layout b1 b1-scan-shift b1-check-own
 
 b1-rtl: $(B1_RTL)/.patched
 
@@ -43,3 +43,19 @@ b1-scan-shift:
 	$(MAKE) --no-print-directory scan-shift LEVEL=$(LEVEL) SCAN_STAGE=final CHECKS=$(B1_DIR)/checks \
 	  CHECK_DIR_pec_cluster=$(B1_DIR)/pec_cluster CHECK_DIR_pec_tile=$(B1_DIR)/pec_tile \
 	  CHECK_DIR_pec_router=$(BUILD)/pec_router
+
+# the own checks of B1 that its change can move, on the B1 sign-off runs; cells, floorplan and
+# spares stand as in A0, which sign-off's frozen check holds
+B1_RUNS = FLAT_RUN_pec_cluster=pec_cluster_b1 FLAT_RUN_pec_tile=pec_tile_b1 CHECKS=$(B1_DIR)/checks
+
+b1-check-own:
+	@passed=0; failed=0; \
+	for check in "b1-scan-shift LEVEL=pec_cluster" "b1-scan-shift LEVEL=pec_tile" \
+	  "four-state FOUR_STATE_DESIGN=designs/pec_tile_b1.json CHECKS=$(B1_DIR)/checks" \
+	  "ir-split CHECK_PARTITIONS='pec_cluster_b1 pec_router' CHECK_TOP=pec_tile_b1" \
+	  "flat-timing $(B1_RUNS)" "mesh-timing $(B1_RUNS)"; do \
+	  echo "== $$check"; \
+	  if eval $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); echo "PASS $$check"; \
+	  else failed=$$((failed + 1)); echo "FAIL $$check"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
