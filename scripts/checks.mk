@@ -1,4 +1,5 @@
-.PHONY: check-cells check-cells-bad cell-classes cell-classes-bad repeater-groups-bad ir-split ir-split-cases check-own check-own-bad
+.PHONY: check-cells check-cells-bad cell-classes cell-classes-bad repeater-groups-bad ir-split ir-split-cases check-own check-own-bad \
+  gds-compare gds-compare-bad
 
 # SLVT share of the placed level
 # Spare area and reach are held by check-floorplan, so they are not repeated here.
@@ -57,6 +58,38 @@ ir-split-cases:
 	fi
 	@echo "ir-split-cases: rejected as expected"
 
+# the B1 layout against the base revision's, layer by layer, where only V1 and the layers above it
+# may change
+GDS_COMPARE_DIR = $(BUILD)/gds_compare
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_COMPARE = $(GDS_PYTHON) scripts/gds_compare.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --frozen-below V1
+A0 ?= $(BUILD)/$(LEVEL)/final.gds
+B1 ?= $(B1_DIR)/$(LEVEL)/final.gds
+
+gds-compare:
+	$(GDS_COMPARE) --top $(LEVEL) --a0 $(A0) --b1 $(B1) --report $(GDS_COMPARE_DIR)/$(LEVEL).rpt
+
+# New metal on V1 and M2 must pass. A cell moved by a site, an added cell and a moved macro must
+# differ (exit 1), and a layer that the kit does not name must stop the comparison (exit 2).
+GDS_CASES = $(GDS_COMPARE_DIR)/cases
+GDS_BAD_CASES = b1_moved:1 b1_added:1 b1_macro_moved:1 b1_stray_layer:2
+
+gds-compare-bad:
+	$(GDS_PYTHON) tests/cases/gds_compare/make_cases.py --cells $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+	  --out $(GDS_CASES)
+	$(GDS_COMPARE) --top gds_case --a0 $(GDS_CASES)/a0.gds --b1 $(GDS_CASES)/b1_metal.gds \
+	  --report $(GDS_CASES)/b1_metal.rpt
+	@for entry in $(GDS_BAD_CASES); do \
+	  name=$${entry%:*}; expected=$${entry#*:}; \
+	  $(GDS_COMPARE) --top gds_case --a0 $(GDS_CASES)/a0.gds --b1 $(GDS_CASES)/$$name.gds \
+	    --report $(GDS_CASES)/$$name.rpt > /dev/null; status=$$?; \
+	  tail -n 1 $(GDS_CASES)/$$name.rpt; \
+	  if [ $$status -ne $$expected ]; then \
+	    echo "gds-compare-bad: $$name ended with $$status, not $$expected"; exit 1; \
+	  fi; \
+	done
+	@echo "gds-compare-bad: rejected as expected"
+
 # every own check of a level, run to the end
 OWN_CHECKS = $(if $(filter $(CHECK_TOP),$(LEVEL)),four-state) scan-shift check-cells cell-classes check-floorplan \
   $(if $(filter $(CHECK_TOP),$(LEVEL)),ir-split flat-timing mesh-timing)
@@ -72,7 +105,8 @@ check-own:
 
 check-own-bad:
 	@passed=0; failed=0; \
-	for check in four-state-bad scan-shift-bad check-cells-bad cell-classes-bad repeater-groups-bad ir-split-cases; do \
+	for check in four-state-bad scan-shift-bad check-cells-bad cell-classes-bad repeater-groups-bad ir-split-cases \
+	  gds-compare-bad; do \
 	  echo "== $$check"; \
 	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
