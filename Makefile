@@ -18,20 +18,29 @@ include flow/handoff.mk
 test ci:
 	bash scripts/ci.sh
 
-# every level from a clean checkout through sign-off: the partitions first, since the top
-# is synthesized and laid out against their routed views
+# every level of both revisions from a clean checkout through sign-off: the partitions first,
+# since the top is synthesized and laid out against their routed views, then the B1 ECOs on the
+# base revision's databases, then the hand-off of both
+B1_CONFIGS = pec_cluster_b1 pec_tile_b1
+
 signoff:
 	@for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory synth LEVEL=$$level && \
 	  $(MAKE) --no-print-directory layout LEVEL=$$level || exit 1; \
 	done
+	@$(MAKE) --no-print-directory b1
 	@status=0; \
-	for level in $(LEVELS); do \
-	  signoff run -j 8 signoff/$$level.toml || status=1; \
+	for config in $(LEVELS) $(B1_CONFIGS); do \
+	  signoff run -j 8 signoff/$$config.toml || status=1; \
 	done; \
 	for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory check-own LEVEL=$$level || status=1; \
 	done; \
+	$(MAKE) --no-print-directory b1-check-own || status=1; \
+	for level in pec_cluster pec_tile; do \
+	  $(MAKE) --no-print-directory gds-compare LEVEL=$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 help:
@@ -51,5 +60,7 @@ help:
 	@echo "make bench-a0                 the tile testbench's runs on the base revision"
 	@echo "make bench-b1                 the same runs on the B1 stepping, with +revision=b1"
 	@echo "make model                    protocol models (outside CI)"
-	@echo "make signoff                  sign-off of every level"
+	@echo "make signoff                  sign-off of every level of both revisions, and the hand-off"
+	@echo "make b1                       the B1 ECOs on the base revision's layouts"
+	@echo "make gds-compare LEVEL=name    the B1 GDS against A0's, layer by layer"
 	@echo "make handoff                  the hand-off of each laid-out revision to chip integration"
