@@ -89,9 +89,11 @@ proc note_net {net} {
   }
 }
 
+# brackets in a new name are escaped as synthesis escapes them, or the parasitics name the net as
+# a bus bit that the netlist does not have
 proc new_net {name} {
   global block
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block [string map {\[ \\\[ \] \\\]} $name]]
   if {$net eq "NULL"} {
     error "eco: net $name exists"
   }
