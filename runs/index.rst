@@ -177,3 +177,12 @@ One row for each run that decided something. Slack is the worst setup slack at t
      - 0, 0 (1 at first), 0
      - 0
      - 4,809, 3,638, 2,329
+   * - 13 (r13)
+     - pec_cluster_b1, pec_tile_b1, B1 by metal-only ECO, whole sign-off
+     - SIGNOFF PASS (both); own checks pass on the rebuilt B1 layouts
+     - +31.4, +51.0
+     - 0
+     - +9.6, +8.9
+     - ECO only
+     - 0
+     - 4,809, 2,329 (as A0)

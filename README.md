@@ -39,11 +39,24 @@ The RTL is frozen (as of commit a83cb5c), and the tile's outline is fixed at 267
 | power on the workload | (no limit; feeds the IR drop) | cluster 17.6 mW (10.1 mW in the SRAMs), router 19.8 mW (16.1 mW), tile 92.2 mW in all | sign-off `power`, run 12 |
 | DRC and LVS | no class of error beyond a stock block's | clean at every level, on sign-off's sampled windows; LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-off `drc`, `lvs`, run 12 |
 
+The B1 stepping changes the cluster's grant rule and adds the top's saturation flag (STATUS bit 2) by metal-only ECOs on the layouts above; the router is the same in both revisions. Its figures, from run 13:
+
+| Target | Limit | B1 measured | Source |
+|---|---|---|---|
+| setup and hold | slack >= 0 | cluster +31.4 / +9.6 ps, tile +51.0 / +8.9 ps | sign-off `slack`, run 13 |
+| flat timing, mesh links | slack >= 0 | func +31.7 ps setup at SS, +8.4 ps hold at FF; links +251.8 / +112.3 ps | `make b1-check-own`, rebuilt B1 layouts, run 13 |
+| metal-only | no cell added, removed or moved; nothing below V1 changed | 0 / 0 / 0 at both levels; every layer below V1 the same in the GDS (M1 once merged), no placed instance differs | sign-off `frozen`, `goals`; `make gds-compare`, run 13 |
+| equivalence | B1 netlist equal to the patched RTL | proved against the patched RTL's synthesis and the patched RTL at both levels | sign-off `equiv`, `rtl`, run 13 |
+| credit-to-grant path | within the 150 ps that A0 holds | +126.7 ps at SS against the full period (A0 +197.2 ps) | the flow's final reports, run 13 |
+| throughput | at least 24 products a cycle | 24.0 on the workload; 16.0 against A0's 12.8 on two-entry weight words | `make bench-b1`, run 13 |
+| scan chains | every chain shifts | all 44, chain 41 one flop longer (549) | `make b1-scan-shift`, run 13 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | cluster 100% / 99.6%, 28 / 18; tile 99.8% / 99.3%, 29 / 18 | sign-off, run 13 |
+
 Power and IR drop rest on the SRAMs' stated power (3.0 and 2.0 mW), since their views carry none of their own, and every slack through an SRAM rests on views with a typical corner only, derated by 10%. Both are estimates for that reason.
 
 ## Status
 
-Closed: the specification and the review table, both protocol models (`make model`), the reference model and the twelve-run tile testbench, the full-size RTL at three PEs a cluster, constraints by mode, RTL freeze with the tile's outline, every level taken to GDS, the sign-off of the base revision (run 10), and its closure (runs 11 and 12): placed cells counted by class at every level (`make cell-classes`), hold repaired to margins measured at each level, the nets of the repair buffers named (`make repeater-nets`), the cluster's pass-descriptor pins and the router's staging ports moved along the data flow, copies of the top's clock gates, partition clocks balanced by buffer size, no gcell edge over capacity before detailed routing, and SIGNOFF PASS at every level on the result with the own checks listed above.
+Closed: the specification and the review table, both protocol models (`make model`), the reference model and the twelve-run tile testbench, the full-size RTL at three PEs a cluster, constraints by mode, RTL freeze with the tile's outline, every level taken to GDS, the sign-off of the base revision (run 10), and its closure (runs 11 and 12): placed cells counted by class at every level (`make cell-classes`), hold repaired to margins measured at each level, the nets of the repair buffers named (`make repeater-nets`), the cluster's pass-descriptor pins and the router's staging ports moved along the data flow, copies of the top's clock gates, partition clocks balanced by buffer size, no gcell edge over capacity before detailed routing, and SIGNOFF PASS at every level on the result with the own checks listed above. The B1 stepping (run 13): both changes as metal-only ECOs on the run-12 databases (`make b1`), the cluster's on six spare inverter and NAND pairs, the top's saturation flag on a spare scan flop and seven spare gates, with SIGNOFF PASS for `pec_cluster_b1` and `pec_tile_b1` (no cell added, removed or moved, equivalence with the patched RTL and its synthesis, V0 and M1 frozen), every layer below V1 unchanged in the GDS comparison, the own checks on B1 (`make b1-check-own`), the testbench on both revisions (`make bench-a0`, `make bench-b1`), and the hand-off of both revisions (`make handoff`, [doc/integration.rst](doc/integration.rst)).
 
 Open:
 
@@ -52,11 +65,13 @@ Open:
 * The drop analysis draws a partition's current at the middle of its supply pins; the tile's grid crosses every partition's middle with two M7 pairs for that reason (run 7). A partition's real current enters over all its straps, so the top's drop at the partitions is likely overstated; it was not measured another way.
 * The partitions' own register spread stays over the tree's 30 ps aim (cluster 52.5 ps, router 36.0 ps at SS by the flow's clock report; sign-off's clock skew 21.7 and 25.9 ps); it passes sign-off's clock checks, and copies of clock gates did not lower it (run 11).
 * The router's hold slack at sign-off is +2.3 ps, on an input port's budget path; across the tile, flat timing finds +8.4 ps.
-* The B1 stepping is not started.
+* Release 1.0, one run of `make signoff` from a clean checkout that signs off both revisions, is not yet recorded.
+* The B1 sign-off runs of run 13 read layouts whose new cluster nets had plain brackets in their names, which the parasitics wrote as bus bits. The ECO now escapes them; the rebuilt B1 layouts passed the frozen check, goals, the GDS comparison, flat and mesh timing and scan shift, but their whole sign-off waits for the clean-checkout run.
+* A clear of STATUS.SAT acts at both `core_clk` edges of one `cfg_clk` cycle, so a clip at the first of them is cleared again unless another lane clips at the second (Bridport-PEC interface, B1 stepping). Two of the B1 runs (`sat_race`, `queue_credit`) look inside the tile, which sign-off's bench may not, so they run on the RTL only (`make bench-b1`).
 
 ## Building and testing
 
-`make test` runs the landing checks (the README's test command; `.ci/run` installs what they use and calls it). It runs the testbench with coverage and mutants at every level, the model tests, the cluster's flow through global and detailed placement with its equivalence, early sign-off at every level, the floorplan check and every own check on its bad input. `make signoff` rebuilds every level from a clean checkout to GDS and runs the whole sign-off and the own checks (`make check-own LEVEL=...`: scan shift, four-state reset, cell mix, placed cells by class, floorplan, IR split, flat timing and mesh timing). `make repeater-nets LEVEL=...` names the nets that carry a level's repair buffers, and `scripts/clock_summary.py` gives its clock figures. Other targets: `make help`.
+`make test` runs the landing checks (the README's test command; `.ci/run` installs what they use and calls it). It runs the testbench with coverage and mutants at every level, the model tests, the cluster's flow through global and detailed placement with its equivalence, early sign-off at every level, the floorplan check and every own check on its bad input. `make signoff` rebuilds every level of both revisions from a clean checkout to GDS, the B1 ECOs included, and runs the whole sign-off, the own checks of both revisions, the GDS comparison of each changed level and the hand-off (`make check-own LEVEL=...`: scan shift, four-state reset, cell mix, placed cells by class, floorplan, IR split, flat timing and mesh timing). `make repeater-nets LEVEL=...` names the nets that carry a level's repair buffers, and `scripts/clock_summary.py` gives its clock figures. Other targets: `make help`.
 
 The project needs these installed tools: the sign-off command `signoff`, which is the project's sign-off (only SIGNOFF PASS is signed off), the synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, Yosys, Verilator, KLayout and, for `make model` only, rumur. The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`. Build results go to `build/`, which may be a link to a cache folder. Every result rebuilds from the committed files.
 
