@@ -9,15 +9,10 @@ import shutil
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from stage import file_digest  # noqa: E402
+
 CORNERS = (("ss", "", "slow"), ("tt", "_typical", "typical"), ("ff", "_fast", "fast"))
-
-
-def file_digest(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
 def git(*args):
