@@ -28,7 +28,7 @@ ifeq ($(LEVEL),pec_tile)
 SYNTH_BLOCKS = $(wildcard $(BUILD)/pec_cluster/pec_cluster.lib $(BUILD)/pec_router/pec_router.lib)
 endif
 
-.PHONY: views synth eq b1-synth
+.PHONY: views synth eq b1-synth b1-eq
 
 views: $(VIEW_LIBS)
 
@@ -97,3 +97,9 @@ eq: $(VIEW_LIBS)
 	  -e "s|@RESETS@|$(EQ_RESETS)|" -e "s|@GOLDEN_X@|$$(cat $(EQ_DIR)/golden_x)|" \
 	  -e "s|@CONTROL_RULE@|$(EQ_CONTROL_RULE)|" -e "s|@BUDGET@|$(EQ_BUDGET_S)|" tools/eqcheck/job.yaml > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; exit $$status
+
+# equivalence of a level's B1 layout with the patched RTL, with the B1 synthesis's stages as hints
+b1-eq: $(BUILD)/b1/rtl/.patched
+	$(MAKE) --no-print-directory eq LEVEL=$(LEVEL) EQ_DB=$(BUILD)/b1/$(LEVEL)/final.odb SYNTH_DIR=$(B1_SYNTH_DIR) \
+	  RTL_SOURCES="$(BUILD)/b1/rtl/pec_pkg.sv $(filter-out %/pec_pkg.sv,$(sort $(wildcard $(BUILD)/b1/rtl/*.sv)))" \
+	  EQ_DIR=$(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/b1/$(LEVEL)/eq
