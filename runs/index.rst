@@ -186,3 +186,12 @@ One row for each run that decided something. Slack is the worst setup slack at t
      - ECO only
      - 0
      - 4,809, 2,329 (as A0)
+   * - 14 (r14)
+     - every level of both revisions, ``make signoff`` from a clean checkout: release 1.0
+     - SIGNOFF PASS at all five configurations, every own check, GDS comparison and hand-off pass
+     - as runs 12 and 13
+     - 0
+     - as runs 12 and 13
+     - as runs 12 and 13
+     - 0
+     - as runs 12 and 13

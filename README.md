@@ -8,7 +8,9 @@ The specification is in [doc/plan.rst](doc/plan.rst) (floorplan, clocking, budge
 
 ## Targets and results
 
-The RTL is frozen (as of commit a83cb5c), and the tile's outline is fixed at 267.408 x 284.58 um (plan, RTL freeze), which the tile's locked limits now hold as a goal. Figures come from the layouts of commit 0ab59b8 (flow, constraints and configuration; the RTL is that of a83cb5c; commit c37d375 and later rebuild the same files), built with `make synth` and `make layout` at every level, and from the whole sign-off runs on them, run 12, with the project's own checks on the same layouts. Run records are in [runs/](runs/index.rst), with sign-off excerpts in [runs/signoff/](runs/signoff).
+The RTL is frozen (as of commit a83cb5c), and the tile's outline is fixed at 267.408 x 284.58 um (plan, RTL freeze), which the tile's locked limits now hold as a goal. Figures come from the layouts of commit 0ab59b8 (flow, constraints and configuration; the RTL is that of a83cb5c; commit c37d375 and later rebuild the same files), built with `make synth` and `make layout` at every level, and from the whole sign-off runs on them, run 12, with the project's own checks on the same layouts. Run 14, release 1.0 from a clean checkout of commit 96d0baa, gave the same figures. Run records are in [runs/](runs/index.rst), with sign-off excerpts in [runs/signoff/](runs/signoff).
+
+**Release 1.0 is commit 96d0baa.** `make signoff` from a clean checkout of it built and signed off both revisions: SIGNOFF PASS for `pec_cluster`, `pec_router` and `pec_tile` (A0) and for `pec_cluster_b1` and `pec_tile_b1` (B1, the router being the same), every own check of both revisions, the GDS comparison of both changed levels and the hand-off of both (run 14). Its figures equal those of runs 12 and 13, which sign-off's `record` check compared.
 
 **The base revision is signed off**, in its closed form: SIGNOFF PASS for `pec_cluster`, `pec_router` and `pec_tile` in whole runs with `--record` on the layouts of commit 0ab59b8, and every own check passes (run 12). This closure (runs 11 and 12) cut the placed cells from 163,816 to 146,906, the top's clock skew from 55.8 to 18.5 ps and left no gcell edge over capacity when detailed routing starts; the earlier sign-off of run 10 (commit 3f764cf, `make signoff` from a clean checkout) stands for the layouts before it. `signoff/pending` is empty. DRC ran on the windows that sign-off samples (157 of 783 at the tile).
 
@@ -39,7 +41,7 @@ The RTL is frozen (as of commit a83cb5c), and the tile's outline is fixed at 267
 | power on the workload | (no limit; feeds the IR drop) | cluster 17.6 mW (10.1 mW in the SRAMs), router 19.8 mW (16.1 mW), tile 92.2 mW in all | sign-off `power`, run 12 |
 | DRC and LVS | no class of error beyond a stock block's | clean at every level, on sign-off's sampled windows; LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-off `drc`, `lvs`, run 12 |
 
-The B1 stepping changes the cluster's grant rule and adds the top's saturation flag (STATUS bit 2) by metal-only ECOs on the layouts above; the router is the same in both revisions. Its figures, from run 13:
+The B1 stepping changes the cluster's grant rule and adds the top's saturation flag (STATUS bit 2) by metal-only ECOs on the layouts above; the router is the same in both revisions. Its figures, from run 13, which run 14 repeated from a clean checkout with the same results:
 
 | Target | Limit | B1 measured | Source |
 |---|---|---|---|
@@ -65,8 +67,7 @@ Open:
 * The drop analysis draws a partition's current at the middle of its supply pins; the tile's grid crosses every partition's middle with two M7 pairs for that reason (run 7). A partition's real current enters over all its straps, so the top's drop at the partitions is likely overstated; it was not measured another way.
 * The partitions' own register spread stays over the tree's 30 ps aim (cluster 52.5 ps, router 36.0 ps at SS by the flow's clock report; sign-off's clock skew 21.7 and 25.9 ps); it passes sign-off's clock checks, and copies of clock gates did not lower it (run 11).
 * The router's hold slack at sign-off is +2.3 ps, on an input port's budget path; across the tile, flat timing finds +8.4 ps.
-* Release 1.0, one run of `make signoff` from a clean checkout that signs off both revisions, is not yet recorded.
-* The B1 sign-off runs of run 13 read layouts whose new cluster nets had plain brackets in their names, which the parasitics wrote as bus bits. The ECO now escapes them; the rebuilt B1 layouts passed the frozen check, goals, the GDS comparison, flat and mesh timing and scan shift, but their whole sign-off waits for the clean-checkout run.
+* The equivalence tool proves the B1 cluster equal to the patched RTL (`make b1-eq`), but on the B1 tile it ended inconclusive twice (run 14's record); sign-off's `equiv` and `rtl` checks cover the tile.
 * A clear of STATUS.SAT acts at both `core_clk` edges of one `cfg_clk` cycle, so a clip at the first of them is cleared again unless another lane clips at the second (Bridport-PEC interface, B1 stepping). Two of the B1 runs (`sat_race`, `queue_credit`) look inside the tile, which sign-off's bench may not, so they run on the RTL only (`make bench-b1`).
 
 ## Building and testing
