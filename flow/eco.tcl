@@ -16,16 +16,6 @@ proc plain {name} {
   return [string map {\\ {}} $name]
 }
 
-proc find_inst {name} {
-  global block
-  foreach inst [$block getInsts] {
-    if {[plain [$inst getName]] eq $name} {
-      return $inst
-    }
-  }
-  error "eco: no instance $name"
-}
-
 # a register by its RTL name, whatever suffix synthesis gave it
 proc find_register {name} {
   global block
