@@ -22,7 +22,7 @@ A0_DIR = $(BUILD)/$(LEVEL)
 b1-eco:
 	@test -f $(A0_DIR)/final.odb || { echo "b1-eco: no $(A0_DIR)/final.odb, which make layout LEVEL=$(LEVEL) writes"; exit 1; }
 	$(STAGE) --name eco --env ECO_START=$(A0_DIR)/final.odb \
-	  $(addprefix --input ,$(LEVEL_SCRIPTS) flow/eco.tcl flow/$(LEVEL).eco.tcl $(A0_DIR)/final.odb $(A0_DIR)/scan_chains.rpt) \
+	  $(addprefix --input ,$(LEVEL_SCRIPTS) flow/eco.tcl flow/scan.tcl flow/$(LEVEL).eco.tcl $(A0_DIR)/final.odb $(A0_DIR)/scan_chains.rpt) \
 	  --output $(LEVEL_DIR)/route_detail.odb --output $(LEVEL_DIR)/route_detail.def --output $(LEVEL_DIR)/eco.rpt \
 	  --output $(LEVEL_DIR)/scan_chains.rpt \
 	  -- $(PNR) flow/eco.tcl

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/scan.tcl
 
 # metal-only change of a routed database: the level's change file rewires spare cells that stand
 # in the base revision, and only the nets that it touches are routed again
@@ -64,7 +65,7 @@ proc register_output {name} {
       return [pin_net $inst Y]
     }
   }
-  lassign [inst_point $register] x y
+  lassign [inst_center $register] x y
   set inverter [take_spare INVx1_* $x $y]
   set output [new_net "[plain [$net getName]]_true"]
   rewire $inverter A $net
@@ -152,11 +153,6 @@ proc take_spare {master_pattern x y} {
   puts $eco_log [format "spare %s (%s), %.1f um from the point" [$best getName] [[$best getMaster] getName] \
     [to_um $best_distance]]
   return $best
-}
-
-proc inst_point {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # the chain report follows the base revision's; a change that puts a flop into a chain says so

@@ -13,7 +13,7 @@ set queues {
 foreach queue $queues {
   set compare [find_net $queue.credit_ok]
   set count_bit [find_register "$queue.credits_q\[0\]"]
-  lassign [inst_point $count_bit] x y
+  lassign [inst_center $count_bit] x y
 
   set invert [take_spare INVx1_* $x $y]
   set nand [take_spare NAND2x1_* $x $y]

@@ -16,14 +16,14 @@ if {[llength $clips] != 3} {
 set xs {}
 set ys {}
 for {set lane 0} {$lane < 3} {incr lane} {
-  lassign [inst_point [find_register "gen_lane\[$lane\].u_requant.clip_q"]] x y
+  lassign [inst_center [find_register "gen_lane\[$lane\].u_requant.clip_q"]] x y
   lappend xs $x
   lappend ys $y
 }
 set x [expr {([tcl::mathop::+ {*}$xs]) / 3}]
 set y [expr {([tcl::mathop::+ {*}$ys]) / 3}]
 set flop [take_spare SDFHx1_* $x $y]
-lassign [inst_point $flop] x y
+lassign [inst_center $flop] x y
 
 # inputs from the base revision's netlist
 set strobe [find_net u_regs.status_w1c_strobe]
@@ -121,7 +121,7 @@ foreach inst [$block getInsts] {
   if {$driver eq ""} {
     continue
   }
-  lassign [inst_point $inst] nx ny
+  lassign [inst_center $inst] nx ny
   set distance [expr {hypot($nx - $x, $ny - $y)}]
   if {$distance < $best_distance} {
     set neighbour $inst
