@@ -44,7 +44,7 @@ report_clocks $level_dir/clock_tree.tree.rpt built
 # setup first, then hold at both corners with a margin
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_hold $setup_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -153,6 +153,10 @@ proc load_stage {stage} {
   global level level_dir
   read_db $level_dir/$stage.odb
   read_constraints $level_dir/constraints.rpt
+  # settings of the place-and-route tool's own, from its make include
+  if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
+    source $::env(PNR_HOOK)
+  }
 }
 
 # cells added by scan, spares and repair need their supply pins joined
@@ -170,3 +174,14 @@ proc set_wire_values {} {
 
 # thin and fractional drives crowd the pins, DFFHQx4 has no scan twin
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICGx1_*}
+
+# The kit's delay cells are barred with the thin cells, but hold repair alone may use them: they took
+# the cluster's hold buffers at global route from 1,313 to 1,175 (run 15).
+set hold_delay_cells {HB*xp67_ASAP7_75t_*}
+
+proc repair_hold {setup_margin hold_margin} {
+  global hold_delay_cells
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+  set_dont_use $hold_delay_cells
+}

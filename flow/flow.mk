@@ -41,7 +41,7 @@ LEVEL_SCRIPTS = flow/common.tcl flow/$(LEVEL).cfg.tcl
 FLOORPLAN_SCRIPTS = $(LEVEL_SCRIPTS) flow/floorplan.tcl flow/$(LEVEL).plan.tcl flow/pins.tcl flow/scan.tcl \
   flow/grid_partition.tcl flow/grid_tile.tcl
 GLOBAL_SCRIPTS = $(LEVEL_SCRIPTS) flow/place_global.tcl flow/scan.tcl
-DETAIL_SCRIPTS = $(LEVEL_SCRIPTS) flow/place_detail.tcl flow/scan.tcl flow/spares.tcl
+DETAIL_SCRIPTS = $(LEVEL_SCRIPTS) flow/place_detail.tcl flow/scan.tcl flow/spares.tcl flow/fanout_tree.tcl
 CHECK_SCRIPTS = $(LEVEL_SCRIPTS) flow/ci_checks.tcl
 
 STAGE_ENV = \
@@ -58,10 +58,11 @@ STAGE_ENV = \
   --env "FAST_LIBS=$(strip $(FAST_LIBS))" \
   --env "BLOCK_LIBS=$(strip $(BLOCK_LIBS))" \
   --env "BLOCK_TYPICAL_LIBS=$(strip $(BLOCK_TYPICAL_LIBS))" \
-  --env "BLOCK_FAST_LIBS=$(strip $(BLOCK_FAST_LIBS))"
+  --env "BLOCK_FAST_LIBS=$(strip $(BLOCK_FAST_LIBS))" \
+  --env "PNR_HOOK=$(PNR_HOOK)"
 
 STAGE = $(PYTHON) flow/stage.py --dir $(LEVEL_DIR) $(STAGE_ENV) \
-  $(addprefix --input ,$(sort $(FLOW_SDC) $(wildcard constraints/$(LEVEL)*.sdc)) \
+  $(addprefix --input ,$(sort $(FLOW_SDC) $(wildcard constraints/$(LEVEL)*.sdc)) $(PNR_HOOK) \
   $(SRAM_LIBS) $(PARTITION_LEFS) $(PARTITION_LIBS) $(PARTITION_TYPICAL_LIBS) $(PARTITION_FAST_LIBS))
 
 .PHONY: floorplan place-global place-detail place ci-place check-floorplan check-floorplan-bad \

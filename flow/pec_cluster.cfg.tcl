@@ -41,7 +41,10 @@ set min_signal_layer M2
 set min_clock_layer M4
 set max_signal_layer M6
 set place_density 0.62
-set place_global_options {}
+# Timing-driven placement kept the buffers of its repair passes, made on a rough placement: they
+# were most of the setup rebuffers (1,532 here, 3,543 at the top), the scan enable's tree among
+# them, eleven levels deep. At 0 they are dropped, and repair starts once the placement is legal.
+set place_global_options {-keep_resize_below_overflow 0}
 
 # spare cells
 set spare_clock core_clk

@@ -50,7 +50,7 @@ set min_clock_layer M4
 set max_signal_layer M6
 set place_density 0.62
 # the crossbar in the middle column crowds M3 unless cells swell where routes gather
-set place_global_options {-routability_driven}
+set place_global_options {-routability_driven -keep_resize_below_overflow 0}
 
 # spare cells
 set spare_clock core_clk

@@ -58,7 +58,7 @@ set min_signal_layer M2
 set min_clock_layer M4
 set max_signal_layer M7
 set place_density 0.70
-set place_global_options {}
+set place_global_options {-keep_resize_below_overflow 0}
 
 # spare cells
 set spare_clock core_clk

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/scan.tcl
 source $flow_dir/spares.tcl
+source $flow_dir/fanout_tree.tcl
 
 load_stage place_global
 set_wire_values
@@ -9,6 +10,9 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 # sign-off wants a buffer between every switching port and the logic, and the spare share counts them
 buffer_ports -inputs -outputs
 insert_spare_cells
+
+# the scan enable switches only in shift, at 100 MHz
+build_fanout_tree [port_load_net scan_en] BUFx4_ASAP7_75t_R 32 scan_en_tree
 
 # slew, load and fanout, the scan enable tree among them
 estimate_parasitics -placement

@@ -21,7 +21,7 @@ report_corners $level_dir/route_global.before
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_hold $setup_margin $hold_margin
 detailed_placement
 check_placement -verbose
 set overflow [global_route_logged $level_dir/route_global -end_incremental]
