@@ -22,6 +22,8 @@ NAME_CLASSES = [
                               r"|clone_\d+_|clkgate_enable\d+$)")),
     ("hold buffers", re.compile(r"^hold\d+$")),
     ("slew repeaters", re.compile(r"^(load_slew|max_length|max_cap|wire)\d+$")),
+    ("fanout repeaters", re.compile(r"^fanout\d+$")),
+    ("scan enable tree", re.compile(r"^scan_en_tree_\d+_\d+$")),
     ("setup rebuffers", re.compile(r"^(rebuffer|split|clone)\d+$")),
     ("port buffers", re.compile(r"^(input|output)\d+$")),
     ("logic rebuilt by repair", re.compile(r"^remap\d+$")),

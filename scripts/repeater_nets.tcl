@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 
 read_db $level_dir/final.odb
 set block [ord::get_db_block]
-set repair_pattern {^(load_slew|max_length|max_cap|wire|rebuffer|split|hold)\d+$}
+set repair_pattern {^(load_slew|max_length|max_cap|wire|fanout|rebuffer|split|hold)\d+$|^scan_en_tree_\d+_\d+$}
 
 proc repair_buffer {inst} {
   global repair_pattern
@@ -107,7 +107,7 @@ foreach inst [$block getInsts] {
   if {$net eq ""} {
     continue
   }
-  regexp {^([a-z_]+?)\d+$} [$inst getName] -> kind
+  regsub {[_0-9]+$} [$inst getName] "" kind
   dict incr counts "[[root_net $net] getName]\t$kind"
 }
 set roots [dict create]
