@@ -7,6 +7,10 @@ PNR = laypnr -exit -no_splash -threads 4
 CTS_ARGS_pec_tile = -clone_clock_gates
 CTS_ARGS ?= $(CTS_ARGS_$(LEVEL))
 
+# settings of laypnr's own that each stage applies once it has loaded the design, by level
+PNR_HOOK_pec_tile = tools/hooks/pec_tile.tcl
+PNR_HOOK ?= $(PNR_HOOK_$(LEVEL))
+
 comma := ,
 space := $(subst ,, )
 
