@@ -15,6 +15,13 @@ set_wire_rc -clock -layer $clock_wire_layer
 # tree afterwards.
 set sram_clocks [detach_macro_clocks fakeram*]
 
+# clock gates whose registers stand on both sides of a partition
+if {[info exists clock_gate_regions]} {
+  if {[split_clock_gates ICG* $clock_gate_regions] > 0} {
+    detailed_placement
+  }
+}
+
 # CTS_ARGS adds options that the place-and-route tool's make include gives its tree builder
 set tree_options {}
 if {[info exists ::env(CTS_ARGS)]} {
@@ -29,7 +36,7 @@ attach_macro_clocks $sram_clocks $clock_leaf_buffer
 buffer_bare_clock_ports $clock_leaf_buffer
 set clock_tree_built 1
 if {[llength [block_instances pec_*]] > 0} {
-  balance_blocks core_clk core_clk $clock_buffers slow
+  balance_blocks core_clk core_clk $block_balance_cells {slow fast} $level_dir/block_balance.rpt
 }
 if {[llength $clock_balance] > 0} {
   balance_clock {*}$clock_balance $clock_leaf_buffer slow

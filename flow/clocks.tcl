@@ -165,47 +165,150 @@ proc balance_clock {clock reference buffer scene} {
   close $channel
 }
 
+# the tree's own stage estimates from the placement, later stages from the global routes
+set clock_estimate -placement
+
 proc block_gap {inst pin_name clock scene} {
-  estimate_parasitics -placement
+  global clock_estimate
+  estimate_parasitics $clock_estimate
   set pin [get_pins "[$inst getName]/$pin_name"]
   set inside [view_insertion [block_view $inst $scene] $pin_name]
   return [expr {[mean_clock_arrival $clock $scene] - [pin_clock_arrival $pin $clock $scene] - $inside}]
 }
 
+# the gap of larger size over the corners, its sign kept
+proc worst_block_gap {inst pin_name clock scenes} {
+  set worst 0.0
+  foreach scene $scenes {
+    set gap [block_gap $inst $pin_name $clock $scene]
+    if {abs($gap) > abs($worst)} {
+      set worst $gap
+    }
+  }
+  return $worst
+}
+
+proc best_block_cell {buffer cells inst pin_name clock scenes} {
+  set best_cell ""
+  set best_gap ""
+  foreach cell $cells {
+    replace_cell $buffer $cell
+    set trial [worst_block_gap $inst $pin_name $clock $scenes]
+    if {$best_gap eq "" || abs($trial) < abs($best_gap)} {
+      set best_cell $cell
+      set best_gap $trial
+    }
+  }
+  replace_cell $buffer $best_cell
+  return [list $best_cell $best_gap]
+}
+
 # The tree builder balances the top's registers against the latest register inside each block, by
 # its view, so their mean arrival comes later than the blocks' own. Buffers in front of each block's
-# clock pin bring the block's mean register arrival level with the top's at the slow corner. Each
-# buffer takes the size, of the tree's buffers, that leaves the smallest gap, and stays only if it
-# makes the gap smaller: one size alone put the router 14 ps late where it had been 19 ps early.
-proc balance_blocks {clock pin_name buffers scene} {
-  global level_dir
-  set channel [open $level_dir/block_balance.rpt w]
+# clock pin bring the block's mean register arrival level with the top's at every corner given.
+# The buffer already at the pin first takes the size that leaves the smallest gap, and a new one
+# stays only if it makes the gap smaller. With the tree's three sizes alone the gaps stayed at up
+# to 15 ps at FF after routing (run 15).
+proc balance_blocks {clock pin_name cells scenes report} {
+  set channel [open $report w]
   foreach inst [block_instances pec_*] {
     set name [$inst getName]
-    set gap [block_gap $inst $pin_name $clock $scene]
-    puts $channel [format "%s as built: inside registers %.1f ps before the top's" $name $gap]
+    set gap [worst_block_gap $inst $pin_name $clock $scenes]
+    puts $channel [format "%s as found: inside registers %.1f ps before the top's" $name $gap]
+    foreach iterm [[[$inst findITerm $pin_name] getNet] getITerms] {
+      set driver_inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match ${name}_clock_delay* [$driver_inst getName]]} {
+        lassign [best_block_cell [$driver_inst getName] $cells $inst $pin_name $clock $scenes] cell gap
+        puts $channel [format "%s the buffer at the pin as %s: %.1f ps before" $name $cell $gap]
+      }
+    }
     for {set added 1} {$added <= 8 && $gap > 0} {incr added} {
       set buffer [get_full_name [insert_buffer -load_pins [get_pins $name/$pin_name] \
-        -buffer_cell [lindex $buffers 0] -buffer_name ${name}_clock_delay]]
-      set best_cell ""
-      set best_gap ""
-      foreach cell $buffers {
-        replace_cell $buffer $cell
-        set trial [block_gap $inst $pin_name $clock $scene]
-        if {$best_gap eq "" || abs($trial) < abs($best_gap)} {
-          set best_cell $cell
-          set best_gap $trial
-        }
-      }
-      if {abs($best_gap) >= abs($gap)} {
+        -buffer_cell [lindex $cells 0] -buffer_name ${name}_clock_delay]]
+      lassign [best_block_cell $buffer $cells $inst $pin_name $clock $scenes] cell trial
+      if {abs($trial) >= abs($gap)} {
         remove_buffers [get_cells $buffer]
         puts $channel [format "%s: no buffer size brings it nearer" $name]
         break
       }
-      replace_cell $buffer $best_cell
-      set gap [block_gap $inst $pin_name $clock $scene]
-      puts $channel [format "%s %d buffers, the last %s: %.1f ps before" $name $added $best_cell $gap]
+      set gap $trial
+      puts $channel [format "%s %d buffers added, the last %s: %.1f ps before" $name $added $cell $gap]
     }
   }
   close $channel
+}
+
+# Over the partitions only M7 is free, and it runs upright, so a clock wire between the channels
+# on either side of a partition goes round it. The tree builder prices such wires as straight, and
+# a gate whose registers stood in both channels came out 70 ps late once routed (run 15). Each
+# clock gate whose registers lie in more than one region around the named block therefore gets a
+# copy for every region but its largest, at the middle of that region's registers.
+proc block_region {x y box} {
+  lassign $box left bottom right top
+  if {$x < $left} {
+    return left
+  } elseif {$x > $right} {
+    return right
+  } elseif {$y < $bottom} {
+    return below
+  }
+  return above
+}
+
+proc split_clock_gates {gate_pattern block_name} {
+  set block [ord::get_db_block]
+  set box [[$block findInst $block_name] getBBox]
+  set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set copies 0
+  foreach gate [$block getInsts] {
+    if {![string match $gate_pattern [[$gate getMaster] getName]]} {
+      continue
+    }
+    set out [output_iterm $gate]
+    set groups [dict create]
+    foreach iterm [[$out getNet] getITerms] {
+      if {[input_iterm $iterm]} {
+        lassign [iterm_center $iterm] x y
+        dict lappend groups [block_region $x $y $box] $iterm
+      }
+    }
+    if {[dict size $groups] < 2} {
+      continue
+    }
+    set largest ""
+    dict for {region sinks} $groups {
+      if {$largest eq "" || [llength $sinks] > [llength [dict get $groups $largest]]} {
+        set largest $region
+      }
+    }
+    dict for {region sinks} $groups {
+      if {$region eq $largest} {
+        continue
+      }
+      set name "[$gate getName]_$region"
+      set copy [odb::dbInst_create $block [$gate getMaster] $name]
+      foreach iterm [$gate getITerms] {
+        if {[input_iterm $iterm] && [$iterm getNet] ne "NULL"} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set net [odb::dbNet_create $block "${name}_gclk"]
+      [$copy findITerm [[$out getMTerm] getName]] connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach sink $sinks {
+        lassign [iterm_center $sink] x y
+        incr sum_x $x
+        incr sum_y $y
+        $sink disconnect
+        $sink connect $net
+      }
+      $copy setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+      $copy setPlacementStatus PLACED
+      incr copies
+      puts [format "clocks: %s copied for its %d registers %s %s" [$gate getName] [llength $sinks] \
+        [dict get {left "left of" right "right of" below below above above} $region] $block_name]
+    }
+  }
+  return $copies
 }

@@ -75,6 +75,11 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_leaf_buffer BUFx4_ASAP7_75t_L
+set clock_gate_regions u_router
+# sizes for the buffers in front of the partitions' clock pins, in steps of a few ps
+set block_balance_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_max_skew 30
 # The upper half of the tree's levels get the non-default rule, as in the partitions. Where blocks
 # cover most of the core the tree builder would give it to every net, those into the partitions'

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/reports.tcl
+source $flow_dir/clocks.tcl
 
 set clock_tree_built 1
 load_stage clock_tree
@@ -19,6 +20,10 @@ report_corners $level_dir/route_global.before
 
 # repair on the routed wires, then route the changed nets again
 global_route -start_incremental
+if {[llength [block_instances pec_*]] > 0} {
+  set clock_estimate -global_routing
+  balance_blocks core_clk core_clk $block_balance_cells {slow fast} $level_dir/route_global.block_balance.rpt
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $setup_margin $hold_margin

@@ -19,7 +19,7 @@ NAME_CLASSES = [
     # the tree's buffers, the flow's balancing buffers, and copies of clock gates with the
     # buffers that the tree builder puts on their enables
     ("clock tree", re.compile(r"^(clkbuf_|clkload|clkinv|macro_clock\d|\w+_clock_delay\d|(core|cfg)_clk_(delay|root)\d*$"
-                              r"|clone_\d+_|clkgate_enable\d+$)")),
+                              r"|clone_\d+_|clkgate_enable\d+$|.*_icg_(left|right|below|above)$)")),
     ("hold buffers", re.compile(r"^hold\d+$")),
     ("slew repeaters", re.compile(r"^(load_slew|max_length|max_cap|wire)\d+$")),
     ("fanout repeaters", re.compile(r"^fanout\d+$")),
