@@ -32,7 +32,7 @@ ifeq ($(LEVEL),pec_tile)
 SYNTH_BLOCKS = $(wildcard $(BUILD)/pec_cluster/pec_cluster.lib $(BUILD)/pec_router/pec_router.lib)
 endif
 
-.PHONY: views synth eq b1-synth b1-eq
+.PHONY: views synth eq b1-synth b1-eq eq-final b1-eq-final eq-final-all eq-final-bad
 
 views: $(VIEW_LIBS)
 
@@ -99,7 +99,9 @@ eq: $(VIEW_LIBS)
 	cp $(VIEW_LIBS) $(EQ_DIR)/in/
 	@sed -e "s|@TOP@|$(LEVEL)|g" -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@CLOCKS@|$(EQ_CLOCKS)|" \
 	  -e "s|@RESETS@|$(EQ_RESETS)|" -e "s|@GOLDEN_X@|$$(cat $(EQ_DIR)/golden_x)|" \
-	  -e "s|@CONTROL_RULE@|$(EQ_CONTROL_RULE)|" -e "s|@BUDGET@|$(EQ_BUDGET_S)|" tools/eqcheck/job.yaml > $(EQ_DIR)/job.yaml
+	  -e "s|@CONTROL_RULE@|$(EQ_CONTROL_RULE)|" -e "s|@BUDGET@|$(EQ_BUDGET_S)|" \
+	  -e "s|@CANDIDATE@|in/netlist.v|" -e "s|@REPORT@|report.json|" -e "s|@LOG@|eqcheck.log|" \
+	  tools/eqcheck/job.yaml > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; exit $$status
 
 # equivalence of a level's B1 layout with the patched RTL, with the B1 synthesis's stages as hints
@@ -107,3 +109,107 @@ b1-eq: $(BUILD)/b1/rtl/.patched
 	$(MAKE) --no-print-directory eq LEVEL=$(LEVEL) EQ_DB=$(BUILD)/b1/$(LEVEL)/final.odb SYNTH_DIR=$(B1_SYNTH_DIR) \
 	  RTL_SOURCES="$(BUILD)/b1/rtl/pec_pkg.sv $(filter-out %/pec_pkg.sv,$(sort $(wildcard $(BUILD)/b1/rtl/*.sv)))" \
 	  EQ_DIR=$(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/b1/$(LEVEL)/eq
+
+# equivalence of a level's final netlist with its RTL
+# A partition is proved in one job, as by make eq. At the top that job ran out of its budget, so the
+# top is proved in two: the RTL against the synthesized netlist, with the stages as hints, and that
+# netlist against the final one register by register, with every clock gate, the tree builder's
+# copies included, taken as the enable of its flops. A replace job in place of the second ran out of
+# its budget on the B1 tile.
+EQ_FINAL_DB = $(BUILD)/$(LEVEL)/final.odb
+EQ_FINAL_DIR = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/$(LEVEL)/eq_final
+EQ_FINAL_EDIT =
+EQ_TIMEOUT_S = $(shell echo $$(( $(EQ_BUDGET_S) + 600 )))
+ifeq ($(LEVEL),pec_tile)
+EQ_FINAL_JOBS = rtl_synth synth_final
+else
+EQ_FINAL_JOBS = rtl_final
+endif
+EQ_TEMPLATE_rtl_final = job.yaml
+EQ_TEMPLATE_rtl_synth = job.yaml
+EQ_TEMPLATE_synth_final = netlists.yaml
+EQ_CANDIDATE_rtl_final = in/netlist.v
+EQ_CANDIDATE_rtl_synth = in/synth.v
+
+# one job, whose verdict and time go to result.txt; only exit 0 with an EQUIVALENT verdict passes
+define eq_final_job
+	@sed -e "s|@TOP@|$(LEVEL)|g" -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@CLOCKS@|$(EQ_CLOCKS)|" \
+	  -e "s|@RESETS@|$(EQ_RESETS)|" -e "s|@GOLDEN_X@|$$(cat $(EQ_FINAL_DIR)/golden_x)|" \
+	  -e "s|@CONTROL_RULE@|$(EQ_CONTROL_RULE)|" -e "s|@BUDGET@|$(EQ_BUDGET_S)|" \
+	  -e "s|@CANDIDATE@|$(EQ_CANDIDATE_$(1))|" -e "s|@REPORT@|$(1).json|" -e "s|@LOG@|$(1).eqcheck.log|" \
+	  tools/eqcheck/$(EQ_TEMPLATE_$(1)) > $(EQ_FINAL_DIR)/$(1).yaml
+	@cd $(EQ_FINAL_DIR) && start=$$(date +%s) && \
+	  timeout $(EQ_TIMEOUT_S) eqcheck --config $(1).yaml > $(1).log 2>&1; status=$$?; \
+	  verdict=$$(grep -o 'Verdict: [A-Z -]* (exit [0-9]*)' $(1).log | tail -1); \
+	  echo "$(LEVEL) $(1): $${verdict:-no verdict} (status $$status), $$(( $$(date +%s) - start )) s" | tee -a result.txt; \
+	  test $$status -eq 0 && test "$$verdict" = "Verdict: EQUIVALENT (exit 0)" || \
+	  { grep -v '^eqcheck: the search is at work' $(1).log | tail -12 | cut -c1-600; exit 1; }
+
+endef
+
+eq-final: $(VIEW_LIBS)
+	@test -f $(EQ_FINAL_DB) || { echo "eq-final: no $(EQ_FINAL_DB), which make layout LEVEL=$(LEVEL) writes"; exit 1; }
+	@test -d $(SYNTH_DIR)/stages -a -f $(SYNTH_DIR)/synth.v || \
+	  { echo "eq-final: no $(SYNTH_DIR)/stages or synth.v, which make synth LEVEL=$(LEVEL) writes"; exit 1; }
+	rm -rf $(EQ_FINAL_DIR)
+	mkdir -p $(EQ_FINAL_DIR)/in
+	@date +%s > $(EQ_FINAL_DIR)/start
+	EQ_DB=$(EQ_FINAL_DB) EQ_NETLIST=$(EQ_FINAL_DIR)/in/netlist.v $(PNR) tools/eqcheck/netlist.tcl \
+	  > $(EQ_FINAL_DIR)/netlist.log 2>&1 || { tail -20 $(EQ_FINAL_DIR)/netlist.log; exit 1; }
+	$(if $(EQ_FINAL_EDIT),$(EQ_FINAL_EDIT) $(EQ_FINAL_DIR)/in/netlist.v)
+	gatesyn ref --top $(LEVEL) --threads 4 $(addprefix --lib ,$(KIT_LIBS) $(VIEW_LIBS)) $(EQ_BOXES) --remove-port scan_out \
+	  --findings $(EQ_FINAL_DIR)/in/ref.findings -o $(EQ_FINAL_DIR)/in/ref.v $(RTL_SOURCES) > $(EQ_FINAL_DIR)/ref.log 2>&1 || \
+	  { tail -20 $(EQ_FINAL_DIR)/ref.log; exit 1; }
+	@if grep -q -E '^(x|undriven|full_case|parallel_case) ' $(EQ_FINAL_DIR)/in/ref.findings; then \
+	  echo dont_care > $(EQ_FINAL_DIR)/golden_x; else echo free > $(EQ_FINAL_DIR)/golden_x; fi
+	cp $(VIEW_LIBS) $(EQ_FINAL_DIR)/in/
+	cp -r $(SYNTH_DIR)/stages $(EQ_FINAL_DIR)/in/stages
+# The stages instantiate the partitions without defining them, and the checker reads no stage then.
+ifneq ($(EQ_BOXES),)
+	for stage in $(EQ_FINAL_DIR)/in/stages/*.v; do cat $(EQ_FINAL_DIR)/in/ref.v.boxes >> $$stage; done
+endif
+ifneq ($(filter in/synth.v,$(foreach job,$(EQ_FINAL_JOBS),$(EQ_CANDIDATE_$(job)))),)
+	python3 tools/eqcheck/drop_ports.py --top $(LEVEL) --port scan_out $(SYNTH_DIR)/synth.v $(EQ_FINAL_DIR)/in/synth.v
+endif
+	$(foreach job,$(EQ_FINAL_JOBS),$(call eq_final_job,$(job)))
+	@echo "$(LEVEL): EQUIVALENT, $$(( $$(date +%s) - $$(cat $(EQ_FINAL_DIR)/start) )) s in all" | tee -a $(EQ_FINAL_DIR)/result.txt
+
+# a B1 final database against the patched RTL; the router is the same in both revisions
+b1-eq-final: $(BUILD)/b1/rtl/.patched
+	@test "$(LEVEL)" != pec_router || { echo "b1-eq-final: B1 keeps the base router, make eq-final LEVEL=pec_router proves it"; exit 1; }
+	$(MAKE) --no-print-directory eq-final LEVEL=$(LEVEL) EQ_FINAL_DB=$(BUILD)/b1/$(LEVEL)/final.odb SYNTH_DIR=$(B1_SYNTH_DIR) \
+	  RTL_SOURCES="$(BUILD)/b1/rtl/pec_pkg.sv $(filter-out %/pec_pkg.sv,$(sort $(wildcard $(BUILD)/b1/rtl/*.sv)))" \
+	  EQ_FINAL_DIR=$(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/b1/$(LEVEL)/eq_final
+
+# every final netlist of both revisions, one after the other
+EQ_FINAL_RESULTS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/eq_final/result.txt) \
+  $(foreach level,pec_cluster pec_tile,$(BUILD)/b1/$(level)/eq_final/result.txt)
+
+eq-final-all:
+	@status=0; \
+	for level in $(LEVELS); do $(MAKE) --no-print-directory eq-final LEVEL=$$level || status=1; done; \
+	for level in pec_cluster pec_tile; do $(MAKE) --no-print-directory b1-eq-final LEVEL=$$level || status=1; done; \
+	echo "eq-final-all:"; cat $(EQ_FINAL_RESULTS); exit $$status
+
+# Bad inputs, each of which must fail with its own verdict: a gate changed behind a port of the
+# top, a budget too short to decide, a netlist cut in half, and a job stopped before its end.
+EQ_BAD_DIR = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/checks/eq_final_bad
+
+define eq_final_bad_case
+	@if $(MAKE) --no-print-directory eq-final LEVEL=$(2) EQ_FINAL_DIR=$(EQ_BAD_DIR)/$(1) $(4) > $(EQ_BAD_DIR)/$(1).log 2>&1; then \
+	  echo "eq-final-bad: $(1) passed"; exit 1; fi
+	@grep -h "^$(2) " $(EQ_BAD_DIR)/$(1)/result.txt
+	@grep -q "$(3)" $(EQ_BAD_DIR)/$(1)/result.txt || { echo "eq-final-bad: $(1) did not end with $(3)"; exit 1; }
+
+endef
+
+eq-final-bad:
+	rm -rf $(EQ_BAD_DIR)
+	mkdir -p $(EQ_BAD_DIR)
+	$(call eq_final_bad_case,changed_gate,pec_tile,synth_final: Verdict: NOT-EQUIVALENT (exit 1),\
+	  EQ_FINAL_EDIT="python3 tests/cases/eq_final/break_netlist.py --change-gate axi_arready")
+	$(call eq_final_bad_case,short_budget,pec_cluster,rtl_final: Verdict: INCONCLUSIVE (exit 2),EQ_BUDGET_S=1)
+	$(call eq_final_bad_case,cut_netlist,pec_cluster,rtl_final: Verdict: REJECTED (exit 3),\
+	  EQ_FINAL_EDIT="python3 tests/cases/eq_final/break_netlist.py --cut")
+	$(call eq_final_bad_case,stopped,pec_cluster,rtl_final: no verdict (status 124),EQ_TIMEOUT_S=3)
+	@echo "eq-final-bad: rejected as expected"
