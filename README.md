@@ -67,7 +67,7 @@ Open:
 * The drop analysis draws a partition's current at the middle of its supply pins; the tile's grid crosses every partition's middle with two M7 pairs for that reason (run 7). A partition's real current enters over all its straps, so the top's drop at the partitions is likely overstated; it was not measured another way.
 * The partitions' own register spread stays over the tree's 30 ps aim (cluster 52.5 ps, router 36.0 ps at SS by the flow's clock report; sign-off's clock skew 21.7 and 25.9 ps); it passes sign-off's clock checks, and copies of clock gates did not lower it (run 11).
 * The router's hold slack at sign-off is +2.3 ps, on an input port's budget path; across the tile, flat timing finds +8.4 ps.
-* The equivalence tool proves the B1 cluster equal to the patched RTL (`make b1-eq`), but on the B1 tile it ended inconclusive twice (run 14's record); sign-off's `equiv` and `rtl` checks cover the tile.
+* `make eq-final-all` proves the final netlist of every level of both revisions equal to its RTL, the top through its synthesized netlist, since one proof of the top's final netlist against its RTL does not settle ([tools/README.rst](tools/README.rst)). These proofs hold `scan_en` low, take the partitions as black boxes at the top, and leave glitches and clock-domain crossings at the top to other checks.
 * A clear of STATUS.SAT acts at both `core_clk` edges of one `cfg_clk` cycle, so a clip at the first of them is cleared again unless another lane clips at the second (Bridport-PEC interface, B1 stepping). Two of the B1 runs (`sat_race`, `queue_credit`) look inside the tile, which sign-off's bench may not, so they run on the RTL only (`make bench-b1`).
 
 ## Building and testing
