@@ -8,6 +8,15 @@ set block [ord::get_db_block]
 set_wire_values
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
+# the hooks were kept from repair in the base revision, and the change rewires them now
+foreach object [concat [$block getNets] [$block getInsts]] {
+  foreach pattern $eco_hooks {
+    if {[string match $pattern [$object getName]]} {
+      $object setDoNotTouch 0
+    }
+  }
+}
+
 set eco_log [open $level_dir/eco.rpt w]
 set touched_nets {}
 set used_spares {}

@@ -46,6 +46,9 @@ set place_density 0.62
 # them, eleven levels deep. At 0 they are dropped, and repair starts once the placement is legal.
 set place_global_options {-keep_resize_below_overflow 0}
 
+# nets and gates that the B1 change files rewire, kept from repair
+set eco_hooks {*.credit_ok}
+
 # spare cells
 set spare_clock core_clk
 set spare_area_fraction 0.02

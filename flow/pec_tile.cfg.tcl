@@ -60,6 +60,9 @@ set max_signal_layer M7
 set place_density 0.70
 set place_global_options {-keep_resize_below_overflow 0}
 
+# nets and gates that the B1 change files rewire, kept from repair
+set eco_hooks {*.u_requant.clip u_regs.status_w1c_strobe u_regs.u_status_hook/*}
+
 # spare cells
 set spare_clock core_clk
 set spare_area_fraction 0.02

@@ -7,6 +7,17 @@ load_stage place_global
 set_wire_values
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
+# the nets and gates that the B1 change files rewire keep their names through repair
+if {[info exists eco_hooks]} {
+  foreach object [concat [[ord::get_db_block] getNets] [[ord::get_db_block] getInsts]] {
+    foreach pattern $eco_hooks {
+      if {[string match $pattern [$object getName]]} {
+        $object setDoNotTouch 1
+      }
+    }
+  }
+}
+
 # sign-off wants a buffer between every switching port and the logic, and the spare share counts them
 buffer_ports -inputs -outputs
 insert_spare_cells
