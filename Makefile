@@ -20,8 +20,10 @@ test ci:
 
 # every level of both revisions from a clean checkout through sign-off: the partitions first,
 # since the top is synthesized and laid out against their routed views, then the B1 ECOs on the
-# base revision's databases, then the hand-off of both
+# base revision's databases, the own checks and equivalence proofs, then the hand-off of both.
+# A release run writes its figures as the new record: make signoff SIGNOFF_ARGS=--record
 B1_CONFIGS = pec_cluster_b1 pec_tile_b1
+SIGNOFF_ARGS ?=
 
 signoff:
 	@for level in $(LEVELS); do \
@@ -31,12 +33,13 @@ signoff:
 	@$(MAKE) --no-print-directory b1
 	@status=0; \
 	for config in $(LEVELS) $(B1_CONFIGS); do \
-	  signoff run -j 8 signoff/$$config.toml || status=1; \
+	  signoff run -j 8 $(SIGNOFF_ARGS) signoff/$$config.toml || status=1; \
 	done; \
 	for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory check-own LEVEL=$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory b1-check-own || status=1; \
+	$(MAKE) --no-print-directory eq-final-all || status=1; \
 	for level in pec_cluster pec_tile; do \
 	  $(MAKE) --no-print-directory gds-compare LEVEL=$$level || status=1; \
 	done; \
