@@ -66,7 +66,7 @@ STAGE = $(PYTHON) flow/stage.py --dir $(LEVEL_DIR) $(STAGE_ENV) \
   $(SRAM_LIBS) $(PARTITION_LEFS) $(PARTITION_LIBS) $(PARTITION_TYPICAL_LIBS) $(PARTITION_FAST_LIBS))
 
 .PHONY: floorplan place-global place-detail place ci-place check-floorplan check-floorplan-bad \
-  picture picture-routed partition-views flow-pnr repeater-nets
+  picture picture-routed partition-views flow-pnr repeater-nets hold-paths hold-paths-bad
 
 flow-pnr:
 	@test -n "$(PNR)" || { echo "PNR names the place-and-route command; tools/tools.mk sets it"; exit 1; }
@@ -209,6 +209,36 @@ repeater-nets: final
 	  --env REPEATER_REPORT=$(LEVEL_DIR)/repeater_nets.tsv --output $(LEVEL_DIR)/repeater_nets.tsv \
 	  -- $(PNR) scripts/repeater_nets.tcl
 	$(PYTHON) scripts/repeater_groups.py $(LEVEL_DIR)/repeater_nets.tsv --out $(LEVEL_DIR)/repeater_groups.rpt
+
+# the hold path that each hold buffer of the final layout pads, under the flow's own constraints
+# and in both sign-off modes
+HOLD_MODES = flow func shift
+HOLD_SCRIPTS = $(LEVEL_SCRIPTS) flow/reports.tcl scripts/hold_paths.tcl
+
+hold-paths: final
+	$(foreach mode,$(HOLD_MODES),$(STAGE) --name hold_paths_$(mode) --env "CORNERS=$(TIMING_CORNERS)" \
+	  --env HOLD_MODE=$(mode) --env HOLD_TABLE=$(LEVEL_DIR)/hold_paths.$(mode).tsv \
+	  $(addprefix --input ,$(HOLD_SCRIPTS) $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.spef) \
+	  --output $(LEVEL_DIR)/hold_paths.$(mode).tsv -- $(PNR) scripts/hold_paths.tcl &&) true
+	$(PYTHON) scripts/hold_paths.py $(foreach mode,$(HOLD_MODES),--table $(mode)=$(LEVEL_DIR)/hold_paths.$(mode).tsv) \
+	  --out $(LEVEL_DIR)/hold_paths.rpt --list $(LEVEL_DIR)/hold_paths.tsv
+
+# a mode's table that lacks a buffer, and a buffer that the flow's own constraints do not time
+HOLD_BAD_CASES = missing_buffer:"not in the shift table" untimed_in_flow:"no hold path through it"
+
+hold-paths-bad:
+	@mkdir -p $(BUILD)
+	@for entry in $(HOLD_BAD_CASES); do \
+	  name=$${entry%%:*}; expected=$${entry#*:}; \
+	  if $(PYTHON) scripts/hold_paths.py \
+	      $(foreach mode,$(HOLD_MODES),--table $(mode)=tests/cases/hold_paths/$$name/$(mode).tsv) \
+	      > $(BUILD)/hold_paths_bad.txt 2>&1; then \
+	    cat $(BUILD)/hold_paths_bad.txt; echo "hold-paths-bad: $$name passed"; exit 1; \
+	  fi; \
+	  cat $(BUILD)/hold_paths_bad.txt; \
+	  grep -q "$$expected" $(BUILD)/hold_paths_bad.txt || { echo "hold-paths-bad: $$name failed for another reason"; exit 1; }; \
+	done
+	@echo "hold-paths-bad: rejected as expected"
 
 PICTURE ?= runs/$(LEVEL)_placed.png
 ROUTED_PICTURE ?= runs/$(LEVEL)_routed.png
