@@ -10,11 +10,6 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 # built on M5's values.
 set_wire_rc -clock -layer $clock_wire_layer
 
-# The tree builder would put the SRAMs on a macro tree of their own, well ahead of the registers
-# that feed and take their data, so their clock pins are taken off now and joined to the register
-# tree afterwards.
-set sram_clocks [detach_macro_clocks fakeram*]
-
 # clock gates whose registers stand on both sides of a partition
 if {[info exists clock_gate_regions]} {
   if {[split_clock_gates ICG* $clock_gate_regions] > 0} {
@@ -31,8 +26,10 @@ if {[info exists ::env(CTS_ARGS)]} {
 if {[info exists clock_ndr]} {
   lappend tree_options -apply_ndr $clock_ndr
 }
+# The SRAMs' clock pins stay on the tree as sinks. Taken off and joined one level above a leaf
+# through a buffer of their own, they came 20 to 40 ps after the registers around them, which set
+# the partitions' register spread and padded the SRAMs' inputs for hold.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew {*}$tree_options
-attach_macro_clocks $sram_clocks $clock_leaf_buffer
 buffer_bare_clock_ports $clock_leaf_buffer
 set clock_tree_built 1
 if {[llength [block_instances pec_*]] > 0} {
