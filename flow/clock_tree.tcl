@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/clocks.tcl
+source $flow_dir/scan.tcl
 source $flow_dir/reports.tcl
 
 load_stage place_detail
@@ -44,6 +45,12 @@ read_constraints $level_dir/constraints.rpt
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clocks $level_dir/clock_tree.tree.rpt built
+
+# scan chains again, in the tree's order, before any hold repair
+if {[info exists scan_order_corner]} {
+  restitch_scan_chains $scan_order_corner $scan_order_weight $scan_order_exit_slack
+  estimate_parasitics -placement
+}
 
 # setup first, then hold at both corners with a margin
 repair_design

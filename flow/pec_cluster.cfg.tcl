@@ -35,6 +35,12 @@ set grid_straps {
 # scan
 set scan_domains {core_clk {0 1 2 3 4 5 6 7}}
 set scan_max_length 1000
+# After the tree the chains are stitched again in its order, timed at the corner where hold binds.
+# A hop may run 2 um further to save each ps by which its capture clock would come late, and the
+# hop out of a clock net's registers leaves from one with 100 ps of setup slack where it can.
+set scan_order_corner fast
+set scan_order_weight 2.0
+set scan_order_exit_slack 100
 
 # placement
 set min_signal_layer M2
