@@ -509,9 +509,12 @@ proc remove_unloaded {names} {
 }
 
 # Once the tree stands, each clock domain's chains are stitched again in the order of
-# order_by_clock_tree, cut into the same number of chains of the same lengths as before.
+# order_by_clock_tree, with the same lengths behind the same ports. The last flop of each chain
+# stays where it is, since the path from its output to scan_out can share cells with its
+# functional loads.
 proc restitch_scan_chains {scene weight exit_slack} {
   global scan_domains level_dir
+  set block [ord::get_db_block]
   set channel [open $level_dir/scan_chains.rpt w]
   set log [open $level_dir/scan_order.rpt w]
   foreach {domain indexes} $scan_domains {
@@ -528,58 +531,53 @@ proc restitch_scan_chains {scene weight exit_slack} {
     set chains [dict create]
     set members {}
     foreach index $indexes {
-      dict set chains $index [trace_chain $index]
-      lappend members {*}[lindex [dict get $chains $index] 1]
+      lassign [trace_chain $index] head flops tail
+      dict set chains $index [list $head [llength $flops] [lindex $flops end]]
+      lappend members {*}[lrange $flops 0 end-1]
     }
     set order [order_by_clock_tree $members $clock $scene $weight $exit_slack]
 
-    # take every chain apart, then join the flops in the new order behind the same ports
+    # take the chains apart at the scan inputs, then join the flops in the new order
     set loose {}
-    foreach index $indexes {
-      lassign [dict get $chains $index] head flops tail
-      foreach inst $flops {
-        set si [$inst findITerm SI]
-        lappend loose [[$si getNet] getName]
-        $si disconnect
-      }
-      lappend loose [[$tail getNet] getName]
-      $tail disconnect
+    foreach inst $members {
+      set si [$inst findITerm SI]
+      lappend loose [[$si getNet] getName]
+      $si disconnect
     }
-    set total [llength $order]
-    set count [llength $indexes]
+    set first 0
     foreach index $indexes {
-      set chain [lsearch -exact $indexes $index]
-      set first [expr {$chain * $total / $count}]
-      set last [expr {($chain + 1) * $total / $count - 1}]
-      lassign [dict get $chains $index] head flops tail
+      lassign [dict get $chains $index] head length last
+      set si [$last findITerm SI]
+      lappend loose [[$si getNet] getName]
+      $si disconnect
       set previous $head
       set step 0
-      foreach name [lrange $order $first $last] {
-        set inst [[ord::get_db_block] findInst $name]
+      foreach name [lrange $order $first [expr {$first + $length - 2}]] {
+        set inst [$block findInst $name]
         [$inst findITerm SI] connect $previous
         set previous [output_net [$inst findITerm QN] "scan_${index}_$step"]
         incr step
       }
-      $tail connect $previous
+      [$last findITerm SI] connect $previous
+      incr first [expr {$length - 1}]
     }
     set removed [remove_unloaded [lsort -unique $loose]]
 
     # the new chains must run whole from port to port
     set hops 0.0
     foreach index $indexes {
+      lassign [dict get $chains $index] head length last
       lassign [trace_chain $index] head flops tail
-      set chain [lsearch -exact $indexes $index]
-      set expected [expr {($chain + 1) * $total / $count - $chain * $total / $count}]
-      if {[llength $flops] != $expected} {
-        error "scan: chain $index holds [llength $flops] flops after restitching, not $expected"
+      if {[llength $flops] != $length || [lindex $flops end] ne $last} {
+        error "scan: chain $index holds [llength $flops] flops after restitching, not $length"
       }
-      for {set at 1} {$at < [llength $flops]} {incr at} {
+      for {set at 1} {$at < $length} {incr at} {
         set hops [expr {$hops + [distance [inst_center [lindex $flops $at-1]] [inst_center [lindex $flops $at]]]}]
       }
-      puts $channel "chain $index $domain [llength $flops]"
+      puts $channel "chain $index $domain $length"
     }
     puts $log [format "%s: %d flops in %d chains in the order of the clock tree, hops %.0f um in all, %d buffers taken off" \
-      $domain $total $count [to_um $hops] $removed]
+      $domain [expr {[llength $members] + [llength $indexes]}] [llength $indexes] [to_um $hops] $removed]
   }
   close $log
   close $channel
