@@ -43,12 +43,6 @@ set grid_straps {
 # scan
 set scan_domains {core_clk {0 1 2 3 4 5 6 7}}
 set scan_max_length 1000
-# After the tree the chains are stitched again in its order, timed at the corner where hold binds.
-# A hop may run 2 um further to save each ps by which its capture clock would come late, and the
-# hop out of a clock net's registers leaves from one with 100 ps of setup slack where it can.
-set scan_order_corner fast
-set scan_order_weight 2.0
-set scan_order_exit_slack 100
 
 # placement
 set min_signal_layer M2
@@ -71,6 +65,13 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_leaf_buffer BUFx4_ASAP7_75t_L
 set clock_max_skew 30
 set clock_balance {}
+
+# scan chains again after the tree, in its order, timed at the corner where hold binds. A hop may
+# run 2 um further to save each ps by which its capture clock would come late, and the hop out of
+# a clock net's registers leaves from one with 100 ps of setup slack where it can.
+set scan_order_corner fast
+set scan_order_weight 2.0
+set scan_order_exit_slack 100
 
 # repair after the tree and after global routing. Sign-off's hold slack came out about 1 ps under
 # the hold margin in trials (8 ps gave +6.9 ps, 12 ps gave +10.6 ps, run 11), and a path inside
