@@ -73,7 +73,6 @@ set spare_fields {
 }
 
 # clock tree
-set macro_clock_pin clk
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
