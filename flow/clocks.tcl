@@ -132,6 +132,20 @@ proc balance_blocks {clock pin_name cells scenes report} {
 # a gate whose registers stood in both channels came out 70 ps late once routed (run 15). Each
 # clock gate whose registers lie in more than one region around the named block therefore gets a
 # copy for every region but its largest, at the middle of that region's registers.
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc block_region {x y box} {
   lassign $box left bottom right top
   if {$x < $left} {
