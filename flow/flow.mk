@@ -131,10 +131,6 @@ check-floorplan-bad:
 	@grep -q "FAIL channels" $(BUILD)/check_floorplan_bad_tile.txt
 	@echo "check-floorplan-bad: rejected as expected"
 
-# The partitions' chains are stitched again after the tree, so the scan shift check reads the
-# chains of the final netlist rather than those of global placement.
-SCAN_STAGE ?= final
-
 # clock tree, routing and the final database, repaired and timed at SS and FF
 TIMING_CORNERS = slow fast
 TREE_SCRIPTS = $(LEVEL_SCRIPTS) flow/clock_tree.tcl flow/clocks.tcl flow/scan.tcl flow/reports.tcl
