@@ -45,9 +45,9 @@ SCAN_NETLISTS = $(foreach level,$(SCAN_LEVELS),$(CHECKS)/$(level)/scan/netlist.v
 $(SCAN_CELLS): scripts/check_scan_shift.py
 	$(CHECK_PYTHON) scripts/check_scan_shift.py --cells $@
 
-# the chains as stitched after global placement; a metal-only revision checks its final netlist,
-# from its own folders (CHECK_DIR_level)
-SCAN_STAGE ?= place_global
+# the chains of the final netlist, since the partitions' chains are stitched again after the tree;
+# a metal-only revision checks its own final netlist, from its own folders (CHECK_DIR_level)
+SCAN_STAGE ?= final
 check_dir = $(if $(CHECK_DIR_$(1)),$(CHECK_DIR_$(1)),$(BUILD)/$(1))
 
 define scan_netlist_rule
