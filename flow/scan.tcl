@@ -181,15 +181,26 @@ proc stitch_scan_chains {} {
   close $channel
 }
 
+# The tie that held a scan output low goes once the port has left its net, with any buffer that
+# synthesis put between them. Left in place, such a buffer drove a net named like the port, which
+# the written netlist then read as a second driver of the port.
 proc remove_dangling_tie {net} {
   set iterms [$net getITerms]
-  if {[llength [$net getBTerms]] > 0 || [llength $iterms] != 1} {
+  if {[llength [$net getBTerms]] > 0 || [llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal]} {
     return
   }
   set inst [[lindex $iterms 0] getInst]
-  if {[string match {TIE*} [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {[string match {TIE*} $master]} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
+  } elseif {[string match {BUF*} $master]} {
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    if {$input ne "NULL"} {
+      remove_dangling_tie $input
+    }
   }
 }
 
