@@ -3,7 +3,7 @@ B1_DIR = $(BUILD)/b1
 B1_RTL = $(B1_DIR)/rtl
 B1_PATCHES = $(sort $(wildcard eco/*.patch))
 
-.PHONY: b1-rtl b1-eco b1-layout b1 b1-scan-shift b1-check-own
+.PHONY: b1-rtl b1-eco b1-layout b1 b1-scan-shift b1-check-own b1-frozen-nets
 
 b1-rtl: $(B1_RTL)/.patched
 
@@ -37,6 +37,14 @@ b1-layout:
 b1: b1-rtl
 	$(MAKE) --no-print-directory b1-synth b1-layout LEVEL=pec_cluster
 	$(MAKE) --no-print-directory b1-synth b1-layout LEVEL=pec_tile
+
+# the nets whose V1 vias the ECO changed, which the B1 configurations list as [frozen] exceptions
+b1-frozen-nets:
+	@for level in pec_cluster pec_tile; do \
+	  echo "# $$level"; \
+	  $(PYTHON) scripts/eco_v1_nets.py --base $(BUILD)/$$level/final.def --eco $(B1_DIR)/$$level/final.def \
+	    --report $(B1_DIR)/$$level/eco.rpt || exit 1; \
+	done
 
 # every chain of B1 shifts, from the final netlists, the router's being A0's
 b1-scan-shift:
