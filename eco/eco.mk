@@ -29,7 +29,7 @@ b1-eco:
 
 # the ECO, then the base revision's final, GDS and view stages in the B1 folder; the B1 tile
 # takes the B1 cluster and the base router
-B1_LEVEL_VARS = LEVEL_DIR=$(B1_DIR)/$(LEVEL) FINAL_DEPENDS=b1-eco PARTITION_DIR_pec_cluster=$(B1_DIR)/pec_cluster
+B1_LEVEL_VARS = LEVEL_DIR=$(B1_DIR)/$(LEVEL) FINAL_DEPENDS=b1-eco FINAL_SWAPS= PARTITION_DIR_pec_cluster=$(B1_DIR)/pec_cluster
 
 b1-layout:
 	$(MAKE) --no-print-directory layout LEVEL=$(LEVEL) $(B1_LEVEL_VARS)

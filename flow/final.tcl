@@ -3,6 +3,19 @@ source $flow_dir/reports.tcl
 
 read_db $level_dir/route_detail.odb
 
+# threshold swaps of the routed database's last setup repair, same footprint and pins
+if {[info exists ::env(FINAL_SWAPS)] && $::env(FINAL_SWAPS) ne ""} {
+  set channel [open $::env(FINAL_SWAPS)]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    lassign $line name from to
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from || ![$inst swapMaster [[ord::get_db] findMaster $to]]} {
+      error "final: cannot change $name from $from to $to"
+    }
+  }
+  close $channel
+}
+
 # sign-off reads the DEF, written before extraction, which drops the router's patches
 write_db $level_dir/final.odb
 write_def $level_dir/final.def

@@ -139,7 +139,7 @@ DETAIL_ROUTE_SCRIPTS = $(LEVEL_SCRIPTS) flow/route_detail.tcl
 FINAL_SCRIPTS = $(LEVEL_SCRIPTS) flow/final.tcl flow/reports.tcl
 VIEW_SCRIPTS = $(LEVEL_SCRIPTS) flow/block_views.tcl
 
-.PHONY: clock-tree route-global route-detail final gds block-views layout
+.PHONY: clock-tree route-global route-detail route-eco final gds block-views layout
 
 clock-tree: place-detail
 	$(STAGE) --name clock_tree --env "CORNERS=$(TIMING_CORNERS)" --env "CTS_ARGS=$(CTS_ARGS)" \
@@ -159,13 +159,23 @@ route-detail: route-global
 	  --output $(LEVEL_DIR)/route_detail.odb --output $(LEVEL_DIR)/route_detail.def \
 	  -- $(PNR) flow/route_detail.tcl
 
+# the last setup misses on the extracted wires, by threshold swaps that keep every wire
+ROUTE_ECO_SCRIPTS = $(LEVEL_SCRIPTS) flow/route_eco.tcl flow/reports.tcl
+
+route-eco: route-detail
+	$(STAGE) --name route_eco --env "CORNERS=$(TIMING_CORNERS)" \
+	  $(addprefix --input ,$(ROUTE_ECO_SCRIPTS) $(LEVEL_DIR)/route_detail.odb) \
+	  --output $(LEVEL_DIR)/route_eco.swaps \
+	  -- $(PNR) flow/route_eco.tcl
+
 # sign-off takes the DEF, the netlist and the parasitics of this stage
-# a metal-only revision starts its final stage from its ECO instead
-FINAL_DEPENDS ?= route-detail
+# a metal-only revision starts its final stage from its ECO instead, with no swaps
+FINAL_DEPENDS ?= route-eco
+FINAL_SWAPS ?= $(LEVEL_DIR)/route_eco.swaps
 
 final: $(FINAL_DEPENDS)
-	$(STAGE) --name final --env "CORNERS=$(TIMING_CORNERS)" \
-	  $(addprefix --input ,$(FINAL_SCRIPTS) $(LEVEL_DIR)/route_detail.odb) \
+	$(STAGE) --name final --env "CORNERS=$(TIMING_CORNERS)" --env "FINAL_SWAPS=$(FINAL_SWAPS)" \
+	  $(addprefix --input ,$(FINAL_SCRIPTS) $(LEVEL_DIR)/route_detail.odb $(FINAL_SWAPS)) \
 	  --output $(LEVEL_DIR)/final.odb --output $(LEVEL_DIR)/final.def \
 	  --output $(LEVEL_DIR)/final.v --output $(LEVEL_DIR)/final.spef \
 	  -- $(PNR) flow/final.tcl

@@ -77,6 +77,9 @@ set scan_order_exit_slack 100
 # most 0.7 ps more when timed flat across the tile (flat timing of run 9), so 12 ps leaves about
 # 6 ps at sign-off. At 20 ps, most of the hold buffers sat on nets into a scan input.
 set setup_margin 10
+# after detailed routing, threshold swaps alone aim 5 ps past zero: on the router's clock gate
+# enable from fab_out_ready, sign-off read 1 ps less than the flow's final report (run 16)
+set route_eco_setup_margin 5
 set hold_margin 12
 
 # routing

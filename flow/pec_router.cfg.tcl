@@ -80,6 +80,7 @@ set scan_order_exit_slack 100
 # and flat timing across the tile +8.4 ps (run 12). At 20 ps, two thirds of the hold buffers sat
 # on nets into a scan input.
 set setup_margin 10
+set route_eco_setup_margin 5
 set hold_margin 8
 
 # routing

@@ -96,6 +96,7 @@ set clock_balance {cfg_clk core_clk}
 # +13.8 ps), and flat timing of run 9 found hold across the tile 0.6 ps worse than the top's own.
 # The top's registers now spread over 21 ps at SS, against 56 ps in run 9.
 set setup_margin 10
+set route_eco_setup_margin 5
 set hold_margin 8
 
 # routing

@@ -1,0 +1,77 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/reports.tcl
+
+# Setup misses that only the extracted wires show are mended by threshold alone: a cell keeps its
+# footprint and pins, so no wire moves. Repair's own threshold swaps left a clock gate's enable
+# 0.9 ps short of the margin, since they pass over the gate itself. The final stage applies the list on the routed database,
+# because extraction here leaves the database without the router's patches.
+read_db $level_dir/route_detail.odb
+
+foreach layer_rc $upper_layer_rc {
+  lassign $layer_rc layer resistance
+  set_layer_rc -layer $layer -resistance $resistance
+}
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $level_dir/route_eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $level_dir/route_eco.spef
+}
+set clock_tree_built 1
+read_constraints $level_dir/constraints.rpt
+set_propagated_clock [all_clocks]
+
+# one step faster in threshold, RVT to LVT to SLVT, the footprint kept
+proc faster_cell {name} {
+  if {[regexp {^(.+)_ASAP7_75t_(R|L)$} $name -> base flavour]} {
+    set faster ${base}_ASAP7_75t_[dict get {R L L SL} $flavour]
+    if {[[ord::get_db] findMaster $faster] ne "NULL"} {
+      return $faster
+    }
+  }
+  return ""
+}
+
+set masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+report_worst_slack -max
+# every cell of a path under the margin, the endpoint's register or clock gate too, goes one step
+# faster in each round
+for {set round 0} {$round < 3} {incr round} {
+  set paths [find_timing_paths -path_delay max -slack_max $route_eco_setup_margin -group_path_count 200 -endpoint_path_count 1]
+  set changed 0
+  set seen [dict create]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin_name [get_full_name [get_property $point pin]]
+      set cell_name [file dirname $pin_name]
+      if {$cell_name eq "." || [dict exists $seen $cell_name]} {
+        continue
+      }
+      dict set seen $cell_name 1
+      set faster [faster_cell [get_property [get_cells $cell_name] ref_name]]
+      if {$faster ne ""} {
+        replace_cell $cell_name $faster
+        incr changed
+      }
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+report_worst_slack -max
+report_worst_slack -min
+
+set channel [open $level_dir/route_eco.swaps w]
+set swaps 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] ne $master} {
+    puts $channel [list [$inst getName] [dict get $masters [$inst getName]] $master]
+    incr swaps
+  }
+}
+close $channel
+puts "route_eco: $swaps cells change threshold"
