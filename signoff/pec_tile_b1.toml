@@ -30,8 +30,8 @@ layers = ["V0", "M1"]
 except = [
   "sat_flag_n", "sat_flag", "sat_clear_n", "sat_reset", "sat_clip_none", "sat_hold_n", "sat_next",
   "spare_34_low", "u_regs.status_w1c_strobe", "_03659_", "gen_lane[2].u_requant.clip",
-  "gen_lane[0].u_requant.clip", "gen_lane[1].u_requant.clip", "spare_38_low", "_02657_", "net9042",
-  "spare_33_low", "_10901_", "scan_en_tree_0_40_out7554"
+  "gen_lane[0].u_requant.clip", "gen_lane[1].u_requant.clip", "spare_38_low", "_02657_", "_03510_",
+  "spare_33_low", "_10901_", "scan_en_tree_0_25_out7514"
 ]
 reason = "the B1 stepping rewires spare cells placed in A0 on V1 and above; the V1 vias of the nets that it routes again land on M1 pads, so those nets are left out of the M1 comparison, and the GDS comparison holds every layer below V1"
 
