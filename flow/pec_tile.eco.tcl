@@ -103,8 +103,7 @@ if {$tie_pin eq ""} {
 }
 rewire $hook $tie_pin $flag
 
-# scan: the flop takes scan_en from a requantizer flop beside it and joins that flop's chain in
-# front of it
+# scan: the flop joins the chain of a requantizer flop beside it, in front of it
 set neighbour ""
 set best_distance 1e30
 foreach inst [$block getInsts] {
@@ -131,8 +130,30 @@ foreach inst [$block getInsts] {
 if {$neighbour eq ""} {
   error "eco: no requantizer flop fed by another flop's QN on its scan input"
 }
+# the scan enable from the nearest flop whose enable net has room for one more load, since the
+# enable's tree gives its leaves the full fanout limit of 32
+set enable ""
+set enable_distance 1e30
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set net [pin_net $inst SE]
+  if {[llength [$net getITerms]] > 32} {
+    continue
+  }
+  lassign [inst_center $inst] nx ny
+  set distance [expr {hypot($nx - $x, $ny - $y)}]
+  if {$distance < $enable_distance} {
+    set enable $net
+    set enable_distance $distance
+  }
+}
+if {$enable eq ""} {
+  error "eco: no scan enable net with room for the flag's flop"
+}
 set chain_in [pin_net $neighbour SI]
-rewire $flop SE [pin_net $neighbour SE]
+rewire $flop SE $enable
 rewire $flop SI $chain_in
 rewire $neighbour SI $flag_n
 puts $eco_log [format "scan: the flag's flop stands in front of %s, %.1f um away" [plain [$neighbour getName]] \
