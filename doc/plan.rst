@@ -41,7 +41,7 @@ The first synthesis gave 29,744 cells for a cluster at P = 4 and 22,886 at P = 3
 Cells by class
 ^^^^^^^^^^^^^^
 
-At P = 3, the smallest size that the architecture allows, the tile places 146,906 cells over its four clusters, the router and the top (run 12), of which 113,906 are synthesized logic. The requirements' figure of about 112,000 is near the synthesized logic alone; the layout adds 29% on top of it, so the planned size is corrected to about 147,000 placed cells. ``make cell-classes`` counts each level's final layout by class: a cell is synthesized logic when the synthesized netlist has an instance of its name (scan swaps keep the name), and the layout's own cells are told apart by the names that the flow's steps give them.
+At P = 3, the smallest size that the architecture allows, the tile places 133,997 cells over its four clusters, the router and the top (run 16), of which 114,782 are synthesized logic. The requirements' figure of about 112,000 is near the synthesized logic alone, and the layout adds 17% on top of it: 12,784 repair and port cells, 4,609 spares and 1,783 clock-tree cells, against 26,564, 4,686 and 1,711 in run 12. ``make cell-classes`` counts each level's final layout by class. A cell is synthesized logic when the synthesized netlist has an instance of its name (scan swaps keep the name), and the layout's own cells are told apart by the names that the flow's steps give them.
 
 .. list-table::
    :header-rows: 1
@@ -51,58 +51,81 @@ At P = 3, the smallest size that the architecture allows, the tile places 146,90
      - ``pec_router``
      - ``pec_tile`` top
      - Tile in all
+     - Tile in all, run 12
    * - synthesized logic
-     - 22,628
-     - 14,184
-     - 9,210
+     - 22,829
+     - 14,264
+     - 9,202
+     - 114,782
      - 113,906
    * - setup rebuffers
-     - 1,497
-     - 1,266
-     - 2,194
+     - 506
+     - 291
+     - 738
+     - 3,053
      - 9,448
    * - hold buffers
-     - 1,313
-     - 2,048
-     - 1,236
+     - 312
+     - 667
+     - 640
+     - 2,555
      - 8,536
-   * - spares
-     - 858
-     - 627
-     - 627
-     - 4,686
    * - slew repeaters
-     - 6
-     - 16
-     - 4,241
+     - 133
+     - 168
+     - 208
+     - 908
      - 4,281
+   * - fanout repeaters
+     - 33
+     - 18
+     - 2
+     - 152
+     - 0
+   * - scan enable tree
+     - 225
+     - 195
+     - 62
+     - 1,157
+     - 0
    * - port buffers
      - 253
      - 1,317
-     - 524
+     - 1,071
+     - 3,400
      - 2,853
-   * - clock tree
-     - 279
-     - 361
-     - 234
-     - 1,711
    * - logic rebuilt by repair
-     - 215
-     - 388
-     - 198
+     - 174
+     - 486
+     - 377
+     - 1,559
      - 1,446
+   * - spares
+     - 858
+     - 627
+     - 550
+     - 4,609
+     - 4,686
+   * - clock tree
+     - 302
+     - 377
+     - 198
+     - 1,783
+     - 1,711
    * - ties
      - 0
      - 0
      - 39
      - 39
+     - 39
    * - placed
-     - 27,049
-     - 20,207
-     - 18,503
+     - 25,625
+     - 18,410
+     - 13,087
+     - 133,997
      - 146,906
 
-The base layouts of runs 8 and 9 placed 163,816 cells: 23,629 hold buffers, 9,835 setup rebuffers and 4,412 slew repeaters among them (run 11). Most of the partitions' hold buffers padded scan paths from a flop to the next one's scan input, which a 20 ps hold margin asked for and sign-off did not; the margins now follow from measured slack (Clocking). At the top, the pass descriptor's 64 wires to the four clusters carried 1,022 repair buffers, and the reduction's registers above the router added a long clock branch and hold buffers on the drain wires. ``make repeater-nets`` names the nets that carry each level's repair buffers, with their spans. The top's slew repeaters sit mostly on short nets behind weak drivers (full-adder outputs and the scan flops' QN) and on the fabric and mesh wires of about 100 um between the router's south edge and the tile's ports.
+Each class has its cause, and run 15 gives the trials. The top's slew repeaters of run 12 (4,241) were the place-and-route tool's blanket noise cures on nets into, over and along the partitions, which met every slew, load and fanout limit without them; the cures are off at the top (Layers and channels). Most setup rebuffers came from timing-driven global placement, which kept the buffers of its repairs on a rough placement; placement now drops them, and repair starts on the legal placement. The scan enable is a designed tree (Scan). Most hold buffers of the partitions padded scan hops between registers on different clock leaves; the chains are now stitched again in clock-tree order after the tree is built (Scan), and the SRAMs' clock pins stay on the tree as sinks (Clocking). The remaining hold buffers pad functional paths into registers clocked after their launch register, by a median of 21 ps in the cluster, 17 ps in the router and 30 ps at the top, and the SRAMs' inputs; scan hops keep 26, 8 and 19 (``make hold-paths``, run 16). The top's chains keep the location order. Every switching port keeps its buffer, which sign-off's ``electrical`` check asks for: that is all of the router's 1,317 and the top's 1,071. The spares follow the cell area (Spare cells). ``make repeater-nets`` names the nets that carry each level's repair buffers, with their spans, and ``make hold-paths`` the path behind each hold buffer, with the clock arrivals at both ends and the modes that time it.
 
 Operation
 ---------
@@ -416,6 +439,8 @@ The east and west mesh buses cannot cross a partition, which takes M1 to M6, and
 
 M7 has 4,178 tracks across the tile (64 nm pitch). A third of them is reserved for the chip's broadcast buses, in nine north-south bands 10 um wide, one every 30 um from the tile's west edge (0 to 10, 30 to 40, and so on to 240 to 250 um). Together they take 90 um of the 267.4 um width, 33.7%, about 1,400 tracks. Every tile has the same outline and its bands start at its west edge, so a bus lies at the same position in every tile of a column of the array. Spread evenly, the bands leave two thirds of the M7 tracks over every region, so the top's north-south wires over the router and in the channels always find tracks. The top's M7 power straps stand in the gaps between bands. The bands are fixed with the outline at RTL freeze.
 
+Because the partitions take M1 to M6 over their whole area and M7 runs north and south, a top wire between the channels on either side of a partition goes round it. The clock tree gives a clock gate a copy for each region round the router in which it has registers (Clocking). The place-and-route tool's blanket noise cures, which sharpen every net into, over or along a hardened block because the block's own wires are hidden from it, are off at the top: each partition buffers its ports at the pins, the top crosses the partitions on M7 alone, and the cures had put 4,213 repeaters on nets that met every limit (run 15). No crosstalk analysis covers the top's wires along the partitions.
+
 Port budgets
 ------------
 
@@ -521,15 +546,15 @@ The shift budget is the tile's 4 ns plus 1 ns for the top's ``scan_en`` tree and
 Clocking
 --------
 
-Each level has one ``core_clk`` tree, built at that level. A partition's tree starts at its ``core_clk`` pin and takes the SRAM clock pins onto the register tree, so that every SRAM is clocked together with the registers that feed and take its data. Clock nets route on M4 and above. The edge registers of every port are clocked without a clock gate, because the port budgets count from the mean clock arrival and sign-off bounds the skew of port registers.
+Each level has one ``core_clk`` tree, built at that level. A partition's tree starts at its ``core_clk`` pin and takes the SRAM clock pins as sinks among its registers, so that every SRAM is clocked together with the registers that feed and take its data. Joined one level above a leaf through a buffer of their own, as before run 16, the SRAMs came 20 to 40 ps after the registers around them, which set the partitions' register spread (52.5 ps in the cluster, 36.0 ps in the router at SS) and padded the SRAMs' inputs for hold. Clock nets route on M4 and above. The edge registers of every port are clocked without a clock gate, because the port budgets count from the mean clock arrival and sign-off bounds the skew of port registers.
 
 Each routed partition's timing views are written one corner a session, from its constraints with no driving cell set, and give its measured insertion delay. The top balances its own ``core_clk`` registers against that delay, so that a register at the top and a register inside a partition see the same edge. The ``cfg_clk`` tree of the register bank is balanced against ``core_clk``'s register arrival, so that the synchronous paths between the two need little hold repair. Flat timing across the hierarchy confirms both.
 
 Clock gates are instances of ``pec_clock_gate`` (the ASAP7 ICG with a test enable) at the PE, psum bank, PE queue, decoder and router port level. Each enable is the functional enable or the local reset, and the test enable is ``scan_en``. Synthesis keeps every instantiated gate.
 
-At the top, one clock gate of the reduction clocks registers below the router and above it, next to the north clusters' drain pins. Its branch ran the height of the die and ended about 24 ps later once routed than the tree builder had estimated, which set the top's register spread at 56 ps (run 9). The tree builder now gives each group of that gate's registers a copy of the gate, and the spread is about 18 ps at SS and 14 ps at FF (runs 11 and 12). Each buffer that the top puts in front of a partition's clock pin takes the size that brings the partition's mean register arrival nearest the top's; with one size the router's registers ended 17 ps after the top's. The partitions' own insertion delays now differ by 2 ps at SS (cluster 162 ps, router 164 ps, by their views), since the router's clock pin moved with its staging ports to the middle of its south edge. The top gives the tree's non-default rule to the upper half of its levels, as the partitions do, and not to the wires into the partitions' clock pins.
+At the top, the reduction's clock gates clock registers in the channels on both sides of the router, above it and below it. A clock wire between those regions goes round the router, which the tree builder prices as a straight wire, and in run 15 the pairs gate's registers came 70 ps late once routed. The clock-tree stage therefore gives each clock gate a copy for every region round the router in which it has registers but its largest, at the middle of that region's registers (seven copies of three gates in run 16), before the tree builder makes its own copies. Each buffer that the top puts in front of a partition's clock pin takes the size, of twelve, that brings the partition's mean register arrival nearest the top's at SS and FF, and is sized again on the global routes. The global routes put the partitions within 5 ps of the top's registers, but the extracted layout puts them 7.6 to 12.8 ps later at FF and 10.8 to 24.7 ps later at SS (``final.blocks.rpt``, run 16); the register spread at SS is 21.4 ps in the cluster, 26.9 ps in the router and 21.4 ps at the top. The top gives the tree's non-default rule to the upper half of its levels, as the partitions do, and not to the wires into the partitions' clock pins.
 
-Hold is repaired to a margin that each level measured: sign-off's hold slack against the margin in slack-only runs at two or three margins, and the 0.7 ps by which flat timing across the tile found a partition's path worse than alone (run 9). The margins are 12 ps in the cluster, 8 ps in the router and 8 ps at the top (run 11), where all three were 20 ps.
+Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the thin-cell rule bars elsewhere. Hold is repaired to a margin that each level measured: sign-off's hold slack against the margin in slack-only runs at two or three margins, and the 0.7 ps by which flat timing across the tile found a partition's path worse than alone (run 9). The margins are 12 ps in the cluster, 8 ps in the router and 8 ps at the top (run 11), where all three were 20 ps.
 
 Power
 -----
@@ -617,7 +642,7 @@ Scan
      - 3 ``core_clk`` and 1 ``cfg_clk``
      - 40 to 42, and 43
 
-Every chain holds one clock domain and at most about 1,000 flops, balanced within each level. Every flip-flop becomes an SDFHx1 after the floorplan, and the chains are stitched by location after global placement. SDFHx1 has only an inverted output, so each chain inverts once for every flop it passes, and the scan shift simulation expects each chain's parity. Scan ports are declared in each level's RTL with ``scan_out`` tied low until the flow stitches the chains. ``scan_en`` is buffered as a tree at each level and drives the test enable of every clock gate. Note that the cluster's flop storage alone is about 7,000 bits, so its chains will come close to the 1,000-flop mark.
+Every chain holds one clock domain and at most about 1,000 flops, balanced within each level. Every flip-flop becomes an SDFHx1 after the floorplan, and the chains are stitched by location after global placement. Once the tree is built, and before any hold repair, each partition's chains are stitched again in the tree's order behind the same ports and with the same lengths: the registers of one clock net in a row, nearest neighbour first, and the next clock net chosen by the hop's length plus 2 um for each ps by which its capture clock would come after the launch clock. The hop out of a clock net leaves from a register with at least 100 ps of setup slack where one is near, and each chain's last register stays where it is. Hold buffers on scan hops fell from 781 in run 12 to 29 in run 16 in the cluster, and from 713 to 11 in the router (``make hold-paths``), for about 30% more scan wire. The top's chains keep the location order. SDFHx1 has only an inverted output, so each chain inverts once for every flop it passes, and the scan shift simulation expects each chain's parity. Scan ports are declared in each level's RTL with ``scan_out`` tied low until the flow stitches the chains. ``scan_en`` drives the test enable of every clock gate. It switches only in shift, at 100 MHz, and each level builds it as a tree before repair: its loads are split by place into groups of 32, each under a BUFx4 at its middle, level by level (two levels at every level of the tile). Note that the cluster's flop storage alone is about 7,000 bits, so its chains will come close to the 1,000-flop mark.
 
 Spare cells
 -----------

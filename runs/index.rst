@@ -195,3 +195,21 @@ One row for each run that decided something. Slack is the worst setup slack at t
      - as runs 12 and 13
      - 0
      - as runs 12 and 13
+   * - 15 (r15)
+     - every level, trials on where the layout's added cells came from
+     - global route and timing-only sign-off on trial layouts
+     - cluster +28.6, router +41.3, tile +38.0 (timing only, before the B1 hooks)
+     - 0
+     - +8.2, +6.6, +8.9
+     - 0 at every level
+     - not run
+     - see the record
+   * - 16 (r16)
+     - every level of both revisions, ``make signoff`` from a clean checkout: release 1.1
+     - SIGNOFF PASS at all five configurations with the lock check, every own check, the equivalence proofs, GDS comparison and hand-off pass
+     - +34.4, +16.8, +41.0 (B1 +34.4, +41.0)
+     - 0
+     - +7.4, +9.5, +4.9 (B1 +7.5, +4.5)
+     - 0, 0, 0
+     - 0
+     - 4,723, 3,513, 1,874
