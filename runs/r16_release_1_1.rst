@@ -1,7 +1,7 @@
 Run 16: release 1.1, both revisions from a clean checkout
 =========================================================
 
-``make signoff SIGNOFF_ARGS=--record`` was run on a fresh clone of commit ba14eae with an empty build folder, in a place where sign-off's ``lock`` check found the locked files to compare. It synthesized and laid out the cluster, the router and the tile, made the B1 ECOs of the cluster and the tile on those layouts, ran the whole sign-off of the three A0 levels and the two B1 levels with ``--record``, the own checks of every A0 level and of B1, the equivalence proofs of every final netlist of both revisions, the GDS comparison of both changed levels, and the hand-off of both revisions. The final DEF of every level of both revisions, the tile's GDS and the cluster's views came out byte for byte as in the working build of the same commit.
+``make signoff SIGNOFF_ARGS=--record`` was run on a fresh clone of commit ba14eae with an empty build folder, in a place where sign-off's ``lock`` check found the locked files to compare. It synthesized and laid out the cluster, the router and the tile, made the B1 ECOs of the cluster and the tile on those layouts, ran the whole sign-off of the three A0 levels and the two B1 levels with ``--record``, the own checks of every A0 level and of B1, the equivalence proofs of every final netlist of both revisions, the GDS comparison of both changed levels, and the hand-off of both revisions. It took 74 minutes on 15 cores and ended with exit status 0. The final DEF of every level of both revisions, the tile's GDS and the cluster's views came out byte for byte as in the working build of the same commit.
 
 ::
 
@@ -13,6 +13,7 @@ Run 16: release 1.1, both revisions from a clean checkout
    check-own pec_cluster 4 of 4, pec_router 4 of 4, pec_tile 8 of 8, b1-check-own 6 of 6
    eq-final-all: pec_cluster, pec_router, pec_tile, B1 pec_cluster, B1 pec_tile EQUIVALENT
    gds_compare pec_cluster, pec_tile: PASS, no frozen layer and no placed instance differs
+   handoff a0: 33 files, 489.0 MB; handoff b1: 33 files, 489.2 MB
 
 The ``lock`` check passed in every configuration (3 of 3 items at the A0 levels, 2 of 2 in B1). ``record`` wrote the figures into ``runs/signoff.csv`` and compared nothing, as every ``--record`` run does. The excerpts are in ``runs/signoff/pec_*_run16.txt`` and ``runs/signoff/make_signoff_run16.txt``.
 
