@@ -80,7 +80,7 @@ Placed cells by class (`make cell-classes`) and sign-off's `power` on the worklo
 | of it clock, mW | 2.09 | 2.19 | 1.36 | 1.49 | 1.26 | 1.04 | | |
 | of it leakage, mW | 0.025 | 0.029 | 0.025 | 0.015 | 0.049 | 0.029 | | |
 
-The top's power is its own part of the tile's (the rest is the partitions' own runs). Power did not fall with the cells: the top's own fell 12%, but each partition's rose by about 0.1 mW, mostly in the clock tree, which now takes the SRAMs' clock pins as sinks, and in the longer scan hops on the registers' outputs (the cluster's wire 169 -> 179 mm).
+Hold buffers on nets whose sinks include a scan input (`make repeater-nets`, which lists each net's first eight sinks) fell from 875 to 34 in the cluster, from 851 to 81 in the router and from 306 to 67 at the top. The top's power is its own part of the tile's (the rest is the partitions' own runs). Power did not fall with the cells: the top's own fell 12%, but each partition's rose by about 0.1 mW, mostly in the clock tree, which now takes the SRAMs' clock pins as sinks, and in the longer scan hops on the registers' outputs (the cluster's wire 169 -> 179 mm).
 
 ## Status
 
