@@ -2,8 +2,8 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/reports.tcl
 
 # Setup misses that only the extracted wires show are mended by threshold alone: a cell keeps its
-# footprint and pins, so no wire moves. Repair's own threshold swaps left a clock gate's enable
-# 0.9 ps short of the margin, since they pass over the gate itself. The final stage applies the list on the routed database,
+# footprint and pins, so no wire moves. Repair's own threshold swaps left a clock gate's enable at
+# +0.9 ps, passing over the gate itself. The final stage applies the list on the routed database,
 # because extraction here leaves the database without the router's patches.
 read_db $level_dir/route_detail.odb
 
