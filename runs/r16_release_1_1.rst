@@ -67,4 +67,4 @@ Own checks: flat timing across the three levels, func setup +40.6 ps at SS and h
 
 The router's setup slack is the lowest of the three (+48.0 ps in run 12): its worst path runs from the input ``gbf_valid`` into ``u_gb_inject``'s registers, which count their budget from a mean clock arrival that the SRAMs, now sinks of the tree, made later (200.8 ps at SS, against 184.1 ps in run 12, by the flow's clock report). The route_eco stage moved one cell, the router's clock gate ``u_fabric.u_out_gate``, from RVT to LVT, whose enable from ``fab_out_ready`` sign-off had found 0.1 ps short on the layouts before that stage. The cluster and the top needed no swap.
 
-Not part of this run: ``make bench-b1`` (the testbench with probes on the B1 RTL), which depends on the RTL alone and stands from run 13; the CI trial, which ran afterwards on the landing commit.
+Not part of this run: ``make bench-b1`` (the testbench with probes on the B1 RTL), which depends on the RTL alone and stands from run 13; the CI trial, which ran afterwards from a fresh clone of commit fe90d6b (the release's records and documents on top of ba14eae) with an empty HOME and passed 18 of 18 landing checks in 13 minutes.
