@@ -95,6 +95,24 @@ The clock-tree stage now gives each clock gate a copy for every region round the
 
 Tried and dropped: the place-and-route tool's own repair of a standing clock tree, on the global routes before hold repair, took the estimated skew from 141.7 to 115.8 ps and left 2,471 hold buffers.
 
+Scan order and the partitions' tree
+-----------------------------------
+
+``make hold-paths`` times each hold buffer's tightest path in the flow's own mode and in sign-off's func and shift modes. On the run-12 layouts 781 of the cluster's 1,313 hold buffers and 713 of the router's 2,048 padded scan hops, whose capture clock came a median 19 ps after the launch clock, and 225 and 474 padded SRAM inputs behind a skew of about 33 ps. The flow's register spread counted the SRAMs' clock pins, which the clock-tree stage had taken off the tree and joined again one level above a leaf through their own buffer; they came 20 to 40 ps after every register. With the SRAMs left on the tree as sinks, and the chains stitched again in the tree's order before hold repair, the partitions' trial layouts had 357 and 1,680 hold buffers (23 and 13 on scan hops), and a register spread of 14.1 and 21.3 ps at SS; on the layouts of run 16, with the other changes, 312 and 667.
+
+Tried and dropped on the way:
+
+* The SRAMs on the tree with the chains still in location order raised the hold buffers on scan hops (1,043 in the cluster, 917 in the router).
+* Joining each SRAM's clock pin straight to the nearest leaf net left the SRAMs late, with a spread of 39 to 52 ps.
+* A first version of the restitching moved the load that leads from a chain's last flop to ``scan_out``, which in one chain was a synthesized inverter that also drove functional logic; sign-off's ``equiv`` found 172 registers that no longer matched. Each chain's last flop now stays in place.
+* Without a rule for the hop out of a clock net, a 14 um hop on a flop's output took the flow's setup slack to +6.6 ps on ``drain_data`` (clock-to-output 85.8 -> 104.4 ps); the hop now leaves from a register with at least 100 ps of setup slack where one is near. Taking the register with the most slack instead added about 2.5 mm of scan wire.
+* The tree builder's sink cluster size at 32 gave the router 971 hold buffers but a spread of 28.9 ps (the cluster 398 and 22.4 ps), and a largest cluster diameter of 50 um 1,221 hold buffers and 31.0 ps at global route; the buffer distance and the skipping of tree balance changed nothing, nor did M5's values for clock wires in the global-route estimate.
+
+Setup rebuffers left in
+-----------------------
+
+No step removes rebuffers that the final timing shows were not needed: with placement's own buffers dropped, repair's rebuffers fell to 506, 291 and 738 a level, and the route_eco stage only changes thresholds.
+
 B1 hooks
 --------
 
