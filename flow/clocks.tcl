@@ -132,15 +132,6 @@ proc balance_blocks {clock pin_name cells scenes report} {
 # a gate whose registers stood in both channels came out 70 ps late once routed (run 15). Each
 # clock gate whose registers lie in more than one region around the named block therefore gets a
 # copy for every region but its largest, at the middle of that region's registers.
-proc output_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 proc iterm_center {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -167,7 +158,7 @@ proc split_clock_gates {gate_pattern block_name} {
     if {![string match $gate_pattern [[$gate getMaster] getName]]} {
       continue
     }
-    set out [output_iterm $gate]
+    set out [output_pin $gate]
     set groups [dict create]
     foreach iterm [[$out getNet] getITerms] {
       if {[input_iterm $iterm]} {

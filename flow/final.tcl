@@ -21,17 +21,7 @@ write_db $level_dir/final.odb
 write_def $level_dir/final.def
 write_verilog $level_dir/final.v
 
-# the kit gives M8 and M9 no resistance, and the top's grid ends there
-foreach layer_rc $upper_layer_rc {
-  lassign $layer_rc layer resistance
-  set_layer_rc -layer $layer -resistance $resistance
-}
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $level_dir/final.spef
-foreach corner $corners {
-  read_spef -corner $corner $level_dir/final.spef
-}
+read_extracted_parasitics $level_dir/final.spef
 
 # budgets from the extracted clock arrival
 set clock_tree_built 1

@@ -193,3 +193,18 @@ proc report_block_clocks {path clock pin_name} {
   puts [read $channel]
   close $channel
 }
+
+# extracted parasitics of the routed database, written to a SPEF and read back at every corner
+proc read_extracted_parasitics {spef} {
+  global upper_layer_rc platform corners
+  # the kit gives M8 and M9 no resistance, and the top's grid ends there
+  foreach layer_rc $upper_layer_rc {
+    lassign $layer_rc layer resistance
+    set_layer_rc -layer $layer -resistance $resistance
+  }
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}

@@ -7,15 +7,7 @@ source $flow_dir/reports.tcl
 # because extraction here leaves the database without the router's patches.
 read_db $level_dir/route_detail.odb
 
-foreach layer_rc $upper_layer_rc {
-  lassign $layer_rc layer resistance
-  set_layer_rc -layer $layer -resistance $resistance
-}
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $level_dir/route_eco.spef
-foreach corner $corners {
-  read_spef -corner $corner $level_dir/route_eco.spef
-}
+read_extracted_parasitics $level_dir/route_eco.spef
 set clock_tree_built 1
 read_constraints $level_dir/constraints.rpt
 set_propagated_clock [all_clocks]
