@@ -67,7 +67,11 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
-read_sdc -read_dir /opt/signoff constraints/$level.flow.sdc
+set sdc constraints/$level.flow.sdc
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
+  set sdc $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff -read_dir constraints $sdc
 # Port budgets count from the mean clock arrival at the registers. An estimated tree would move
 # every port path by its depth, so the clocks arrive as given here.
 set_clock_latency 0 [all_clocks]

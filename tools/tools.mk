@@ -26,7 +26,8 @@ KIT_LIBS = $(foreach vt,LVT RVT SLVT,\
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 
-RTL_SOURCES = rtl/pec_pkg.sv $(filter-out rtl/pec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_DIR ?= rtl
+RTL_SOURCES = $(RTL_DIR)/pec_pkg.sv $(filter-out $(RTL_DIR)/pec_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SYNTH_DIR = $(BUILD)/$(LEVEL)/synth
 ifeq ($(LEVEL),pec_tile)
 SYNTH_BLOCKS = $(wildcard $(BUILD)/pec_cluster/pec_cluster.lib $(BUILD)/pec_router/pec_router.lib)
@@ -42,10 +43,10 @@ $(VIEW_LIBS) &: flow/views.py
 # synthesis
 synth: $(SYNTH_DIR)/synth.v
 
-$(SYNTH_DIR)/synth.v: tools/synth.tcl $(RTL_SOURCES) constraints/$(LEVEL).sdc constraints/$(LEVEL).flow.sdc \
-  $(VIEW_LIBS) $(SYNTH_BLOCKS)
+$(SYNTH_DIR)/synth.v: tools/synth.tcl $(if $(GRADE),,$(RTL_SOURCES)) constraints/$(LEVEL).sdc constraints/$(LEVEL).flow.sdc \
+  $(VIEW_LIBS) $(SYNTH_BLOCKS) $(if $(GRADE),$(RTL_DIR)/.patched $(wildcard $(GRADE_SDC_DIR)/*.sdc))
 	mkdir -p $(SYNTH_DIR)
-	gatesyn tools/synth.tcl $(LEVEL) $(BUILD) > $(SYNTH_DIR)/synth.log 2>&1 || \
+	SYNTH_SDC=$(FLOW_SDC) gatesyn tools/synth.tcl $(LEVEL) $(BUILD) $(RTL_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || \
 	  { tail -20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	@grep -h FLOW-040 $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/vt.txt
