@@ -1,6 +1,18 @@
 LEVEL ?= pec_cluster
 LEVELS := pec_cluster pec_router pec_tile
+
+# A speed grade is laid out from the B1 RTL in a build folder of its own, with its own periods and
+# budgets read ahead of each level's constraints and its own settings after each level's: GRADE=1200
+GRADE ?=
+ifeq ($(GRADE),)
 BUILD := build
+else
+BUILD := build/g$(GRADE)
+GRADE_SDC_DIR = constraints/grade_$(GRADE)
+GRADE_CFG = flow/grade_$(GRADE).cfg.tcl
+FLOW_SDC = $(GRADE_SDC_DIR)/$(LEVEL).flow.sdc
+RTL_DIR = $(BUILD)/b1/rtl
+endif
 
 .PHONY: all test ci model signoff help
 

@@ -7,6 +7,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # core_clk
 if {$sdc_mode eq "shift"} {
   set period 10000
+} elseif {[info exists grade_core_period]} {
+  set period $grade_core_period
 } else {
   set period 943
 }
@@ -44,6 +46,8 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 if {$sdc_mode eq "shift"} {
   set input_budget 5000
   set output_budget 5000
+} elseif {[info exists grade_partition_budgets]} {
+  lassign [dict get $grade_partition_budgets pec_router] input_budget output_budget
 } else {
   set input_budget 615
   set output_budget 665

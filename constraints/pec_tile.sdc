@@ -10,6 +10,9 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 if {$sdc_mode eq "shift"} {
   set core_period 10000
   set cfg_period 10000
+} elseif {[info exists grade_core_period]} {
+  set core_period $grade_core_period
+  set cfg_period $grade_cfg_period
 } else {
   set core_period 943
   set cfg_period 1886
@@ -65,6 +68,8 @@ if {$sdc_mode eq "shift"} {
   set fab_budget 4000
   set axi_budget 4000
   set port_budget 4000
+} elseif {[info exists grade_tile_budgets]} {
+  lassign $grade_tile_budgets mesh_budget fab_budget axi_budget port_budget
 } else {
   set mesh_budget 458
   set fab_budget 470

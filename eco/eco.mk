@@ -7,7 +7,7 @@ B1_PATCHES = $(sort $(wildcard eco/*.patch))
 
 b1-rtl: $(B1_RTL)/.patched
 
-$(B1_RTL)/.patched: $(RTL_SOURCES) $(B1_PATCHES)
+$(B1_RTL)/.patched: $(wildcard rtl/*.sv) $(B1_PATCHES)
 	rm -rf $(B1_RTL)
 	mkdir -p $(B1_DIR)
 	cp -r rtl $(B1_RTL)

@@ -36,6 +36,9 @@ foreach corner $corners {
 }
 
 source $flow_dir/$level.cfg.tcl
+if {[info exists ::env(GRADE_CFG)]} {
+  source $::env(GRADE_CFG)
+}
 
 proc um {value} {
   return [expr {round($value * 1000.0)}]

@@ -37,7 +37,7 @@ BLOCK_TYPICAL_LIBS = $(SRAM_LIBS) $(PARTITION_TYPICAL_LIBS)
 BLOCK_FAST_LIBS = $(SRAM_LIBS) $(PARTITION_FAST_LIBS)
 
 # each stage hashes the scripts that it sources
-LEVEL_SCRIPTS = flow/common.tcl flow/$(LEVEL).cfg.tcl
+LEVEL_SCRIPTS = flow/common.tcl flow/$(LEVEL).cfg.tcl $(GRADE_CFG)
 FLOORPLAN_SCRIPTS = $(LEVEL_SCRIPTS) flow/floorplan.tcl flow/$(LEVEL).plan.tcl flow/pins.tcl flow/scan.tcl \
   flow/grid_partition.tcl flow/grid_tile.tcl
 GLOBAL_SCRIPTS = $(LEVEL_SCRIPTS) flow/place_global.tcl flow/scan.tcl
@@ -59,10 +59,11 @@ STAGE_ENV = \
   --env "BLOCK_LIBS=$(strip $(BLOCK_LIBS))" \
   --env "BLOCK_TYPICAL_LIBS=$(strip $(BLOCK_TYPICAL_LIBS))" \
   --env "BLOCK_FAST_LIBS=$(strip $(BLOCK_FAST_LIBS))" \
-  --env "PNR_HOOK=$(PNR_HOOK)"
+  --env "PNR_HOOK=$(PNR_HOOK)" \
+  $(if $(GRADE_CFG),--env GRADE_CFG=$(GRADE_CFG))
 
 STAGE = $(PYTHON) flow/stage.py --dir $(LEVEL_DIR) $(STAGE_ENV) \
-  $(addprefix --input ,$(sort $(FLOW_SDC) $(wildcard constraints/$(LEVEL)*.sdc)) $(PNR_HOOK) \
+  $(addprefix --input ,$(sort $(FLOW_SDC) $(wildcard constraints/$(LEVEL)*.sdc $(GRADE_SDC_DIR)/grade.sdc)) $(PNR_HOOK) \
   $(SRAM_LIBS) $(PARTITION_LEFS) $(PARTITION_LIBS) $(PARTITION_TYPICAL_LIBS) $(PARTITION_FAST_LIBS))
 
 .PHONY: floorplan place-global place-detail place ci-place check-floorplan check-floorplan-bad \
@@ -75,7 +76,8 @@ flow-pnr:
 partition-views: flow-pnr
 ifeq ($(LEVEL),pec_tile)
 	$(foreach part,$(PARTITIONS),$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout LEVEL=$(part) \
-	  LEVEL_DIR=$(BUILD)/$(part) NETLIST=$(BUILD)/$(part)/synth/synth.v FLOW_SDC=constraints/$(part).flow.sdc &&) true
+	  LEVEL_DIR=$(BUILD)/$(part) NETLIST=$(BUILD)/$(part)/synth/synth.v \
+	  FLOW_SDC=constraints/$(if $(GRADE),grade_$(GRADE)/)$(part).flow.sdc &&) true
 endif
 
 floorplan: flow-pnr partition-views $(SRAM_LIBS)

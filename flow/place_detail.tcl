@@ -23,7 +23,10 @@ buffer_ports -inputs -outputs
 insert_spare_cells
 
 # the scan enable switches only in shift, at 100 MHz
-build_fanout_tree [port_load_net scan_en] BUFx4_ASAP7_75t_R 32 scan_en_tree
+if {![info exists scan_enable_fanout]} {
+  set scan_enable_fanout 32
+}
+build_fanout_tree [port_load_net scan_en] BUFx4_ASAP7_75t_R $scan_enable_fanout scan_en_tree
 
 # slew, load and fanout, the scan enable tree among them
 estimate_parasitics -placement
