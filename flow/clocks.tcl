@@ -59,7 +59,9 @@ set clock_estimate -placement
 
 proc block_gap {inst pin_name clock scene} {
   global clock_estimate
-  estimate_parasitics $clock_estimate
+  if {$clock_estimate ne ""} {
+    estimate_parasitics $clock_estimate
+  }
   set pin [get_pins "[$inst getName]/$pin_name"]
   set inside [view_insertion [block_view $inst $scene] $pin_name]
   return [expr {[mean_clock_arrival $clock $scene] - [pin_clock_arrival $pin $clock $scene] - $inside}]
@@ -205,4 +207,81 @@ proc split_clock_gates {gate_pattern block_name} {
     }
   }
   return $copies
+}
+
+# After routing, each block's own branch of the tree (the buffers that drive nothing else on the
+# way to its clock pin) takes the thresholds that bring the block's registers nearest the top's at
+# the worst corner, by the extracted wires. A threshold keeps the footprint and pins, so no wire
+# moves. The top's own registers do not change, so their mean arrival is taken once.
+proc block_branch {inst pin_name} {
+  set branch {}
+  set net [[$inst findITerm $pin_name] getNet]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 2} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend branch [$driver getName]
+    set net [[$driver findITerm A] getNet]
+  }
+  return $branch
+}
+
+proc threshold_variants {name} {
+  set variants {}
+  if {[regexp {^(.+)_ASAP7_75t_(R|L|SL)$} $name -> base flavour]} {
+    foreach other {R L SL} {
+      if {[[ord::get_db] findMaster ${base}_ASAP7_75t_$other] ne "NULL"} {
+        lappend variants ${base}_ASAP7_75t_$other
+      }
+    }
+  }
+  return $variants
+}
+
+proc branch_gap {inst pin_name clock scenes own} {
+  set worst 0.0
+  foreach scene $scenes {
+    set pin [get_pins "[$inst getName]/$pin_name"]
+    set inside [view_insertion [block_view $inst $scene] $pin_name]
+    set gap [expr {[pin_clock_arrival $pin $clock $scene] + $inside - [dict get $own $scene]}]
+    if {abs($gap) > abs($worst)} {
+      set worst $gap
+    }
+  }
+  return $worst
+}
+
+proc balance_block_thresholds {clock pin_name scenes report} {
+  set channel [open $report w]
+  set own [dict create]
+  foreach scene $scenes {
+    dict set own $scene [mean_clock_arrival $clock $scene]
+  }
+  foreach inst [block_instances pec_*] {
+    set name [$inst getName]
+    set branch [block_branch $inst $pin_name]
+    set gap [branch_gap $inst $pin_name $clock $scenes $own]
+    puts $channel [format "%s as routed: inside registers %+.1f ps from the top's, branch %s" $name $gap $branch]
+    # one buffer at a time, from the pin back, each keeping its best threshold
+    foreach buffer $branch {
+      set best [get_property [get_cells $buffer] ref_name]
+      foreach cell [threshold_variants $best] {
+        replace_cell $buffer $cell
+        set trial [branch_gap $inst $pin_name $clock $scenes $own]
+        if {abs($trial) < abs($gap) - 0.05} {
+          set best $cell
+          set gap $trial
+        }
+      }
+      replace_cell $buffer $best
+      puts $channel [format "%s %s as %s: %+.1f ps" $name $buffer $best $gap]
+    }
+  }
+  close $channel
 }

@@ -162,7 +162,7 @@ route-detail: route-global
 	  -- $(PNR) flow/route_detail.tcl
 
 # the last setup misses on the extracted wires, by threshold swaps that keep every wire
-ROUTE_ECO_SCRIPTS = $(LEVEL_SCRIPTS) flow/route_eco.tcl flow/reports.tcl
+ROUTE_ECO_SCRIPTS = $(LEVEL_SCRIPTS) flow/route_eco.tcl flow/reports.tcl flow/clocks.tcl
 
 route-eco: route-detail
 	$(STAGE) --name route_eco --env "CORNERS=$(TIMING_CORNERS)" \

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/reports.tcl
+source $flow_dir/clocks.tcl
 
 # Setup misses that only the extracted wires show are mended by threshold alone: a cell keeps its
 # footprint and pins, so no wire moves. Repair's own threshold swaps left a clock gate's enable at
@@ -27,6 +28,13 @@ set masters [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+if {[info exists route_block_balance] && $route_block_balance && [llength [block_instances pec_*]] > 0} {
+  set clock_estimate ""
+  report_block_clocks $level_dir/route_eco.blocks.before.rpt core_clk core_clk
+  balance_block_thresholds core_clk core_clk [scene_names] $level_dir/route_eco.block_balance.rpt
+  report_block_clocks $level_dir/route_eco.blocks.rpt core_clk core_clk
+}
+
 report_worst_slack -max
 # every cell of a path under the margin, the endpoint's register or clock gate too, goes one step
 # faster in each round
