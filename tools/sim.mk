@@ -85,7 +85,7 @@ scan-shift-bad: $(SCAN_CELLS)
 
 # flat timing of the tile
 FLAT_DIR = $(CHECKS)/$(CHECK_TOP)/flat
-FLAT_RUNS = $(BUILD)/signoff
+FLAT_RUNS = $(SIGNOFF_RUNS)
 FLAT_SPEF_slow = SS
 FLAT_SPEF_fast = FF
 FLAT_LIBS_slow = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
@@ -152,7 +152,7 @@ $(MESH_WRAPPER): $(FLAT_RUNS)/$(call flat_run,$(CHECK_TOP))/layout/final.v scrip
 define mesh_session
 	@mkdir -p $(FLAT_DIR)
 	-@FLAT_MODE=func FLAT_CORNER=$(2) FLAT_TOP=pec_tile_mesh FLAT_REPORT=$(FLAT_DIR)/$(1)_$(2).rpt \
-	  FLAT_TRIAL=0 FLAT_CLOCKS_BUILT=1 FLAT_ESTIMATED=0 $(3) \
+	  FLAT_TRIAL=0 FLAT_CLOCKS_BUILT=1 FLAT_ESTIMATED=0 $(MESH_ENV) $(3) \
 	  FLAT_WRAPPER=$(MESH_WRAPPER) FLAT_LINKS="east_* north_*" \
 	  FLAT_SDC=$(MESH_CASE)/pec_tile_mesh.sdc FLAT_LEFS="$(CHECK_KIT_LEFS) $(CHECK_SRAM_LEFS)" \
 	  FLAT_LIBS="$(FLAT_LIBS_$(2)) $(FLAT_SRAM_LIBS)" \

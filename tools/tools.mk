@@ -182,14 +182,17 @@ b1-eq-final: $(BUILD)/b1/rtl/.patched
 	  RTL_SOURCES="$(BUILD)/b1/rtl/pec_pkg.sv $(filter-out %/pec_pkg.sv,$(sort $(wildcard $(BUILD)/b1/rtl/*.sv)))" \
 	  EQ_FINAL_DIR=$(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/b1/$(LEVEL)/eq_final
 
-# every final netlist of both revisions, one after the other
+# every final netlist of both revisions and of the speed grades, one after the other
 EQ_FINAL_RESULTS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/eq_final/result.txt) \
-  $(foreach level,pec_cluster pec_tile,$(BUILD)/b1/$(level)/eq_final/result.txt)
+  $(foreach level,pec_cluster pec_tile,$(BUILD)/b1/$(level)/eq_final/result.txt) \
+  $(foreach grade,$(GRADES),$(foreach level,$(LEVELS),$(BUILD)/g$(grade)/$(level)/eq_final/result.txt))
 
 eq-final-all:
 	@status=0; \
 	for level in $(LEVELS); do $(MAKE) --no-print-directory eq-final LEVEL=$$level || status=1; done; \
 	for level in pec_cluster pec_tile; do $(MAKE) --no-print-directory b1-eq-final LEVEL=$$level || status=1; done; \
+	for grade in $(GRADES); do for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory eq-final LEVEL=$$level GRADE=$$grade || status=1; done; done; \
 	echo "eq-final-all:"; cat $(EQ_FINAL_RESULTS); exit $$status
 
 # Bad inputs, each of which must fail with its own verdict: a gate changed behind a port of the
