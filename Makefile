@@ -12,7 +12,15 @@ GRADE_SDC_DIR = constraints/grade_$(GRADE)
 GRADE_CFG = flow/grade_$(GRADE).cfg.tcl
 FLOW_SDC = $(GRADE_SDC_DIR)/$(LEVEL).flow.sdc
 RTL_DIR = $(BUILD)/b1/rtl
+HANDOFF_REVISIONS = g$(GRADE)
+FOUR_STATE_DESIGN = designs/pec_tile_$(GRADE).json
+FLAT_RUN_pec_cluster = pec_cluster_$(GRADE)
+FLAT_RUN_pec_router = pec_router_$(GRADE)
+FLAT_RUN_pec_tile = pec_tile_$(GRADE)
+MESH_ENV = MESH_PERIOD=$(shell awk '$$1 == "set" && $$2 == "grade_core_period" {print $$3}' $(GRADE_SDC_DIR)/grade.sdc)
 endif
+# sign-off writes its runs under the project's build folder, whichever folder a grade builds in
+SIGNOFF_RUNS := build/signoff
 
 .PHONY: all test ci model signoff help
 
@@ -30,11 +38,14 @@ include flow/handoff.mk
 test ci:
 	bash scripts/ci.sh
 
-# every level of both revisions from a clean checkout through sign-off: the partitions first,
-# since the top is synthesized and laid out against their routed views, then the B1 ECOs on the
-# base revision's databases, the own checks and equivalence proofs, then the hand-off of both.
-# A release run writes its figures as the new record: make signoff SIGNOFF_ARGS=--record
+# every level of both revisions and of the speed grade from a clean checkout through sign-off: the
+# partitions first, since the top is synthesized and laid out against their routed views, then the
+# B1 ECOs on the base revision's databases and the grade's own layouts, the own checks and
+# equivalence proofs, then the hand-offs. A release run writes its figures as the new record:
+# make signoff SIGNOFF_ARGS='--release --record'
 B1_CONFIGS = pec_cluster_b1 pec_tile_b1
+GRADES = 1200
+GRADE_CONFIGS = $(foreach grade,$(GRADES),$(addsuffix _$(grade),$(LEVELS)))
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -43,19 +54,33 @@ signoff:
 	  $(MAKE) --no-print-directory layout LEVEL=$$level || exit 1; \
 	done
 	@$(MAKE) --no-print-directory b1
+	@for grade in $(GRADES); do \
+	  for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory synth LEVEL=$$level GRADE=$$grade && \
+	    $(MAKE) --no-print-directory layout LEVEL=$$level GRADE=$$grade || exit 1; \
+	  done; \
+	done
 	@status=0; \
-	for config in $(LEVELS) $(B1_CONFIGS); do \
+	for config in $(LEVELS) $(B1_CONFIGS) $(GRADE_CONFIGS); do \
 	  signoff run -j 8 $(SIGNOFF_ARGS) signoff/$$config.toml || status=1; \
 	done; \
 	for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory check-own LEVEL=$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory b1-check-own || status=1; \
+	for grade in $(GRADES); do \
+	  for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory check-own LEVEL=$$level GRADE=$$grade || status=1; \
+	  done; \
+	done; \
 	$(MAKE) --no-print-directory eq-final-all || status=1; \
 	for level in pec_cluster pec_tile; do \
 	  $(MAKE) --no-print-directory gds-compare LEVEL=$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory handoff GRADE=$$grade || status=1; \
+	done; \
 	exit $$status
 
 help:

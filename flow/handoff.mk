@@ -13,7 +13,7 @@ SDC_HELPER = /opt/signoff/sdc.tcl
 level_results = $(if $(and $(filter b1,$(1)),$(filter-out pec_router,$(2))),$(B1_DIR)/$(2),$(BUILD)/$(2))
 B1_LEVELS = $(foreach level,$(filter-out pec_router,$(HANDOFF_LEVELS)),\
   $(if $(wildcard $(B1_DIR)/$(level)/final.odb),$(level)))
-REVISION_LEVELS = $(if $(filter a0,$(REVISION)),$(HANDOFF_LEVELS),\
+REVISION_LEVELS = $(if $(filter a0 g%,$(REVISION)),$(HANDOFF_LEVELS),\
   $(if $(B1_LEVELS),$(filter $(B1_LEVELS) pec_router,$(HANDOFF_LEVELS))))
 
 # the revision's partitions under its tile
@@ -25,7 +25,7 @@ TILE_PARTITION_VARS = PARTITION_LEFS="$(call revision_parts,.lef)" PARTITION_LIB
 
 handoff:
 	@for revision in $(HANDOFF_REVISIONS); do \
-	  case $$revision in a0|b1) ;; *) echo "handoff: no revision $$revision, only a0 and b1"; exit 1;; esac; \
+	  case $$revision in a0|b1$(if $(GRADE),|g$(GRADE))) ;; *) echo "handoff: no revision $$revision, only a0 and b1$(if $(GRADE), or g$(GRADE))"; exit 1;; esac; \
 	  if [ $$revision = b1 ] && [ -z "$(strip $(B1_LEVELS))" ]; then \
 	    echo "handoff: no level has a B1 layout (LEVEL/final.odb) under $(B1_DIR), so there is no B1 hand-off"; \
 	    continue; \
@@ -66,7 +66,9 @@ tile-views: flow-pnr
 HANDOFF_LEVEL_DIR = $(HANDOFF_DIR)/$(REVISION)/$(LEVEL)
 HANDOFF_STAGE_DIR = $(HANDOFF_WORK)/$(REVISION)/$(LEVEL)
 HANDOFF_STAGE = $(PYTHON) flow/stage.py --dir $(HANDOFF_STAGE_DIR) $(STAGE_ENV) --env "CORNERS=$(HANDOFF_CORNERS)" \
+  $(if $(GRADE),--env LEVEL_SDC=$(GRADE_SDC_DIR)/$(LEVEL).sdc) \
   $(addprefix --input ,$(LEVEL_SCRIPTS) flow/handoff_sdc.tcl constraints/$(LEVEL).sdc $(SDC_HELPER) \
+  $(wildcard $(GRADE_SDC_DIR)/grade.sdc $(GRADE_SDC_DIR)/$(LEVEL).sdc) \
   $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.spef $(SRAM_LIBS) \
   $(PARTITION_LEFS) $(PARTITION_LIBS) $(PARTITION_TYPICAL_LIBS) $(PARTITION_FAST_LIBS))
 

@@ -259,7 +259,8 @@ def main():
 
     status = git("status", "--porcelain", "--untracked-files=no").strip()
     head = commits.head[:7] + (", with uncommitted changes to tracked files" if status else "")
-    lines = [f"Bridport-PEC hand-off, revision {args.revision.upper()}",
+    title = f"{args.revision[1:]} MHz grade" if args.revision.startswith("g") else f"revision {args.revision.upper()}"
+    lines = [f"Bridport-PEC hand-off, {title}",
              f"written by make handoff at commit {head}",
              ""]
     lines.append("Levels and the folders that their results were copied from:")

@@ -29,7 +29,11 @@ set clock_tree_built 1
 set mode_sdc $::env(MODE_SDC)
 set figures_file $::env(MODE_FIGURES)
 if {![info exists ::env(CHECK_SDC)]} {
-  read_sdc constraints/$level.sdc
+  set level_sdc constraints/$level.sdc
+  if {[info exists ::env(LEVEL_SDC)]} {
+    set level_sdc $::env(LEVEL_SDC)
+  }
+  read_sdc $level_sdc
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp -digits 4 $mode_sdc
 
@@ -56,7 +60,7 @@ if {![info exists ::env(CHECK_SDC)]} {
     set channel [open $::env(CHECK_REPORT).diff w]
     puts $channel "committed constraints:\n$expected\n\nwritten constraints:\n$found"
     close $channel
-    error "$mode_sdc times the layout otherwise than constraints/$level.sdc; see $::env(CHECK_REPORT).diff"
+    error "$mode_sdc times the layout otherwise than the committed constraints of $level; see $::env(CHECK_REPORT).diff"
   }
   set channel [open $::env(CHECK_REPORT) w]
   puts $channel "$mode_sdc times the layout as constraints/$level.sdc does at [join $corners {, }]"

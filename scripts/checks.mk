@@ -43,10 +43,11 @@ repeater-groups-bad:
 
 # IR drop split between the levels
 # Sign-off solves the drop at the typical corner, so the shares count from 0.7 V.
-IR_ARGS = $(addprefix --partition ,$(CHECK_PARTITIONS)) --top $(CHECK_TOP) --power VDD --ground VSS --supply 0.7
+IR_ARGS = $(foreach part,$(CHECK_PARTITIONS),--partition $(call flat_run,$(part))) --top $(call flat_run,$(CHECK_TOP)) \
+  --power VDD --ground VSS --supply 0.7
 
 ir-split:
-	$(CHECK_PYTHON) scripts/check_ir_split.py --runs $(BUILD)/signoff $(IR_ARGS)
+	$(CHECK_PYTHON) scripts/check_ir_split.py --runs $(SIGNOFF_RUNS) $(IR_ARGS)
 
 ir-split-cases:
 	$(CHECK_PYTHON) scripts/check_ir_split.py --runs tests/cases/ir_split/pass $(IR_ARGS)

@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] grade.sdc]
+source [file join [file dirname [info script]] .. pec_cluster.sdc]
