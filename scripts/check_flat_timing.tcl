@@ -126,12 +126,17 @@ if {$loaded_drivers > 0} {
   lappend unloaded "parasitics of $loaded_drivers loaded nets"
 }
 
-# constraints of the mode, as sign-off reads them
+# constraints of the mode, as sign-off reads them, file by file in the given order
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built $::env(FLAT_CLOCKS_BUILT)
-need_file $::env(FLAT_SDC) "SDC"
-if {[catch {source $::env(FLAT_SDC)} message]} {
-  give_up "SDC: $message"
+if {[llength $::env(FLAT_SDC)] == 0} {
+  give_up "no SDC"
+}
+foreach sdc $::env(FLAT_SDC) {
+  need_file $sdc "SDC"
+  if {[catch {source $sdc} message]} {
+    give_up "SDC $sdc: $message"
+  }
 }
 # a bad case's own constraints, after the mode's
 if {[info exists ::env(FLAT_EXTRA)] && $::env(FLAT_EXTRA) ne ""} {
@@ -181,6 +186,14 @@ if {$wrapper ne ""} {
     report_checks -through $links -path_delay $delay -format full_clock_expanded -digits 1 >> $report
   }
   puts "FLAT $mode $corner: over [llength $links] link nets, setup [format %.1f $link_setup] ps, hold [format %.1f $link_hold] ps"
+}
+# the caller's own reports on the timed design
+if {[info exists ::env(FLAT_AFTER)] && $::env(FLAT_AFTER) ne ""} {
+  need_file $::env(FLAT_AFTER) "report script"
+  if {[catch {source $::env(FLAT_AFTER)} message]} {
+    puts $::errorInfo
+    give_up "$::env(FLAT_AFTER): $message"
+  }
 }
 if {[llength $unloaded]} {
   puts "FLAT $mode $corner: not loaded: [join $unloaded {, }]"
