@@ -76,6 +76,8 @@ help:
 	@echo "make repeater-nets LEVEL=name  the nets that carry the level's repair buffers"
 	@echo "make hold-paths LEVEL=name    the path behind each hold buffer of the routed level"
 	@echo "make check-own-bad             each own check on its bad input"
+	@echo "make grade-timing             every level and the tile flat at a speed grade's constraints"
+	@echo "make grade-timing-bad         grade-timing on a session without parasitics and bad reports"
 	@echo "make b1-rtl                   the RTL of the B1 stepping, patched in a copy"
 	@echo "make bench-a0                 the tile testbench's runs on the base revision"
 	@echo "make bench-b1                 the same runs on the B1 stepping, with +revision=b1"

@@ -1,4 +1,5 @@
 .PHONY: check-cells check-cells-bad cell-classes cell-classes-bad repeater-groups-bad ir-split ir-split-cases check-own check-own-bad \
+  grade-timing grade-timing-bad grade-classes-bad \
   gds-compare gds-compare-bad
 
 # SLVT share of the placed level
@@ -90,6 +91,90 @@ gds-compare-bad:
 	done
 	@echo "gds-compare-bad: rejected as expected"
 
+# timing at a speed grade's periods and budgets: each level alone, the tile by its partitions' views
+# and the three levels flat, in func mode, setup at SS and hold at FF, one corner a session. The
+# layouts are sign-off runs under GRADE_RUNS, named by GRADE_RUN_level where that is set (the B1
+# stepping's: GRADE_RUN_pec_cluster=pec_cluster_b1 GRADE_RUN_pec_tile=pec_tile_b1), and the tile
+# reads the partitions' views from GRADE_VIEWS_level.
+GRADE_TIMING_SDC = $(or $(GRADE_SDC_DIR),constraints/grade_1200)/grade.sdc
+GRADE_TIMING_DIR = $(CHECKS)/grade_timing
+GRADE_RUNS = build/signoff
+GRADE_SESSIONS = $(CHECK_PARTITIONS) $(CHECK_TOP) flat
+GRADE_VIEW_slow =
+GRADE_VIEW_fast = _fast
+grade_run = $(GRADE_RUNS)/$(or $(GRADE_RUN_$(1)),$(1)$(if $(GRADE),_$(GRADE)))
+grade_level = {$(1) $(call grade_run,$(1))/layout/final.v $(call grade_run,$(1))/parasitics/$(FLAT_SPEF_$(2)).spef}
+grade_views = $(or $(GRADE_VIEWS_$(1)),$(BUILD)/$(1))
+
+# name, top, corner, levels, and the partitions whose views stand in the tile
+define grade_session
+	-@FLAT_MODE=func FLAT_CORNER=$(3) FLAT_TOP=$(2) FLAT_REPORT=$(GRADE_TIMING_DIR)/$(1)_$(3).rpt \
+	  FLAT_TRIAL=0 FLAT_CLOCKS_BUILT=1 FLAT_ESTIMATED=0 FLAT_AFTER=scripts/grade_timing.tcl \
+	  FLAT_SDC="$(GRADE_TIMING_SDC) constraints/$(2).sdc" \
+	  FLAT_LEFS="$(CHECK_KIT_LEFS) $(CHECK_SRAM_LEFS) $(foreach part,$(5),$(call grade_views,$(part))/$(part).lef)" \
+	  FLAT_LIBS="$(FLAT_LIBS_$(3)) $(FLAT_SRAM_LIBS) $(foreach part,$(5),$(call grade_views,$(part))/$(part)$(GRADE_VIEW_$(3)).lib)" \
+	  FLAT_LEVELS="$(4)" timeout 1200 $(PNR) scripts/check_flat_timing.tcl > $(GRADE_TIMING_DIR)/$(1)_$(3).log 2>&1; \
+	  echo $$? > $(GRADE_TIMING_DIR)/$(1)_$(3).status; \
+	  grep "^FLAT.*\(setup\|FAIL\|PASS\|cannot\)" $(GRADE_TIMING_DIR)/$(1)_$(3).log | sed "s/^FLAT/$(1)/" \
+	  || echo "$(1) $(3): no result, see $(GRADE_TIMING_DIR)/$(1)_$(3).log"
+
+endef
+
+define grade_sessions
+	$(foreach level,$(CHECK_PARTITIONS),$(call grade_session,$(level),$(level),$(1),$(call grade_level,$(level),$(1))))
+	$(call grade_session,$(CHECK_TOP),$(CHECK_TOP),$(1),$(call grade_level,$(CHECK_TOP),$(1)),$(CHECK_PARTITIONS))
+	$(call grade_session,flat,$(CHECK_TOP),$(1),$(foreach level,$(CHECK_TOP) $(CHECK_PARTITIONS),$(call grade_level,$(level),$(1))))
+endef
+
+grade-timing:
+	@rm -rf $(GRADE_TIMING_DIR)
+	@mkdir -p $(GRADE_TIMING_DIR)
+	@date +%s > $(GRADE_TIMING_DIR)/start
+	$(call grade_sessions,slow)
+	$(call grade_sessions,fast)
+	$(CHECK_PYTHON) scripts/grade_classes.py --dir $(GRADE_TIMING_DIR) --sessions $(GRADE_SESSIONS) \
+	  --partitions $(CHECK_PARTITIONS) --top-netlist $(call grade_run,$(CHECK_TOP))/layout/final.v \
+	  --out $(GRADE_TIMING_DIR)/grade.rpt
+	@echo "grade-timing: $$(( $$(date +%s) - $$(cat $(GRADE_TIMING_DIR)/start) )) s, report in $(GRADE_TIMING_DIR)/grade.rpt"
+	@test "$$(cat $(GRADE_TIMING_DIR)/*.status | grep -c '^0$$')" -eq $(words $(GRADE_SESSIONS) $(GRADE_SESSIONS)) || \
+	  { echo "grade-timing: $$(cat $(GRADE_TIMING_DIR)/*.status | grep -vc '^0$$') sessions failed"; exit 1; }
+
+# the router alone with its slow parasitics missing, which must end the session unrun
+GRADE_BAD_DIR = $(CHECKS)/grade_timing_bad
+
+grade-timing-bad: GRADE_TIMING_DIR = $(GRADE_BAD_DIR)
+grade-timing-bad: grade-classes-bad
+	@rm -rf $(GRADE_BAD_DIR)
+	@mkdir -p $(GRADE_BAD_DIR)
+	$(call grade_session,missing_spef,pec_router,slow,{pec_router $(call grade_run,pec_router)/layout/final.v $(GRADE_BAD_DIR)/SS.spef})
+	@test "$$(cat $(GRADE_BAD_DIR)/missing_spef_slow.status)" = 2 || \
+	  { echo "grade-timing-bad: the session without parasitics ended with $$(cat $(GRADE_BAD_DIR)/missing_spef_slow.status)"; exit 1; }
+	@grep -q "cannot run: no parasitics of pec_router" $(GRADE_BAD_DIR)/missing_spef_slow.log
+	@echo "grade-timing-bad: rejected as expected"
+
+# the class script on a small set of reports, as written and with a line cut short or dropped
+GRADE_CASES = tests/cases/grade_timing
+GRADE_CLASSES_BAD = $(CHECKS)/grade_classes_bad
+grade_classes = $(CHECK_PYTHON) scripts/grade_classes.py --dir $(1) --sessions pec_router flat \
+  --top-netlist $(GRADE_CASES)/pec_tile.v --out $(GRADE_CLASSES_BAD)/$(2).rpt
+
+grade-classes-bad:
+	@rm -rf $(GRADE_CLASSES_BAD)
+	@mkdir -p $(GRADE_CLASSES_BAD)
+	@$(call grade_classes,$(GRADE_CASES)/reports,good) > /dev/null
+	@cp -r $(GRADE_CASES)/reports $(GRADE_CLASSES_BAD)/cut
+	@sed -i '5s/ *-[0-9.]*$$//' $(GRADE_CLASSES_BAD)/cut/flat_slow.setup_ends
+	@cp -r $(GRADE_CASES)/reports $(GRADE_CLASSES_BAD)/dropped
+	@sed -i '6d' $(GRADE_CLASSES_BAD)/dropped/pec_router_slow.setup_ends
+	@if $(call grade_classes,$(GRADE_CLASSES_BAD)/cut,cut) 2> $(GRADE_CLASSES_BAD)/cut.txt; then \
+	  echo "grade-classes-bad: the line without its slack passed"; exit 1; fi
+	@grep -q "flat_slow.setup_ends:5: cannot parse" $(GRADE_CLASSES_BAD)/cut.txt
+	@if $(call grade_classes,$(GRADE_CLASSES_BAD)/dropped,dropped) 2> $(GRADE_CLASSES_BAD)/dropped.txt; then \
+	  echo "grade-classes-bad: the report without a row passed"; exit 1; fi
+	@grep -q "rows against the" $(GRADE_CLASSES_BAD)/dropped.txt
+	@cat $(GRADE_CLASSES_BAD)/cut.txt $(GRADE_CLASSES_BAD)/dropped.txt
+	@echo "grade-classes-bad: rejected as expected"
+
 # every own check of a level, run to the end
 OWN_CHECKS = $(if $(filter $(CHECK_TOP),$(LEVEL)),four-state) scan-shift check-cells cell-classes check-floorplan \
   $(if $(filter $(CHECK_TOP),$(LEVEL)),ir-split flat-timing mesh-timing)
@@ -106,7 +191,7 @@ check-own:
 check-own-bad:
 	@passed=0; failed=0; \
 	for check in four-state-bad scan-shift-bad check-cells-bad cell-classes-bad repeater-groups-bad ir-split-cases \
-	  gds-compare-bad hold-paths-bad; do \
+	  gds-compare-bad hold-paths-bad grade-classes-bad; do \
 	  echo "== $$check"; \
 	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
