@@ -177,9 +177,9 @@ def pattern(name):
     return re.sub(r"\$_\w+", "", name)
 
 
-DECOMPOSITION_FIELDS = ["partition", "group", "direction", "slack", "launch_offset", "outside", "inside",
-                        "capture_offset", "rest", "uncertainty", "outside_share", "outside_limit", "partition_share",
-                        "partition_limit", "startpoint", "endpoint"]
+DECOMPOSITION_FIELDS = ["partition", "group", "direction", "slack", "launch_offset", "launch_spread", "outside",
+                        "inside", "capture_offset", "rest", "uncertainty", "outside_share", "outside_limit",
+                        "partition_share", "partition_limit", "startpoint", "endpoint"]
 
 
 def decomposition(path, partitions):
@@ -196,7 +196,7 @@ def decomposition(path, partitions):
             raise ReportError(f"{path}:{number}: cannot parse: {line}")
         row = dict(zip(DECOMPOSITION_FIELDS, fields))
         try:
-            for key in DECOMPOSITION_FIELDS[3:14]:
+            for key in DECOMPOSITION_FIELDS[3:15]:
                 row[key] = float(row[key])
         except ValueError:
             raise ReportError(f"{path}:{number}: cannot parse: {line}") from None
@@ -209,15 +209,16 @@ def decomposition(path, partitions):
         key = (row["module"], row["group"], row["direction"])
         if key not in worst or row["slack"] < worst[key]["slack"]:
             worst[key] = row
-    header = ["partition", "group", "dir", "instance", "slack", "launch-mean", "outside", "inside", "capture-mean",
-              "rest", "outside share", "partition share"]
+    header = ["partition", "group", "dir", "instance", "slack", "launch-mean", "late-mid", "outside", "inside",
+              "capture-mean", "rest", "outside share", "partition share"]
     out = ["", "flat at SS, the worst path through each pin group, in ps; the outside share is held to the input or",
            "output budget, the partition's share to the period less the uncertainty and the budget:"]
     body = []
     for key in sorted(worst):
         row = worst[key]
         body.append([row["module"], row["group"], row["direction"][:2] if row["direction"] == "input" else "out",
-                     row["partition"], fmt(row["slack"]), fmt(row["launch_offset"]), f"{row['outside']:.1f}",
+                     row["partition"], fmt(row["slack"]), fmt(row["launch_offset"]), f"{row['launch_spread']:.1f}",
+                     f"{row['outside']:.1f}",
                      f"{row['inside']:.1f}", fmt(row["capture_offset"]), f"{row['rest']:.1f}",
                      f"{row['outside_share']:.1f} / {row['outside_limit']:.0f}",
                      f"{row['partition_share']:.1f} / {row['partition_limit']:.0f}"])

@@ -256,8 +256,8 @@ if {[llength $levels] > 1 && $corner eq "slow"} {
   }
   set period [get_property [get_clocks core_clk] period]
   set table [open $root.decomposition w]
-  puts $table [join {partition group direction slack launch_offset outside inside capture_offset rest uncertainty
-    outside_share outside_limit partition_share partition_limit startpoint endpoint} \t]
+  puts $table [join {partition group direction slack launch_offset launch_spread outside inside capture_offset rest
+    uncertainty outside_share outside_limit partition_share partition_limit startpoint endpoint} \t]
   set details [open $root.decomposition.rpt w]
   puts "FLAT $mode $corner: tile mean core_clk arrival [ps $level_mean] ps over [dict size $sinks] registers"
   dict for {instance module} $partitions {
@@ -311,21 +311,26 @@ if {[llength $levels] > 1 && $corner eq "slow"} {
           set inside_delay [expr {$at_edge - $origin}]
           set outside [expr {$at_end - $at_edge}]
         }
+        # the launch clock's late arrival beyond its midpoint goes to the launching side, the rest
+        # (setup, uncertainty, the capture clock's early arrival and the pessimism removed) to the
+        # capturing side
         set launch_offset [expr {$launch - $mean}]
+        set launch_spread [expr {$origin - $launch}]
         set capture_offset [expr {$capture - $mean}]
-        set rest [expr {$period - $outside - $inside_delay - $launch_offset + $capture_offset - $slack}]
+        set rest [expr {$period - $outside - $inside_delay - $launch_offset - $launch_spread + $capture_offset - $slack}]
         if {$direction eq "input"} {
-          set outside_share [expr {$launch_offset + $outside}]
+          set outside_share [expr {$launch_offset + $launch_spread + $outside}]
           set outside_limit $input_budget
           set partition_share [expr {$inside_delay + $rest - $uncertainty - $capture_offset}]
           set partition_limit [expr {$period - $uncertainty - $input_budget}]
         } else {
-          set partition_share [expr {$launch_offset + $inside_delay}]
+          set partition_share [expr {$launch_offset + $launch_spread + $inside_delay}]
           set partition_limit [expr {$period - $uncertainty - $output_budget}]
           set outside_share [expr {$outside + $rest - $uncertainty - $capture_offset}]
           set outside_limit $output_budget
         }
-        puts $table [join [list $instance $group $direction [ps $slack] [ps $launch_offset] [ps $outside] [ps $inside_delay] \
+        puts $table [join [list $instance $group $direction [ps $slack] [ps $launch_offset] [ps $launch_spread] \
+          [ps $outside] [ps $inside_delay] \
           [ps $capture_offset] [ps $rest] [ps $uncertainty] [ps $outside_share] [ps $outside_limit] [ps $partition_share] \
           [ps $partition_limit] $start $end] \t]
       }
