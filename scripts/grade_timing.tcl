@@ -93,9 +93,9 @@ proc midpoint {pin} {
   expr {($early + $late) / 2.0}
 }
 
-# Sinks of the tree as sign-off's helper counts them: the rising-edge registers of core_clk, without
+# Sinks of the tree as sign-off's sdc.tcl counts them: the rising-edge registers of core_clk, without
 # macros, clock gates and partition views. Read from netlists, the SRAMs do not show as macros to
-# the helper, so the block masters of the LEFs are left out here by name.
+# sdc.tcl, so the block masters of the LEFs are left out here by name.
 set blocks [dict keys $pin_groups]
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -144,7 +144,7 @@ proc owner_arrival {pin} {
 set level_mean [mean_of [dict keys $sinks]]
 set summary [open $root.arrivals w]
 puts $summary "level $top: mean core_clk arrival [ps $level_mean] ps over [dict size $sinks] registers,\
-  helper's mean_clock_arrival [ps [mean_clock_arrival core_clk]] ps"
+  mean_clock_arrival [ps [mean_clock_arrival core_clk]] ps"
 foreach variable {outside core_outside} {
   if {[info exists ::$variable] && [set at [lsearch [set ::$variable] -reference_pin]] >= 0} {
     set pin [lindex [set ::$variable] $at+1]
