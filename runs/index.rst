@@ -213,3 +213,12 @@ One row for each run that decided something. Slack is the worst setup slack at t
      - 0, 0, 0
      - 0
      - 4,723, 3,513, 1,874
+   * - 17 (r17)
+     - every level of release 1.1's B1 layouts (and of A0) at the 1,200 MHz grade's constraints, each alone and flat
+     - timing only, at 0.833 ns
+     - -65.9, -44.6, -69.4; flat -69.4 (A0 -65.8, -44.6, -69.4)
+     - -85,131.1, -648.7, -3,596.7; flat -344,763.7
+     - +9.4, +9.1, +5.4; flat +9.0 (A0 +8.0, +9.1, +4.4)
+     - as run 16
+     - as run 16
+     - as run 16
