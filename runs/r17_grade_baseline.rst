@@ -6,7 +6,7 @@ The 1,200 MHz grade is laid out from the B1 RTL, so its starting point is the B1
    make grade-timing GRADE_RUN_pec_cluster=pec_cluster_b1 GRADE_RUN_pec_tile=pec_tile_b1 \
      GRADE_VIEWS_pec_cluster=build/b1/pec_cluster
 
-It runs eight sessions, one corner each: the cluster and the router alone, the tile by its partitions' views, and the three levels flat as ``make flat-timing`` does, setup at SS and hold at FF. It took 23 to 26 s on 4 threads in four runs and ended with status 2, since the four SS sessions fail, as layouts made for 943 ps must. Two runs gave the same report byte for byte. The figures below come from its report, ``build/checks/grade_timing/grade.rpt``. The base revision's layouts were timed the same way (``make grade-timing GRADE_TIMING_DIR=build/checks/grade_timing_a0``, 24 s).
+It runs eight sessions, one corner each: the cluster and the router alone, the tile by its partitions' views, and the three levels flat as ``make flat-timing`` does, setup at SS and hold at FF. It took 23 to 26 s on 4 threads in four runs and ended with status 2, since the four SS sessions fail, as layouts made for 943 ps must. Two runs gave the same report byte for byte. The figures below come from its report, ``build/checks/grade_timing/grade.rpt``. The base revision's layouts were timed the same way (``make grade-timing GRADE_TIMING_DIR=build/checks/grade_timing_a0``, 21 to 30 s).
 
 Slack at 0.833 ns
 -----------------
