@@ -86,6 +86,7 @@ scan-shift-bad: $(SCAN_CELLS)
 # flat timing of the tile
 FLAT_DIR = $(CHECKS)/$(CHECK_TOP)/flat
 FLAT_RUNS = $(SIGNOFF_RUNS)
+FLAT_TOP_SDC ?= constraints/$(CHECK_TOP).sdc
 FLAT_SPEF_slow = SS
 FLAT_SPEF_fast = FF
 FLAT_LIBS_slow = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
@@ -112,7 +113,7 @@ define flat_session
 	-@FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_TOP=$(CHECK_TOP) FLAT_REPORT=$(FLAT_DIR)/$(1)_$(2)_$(3).rpt $(4) \
 	  FLAT_TRIAL=$(if $(filter placed,$(1)),1,0) FLAT_CLOCKS_BUILT=$(if $(filter placed,$(1)),0,1) \
 	  FLAT_ESTIMATED=$(if $(filter placed,$(1)),1,0) \
-	  FLAT_SDC=constraints/$(CHECK_TOP).sdc FLAT_LEFS="$(CHECK_KIT_LEFS) $(CHECK_SRAM_LEFS)" \
+	  FLAT_SDC="$(FLAT_TOP_SDC)" FLAT_LEFS="$(CHECK_KIT_LEFS) $(CHECK_SRAM_LEFS)" \
 	  FLAT_LIBS="$(FLAT_LIBS_$(3)) $(FLAT_SRAM_LIBS)" \
 	  FLAT_LEVELS="$(foreach level,$(CHECK_TOP) $(CHECK_PARTITIONS),$(call $(if $(filter placed,$(1)),placed,flat)_level,$(level),$(3)))" \
 	  timeout 1200 $(PNR) scripts/check_flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2)_$(3).log 2>&1; \
