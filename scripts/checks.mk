@@ -1,5 +1,5 @@
 .PHONY: check-cells check-cells-bad cell-classes cell-classes-bad repeater-groups-bad ir-split ir-split-cases check-own check-own-bad \
-  gds-compare gds-compare-bad
+  gds-compare gds-compare-bad crosstalk
 
 # SLVT share of the placed level
 # Spare area and reach are held by check-floorplan, so they are not repeated here.
@@ -89,6 +89,50 @@ gds-compare-bad:
 	  fi; \
 	done
 	@echo "gds-compare-bad: rejected as expected"
+
+# Delay that coupling can add on the level's routed nets, from the extracted coupling capacitance:
+# doubled for setup at SS and removed for hold at FF, against the nominal extraction. The partitions
+# are timed by their views, and a later grade can name its own folders and constraints here.
+XTALK_DIR ?= $(BUILD)/$(LEVEL)
+XTALK_SDC ?= constraints/$(LEVEL).sdc
+XTALK_MODE ?= func
+XTALK_SPEF ?= $(XTALK_DIR)/final.spef
+XTALK_DEF ?= $(XTALK_DIR)/final.def
+XTALK_VIEWS_pec_cluster ?= $(BUILD)/pec_cluster
+XTALK_VIEWS_pec_router ?= $(BUILD)/pec_router
+XTALK_SRAM_LIBS ?= $(VIEW_LIBS)
+XTALK_OUT ?= $(BUILD)/checks/crosstalk
+XTALK_TIMEOUT_S ?= 1200
+
+xtalk_parts = $(if $(filter $(CHECK_TOP),$(LEVEL)),$(foreach part,$(CHECK_PARTITIONS),$(XTALK_VIEWS_$(part))/$(part)))
+XTALK_BLOCK_LEFS = $(addsuffix .lef,$(xtalk_parts))
+XTALK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS) $(XTALK_BLOCK_LEFS)
+XTALK_LIBS_slow = $(SLOW_LIBS) $(XTALK_SRAM_LIBS) $(addsuffix .lib,$(xtalk_parts))
+XTALK_LIBS_fast = $(FAST_LIBS) $(XTALK_SRAM_LIBS) $(addsuffix _fast.lib,$(xtalk_parts))
+XTALK_FILES = $(XTALK_OUT)/$(LEVEL)
+
+# one session for each side: setup at the slow corner, hold at the fast one
+define xtalk_session
+	@XTALK_LEVEL=$(LEVEL) XTALK_SIDE=$(1) XTALK_FACTOR=$(3) XTALK_MODE=$(XTALK_MODE) XTALK_SPEF=$(XTALK_SPEF) \
+	  XTALK_NETLIST=$(XTALK_DIR)/final.v XTALK_SDC="$(XTALK_SDC)" XTALK_LEFS="$(strip $(XTALK_LEFS))" \
+	  XTALK_LIBS="$(strip $(XTALK_LIBS_$(2)))" XTALK_TABLE=$(XTALK_FILES).$(1).tsv XTALK_PATHS=$(XTALK_FILES).$(1).paths \
+	  timeout $(XTALK_TIMEOUT_S) $(PNR) scripts/crosstalk.tcl > $(XTALK_FILES).$(1).log 2>&1; status=$$?; \
+	  grep "^XTALK" $(XTALK_FILES).$(1).log || tail -5 $(XTALK_FILES).$(1).log; \
+	  test $$status -eq 0 || { echo "crosstalk: the $(1) session ended with status $$status, see $(XTALK_FILES).$(1).log"; exit 1; }
+
+endef
+
+crosstalk: flow-pnr
+	@mkdir -p $(XTALK_OUT)
+	@rm -f $(XTALK_FILES).*
+	$(call xtalk_session,setup,slow,2)
+	$(call xtalk_session,hold,fast,0)
+	@$(CHECK_PYTHON) scripts/crosstalk.py --level $(LEVEL) --mode $(XTALK_MODE) --spef $(XTALK_SPEF) --sdc $(XTALK_SDC) \
+	  --setup $(XTALK_FILES).setup.tsv --hold $(XTALK_FILES).hold.tsv \
+	  --setup-paths $(XTALK_FILES).setup.paths --hold-paths $(XTALK_FILES).hold.paths \
+	  $(if $(XTALK_BLOCK_LEFS),--def $(XTALK_DEF) $(addprefix --block-lef ,$(XTALK_BLOCK_LEFS)) \
+	    --rules $(PLATFORM_DIR)/rcx_patterns.rules) \
+	  --report $(XTALK_FILES).rpt --nets $(XTALK_FILES).nets.tsv
 
 # every own check of a level, run to the end
 OWN_CHECKS = $(if $(filter $(CHECK_TOP),$(LEVEL)),four-state) scan-shift check-cells cell-classes check-floorplan \
