@@ -1,5 +1,5 @@
 .PHONY: check-cells check-cells-bad cell-classes cell-classes-bad repeater-groups-bad ir-split ir-split-cases check-own check-own-bad \
-  gds-compare gds-compare-bad crosstalk
+  gds-compare gds-compare-bad crosstalk crosstalk-bad
 
 # SLVT share of the placed level
 # Spare area and reach are held by check-floorplan, so they are not repeated here.
@@ -133,6 +133,44 @@ crosstalk: flow-pnr
 	  $(if $(XTALK_BLOCK_LEFS),--def $(XTALK_DEF) $(addprefix --block-lef ,$(XTALK_BLOCK_LEFS)) \
 	    --rules $(PLATFORM_DIR)/rcx_patterns.rules) \
 	  --report $(XTALK_FILES).rpt --nets $(XTALK_FILES).nets.tsv
+
+# Broken copies of the routed tile's parasitics, each of which the check must refuse: one without
+# its coupling, one with a section that the check does not read, one without the first net, and
+# none at all; and a constraint that matches nothing. A copy of the DEF whose first net on M7 also runs 1 mm over u_cluster0 must be
+# charged for it and break timing there. The cases need the base layout, so CI, which lays out no
+# tile, does not run them.
+XTALK_BAD_DIR = $(BUILD)/checks/crosstalk_bad
+XTALK_BAD_BASE = $(BUILD)/$(CHECK_TOP)
+
+define xtalk_bad_case
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory crosstalk LEVEL=$(CHECK_TOP) \
+	    XTALK_DIR=$(XTALK_BAD_BASE) XTALK_OUT=$(XTALK_BAD_DIR)/$(1) $(3) > $(XTALK_BAD_DIR)/$(1).txt 2>&1; then \
+	  cat $(XTALK_BAD_DIR)/$(1).txt; echo "crosstalk-bad: $(1) passed"; exit 1; fi
+	@grep -h "cannot judge\|^crosstalk $(CHECK_TOP):" $(XTALK_BAD_DIR)/$(1).txt | head -1
+	@cat $(XTALK_BAD_DIR)/$(1).txt $(XTALK_BAD_DIR)/$(1)/$(CHECK_TOP).rpt 2>/dev/null | grep -q -F "$(2)" || \
+	  { echo "crosstalk-bad: $(1) failed without '$(2)'"; exit 1; }
+
+endef
+
+crosstalk-bad:
+	@test -f $(XTALK_BAD_BASE)/final.spef -a -f $(XTALK_BAD_BASE)/final.def || \
+	  { echo "crosstalk-bad: no routed $(CHECK_TOP) in $(XTALK_BAD_BASE), which make layout LEVEL=$(CHECK_TOP) writes"; exit 1; }
+	rm -rf $(XTALK_BAD_DIR)
+	mkdir -p $(XTALK_BAD_DIR)
+	$(foreach case,no_coupling added_section dropped_net,$(CHECK_PYTHON) tests/cases/crosstalk/break_spef.py --case $(case) \
+	  $(XTALK_BAD_BASE)/final.spef $(XTALK_BAD_DIR)/$(case).spef &&) true
+	$(CHECK_PYTHON) tests/cases/crosstalk/add_wire.py --block u_cluster0 --length 1000 $(XTALK_BAD_BASE)/final.def \
+	  $(XTALK_BAD_DIR)/wire_over.def > $(XTALK_BAD_DIR)/wire_over.net
+	$(call xtalk_bad_case,no_coupling,finds no coupling capacitance,XTALK_SPEF=$(XTALK_BAD_DIR)/no_coupling.spef)
+	$(call xtalk_bad_case,added_section,section *INDUC is not read by this check,XTALK_SPEF=$(XTALK_BAD_DIR)/added_section.spef)
+	$(call xtalk_bad_case,dropped_net,loaded nets without parasitics,XTALK_SPEF=$(XTALK_BAD_DIR)/dropped_net.spef)
+	$(call xtalk_bad_case,missing,no extracted parasitics,XTALK_SPEF=$(XTALK_BAD_DIR)/missing.spef)
+	$(call xtalk_bad_case,unmatched_sdc,constraints match nothing,\
+	  XTALK_SDC="constraints/$(CHECK_TOP).sdc tests/cases/crosstalk/unmatched.sdc")
+	$(call xtalk_bad_case,wire_over,$$(cat $(XTALK_BAD_DIR)/wire_over.net): 1000.0 um,XTALK_DEF=$(XTALK_BAD_DIR)/wire_over.def)
+	@grep -F "$$(cat $(XTALK_BAD_DIR)/wire_over.net): 1000.0 um" $(XTALK_BAD_DIR)/wire_over/$(CHECK_TOP).rpt | grep -q "breaks timing" || \
+	  { echo "crosstalk-bad: the wire over u_cluster0 did not break timing"; exit 1; }
+	@echo "crosstalk-bad: rejected as expected"
 
 # every own check of a level, run to the end
 OWN_CHECKS = $(if $(filter $(CHECK_TOP),$(LEVEL)),four-state) scan-shift check-cells cell-classes check-floorplan \
