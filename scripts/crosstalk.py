@@ -115,7 +115,10 @@ def read_side(side, path):
             key, _, value = line[2:].partition(" ")
             if key not in SUMMARY:
                 fail(f"{where}: unknown summary '{key}'")
-            summary[key] = value
+            if key == "worst_path":
+                summary.setdefault(key, []).append(value)
+            else:
+                summary[key] = value
             continue
         fields = line.split("\t")
         if len(fields) != FIELDS:
@@ -138,11 +141,14 @@ def read_side(side, path):
         if len(values) != 3:
             fail(f"{path}: '{key}' wants worst slack, total and failing ends")
         summary[key] = (number(values[0], path), number(values[1], path), int(values[2]))
-    values = summary["worst_path"].split()
-    if len(values) != 10:
-        fail(f"{path}: the worst path wants its ends and four figures at nominal and at the bound")
-    summary["worst_path"] = (values[0], values[1], [number(value, path) for value in values[2:6]],
-                             [number(value, path) for value in values[6:]])
+    paths = []
+    for value in summary["worst_path"]:
+        values = value.split()
+        if len(values) != 10:
+            fail(f"{path}: a worst path wants its ends and four figures at nominal and at the bound")
+        paths.append((values[0], values[1], [number(field, path) for field in values[2:6]],
+                      [number(field, path) for field in values[6:]]))
+    summary["worst_path"] = paths
     summary["coupling_fF"] = number(summary["coupling_fF"], path)
     summary["factor"] = number(summary["factor"], path)
     return summary, rows
@@ -427,13 +433,14 @@ def main():
         lines.append("")
 
     for side, corner in (("setup", "SS"), ("hold", "FF")):
-        start, end, nominal, bound = sides[side][0]["worst_path"]
-        lines.append(f"worst {side} path at the bound, {start} to {end}, in ps at {corner}")
-        rows = []
-        for label, column in (("start point arrival", 0), ("data path", 1), ("required", 2), ("slack", 3)):
-            rows.append([label, f"{nominal[column]:.2f}", f"{bound[column]:.2f}", f"{bound[column] - nominal[column]:+.2f}"])
-        lines += table(["", "nominal", "bound", "change"], rows)
-        lines.append("")
+        for start, end, nominal, bound in sides[side][0]["worst_path"]:
+            lines.append(f"worst {side} path of its group at the bound, {start} to {end}, in ps at {corner}")
+            rows = []
+            for label, column in (("start point arrival", 0), ("data path", 1), ("required", 2), ("slack", 3)):
+                rows.append([label, f"{nominal[column]:.2f}", f"{bound[column]:.2f}",
+                             f"{bound[column] - nominal[column]:+.2f}"])
+            lines += table(["", "nominal", "bound", "change"], rows)
+            lines.append("")
 
     coupled = [net for net in setup_rows if setup_rows[net]["coupling"] > 0]
     worst_added = max(coupled, key=lambda net: setup_rows[net]["change"])

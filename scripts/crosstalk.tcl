@@ -276,7 +276,7 @@ foreach endpoint [dict keys $endpoints] {
   report_checks -to $endpoint -path_delay $delay -format full_clock_expanded -fields {cap slew} -digits 1 >> $paths_report
 }
 
-# the worst path at the bound and at nominal, cut at its start point
+# the worst path of each clock at the bound and at nominal, cut at its start point
 proc path_parts {endpoint} {
   global delay
   set path [lindex [find_timing_paths -to $endpoint -path_delay $delay] 0]
@@ -285,12 +285,12 @@ proc path_parts {endpoint} {
     [ps [get_property $path required]] [ps [get_property $path slack]]]
 }
 
-set worst_path [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0]
-set worst_end [get_full_name [get_property $worst_path endpoint]]
-set worst_start [get_full_name [get_property $worst_path startpoint]]
-set bound_parts [path_parts $worst_end]
+set worst_paths {}
+foreach path [find_timing_paths -path_delay $delay -sort_by_slack] {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  lappend worst_paths [list [get_full_name [get_property $path startpoint]] $endpoint [path_parts $endpoint]]
+}
 read_spef $spef
-set nominal_parts [path_parts $worst_end]
 
 set channel [open $table w]
 puts $channel "# level $level"
@@ -300,7 +300,10 @@ puts $channel "# nominal [join $nominal_figures { }]"
 puts $channel "# bound [join $bound_figures { }]"
 puts $channel "# split [join $split_figures { }]"
 puts $channel "# unannotated $unannotated"
-puts $channel "# worst_path $worst_start $worst_end [join $nominal_parts { }] [join $bound_parts { }]"
+foreach worst $worst_paths {
+  lassign $worst start endpoint bound_parts
+  puts $channel "# worst_path $start $endpoint [join [path_parts $endpoint] { }] [join $bound_parts { }]"
+}
 foreach row $rows {
   puts $channel $row
 }
