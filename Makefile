@@ -63,6 +63,7 @@ help:
 	@echo "make cell-classes LEVEL=name   placed cells of the routed level by class"
 	@echo "make repeater-nets LEVEL=name  the nets that carry the level's repair buffers"
 	@echo "make hold-paths LEVEL=name    the path behind each hold buffer of the routed level"
+	@echo "make crosstalk LEVEL=name     delay bound of the routed level's extracted coupling, doubled and removed"
 	@echo "make check-own-bad             each own check on its bad input"
 	@echo "make b1-rtl                   the RTL of the B1 stepping, patched in a copy"
 	@echo "make bench-a0                 the tile testbench's runs on the base revision"

@@ -439,7 +439,7 @@ The east and west mesh buses cannot cross a partition, which takes M1 to M6, and
 
 M7 has 4,178 tracks across the tile (64 nm pitch). A third of them is reserved for the chip's broadcast buses, in nine north-south bands 10 um wide, one every 30 um from the tile's west edge (0 to 10, 30 to 40, and so on to 240 to 250 um). Together they take 90 um of the 267.4 um width, 33.7%, about 1,400 tracks. Every tile has the same outline and its bands start at its west edge, so a bus lies at the same position in every tile of a column of the array. Spread evenly, the bands leave two thirds of the M7 tracks over every region, so the top's north-south wires over the router and in the channels always find tracks. The top's M7 power straps stand in the gaps between bands. The bands are fixed with the outline at RTL freeze.
 
-Because the partitions take M1 to M6 over their whole area and M7 runs north and south, a top wire between the channels on either side of a partition goes round it. The clock tree gives a clock gate a copy for each region round the router in which it has registers (Clocking). The place-and-route tool's blanket noise cures, which sharpen every net into, over or along a hardened block because the block's own wires are hidden from it, are off at the top: each partition buffers its ports at the pins, the top crosses the partitions on M7 alone, and the cures had put 4,213 repeaters on nets that met every limit (run 15). No crosstalk analysis covers the top's wires along the partitions.
+Because the partitions take M1 to M6 over their whole area and M7 runs north and south, a top wire between the channels on either side of a partition goes round it. The clock tree gives a clock gate a copy for each region round the router in which it has registers (Clocking). The place-and-route tool's blanket noise cures, which sharpen every net into, over or along a hardened block because the block's own wires are hidden from it, are off at the top: each partition buffers its ports at the pins, the top crosses the partitions on M7 alone, and the cures had put 4,213 repeaters on nets that met every limit (run 15). The crosstalk bound (Verification) covers the top's own wires and finds none of its signal wires over a partition, but not the partitions' wires beside the top's in the channels (run 18).
 
 Port budgets
 ------------
@@ -771,3 +771,8 @@ A reference model and the specification come before the RTL. A self-checking top
    * - sign-off
      - every level in both revisions
      - ``make signoff``
+   * - crosstalk bound
+     - the delay that coupling can add or take on each level's routed nets
+     - ``make crosstalk``, outside sign-off
+
+Sign-off times no crosstalk. ``make crosstalk LEVEL=...`` bounds its effect on delay from the coupling capacitance of the flow's extraction. Func mode, with the sign-off constraints and the partitions by their views, is timed with every coupling capacitance counted once to ground, then with it doubled for setup at SS and removed for hold at FF. The check lists each coupled net with its capacitance, its share of the net's load and the delay added or lost at its worst sink. It fails on any net whose slack falls below zero at the bound, and wherever it cannot judge (no SPEF, no coupling in it, a section that it does not read, a loaded net without parasitics, a constraint that matches nothing). At the top it charges each signal wire over a partition with the plate capacitance to the partition's top layer from the kit's extraction rules, because the top's extraction does not see the partitions' wires. The level's folder, its constraint files and the partitions' view folders are make variables, so that a speed grade can run the check on its own layouts. On the base revision the bound breaks timing at every level (run 18).

@@ -90,7 +90,7 @@ Open:
 
 * The tile places 133,997 cells against the requirements' figure of about 112,000, at the smallest size the architecture allows (three PEs a cluster). Synthesized logic alone is 114,782 placed cells.
 * Power did not fall with the cells (table above); the partitions' clock power rose by 0.09 and 0.13 mW.
-* No crosstalk analysis covers the top's wires along and over the partitions, since the tool's blanket noise cures are off there and sign-off times no crosstalk.
+* Sign-off times no crosstalk, and the tool's blanket noise cures are off at the top. The crosstalk bound (`make crosstalk`, run 18), with the extracted coupling doubled for setup at SS and removed for hold at FF, breaks timing at every level: at the top setup -11.12 ps and hold -13.29 ps, mostly through the coupling of `core_clk`'s tree against the port budgets, and in the cluster and the router by -14.49 and -151.32 ps of setup. It leaves out glitch noise, timing windows and the partitions' wires beside the top's.
 * The top's chains keep the location order (19 hold buffers on scan hops), and 618 of the top's 640 hold buffers pad paths into registers clocked 30 ps (median) after their launch register.
 * The global routes put the partitions within 5 ps of the top's registers, but the extracted layout puts them 7.6 to 12.8 ps later at FF and up to 24.7 ps later at SS; `cfg_clk` arrives 28.5 ps after `core_clk` at SS. Sign-off's clock checks pass.
 * The router's setup slack fell to +16.8 ps (+48.0 in run 12), on the input path from `gbf_valid` into `u_gb_inject`'s registers, since its tree is deeper with the SRAMs as sinks and input budgets count from the mean arrival. One clock gate's enable from `fab_out_ready` missed by 0.1 ps until the route_eco stage moved the gate to LVT.
@@ -102,7 +102,7 @@ Open:
 
 ## Building and testing
 
-`make test` runs the landing checks (the README's test command; `.ci/run` installs what they use and calls it). It runs the testbench with coverage and mutants at every level, the model tests, the cluster's flow through global and detailed placement with its equivalence, early sign-off at every level, the floorplan check and every own check on its bad input. `make signoff` rebuilds every level of both revisions from a clean checkout to GDS, the B1 ECOs included, and runs the whole sign-off, the own checks of both revisions, the equivalence proofs of every final netlist, the GDS comparison of each changed level and the hand-off (`make check-own LEVEL=...`: scan shift, four-state reset, cell mix, placed cells by class, floorplan, IR split, flat timing and mesh timing); `make signoff SIGNOFF_ARGS=--record` also writes the figures as the new record. `make repeater-nets LEVEL=...` names the nets that carry a level's repair buffers, `make hold-paths LEVEL=...` the path behind each hold buffer, `make b1-frozen-nets` the B1 configurations' frozen exceptions, and `scripts/clock_summary.py` gives a level's clock figures. Other targets: `make help`.
+`make test` runs the landing checks (the README's test command; `.ci/run` installs what they use and calls it). It runs the testbench with coverage and mutants at every level, the model tests, the cluster's flow through global and detailed placement with its equivalence, early sign-off at every level, the floorplan check and every own check on its bad input. `make signoff` rebuilds every level of both revisions from a clean checkout to GDS, the B1 ECOs included, and runs the whole sign-off, the own checks of both revisions, the equivalence proofs of every final netlist, the GDS comparison of each changed level and the hand-off (`make check-own LEVEL=...`: scan shift, four-state reset, cell mix, placed cells by class, floorplan, IR split, flat timing and mesh timing); `make signoff SIGNOFF_ARGS=--record` also writes the figures as the new record. `make repeater-nets LEVEL=...` names the nets that carry a level's repair buffers, `make hold-paths LEVEL=...` the path behind each hold buffer, `make crosstalk LEVEL=...` the delay bound of a level's extracted coupling (outside sign-off), `make b1-frozen-nets` the B1 configurations' frozen exceptions, and `scripts/clock_summary.py` gives a level's clock figures. Other targets: `make help`.
 
 The project needs these installed tools: the sign-off command `signoff`, which is the project's sign-off (only SIGNOFF PASS is signed off), the synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, Yosys, Verilator, KLayout and, for `make model` only, rumur. The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`. Build results go to `build/`, which may be a link to a cache folder. Every result rebuilds from the committed files.
 
