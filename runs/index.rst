@@ -213,3 +213,12 @@ One row for each run that decided something. Slack is the worst setup slack at t
      - 0, 0, 0
      - 0
      - 4,723, 3,513, 1,874
+   * - 18 (r18)
+     - pec_tile, pec_cluster, pec_router, crosstalk bound on the routed base revision
+     - ``make crosstalk``: FAIL at every level, the bound breaks timing
+     - nominal +31.56, +22.12, +11.48; at the bound -11.12, -14.49, -151.32
+     - at the bound -24.10, -14.49, -8,117.54
+     - nominal +2.70, +8.46, +9.89; at the bound -13.29, +1.95, -0.98
+     -
+     -
+     -
