@@ -134,10 +134,10 @@ crosstalk: flow-pnr
 	    --rules $(PLATFORM_DIR)/rcx_patterns.rules) \
 	  --report $(XTALK_FILES).rpt --nets $(XTALK_FILES).nets.tsv
 
-# Broken copies of the routed tile's parasitics, each of which the check must refuse: one without
-# its coupling, one with a section that the check does not read, one without the first net, and
-# none at all; and a constraint that matches nothing. A copy of the DEF whose first net on M7 also runs 1 mm over u_cluster0 must be
-# charged for it and break timing there. The cases need the base layout, so CI, which lays out no
+# Broken inputs that the check must refuse: the routed tile's parasitics without their coupling,
+# with a section that the check does not read, without the first net, and missing, and a constraint
+# that matches nothing. A copy of the DEF whose first net on M7 also runs 1 mm over u_cluster0 must
+# be charged for it and break timing there. The cases need the base layout, so CI, which lays out no
 # tile, does not run them.
 XTALK_BAD_DIR = $(BUILD)/checks/crosstalk_bad
 XTALK_BAD_BASE = $(BUILD)/$(CHECK_TOP)
