@@ -111,22 +111,22 @@ XTALK_LIBS_slow = $(SLOW_LIBS) $(XTALK_SRAM_LIBS) $(addsuffix .lib,$(xtalk_parts
 XTALK_LIBS_fast = $(FAST_LIBS) $(XTALK_SRAM_LIBS) $(addsuffix _fast.lib,$(xtalk_parts))
 XTALK_FILES = $(XTALK_OUT)/$(LEVEL)
 
-# one session for each side: setup at the slow corner, hold at the fast one
-define xtalk_session
+# one timer run for each side, setup at the slow corner and hold at the fast one
+define xtalk_side
 	@XTALK_LEVEL=$(LEVEL) XTALK_SIDE=$(1) XTALK_FACTOR=$(3) XTALK_MODE=$(XTALK_MODE) XTALK_SPEF=$(XTALK_SPEF) \
 	  XTALK_NETLIST=$(XTALK_DIR)/final.v XTALK_SDC="$(XTALK_SDC)" XTALK_LEFS="$(strip $(XTALK_LEFS))" \
 	  XTALK_LIBS="$(strip $(XTALK_LIBS_$(2)))" XTALK_TABLE=$(XTALK_FILES).$(1).tsv XTALK_PATHS=$(XTALK_FILES).$(1).paths \
 	  timeout $(XTALK_TIMEOUT_S) $(PNR) scripts/crosstalk.tcl > $(XTALK_FILES).$(1).log 2>&1; status=$$?; \
 	  grep "^XTALK" $(XTALK_FILES).$(1).log || tail -5 $(XTALK_FILES).$(1).log; \
-	  test $$status -eq 0 || { echo "crosstalk: the $(1) session ended with status $$status, see $(XTALK_FILES).$(1).log"; exit 1; }
+	  test $$status -eq 0 || { echo "crosstalk: the $(1) run ended with status $$status, see $(XTALK_FILES).$(1).log"; exit 1; }
 
 endef
 
 crosstalk: flow-pnr
 	@mkdir -p $(XTALK_OUT)
 	@rm -f $(XTALK_FILES).*
-	$(call xtalk_session,setup,slow,2)
-	$(call xtalk_session,hold,fast,0)
+	$(call xtalk_side,setup,slow,2)
+	$(call xtalk_side,hold,fast,0)
 	@$(CHECK_PYTHON) scripts/crosstalk.py --level $(LEVEL) --mode $(XTALK_MODE) --spef $(XTALK_SPEF) --sdc $(XTALK_SDC) \
 	  --setup $(XTALK_FILES).setup.tsv --hold $(XTALK_FILES).hold.tsv \
 	  --setup-paths $(XTALK_FILES).setup.paths --hold-paths $(XTALK_FILES).hold.paths \
