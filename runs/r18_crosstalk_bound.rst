@@ -6,7 +6,7 @@ Sign-off times no crosstalk, and the top is laid out with the place-and-route to
 Method
 ------
 
-The check times func mode with the sign-off constraints (``SIGNOFF_MODE=func``) and the partitions by their views, once for setup at SS and once for hold at FF. Each run reads the SPEF three times. At the nominal factor 1 every coupling capacitance counts once to ground. At the bound it counts twice for setup at SS (every neighbour switching against the net) and not at all for hold at FF (every neighbour switching with it). A third reading takes factor 2 on late paths and 0 on early ones, so that the capture clock also moves against the launch; it is reported and not judged.
+The check times func mode with the sign-off constraints (``SIGNOFF_MODE=func``) and the partitions by their views, once for setup at SS and once for hold at FF. Each run reads the SPEF three times. At the nominal factor 1 every coupling capacitance counts once to ground. At the bound it counts twice for setup at SS (every neighbour switching against the net) and not at all for hold at FF (every neighbour switching with it). A third reading takes factor 2 on late paths and 0 on early ones, so that the capture clock also moves against the launch. It is reported and not judged.
 
 For every net the check takes the stage delay from each input arc of its driver through the wire to each sink, and reports the sink where the bound adds the most (setup) or takes the most (hold). The coupling of a net is the change of its wire capacitance between the two readings. Summed over the tile's nets it came to 13,666.3 fF at both corners, the file's own sum. A net whose slack at the bound falls below zero is listed with the end of its worst path, and every failing path is written out in full. The worst path of each clock group is cut at its start point, at nominal and at the bound.
 
