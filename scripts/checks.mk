@@ -1,6 +1,6 @@
 .PHONY: check-cells check-cells-bad cell-classes cell-classes-bad repeater-groups-bad ir-split ir-split-cases check-own check-own-bad \
   grade-timing grade-timing-bad grade-classes-bad \
-  gds-compare gds-compare-bad
+  gds-compare gds-compare-bad crosstalk crosstalk-bad
 
 # SLVT share of the placed level
 # Spare area and reach are held by check-floorplan, so they are not repeated here.
@@ -175,6 +175,88 @@ grade-classes-bad:
 	@grep -q "rows against the" $(GRADE_CLASSES_BAD)/dropped.txt
 	@cat $(GRADE_CLASSES_BAD)/cut.txt $(GRADE_CLASSES_BAD)/dropped.txt
 	@echo "grade-classes-bad: rejected as expected"
+
+# Delay that coupling can add on the level's routed nets, from the extracted coupling capacitance:
+# doubled for setup at SS and removed for hold at FF, against the nominal extraction. The partitions
+# are timed by their views, and a later grade can name its own folders and constraints here.
+XTALK_DIR ?= $(BUILD)/$(LEVEL)
+XTALK_SDC ?= constraints/$(LEVEL).sdc
+XTALK_MODE ?= func
+XTALK_SPEF ?= $(XTALK_DIR)/final.spef
+XTALK_DEF ?= $(XTALK_DIR)/final.def
+XTALK_VIEWS_pec_cluster ?= $(BUILD)/pec_cluster
+XTALK_VIEWS_pec_router ?= $(BUILD)/pec_router
+XTALK_SRAM_LIBS ?= $(VIEW_LIBS)
+XTALK_OUT ?= $(BUILD)/checks/crosstalk
+XTALK_TIMEOUT_S ?= 1200
+
+xtalk_parts = $(if $(filter $(CHECK_TOP),$(LEVEL)),$(foreach part,$(CHECK_PARTITIONS),$(XTALK_VIEWS_$(part))/$(part)))
+XTALK_BLOCK_LEFS = $(addsuffix .lef,$(xtalk_parts))
+XTALK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS) $(XTALK_BLOCK_LEFS)
+XTALK_LIBS_slow = $(SLOW_LIBS) $(XTALK_SRAM_LIBS) $(addsuffix .lib,$(xtalk_parts))
+XTALK_LIBS_fast = $(FAST_LIBS) $(XTALK_SRAM_LIBS) $(addsuffix _fast.lib,$(xtalk_parts))
+XTALK_FILES = $(XTALK_OUT)/$(LEVEL)
+
+# one timer run for each side, setup at the slow corner and hold at the fast one
+define xtalk_side
+	@XTALK_LEVEL=$(LEVEL) XTALK_SIDE=$(1) XTALK_FACTOR=$(3) XTALK_MODE=$(XTALK_MODE) XTALK_SPEF=$(XTALK_SPEF) \
+	  XTALK_NETLIST=$(XTALK_DIR)/final.v XTALK_SDC="$(XTALK_SDC)" XTALK_LEFS="$(strip $(XTALK_LEFS))" \
+	  XTALK_LIBS="$(strip $(XTALK_LIBS_$(2)))" XTALK_TABLE=$(XTALK_FILES).$(1).tsv XTALK_PATHS=$(XTALK_FILES).$(1).paths \
+	  timeout $(XTALK_TIMEOUT_S) $(PNR) scripts/crosstalk.tcl > $(XTALK_FILES).$(1).log 2>&1; status=$$?; \
+	  grep "^XTALK" $(XTALK_FILES).$(1).log || tail -5 $(XTALK_FILES).$(1).log; \
+	  test $$status -eq 0 || { echo "crosstalk: the $(1) run ended with status $$status, see $(XTALK_FILES).$(1).log"; exit 1; }
+
+endef
+
+crosstalk: flow-pnr
+	@mkdir -p $(XTALK_OUT)
+	@rm -f $(XTALK_FILES).*
+	$(call xtalk_side,setup,slow,2)
+	$(call xtalk_side,hold,fast,0)
+	@$(CHECK_PYTHON) scripts/crosstalk.py --level $(LEVEL) --mode $(XTALK_MODE) --spef $(XTALK_SPEF) --sdc $(XTALK_SDC) \
+	  --setup $(XTALK_FILES).setup.tsv --hold $(XTALK_FILES).hold.tsv \
+	  --setup-paths $(XTALK_FILES).setup.paths --hold-paths $(XTALK_FILES).hold.paths \
+	  $(if $(XTALK_BLOCK_LEFS),--def $(XTALK_DEF) $(addprefix --block-lef ,$(XTALK_BLOCK_LEFS)) \
+	    --rules $(PLATFORM_DIR)/rcx_patterns.rules) \
+	  --report $(XTALK_FILES).rpt --nets $(XTALK_FILES).nets.tsv
+
+# Broken inputs that the check must refuse: the routed tile's parasitics without their coupling,
+# with a section that the check does not read, without the first net, and missing, and a constraint
+# that matches nothing. A copy of the DEF whose first net on M7 also runs 1 mm over u_cluster0 must
+# be charged for it and break timing there. The cases need the base layout, so CI, which lays out no
+# tile, does not run them.
+XTALK_BAD_DIR = $(BUILD)/checks/crosstalk_bad
+XTALK_BAD_BASE = $(BUILD)/$(CHECK_TOP)
+
+define xtalk_bad_case
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory crosstalk LEVEL=$(CHECK_TOP) \
+	    XTALK_DIR=$(XTALK_BAD_BASE) XTALK_OUT=$(XTALK_BAD_DIR)/$(1) $(3) > $(XTALK_BAD_DIR)/$(1).txt 2>&1; then \
+	  cat $(XTALK_BAD_DIR)/$(1).txt; echo "crosstalk-bad: $(1) passed"; exit 1; fi
+	@grep -h "cannot judge\|^crosstalk $(CHECK_TOP):" $(XTALK_BAD_DIR)/$(1).txt | head -1
+	@cat $(XTALK_BAD_DIR)/$(1).txt $(XTALK_BAD_DIR)/$(1)/$(CHECK_TOP).rpt 2>/dev/null | grep -q -F "$(2)" || \
+	  { echo "crosstalk-bad: $(1) failed without '$(2)'"; exit 1; }
+
+endef
+
+crosstalk-bad:
+	@test -f $(XTALK_BAD_BASE)/final.spef -a -f $(XTALK_BAD_BASE)/final.def || \
+	  { echo "crosstalk-bad: no routed $(CHECK_TOP) in $(XTALK_BAD_BASE), which make layout LEVEL=$(CHECK_TOP) writes"; exit 1; }
+	rm -rf $(XTALK_BAD_DIR)
+	mkdir -p $(XTALK_BAD_DIR)
+	$(foreach case,no_coupling added_section dropped_net,$(CHECK_PYTHON) tests/cases/crosstalk/break_spef.py --case $(case) \
+	  $(XTALK_BAD_BASE)/final.spef $(XTALK_BAD_DIR)/$(case).spef &&) true
+	$(CHECK_PYTHON) tests/cases/crosstalk/add_wire.py --block u_cluster0 --length 1000 $(XTALK_BAD_BASE)/final.def \
+	  $(XTALK_BAD_DIR)/wire_over.def > $(XTALK_BAD_DIR)/wire_over.net
+	$(call xtalk_bad_case,no_coupling,finds no coupling capacitance,XTALK_SPEF=$(XTALK_BAD_DIR)/no_coupling.spef)
+	$(call xtalk_bad_case,added_section,section *INDUC is not read by this check,XTALK_SPEF=$(XTALK_BAD_DIR)/added_section.spef)
+	$(call xtalk_bad_case,dropped_net,loaded nets without parasitics,XTALK_SPEF=$(XTALK_BAD_DIR)/dropped_net.spef)
+	$(call xtalk_bad_case,missing,no extracted parasitics,XTALK_SPEF=$(XTALK_BAD_DIR)/missing.spef)
+	$(call xtalk_bad_case,unmatched_sdc,constraints match nothing,\
+	  XTALK_SDC="constraints/$(CHECK_TOP).sdc tests/cases/crosstalk/unmatched.sdc")
+	$(call xtalk_bad_case,wire_over,$$(cat $(XTALK_BAD_DIR)/wire_over.net): 1000.0 um,XTALK_DEF=$(XTALK_BAD_DIR)/wire_over.def)
+	@grep -F "$$(cat $(XTALK_BAD_DIR)/wire_over.net): 1000.0 um" $(XTALK_BAD_DIR)/wire_over/$(CHECK_TOP).rpt | grep -q "breaks timing" || \
+	  { echo "crosstalk-bad: the wire over u_cluster0 did not break timing"; exit 1; }
+	@echo "crosstalk-bad: rejected as expected"
 
 # every own check of a level, run to the end
 OWN_CHECKS = $(if $(filter $(CHECK_TOP),$(LEVEL)),four-state) scan-shift check-cells cell-classes check-floorplan \
