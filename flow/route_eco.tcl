@@ -24,6 +24,66 @@ proc faster_cell {name} {
   return ""
 }
 
+proc endpoint_slack {pin} {
+  set path [lindex [find_timing_paths -path_delay max -to $pin] 0]
+  if {$path eq ""} {
+    return 1e9
+  }
+  return [get_property $path slack]
+}
+
+# the cells of a path with the delay of their arc, the largest first
+proc path_cells_by_delay {path} {
+  set cells {}
+  set previous 0.0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    set cell_name [file dirname [get_full_name $pin]]
+    if {$cell_name ne "." && [get_property $pin direction] eq "output"} {
+      lappend cells [list $cell_name [expr {$arrival - $previous}]]
+    }
+    set previous $arrival
+  }
+  return [lsort -real -decreasing -index 1 $cells]
+}
+
+# On each path under the margin, the cells with the longest arcs go one threshold faster first, and
+# a swap stays only if the path's endpoint gains by it. The path stops taking swaps once it meets
+# the margin.
+proc swap_by_gain {margin} {
+  for {set round 0} {$round < 3} {incr round} {
+    set changed 0
+    foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+      set endpoint [get_property $path endpoint]
+      set slack [endpoint_slack $endpoint]
+      foreach candidate [path_cells_by_delay $path] {
+        if {$slack >= $margin} {
+          break
+        }
+        set cell_name [lindex $candidate 0]
+        set from [get_property [get_cells $cell_name] ref_name]
+        set faster [faster_cell $from]
+        if {$faster eq ""} {
+          continue
+        }
+        replace_cell $cell_name $faster
+        set trial [endpoint_slack $endpoint]
+        if {$trial > $slack + 0.1} {
+          set slack $trial
+          incr changed
+        } else {
+          replace_cell $cell_name $from
+        }
+      }
+    }
+    puts "route_eco: round $round kept $changed threshold swaps"
+    if {$changed == 0} {
+      break
+    }
+  }
+}
+
 set masters [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -36,6 +96,9 @@ if {[info exists route_block_balance] && $route_block_balance && [llength [block
 }
 
 report_worst_slack -max
+if {[info exists route_eco_rule] && $route_eco_rule eq "gain"} {
+  swap_by_gain $route_eco_setup_margin
+} else {
 # every cell of a path under the margin, the endpoint's register or clock gate too, goes one step
 # faster in each round
 for {set round 0} {$round < 3} {incr round} {
@@ -60,6 +123,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {$changed == 0} {
     break
   }
+}
 }
 report_worst_slack -max
 report_worst_slack -min
