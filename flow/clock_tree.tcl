@@ -37,7 +37,10 @@ if {[llength [block_instances pec_*]] > 0} {
   balance_blocks core_clk core_clk $block_balance_cells {slow fast} $level_dir/block_balance.rpt
 }
 if {[llength $clock_balance] > 0} {
-  balance_clock {*}$clock_balance $clock_leaf_buffer slow
+  if {![info exists clock_balance_corner]} {
+    set clock_balance_corner slow
+  }
+  balance_clock {*}$clock_balance $clock_leaf_buffer $clock_balance_corner
 }
 
 # port budgets now count from the registers' mean arrival

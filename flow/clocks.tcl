@@ -285,3 +285,46 @@ proc balance_block_thresholds {clock pin_name scenes report} {
   }
   close $channel
 }
+
+# After routing, the delay buffers at a clock's root take the thresholds that bring its registers
+# nearest another clock's at the worst corner, by the extracted wires.
+proc balance_clock_thresholds {clock reference scenes report} {
+  set channel [open $report w]
+  set own [dict create]
+  foreach scene $scenes {
+    dict set own $scene [mean_clock_arrival $reference $scene]
+  }
+  set gap_of {{clock scenes own} {
+    set worst 0.0
+    foreach scene $scenes {
+      set gap [expr {[mean_clock_arrival $clock $scene] - [dict get $own $scene]}]
+      if {abs($gap) > abs($worst)} {
+        set worst $gap
+      }
+    }
+    return $worst
+  }}
+  set gap [apply $gap_of $clock $scenes $own]
+  set chain [lsort [lmap inst [[ord::get_db_block] getInsts] {
+    if {![string match ${clock}_delay* [$inst getName]]} continue
+    $inst getName
+  }]]
+  puts $channel [format "%s as routed: %+.1f ps from %s at the worst corner, %d delay buffers" $clock $gap $reference [llength $chain]]
+  foreach buffer $chain {
+    set best [get_property [get_cells $buffer] ref_name]
+    foreach cell [threshold_variants $best] {
+      replace_cell $buffer $cell
+      set trial [apply $gap_of $clock $scenes $own]
+      if {abs($trial) < abs($gap) - 0.05} {
+        set best $cell
+        set gap $trial
+      }
+    }
+    replace_cell $buffer $best
+    puts $channel [format "%s as %s: %+.1f ps" $buffer $best $gap]
+  }
+  foreach scene $scenes {
+    puts $channel [format "%s at %s: %.1f ps, %s %.1f ps" $clock $scene [mean_clock_arrival $clock $scene] $reference [dict get $own $scene]]
+  }
+  close $channel
+}

@@ -37,6 +37,9 @@ set keepout_area [expr {$pin_face_keepout * ($column_top - $core_bottom) * (100 
   + $pin_edge_keepout * $core_height * (100 - $pin_edge_density) / 100.0}]
 set free_width [expr {($cell_area / $utilization + $keepout_area) / $core_height}]
 set core_width [snap_up [expr {$column_width + $free_width}] 0.432]
+if {[info exists outline_core_width]} {
+  set core_width $outline_core_width
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_top + $core_margin}]
 

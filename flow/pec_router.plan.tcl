@@ -19,6 +19,9 @@ set area_height [expr {($cell_area / $utilization + $macro_area + $keepout_area)
 set stack_height [expr {2 * $bank_height + $macro_gap}]
 set least_height [expr {$stack_height + $staging_height + 2 * $macro_gap + 2 * $link_band + $mesh_band}]
 set core_height [snap_up [expr {max($area_height, $least_height)}] $row_pair]
+if {[info exists outline_core_height]} {
+  set core_height $outline_core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_left $core_margin

@@ -94,6 +94,9 @@ if {[info exists route_block_balance] && $route_block_balance && [llength [block
   balance_block_thresholds core_clk core_clk [scene_names] $level_dir/route_eco.block_balance.rpt
   report_block_clocks $level_dir/route_eco.blocks.rpt core_clk core_clk
 }
+if {[info exists route_block_balance] && $route_block_balance && [llength $clock_balance] > 0} {
+  balance_clock_thresholds {*}$clock_balance [scene_names] $level_dir/route_eco.clock_balance.rpt
+}
 
 report_worst_slack -max
 if {[info exists route_eco_rule] && $route_eco_rule eq "gain"} {
