@@ -46,8 +46,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 if {$sdc_mode eq "shift"} {
   set input_budget 5000
   set output_budget 5000
-} elseif {[info exists grade_partition_budgets]} {
-  lassign [dict get $grade_partition_budgets pec_cluster] input_budget output_budget
+} elseif {[info exists grade_pin_budgets]} {
+  set pin_budgets [dict get $grade_pin_budgets pec_cluster]
+  set input_budget [tcl::mathfunc::min {*}[lmap {group pins input output} $pin_budgets {set input}]]
+  set output_budget [tcl::mathfunc::min {*}[lmap {group pins input output} $pin_budgets {set output}]]
 } else {
   set input_budget 615
   set output_budget 665
@@ -58,3 +60,17 @@ set_input_delay {*}$outside -max $input_budget [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max $output_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# a speed grade budgets each group of pins by its own flat paths
+if {$sdc_mode ne "shift" && [info exists pin_budgets]} {
+  foreach {group pins input output} $pin_budgets {
+    set group_inputs [get_ports -quiet -filter "direction == input" $pins]
+    if {[llength $group_inputs] > 0} {
+      set_input_delay {*}$outside -max $input $group_inputs
+    }
+    set group_outputs [get_ports -quiet -filter "direction == output" $pins]
+    if {[llength $group_outputs] > 0} {
+      set_output_delay {*}$outside -max $output $group_outputs
+    }
+  }
+}

@@ -1,19 +1,15 @@
 set root [file rootname $report]
 
-set pin_groups {
-  pec_cluster {
-    pass {pass_*}
-    fill {fill_*}
-    drain {drain_* mac_count*}
-    control {core_rst_n scan_en test_mode scan_in* scan_out*}
-  }
-  pec_router {
-    mesh {mesh_*}
-    fabric {fab_*}
-    fill {clu_*}
-    drain {os_*}
-    pass {gbf_*}
-    control {core_rst_n scan_en test_mode scan_in* scan_out* tile_x* tile_y*}
+# every partition's pin groups and their budgets, as the grade's constraints give them
+if {![info exists ::grade_pin_budgets]} {
+  error "the partitions' pin budgets (grade_pin_budgets) are not set"
+}
+set pin_groups {}
+set group_budgets {}
+dict for {module groups} $::grade_pin_budgets {
+  foreach {group pins input output} $groups {
+    dict set pin_groups $module $group $pins
+    dict set group_budgets $module $group [list $input $output]
   }
 }
 
@@ -251,9 +247,6 @@ if {[llength $levels] > 1 && $corner eq "slow"} {
   if {![dict size $partitions]} {
     error "no partition instance in $top"
   }
-  if {![info exists ::grade_partition_budgets]} {
-    error "the partitions' budgets (grade_partition_budgets) are not set"
-  }
   set period [get_property [get_clocks core_clk] period]
   set table [open $root.decomposition w]
   puts $table [join {partition group direction slack launch_offset launch_spread outside inside capture_offset rest
@@ -264,9 +257,9 @@ if {[llength $levels] > 1 && $corner eq "slow"} {
     set members [lsearch -all -inline -glob [dict keys $sinks] $instance/*]
     set mean [mean_of $members]
     puts "FLAT $mode $corner: $instance mean core_clk arrival [ps $mean] ps over [llength $members] registers"
-    lassign [dict get $::grade_partition_budgets $module] input_budget output_budget
     set names [lmap pin [get_pins $instance/*] { file tail [get_full_name $pin] }]
     dict for {group ports} [port_groups $module $names] {
+      lassign [dict get $::group_budgets $module $group] input_budget output_budget
       foreach direction {input output} {
         set pins [get_pins -quiet -filter "direction == $direction" [lmap port $ports { string cat $instance/ $port }]]
         if {[llength $pins] == 0} {

@@ -14,14 +14,62 @@ sdc = ["constraints/grade_1200/grade.sdc", "constraints/pec_cluster.sdc"]
 name = "shift"
 sdc = ["constraints/grade_1200/grade.sdc", "constraints/pec_cluster.sdc"]
 
-# partition budgets of the grade, from its flat paths (constraints/grade_1200/grade.sdc)
+# partition budgets of the grade by pin group, as constraints/grade_1200/grade.sdc sets them
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.505]
-output_ns = [0.0, 0.555]
+input_ns = [0.0, 0.385]
+output_ns = [0.0, 0.425]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[timing.port]]
+name = "pass_*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.585]
+
+[[timing.port]]
+name = "fill_*"
+modes = ["func"]
+input_ns = [0.0, 0.385]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "drain_*"
+modes = ["func"]
+input_ns = [0.0, 0.435]
+output_ns = [0.0, 0.525]
+
+[[timing.port]]
+name = "mac_count*"
+modes = ["func"]
+output_ns = [0.0, 0.525]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.605]
 
 [[timing.port]]
 name = "*"

@@ -14,14 +14,103 @@ sdc = ["constraints/grade_1200/grade.sdc", "constraints/pec_router.sdc"]
 name = "shift"
 sdc = ["constraints/grade_1200/grade.sdc", "constraints/pec_router.sdc"]
 
-# partition budgets of the grade, from its flat paths (constraints/grade_1200/grade.sdc)
+# partition budgets of the grade by pin group, as constraints/grade_1200/grade.sdc sets them
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.505]
-output_ns = [0.0, 0.555]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.425]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[timing.port]]
+name = "mesh_*"
+modes = ["func"]
+input_ns = [0.0, 0.545]
+output_ns = [0.0, 0.620]
+
+[[timing.port]]
+name = "fab_in_data*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "fab_in_valid"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "fab_out_data*"
+modes = ["func"]
+output_ns = [0.0, 0.580]
+
+[[timing.port]]
+name = "fab_out_valid"
+modes = ["func"]
+output_ns = [0.0, 0.580]
+
+[[timing.port]]
+name = "fab_in_ready"
+modes = ["func"]
+output_ns = [0.0, 0.580]
+
+[[timing.port]]
+name = "fab_out_ready"
+modes = ["func"]
+input_ns = [0.0, 0.525]
+
+[[timing.port]]
+name = "clu_*"
+modes = ["func"]
+input_ns = [0.0, 0.390]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "os_*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.510]
+
+[[timing.port]]
+name = "gbf_*"
+modes = ["func"]
+input_ns = [0.0, 0.460]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.535]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.535]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.535]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.535]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.615]
+
+[[timing.port]]
+name = "tile_x*"
+modes = ["func"]
+input_ns = [0.0, 0.535]
+
+[[timing.port]]
+name = "tile_y*"
+modes = ["func"]
+input_ns = [0.0, 0.535]
 
 [[timing.port]]
 name = "*"
