@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/clocks.tcl
 source $flow_dir/scan.tcl
 source $flow_dir/reports.tcl
+source $flow_dir/fanout_tree.tcl
 
 load_stage place_detail
 set_wire_values
@@ -33,6 +34,9 @@ if {[info exists clock_ndr]} {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew {*}$tree_options
 buffer_bare_clock_ports $clock_leaf_buffer
 set clock_tree_built 1
+if {[info exists scan_enable_fanout]} {
+  restore_fanout_room scan_en_tree $scan_enable_fanout
+}
 if {[llength [block_instances pec_*]] > 0} {
   balance_blocks core_clk core_clk $block_balance_cells {slow fast} $level_dir/block_balance.rpt
 }

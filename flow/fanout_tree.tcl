@@ -73,3 +73,64 @@ proc port_load_net {port} {
   }
   return $net
 }
+
+# Gates that the tree builder copies later join their original's leaf. Loads beyond the limit move
+# to the nearest leaf of the same tree that has room, so that every leaf keeps the room it was built
+# with.
+proc restore_fanout_room {prefix limit} {
+  set leaves [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ${prefix}_* [$inst getName]]} {
+      set net [[$inst findITerm Y] getNet]
+      set loads [lmap iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+        set iterm
+      }]
+      dict set leaves $net [list $inst $loads]
+    }
+  }
+  set moved 0
+  dict for {net entry} $leaves {
+    lassign $entry driver loads
+    set excess [expr {[llength $loads] - $limit}]
+    if {$excess <= 0} {
+      continue
+    }
+    # loads other than scan flops first (copies of gates and their buffers), then the farthest
+    lassign [inst_center $driver] driver_x driver_y
+    set ranked [lsort -integer -decreasing -index 1 [lmap iterm $loads {
+      set inst [$iterm getInst]
+      lassign [inst_center $inst] x y
+      set copy [expr {![string match SDF* [[$inst getMaster] getName]]}]
+      list $iterm [expr {$copy * 1000000000 + abs($x - $driver_x) + abs($y - $driver_y)}]
+    }]]
+    foreach item [lrange $ranked 0 [expr {$excess - 1}]] {
+      set iterm [lindex $item 0]
+      lassign [inst_center [$iterm getInst]] x y
+      set best ""
+      set best_distance 0
+      dict for {other other_entry} $leaves {
+        lassign $other_entry other_driver other_loads
+        if {$other eq $net || [llength $other_loads] >= $limit} {
+          continue
+        }
+        lassign [inst_center $other_driver] other_x other_y
+        set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $other
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        error "fanout tree $prefix: no leaf has room for [[$iterm getInst] getName]"
+      }
+      $iterm disconnect
+      $iterm connect $best
+      dict set leaves $best [list [lindex [dict get $leaves $best] 0] [concat [lindex [dict get $leaves $best] 1] [list $iterm]]]
+      incr moved
+    }
+    dict set leaves $net [list $driver [lrange [lmap item $ranked {lindex $item 0}] $excess end]]
+  }
+  puts "fanout tree $prefix: $moved loads moved to leaves with room"
+  return $moved
+}

@@ -135,7 +135,7 @@ check-floorplan-bad:
 
 # clock tree, routing and the final database, repaired and timed at SS and FF
 TIMING_CORNERS = slow fast
-TREE_SCRIPTS = $(LEVEL_SCRIPTS) flow/clock_tree.tcl flow/clocks.tcl flow/scan.tcl flow/reports.tcl
+TREE_SCRIPTS = $(LEVEL_SCRIPTS) flow/clock_tree.tcl flow/clocks.tcl flow/scan.tcl flow/reports.tcl flow/fanout_tree.tcl
 GLOBAL_ROUTE_SCRIPTS = $(LEVEL_SCRIPTS) flow/route_global.tcl flow/reports.tcl flow/clocks.tcl
 DETAIL_ROUTE_SCRIPTS = $(LEVEL_SCRIPTS) flow/route_detail.tcl
 FINAL_SCRIPTS = $(LEVEL_SCRIPTS) flow/final.tcl flow/reports.tcl
