@@ -730,6 +730,96 @@ The cluster's change turns each of the six ``credit_ok`` compares (three weight 
 
 The top's flag is a spare SDFHx1 next to the three lanes' clip registers. Its QN is the inverted flag, and spare gates make the next state ``(clip0 | clip1 | clip2 | (flag & ~clear)) & core_reset_n & cfg_reset_n`` as two AOI22, a NOR2 and two NAND2, with spare inverters for the flag and for ``write_data_q[2]``, whose flop gives only QN. The clear, ``status_w1c_strobe & write_data_q[2]``, comes from ``cfg_clk`` registers and lasts one ``cfg_clk`` cycle, so it acts at two ``core_clk`` edges. A clip at the first of them is cleared again at the second, which the interface states. The flop joins chain 41 in front of the nearest requantizer flop, which makes that chain 549 flops long and inverts it.
 
+1,200 MHz grade
+---------------
+
+The chip's faster product runs every tile at 1,200 MHz. Its tile is a full-mask derivative of the same design: the B1 RTL (the frozen RTL with both stepping patches applied), the same outline, floorplan, partitions and SRAMs, and every requirement of the base. It is laid out by the same flow with ``GRADE=1200`` on the make command line, which builds in ``build/g1200`` from a copy of the RTL that make patches there, and signed off as ``pec_cluster_1200``, ``pec_router_1200`` and ``pec_tile_1200`` against their own locked limits. The grade has no metal-only stepping of its own.
+
+The grade's constraints, ``constraints/grade_1200/grade.sdc``, are read ahead of each level's own file and set its periods and budgets; the rest (uncertainty, derates, modes, shift at 100 MHz) is the base's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock or ports
+     - Base
+     - Grade
+   * - ``core_clk``
+     - 943 ps
+     - 833 ps
+   * - ``cfg_clk``, divided by two
+     - 1,886 ps
+     - 1,666 ps
+   * - mesh ports, outside delay
+     - 458 ps
+     - 403 ps
+   * - fabric ports, ``core_rst_n``, ``tile_x``, ``tile_y``, ``irq``, ``cfg_rst_n``
+     - 470 ps
+     - 416 ps
+   * - AXI4-Lite ports on ``cfg_clk``
+     - 950 ps
+     - 840 ps
+
+The abutting tiles and the fabric run at the same grade, so each edge keeps its share of the period. A mesh link again splits 833 - 28 = 805 ps evenly between two tiles.
+
+Partition pin budgets
+^^^^^^^^^^^^^^^^^^^^^
+
+The grade budgets each partition's pins by group, from the flat paths of its own first layouts (run 20) rather than by scaling the base's. The worst flat path through each group at SS is split where it crosses the partition's edge, into the outside's share (the launch clock's offset from the partition's mean arrival and the delay outside) and the partition's, and its slack is shared evenly between the two, in steps of 5 ps (``scripts/grade_budgets.py`` on the decomposition of ``make grade-timing``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition, pins
+     - Base in / out
+     - Grade in / out
+   * - cluster ``pass_*``
+     - 615 / 665 ps
+     - 500 / 585 ps
+   * - cluster ``fill_*``
+     - 615 / 665 ps
+     - 385 / 425 ps
+   * - cluster ``drain_*``, ``mac_count``
+     - 615 / 665 ps
+     - 435 / 525 ps
+   * - cluster reset, scan and test pins
+     - 615 / 665 ps
+     - 560 / 605 ps
+   * - router ``mesh_*``
+     - 615 / 665 ps
+     - 545 / 620 ps
+   * - router fabric data and valid
+     - 615 / 665 ps
+     - 555 / 580 ps
+   * - router ``fab_in_ready``, ``fab_out_ready``
+     - 615 / 665 ps
+     - 525 / 580 ps
+   * - router ``clu_*``
+     - 615 / 665 ps
+     - 390 / 425 ps
+   * - router ``os_*``
+     - 615 / 665 ps
+     - 380 / 510 ps
+   * - router ``gbf_*``
+     - 615 / 665 ps
+     - 460 / 555 ps
+   * - router reset, scan, test and tile position pins
+     - 615 / 665 ps
+     - 535 / 615 ps
+
+``fab_out_ready`` has a group of its own because it enables the router's fabric clock gate, whose clock arrives 92 ps before the router's mean. Every input budget loses the clock derate between the budget's reference register and the capture register (about 35 ps at SS), since the timer credits no common clock path between a reference pin and a register. The port registers themselves sit within 12 ps of the mean (runs 17 and 20), so the loss is not the tree's, and the flat paths that set the budgets carry it.
+
+Layout settings
+^^^^^^^^^^^^^^^
+
+``flow/grade_1200.cfg.tcl`` holds what the grade sets beyond the base:
+
+* The partitions keep the base's core width (cluster) and height (router), so that the tile keeps its outline. Synthesized for 833 ps, the cluster's logic would have widened its core by 0.432 um.
+* The scan enable's tree is built with 31 loads a leaf, and the clock-tree stage moves any load that the tree builder's gate copies add past that to the nearest leaf with room, so that a later ECO finds a scan enable within reach of every spare flop. The chains are stitched again in clock-tree order, as in the base.
+* ``cfg_clk``'s root delay is set against ``core_clk`` at FF, where hold binds, and not at SS. Set at SS it left ``cfg_clk`` 22 ps early at FF, and 445 hold buffers on the paths from the register bank into the sequencer (run 20).
+* After routing, on the extracted wires, each partition's own clock branch (the buffers that drive nothing else on the way to its pin) and ``cfg_clk``'s root buffers take the thresholds that bring their registers nearest the top's at the worst corner. The global routes' estimates had put the partitions within 5 ps of the top's registers, where the extracted layout put them 2.3 to 9.8 ps later at FF and 14.6 to 28.0 ps at SS. A threshold keeps the footprint, so no wire moves.
+* The setup swaps after routing go by each cell's gain on its path: the cells of a path under the margin are tried one threshold faster in the order of their arcs' delay, and a swap stays only if the path's endpoint gains.
+* The cluster's 150 ps credit-to-grant margin is dropped, since the grade already carries the B1 rule that it was held for.
+
 Verification
 ------------
 

@@ -231,3 +231,12 @@ One row for each run that decided something. Slack is the worst setup slack at t
      -
      -
      -
+   * - 20 (r20)
+     - the 1,200 MHz grade's first layouts, every level, B1 RTL at 0.833 ns
+     - sign-off of the three grade configurations (no record yet; the tile's outline 0.864 um too wide), flat timing
+     - +17.6, +34.4, +16.5; flat +16.5
+     - 0
+     - +9.6, +5.2, +8.6; flat +2.9
+     - 0, 0, 0
+     - 0 at every level
+     - 4,787.9, 3,515.8, 1,951.5
