@@ -19,6 +19,8 @@ FLAT_RUN_pec_router = pec_router_$(GRADE)
 FLAT_RUN_pec_tile = pec_tile_$(GRADE)
 FLAT_TOP_SDC = $(GRADE_SDC_DIR)/pec_tile.sdc
 XTALK_SDC = $(GRADE_SDC_DIR)/$(LEVEL).sdc
+PICTURE = runs/$(LEVEL)_$(GRADE)_placed.png
+ROUTED_PICTURE = runs/$(LEVEL)_$(GRADE)_routed.png
 MESH_ENV = MESH_PERIOD=$(shell awk '$$1 == "set" && $$2 == "grade_core_period" {print $$3}' $(GRADE_SDC_DIR)/grade.sdc)
 endif
 # sign-off writes its runs under the project's build folder, whichever folder a grade builds in
