@@ -221,8 +221,8 @@ crosstalk: flow-pnr
 	  --report $(XTALK_FILES).rpt --nets $(XTALK_FILES).nets.tsv
 
 # Broken inputs that the check must refuse: the routed tile's parasitics without their coupling,
-# with a section that the check does not read, without the first net, and missing, and a constraint
-# that matches nothing. A copy of the DEF whose first net on M7 also runs 1 mm over u_cluster0 must
+# with a section that the check does not read, without the first net, with one coupling capacitance
+# left under one of its nets, and missing, and a constraint that matches nothing. A copy of the DEF whose first net on M7 also runs 1 mm over u_cluster0 must
 # be charged for it and break timing there. The cases need the base layout, so CI, which lays out no
 # tile, does not run them.
 XTALK_BAD_DIR = $(BUILD)/checks/crosstalk_bad
@@ -243,13 +243,14 @@ crosstalk-bad:
 	  { echo "crosstalk-bad: no routed $(CHECK_TOP) in $(XTALK_BAD_BASE), which make layout LEVEL=$(CHECK_TOP) writes"; exit 1; }
 	rm -rf $(XTALK_BAD_DIR)
 	mkdir -p $(XTALK_BAD_DIR)
-	$(foreach case,no_coupling added_section dropped_net,$(CHECK_PYTHON) tests/cases/crosstalk/break_spef.py --case $(case) \
-	  $(XTALK_BAD_BASE)/final.spef $(XTALK_BAD_DIR)/$(case).spef &&) true
+	$(foreach case,no_coupling added_section dropped_net one_sided,$(CHECK_PYTHON) \
+	  tests/cases/crosstalk/break_spef.py --case $(case) $(XTALK_BAD_BASE)/final.spef $(XTALK_BAD_DIR)/$(case).spef &&) true
 	$(CHECK_PYTHON) tests/cases/crosstalk/add_wire.py --block u_cluster0 --length 1000 $(XTALK_BAD_BASE)/final.def \
 	  $(XTALK_BAD_DIR)/wire_over.def > $(XTALK_BAD_DIR)/wire_over.net
 	$(call xtalk_bad_case,no_coupling,finds no coupling capacitance,XTALK_SPEF=$(XTALK_BAD_DIR)/no_coupling.spef)
 	$(call xtalk_bad_case,added_section,section *INDUC is not read by this check,XTALK_SPEF=$(XTALK_BAD_DIR)/added_section.spef)
 	$(call xtalk_bad_case,dropped_net,loaded nets without parasitics,XTALK_SPEF=$(XTALK_BAD_DIR)/dropped_net.spef)
+	$(call xtalk_bad_case,one_sided,not listed alike under both of their nets,XTALK_SPEF=$(XTALK_BAD_DIR)/one_sided.spef)
 	$(call xtalk_bad_case,missing,no extracted parasitics,XTALK_SPEF=$(XTALK_BAD_DIR)/missing.spef)
 	$(call xtalk_bad_case,unmatched_sdc,constraints match nothing,\
 	  XTALK_SDC="constraints/$(CHECK_TOP).sdc tests/cases/crosstalk/unmatched.sdc")

@@ -46,6 +46,9 @@ def scan_spef(path):
     total = 0.0
     scale = None
     in_net = False
+    net = None
+    owners = {}
+    groups = {}
     for number_, line in enumerate(read_lines(path, "SPEF"), 1):
         where = f"{path} line {number_}"
         text = line.strip()
@@ -54,6 +57,9 @@ def scan_spef(path):
         fields = text.split()
         keyword = fields[0]
         if section == "*CONN" and keyword in ("*I", "*P"):
+            if len(fields) < 2:
+                fail(f"{where}: '{text}'")
+            owners[fields[1]] = net
             continue
         if keyword.startswith("*") and not re.fullmatch(r"\*\d+(:\S+)?", keyword):
             if keyword in SPEF_HEADER and section == "header":
@@ -72,6 +78,7 @@ def scan_spef(path):
                     fail(f"{where}: a net before the capacitance unit")
                 total += number(fields[2], where) * scale
                 nets += 1
+                net = fields[1]
                 in_net = True
                 section = "*D_NET"
                 continue
@@ -93,7 +100,9 @@ def scan_spef(path):
             continue
         if section == "*CAP" and len(fields) == 4:
             couplings += 1
-            coupling += number(fields[3], where) * scale
+            value = number(fields[3], where) * scale
+            coupling += value
+            groups.setdefault((net, frozenset(fields[1:3])), []).append(value)
             continue
         fail(f"{where}: unparsed line in {section}: '{text[:80]}'")
     if in_net:
@@ -102,6 +111,26 @@ def scan_spef(path):
         fail(f"{path} holds no net")
     if couplings == 0:
         fail(f"{path} holds no coupling capacitance")
+
+    # Each coupling capacitance must be listed alike under both of its nets, or a net whose list
+    # lacks it would be bounded without it.
+    def owner(node):
+        return owners.get(node, node.rsplit(":", 1)[0])
+
+    one_sided = []
+    for (net, nodes), values in groups.items():
+        others = {owner(node) for node in nodes} - {net}
+        if not others:
+            continue
+        if len(others) != 1:
+            one_sided.append(f"{' '.join(sorted(nodes))} under {net}")
+            continue
+        other = others.pop()
+        if sorted(groups.get((other, nodes), [])) != sorted(values):
+            one_sided.append(f"{' '.join(sorted(nodes))} under {net}")
+    if one_sided:
+        fail(f"{path}: {len(one_sided)} groups of coupling capacitances are not listed alike under both of "
+             f"their nets, the first {one_sided[0]}")
     return {"nets": nets, "couplings": couplings, "coupling": coupling, "total": total}
 
 
@@ -416,7 +445,8 @@ def main():
 
     lines = [f"crosstalk bound of {args.level}, mode {args.mode}, constraints {' '.join(args.sdc)}"]
     lines.append(f"parasitics {args.spef}: {spef['nets']} nets, {spef['couplings']} coupling capacitances, "
-                 f"{spef['coupling']:.1f} of {spef['total']:.1f} fF ({100 * spef['coupling'] / spef['total']:.1f}%)")
+                 f"{spef['coupling']:.1f} of {spef['total']:.1f} fF ({100 * spef['coupling'] / spef['total']:.1f}%), "
+                 f"each listed alike under both of its nets")
     lines.append(f"coupled nets {setup_summary['coupled_nets']}; loadless drivers without parasitics "
                  f"{setup_summary['unannotated']}")
     lines.append("")

@@ -29,7 +29,20 @@ def drop_net(lines):
     return lines[:start] + lines[end + 1:]
 
 
-CASES = {"no_coupling": strip_coupling, "added_section": add_section, "dropped_net": drop_net}
+# the first coupling capacitance taken off its first net only, so that the other net still lists it
+def one_sided(lines):
+    section = ""
+    for index, line in enumerate(lines):
+        fields = line.split()
+        if fields and fields[0].startswith("*") and not fields[0][1:2].isdigit():
+            section = fields[0]
+        if section == "*CAP" and len(fields) == 4:
+            return lines[:index] + lines[index + 1:]
+    return lines
+
+
+CASES = {"no_coupling": strip_coupling, "added_section": add_section, "dropped_net": drop_net,
+         "one_sided": one_sided}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--case", choices=sorted(CASES), required=True)
