@@ -177,8 +177,10 @@ grade-classes-bad:
 	@echo "grade-classes-bad: rejected as expected"
 
 # Delay that coupling can add on the level's routed nets, from the extracted coupling capacitance:
-# doubled for setup at SS and removed for hold at FF, against the nominal extraction. The partitions
-# are timed by their views, and a later grade can name its own folders and constraints here.
+# doubled for setup at SS and removed for hold at FF, against the nominal extraction. The verdict
+# goes by the data nets at the bound, with the clock nets' own sections, which the check writes beside
+# its report, read again at the nominal factor. The partitions are timed by their views, and a later
+# grade can name its own folders and constraints here.
 XTALK_DIR ?= $(BUILD)/$(LEVEL)
 XTALK_SDC ?= constraints/$(LEVEL).sdc
 XTALK_MODE ?= func
@@ -189,6 +191,8 @@ XTALK_VIEWS_pec_router ?= $(BUILD)/pec_router
 XTALK_SRAM_LIBS ?= $(VIEW_LIBS)
 XTALK_OUT ?= $(BUILD)/checks/crosstalk
 XTALK_TIMEOUT_S ?= 1200
+# clock nets' parasitics read in place of the check's own
+XTALK_CLOCK_SPEF ?=
 
 xtalk_parts = $(if $(filter $(CHECK_TOP),$(LEVEL)),$(foreach part,$(CHECK_PARTITIONS),$(XTALK_VIEWS_$(part))/$(part)))
 XTALK_BLOCK_LEFS = $(addsuffix .lef,$(xtalk_parts))
@@ -202,6 +206,7 @@ define xtalk_side
 	@XTALK_LEVEL=$(LEVEL) XTALK_SIDE=$(1) XTALK_FACTOR=$(3) XTALK_MODE=$(XTALK_MODE) XTALK_SPEF=$(XTALK_SPEF) \
 	  XTALK_NETLIST=$(XTALK_DIR)/final.v XTALK_SDC="$(XTALK_SDC)" XTALK_LEFS="$(strip $(XTALK_LEFS))" \
 	  XTALK_LIBS="$(strip $(XTALK_LIBS_$(2)))" XTALK_TABLE=$(XTALK_FILES).$(1).tsv XTALK_PATHS=$(XTALK_FILES).$(1).paths \
+	  XTALK_CLOCK_WRITTEN=$(XTALK_FILES).$(1).clock.spef XTALK_CLOCK_SPEF=$(or $(XTALK_CLOCK_SPEF),$(XTALK_FILES).$(1).clock.spef) \
 	  timeout $(XTALK_TIMEOUT_S) $(PNR) scripts/crosstalk.tcl > $(XTALK_FILES).$(1).log 2>&1; status=$$?; \
 	  grep "^XTALK" $(XTALK_FILES).$(1).log || tail -5 $(XTALK_FILES).$(1).log; \
 	  test $$status -eq 0 || { echo "crosstalk: the $(1) run ended with status $$status, see $(XTALK_FILES).$(1).log"; exit 1; }
@@ -216,15 +221,17 @@ crosstalk: flow-pnr
 	@$(CHECK_PYTHON) scripts/crosstalk.py --level $(LEVEL) --mode $(XTALK_MODE) --spef $(XTALK_SPEF) --sdc $(XTALK_SDC) \
 	  --setup $(XTALK_FILES).setup.tsv --hold $(XTALK_FILES).hold.tsv \
 	  --setup-paths $(XTALK_FILES).setup.paths --hold-paths $(XTALK_FILES).hold.paths \
-	  $(if $(XTALK_BLOCK_LEFS),--def $(XTALK_DEF) $(addprefix --block-lef ,$(XTALK_BLOCK_LEFS)) \
+	  --def $(XTALK_DEF) $(if $(XTALK_BLOCK_LEFS),$(addprefix --block-lef ,$(XTALK_BLOCK_LEFS)) \
 	    --rules $(PLATFORM_DIR)/rcx_patterns.rules) \
-	  --report $(XTALK_FILES).rpt --nets $(XTALK_FILES).nets.tsv
+	  --report $(XTALK_FILES).rpt --nets $(XTALK_FILES).nets.tsv --failing-nets $(XTALK_FILES).failing_nets.txt
 
 # Broken inputs that the check must refuse: the routed tile's parasitics without their coupling,
 # with a section that the check does not read, without the first net, with one coupling capacitance
-# left under one of its nets, and missing, and a constraint that matches nothing. A copy of the DEF whose first net on M7 also runs 1 mm over u_cluster0 must
-# be charged for it and break timing there. The cases need the base layout, so CI, which lays out no
-# tile, does not run them.
+# left under one of its nets, and missing, and a constraint that matches nothing. The clock nets'
+# parasitics for the data-net reading must be refused when missing, empty, holding the file's first
+# net alone (a data net), and when they are the whole file. A copy of the DEF whose first net on M7
+# also runs 1 mm over u_cluster0 must be charged for it and break timing there. The cases need the
+# base layout, so CI, which lays out no tile, does not run them.
 XTALK_BAD_DIR = $(BUILD)/checks/crosstalk_bad
 XTALK_BAD_BASE = $(BUILD)/$(CHECK_TOP)
 
@@ -243,8 +250,9 @@ crosstalk-bad:
 	  { echo "crosstalk-bad: no routed $(CHECK_TOP) in $(XTALK_BAD_BASE), which make layout LEVEL=$(CHECK_TOP) writes"; exit 1; }
 	rm -rf $(XTALK_BAD_DIR)
 	mkdir -p $(XTALK_BAD_DIR)
-	$(foreach case,no_coupling added_section dropped_net one_sided,$(CHECK_PYTHON) \
+	$(foreach case,no_coupling added_section dropped_net one_sided first_net,$(CHECK_PYTHON) \
 	  tests/cases/crosstalk/break_spef.py --case $(case) $(XTALK_BAD_BASE)/final.spef $(XTALK_BAD_DIR)/$(case).spef &&) true
+	: > $(XTALK_BAD_DIR)/empty.spef
 	$(CHECK_PYTHON) tests/cases/crosstalk/add_wire.py --block u_cluster0 --length 1000 $(XTALK_BAD_BASE)/final.def \
 	  $(XTALK_BAD_DIR)/wire_over.def > $(XTALK_BAD_DIR)/wire_over.net
 	$(call xtalk_bad_case,no_coupling,finds no coupling capacitance,XTALK_SPEF=$(XTALK_BAD_DIR)/no_coupling.spef)
@@ -252,6 +260,10 @@ crosstalk-bad:
 	$(call xtalk_bad_case,dropped_net,loaded nets without parasitics,XTALK_SPEF=$(XTALK_BAD_DIR)/dropped_net.spef)
 	$(call xtalk_bad_case,one_sided,not listed alike under both of their nets,XTALK_SPEF=$(XTALK_BAD_DIR)/one_sided.spef)
 	$(call xtalk_bad_case,missing,no extracted parasitics,XTALK_SPEF=$(XTALK_BAD_DIR)/missing.spef)
+	$(call xtalk_bad_case,clock_missing,no clock-net parasitics,XTALK_CLOCK_SPEF=$(XTALK_BAD_DIR)/clock_missing.spef)
+	$(call xtalk_bad_case,clock_empty,clock-net parasitics $(XTALK_BAD_DIR)/empty.spef:,XTALK_CLOCK_SPEF=$(XTALK_BAD_DIR)/empty.spef)
+	$(call xtalk_bad_case,clock_first_net,clock nets not at nominal,XTALK_CLOCK_SPEF=$(XTALK_BAD_DIR)/first_net.spef)
+	$(call xtalk_bad_case,clock_whole_file,data nets not at the bound,XTALK_CLOCK_SPEF=$(XTALK_BAD_BASE)/final.spef)
 	$(call xtalk_bad_case,unmatched_sdc,constraints match nothing,\
 	  XTALK_SDC="constraints/$(CHECK_TOP).sdc tests/cases/crosstalk/unmatched.sdc")
 	$(call xtalk_bad_case,wire_over,$$(cat $(XTALK_BAD_DIR)/wire_over.net): 1000.0 um,XTALK_DEF=$(XTALK_BAD_DIR)/wire_over.def)

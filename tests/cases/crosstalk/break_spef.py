@@ -41,8 +41,14 @@ def one_sided(lines):
     return lines
 
 
+# the header, name map and ports with the first net alone
+def first_net(lines):
+    start = next(index for index, line in enumerate(lines) if line.startswith("*D_NET"))
+    return lines[:lines.index("*END", start) + 1]
+
+
 CASES = {"no_coupling": strip_coupling, "added_section": add_section, "dropped_net": drop_net,
-         "one_sided": one_sided}
+         "one_sided": one_sided, "first_net": first_net}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--case", choices=sorted(CASES), required=True)
