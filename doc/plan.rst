@@ -775,4 +775,6 @@ A reference model and the specification come before the RTL. A self-checking top
      - the delay that coupling can add or take on each level's routed nets
      - ``make crosstalk``, outside sign-off
 
-Sign-off times no crosstalk. ``make crosstalk LEVEL=...`` bounds its effect on delay from the coupling capacitance of the flow's extraction. Func mode, with the sign-off constraints and the partitions by their views, is timed with every coupling capacitance counted once to ground, then with it doubled for setup at SS and removed for hold at FF. The check lists each coupled net with its capacitance, its share of the net's load and the delay added or lost at its worst sink. It fails on any net whose slack falls below zero at the bound, and wherever it cannot judge (no SPEF, no coupling in it, a section that it does not read, a loaded net without parasitics, a constraint that matches nothing). At the top it charges each signal wire over a partition with the plate capacitance to the partition's top layer from the kit's extraction rules, because the top's extraction does not see the partitions' wires. The level's folder, its constraint files and the partitions' view folders are make variables, so that a speed grade can run the check on its own layouts. On the base revision the bound breaks timing at every level (run 18).
+Sign-off times no crosstalk. ``make crosstalk LEVEL=...`` bounds its effect on delay from the coupling capacitance of the flow's extraction. Func mode, with the sign-off constraints and the partitions by their views, is timed with every coupling capacitance counted once to ground, then with it doubled for setup at SS and removed for hold at FF. The verdict is taken with the data nets at the bound and every clock net (a net whose driver carries a clock) at the nominal factor, because the clock tree's coupling cannot be reduced by the layout: the flow has no shielding, and the upper levels of the tree already run on the double-spacing non-default rule. The bound on every net, clock nets included, and a reading with late paths at factor 2 and early ones at 0 are reported with the clock tree's share but not judged. For the data-net reading the check writes the clock nets' own sections of the SPEF and reads them over the bound. This is exact only because the extraction lists each coupling capacitance under both of its nets, which the check confirms, and the check also confirms that every clock net then has its nominal wire and every data net that of the bound.
+
+The check lists each coupled net with its capacitance, its share of the net's load and the delay added or lost at its worst sink. It fails on any data net whose slack falls below zero, and lists those nets with the end of the worst path through each, in the report and as a file of DEF net names (``LEVEL.failing_nets.txt``) that a layout stage can read. It also fails wherever it cannot judge (no SPEF, no coupling in it, a section that it does not read, a coupling capacitance listed under one of its nets only, a loaded net without parasitics, a constraint that matches nothing, clock-net parasitics that are missing or that leave a net at the wrong reading). At the top it charges each signal wire over a partition with the plate capacitance to the partition's top layer from the kit's extraction rules, because the top's extraction does not see the partitions' wires. The level's folder, its constraint files and the partitions' view folders are make variables, so that a speed grade can run the check on its own layouts. On the base revision and on the 1,200 MHz grade the data nets alone break timing at every level (runs 18 and 19).

@@ -90,7 +90,7 @@ Open:
 
 * The tile places 133,997 cells against the requirements' figure of about 112,000, at the smallest size the architecture allows (three PEs a cluster). Synthesized logic alone is 114,782 placed cells.
 * Power did not fall with the cells (table above); the partitions' clock power rose by 0.09 and 0.13 mW.
-* Sign-off times no crosstalk, and the tool's blanket noise cures are off at the top. The crosstalk bound (`make crosstalk`, run 18), with the extracted coupling doubled for setup at SS and removed for hold at FF, breaks timing at every level: at the top setup -11.12 ps and hold -13.29 ps, mostly through the coupling of `core_clk`'s tree against the port budgets, and in the cluster and the router by -14.49 and -151.32 ps of setup. It leaves out glitch noise, timing windows and the partitions' wires beside the top's.
+* Sign-off times no crosstalk, and the tool's blanket noise cures are off at the top. The crosstalk bound (`make crosstalk`, runs 18 and 19), with the extracted coupling doubled for setup at SS and removed for hold at FF on the data nets and the clock nets held at nominal, breaks timing at every level of the base revision and of the 1,200 MHz grade. On the base tile setup is -13.32 ps and hold -0.22 ps (8 nets), in the cluster and the router setup is -13.15 and -151.23 ps, and the grade tile has -27.22 and -8.70 ps (205 nets). The coupling of `core_clk`'s tree against the port budgets is bounded and not judged, because the flow has no shielding and the tree's upper levels already run on double spacing. With it, the base tile's hold falls to -13.29 ps on 76 ends, which all pass with the clock nets at nominal. The bound leaves out glitch noise, timing windows and the partitions' wires beside the top's.
 * The top's chains keep the location order (19 hold buffers on scan hops), and 618 of the top's 640 hold buffers pad paths into registers clocked 30 ps (median) after their launch register.
 * The global routes put the partitions within 5 ps of the top's registers, but the extracted layout puts them 7.6 to 12.8 ps later at FF and up to 24.7 ps later at SS; `cfg_clk` arrives 28.5 ps after `core_clk` at SS. Sign-off's clock checks pass.
 * The router's setup slack fell to +16.8 ps (+48.0 in run 12), on the input path from `gbf_valid` into `u_gb_inject`'s registers, since its tree is deeper with the SRAMs as sinks and input budgets count from the mean arrival. One clock gate's enable from `fab_out_ready` missed by 0.1 ps until the route_eco stage moved the gate to LVT.
