@@ -231,3 +231,12 @@ One row for each run that decided something. Slack is the worst setup slack at t
      -
      -
      -
+   * - 19 (r19)
+     - pec_tile, pec_cluster, pec_router, crosstalk bound on the data nets with the clock nets at nominal, base revision and 1,200 MHz grade
+     - ``make crosstalk``: FAIL at every level on the data nets alone
+     - base -13.32, -13.15, -151.23; grade -27.22, -20.66, -125.38 (every net at the bound: base -11.12, -14.49, -151.32; grade -23.16, -22.71, -124.11)
+     - base -13.32, -13.15, -7,803.34; grade -130.09, -24.31, -2,567.71
+     - base -0.22, +0.89, -1.18; grade -8.70, -1.23, -1.27 (every net: base -13.29, +1.95, -0.98; grade -8.82, -0.81, -1.14)
+     -
+     -
+     -
