@@ -17,6 +17,12 @@ set scan_enable_fanout 31
 # extracted layout 2 to 10 ps later at FF and 15 to 28 ps at SS. After routing, each partition's
 # own branch of the tree takes its thresholds again by the extracted wires.
 set route_block_balance 1
+
+# nets that the crosstalk bound on the data nets found short of slack get twice the spacing
+if {[file exists flow/$level.grade_1200.spaced_nets]} {
+  set spaced_nets_file flow/$level.grade_1200.spaced_nets
+}
+
 # the setup swaps after routing go by each cell's gain on its path
 set route_eco_rule gain
 
