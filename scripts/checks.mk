@@ -173,7 +173,12 @@ grade-classes-bad:
 	@if $(call grade_classes,$(GRADE_CLASSES_BAD)/dropped,dropped) 2> $(GRADE_CLASSES_BAD)/dropped.txt; then \
 	  echo "grade-classes-bad: the report without a row passed"; exit 1; fi
 	@grep -q "rows against the" $(GRADE_CLASSES_BAD)/dropped.txt
-	@cat $(GRADE_CLASSES_BAD)/cut.txt $(GRADE_CLASSES_BAD)/dropped.txt
+	@cp -r $(GRADE_CASES)/reports $(GRADE_CLASSES_BAD)/no_ports
+	@rm $(GRADE_CLASSES_BAD)/no_ports/flat_fast.ports
+	@if $(call grade_classes,$(GRADE_CLASSES_BAD)/no_ports,no_ports) 2> $(GRADE_CLASSES_BAD)/no_ports.txt; then \
+	  echo "grade-classes-bad: the run without the port registers' report at FF passed"; exit 1; fi
+	@grep -q "no report .*flat_fast.ports" $(GRADE_CLASSES_BAD)/no_ports.txt
+	@cat $(GRADE_CLASSES_BAD)/cut.txt $(GRADE_CLASSES_BAD)/dropped.txt $(GRADE_CLASSES_BAD)/no_ports.txt
 	@echo "grade-classes-bad: rejected as expected"
 
 # Delay that coupling can add on the level's routed nets, from the extracted coupling capacitance:

@@ -301,6 +301,14 @@ def main():
                 out += arrivals.read_text().splitlines()
         if "flat" in args.sessions:
             out += decomposition(args.dir / "flat_slow.decomposition", partitions)
+            for corner, name in (("slow", "SS"), ("fast", "FF")):
+                ports = args.dir / f"flat_{corner}.ports"
+                if not ports.is_file():
+                    raise ReportError(f"no report {ports}")
+                lines = ports.read_text().splitlines()
+                if not lines or not lines[0].startswith("top registers: "):
+                    raise ReportError(f"{ports}:1: not the port registers' report")
+                out += ["", f"flat at {name}, the top's registers against each partition's port registers:"] + lines
 
         head = table(["session", "setup WNS", "setup TNS", "setup failing", "hold WNS", "hold TNS", "hold failing"],
                      summary)

@@ -242,6 +242,61 @@ foreach cell [get_cells *] {
     }
   }
 }
+# flat, at each corner: the top's own registers against each partition's port registers, those that
+# capture its inputs and those that launch its outputs
+if {[llength $levels] > 1 && [dict size $partitions]} {
+  set top_registers {}
+  foreach name [dict keys $sinks] {
+    set inside 0
+    foreach instance [dict keys $partitions] {
+      if {[string match $instance/* $name]} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      lappend top_registers $name
+    }
+  }
+  if {![llength $top_registers]} {
+    error "no register of core_clk at the top"
+  }
+  set top_mean [mean_of $top_registers]
+  set skew [open $root.ports w]
+  puts $skew "top registers: [llength $top_registers], mean core_clk arrival [ps $top_mean] ps"
+  dict for {instance module} $partitions {
+    set members [lsearch -all -inline -glob [dict keys $sinks] $instance/*]
+    foreach direction {input output} {
+      set pins [get_pins -quiet -filter "direction == $direction" $instance/*]
+      set pins [lmap pin $pins { if {[file tail [get_full_name $pin]] eq "core_clk"} continue; set pin }]
+      if {$direction eq "input"} {
+        set ends [get_fanout -from $pins -endpoints_only -flat]
+      } else {
+        set ends [get_fanin -to $pins -startpoints_only -flat]
+      }
+      set offsets {}
+      foreach end $ends {
+        set owner [file dirname [get_full_name $end]]
+        if {![string match $instance/* $owner] || ![dict exists $clock_pins $owner]} {
+          continue
+        }
+        set clock_pin [dict get $clock_pins $owner]
+        if {[dict exists $sinks $clock_pin]} {
+          lappend offsets [expr {[dict get $sinks $clock_pin] - $top_mean}]
+        }
+      }
+      if {![llength $offsets]} {
+        error "$instance: no port register behind its ${direction}s"
+      }
+      lassign [stats $offsets] count low median high
+      set mean [expr {[tcl::mathop::+ {*}$offsets] / $count}]
+      puts $skew [format "%s %s %s: %d port registers, mean %+.1f ps from the top's registers (%+.1f to %+.1f, median %+.1f); all its registers %+.1f" \
+        $instance $module $direction $count $mean $low $high $median [expr {[mean_of $members] - $top_mean}]]
+    }
+  }
+  close $skew
+}
+
 # flat: each partition pin group's worst setup path, taken apart at the partition's edge
 if {[llength $levels] > 1 && $corner eq "slow"} {
   if {![dict size $partitions]} {
