@@ -249,3 +249,12 @@ One row for each run that decided something. Slack is the worst setup slack at t
      - 0, 0, 0
      - 0 at every level
      - 4,787.9, 3,515.8, 1,951.5
+   * - 21 (r21)
+     - the 1,200 MHz grade laid out again (outline, pin budgets by group, cfg_clk at FF, thresholds after routing, spaced nets), every level
+     - SIGNOFF PASS at all three grade configurations with --record, every own check of the grade, equivalence to the B1 RTL
+     - +33.4, +32.7, +39.8; flat +33.4
+     - 0
+     - +7.8, +4.1, +8.9; flat +8.3
+     - 0, 0, 0
+     - 0 at every level
+     - 4,757.4, 3,498.9, 1,892.8
