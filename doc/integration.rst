@@ -441,6 +441,11 @@ Results are the same in both revisions. Only the cycle at which a PE receives a 
 
 ``SAT`` is set at the ``core_clk`` edge that ends a cycle in which any requantize lane puts out a clipped value. A write to ``STATUS`` with bit 2 set clears it, and so does either reset once it reaches the top. The flag is a ``core_clk`` register and the clear comes from the ``cfg_clk`` register bank, so the clear acts at both ``core_clk`` edges of the ``cfg_clk`` cycle after the write's handshake. A clip at the same edge as a clear leaves the flag set, and a clip at the first of the two edges is cleared again at the second unless a lane clips there too. A write with bit 2 clear leaves the flag as it is (Bridport-PEC interface, B1 stepping).
 
+1,200 MHz grade
+---------------
+
+The 1,200 MHz grade is a separate tile for the faster product, with the same outline, pins, pin order, bumps, M7 bands and abutment as the base, and the B1 stepping's behaviour (``STATUS.SAT`` and the one-credit grant). ``make handoff GRADE=1200`` writes its files as ``build/g1200/handoff/g1200``, in the same form as each revision's. Its clocks are ``core_clk`` at 833 ps and ``cfg_clk`` at 1,666 ps. Each tile edge keeps the base's share of the period as its outside delay: mesh ports 403 ps, fabric ports and the other ``core_clk`` ports 416 ps, AXI4-Lite ports 840 ps of ``cfg_clk``. Two grade tiles close a mesh link in 805 ps with +261.0 ps of setup at SS and +104.0 ps of hold at FF over the link nets (run 21). The grade was signed off in the working build (run 21); its SRAMs' stated power is 3.4 and 2.3 mW, and the tile draws 105.33 mW on the workload against the base's 92.45 mW.
+
 Known limits
 ------------
 
