@@ -46,8 +46,9 @@ test ci:
 # every level of both revisions and of the speed grade from a clean checkout through sign-off: the
 # partitions first, since the top is synthesized and laid out against their routed views, then the
 # B1 ECOs on the base revision's databases and the grade's own layouts, the own checks and
-# equivalence proofs, then the hand-offs. A release run writes its figures as the new record:
-# make signoff SIGNOFF_ARGS='--release --record'
+# equivalence proofs, then the hand-offs. A release run applies sign-off's release bars, which
+# compare the figures with runs/signoff.csv: make signoff SIGNOFF_ARGS=--release. Sign-off writes
+# that record only in a run of its own: make signoff SIGNOFF_ARGS=--record
 B1_CONFIGS = pec_cluster_b1 pec_tile_b1
 GRADES = 1200
 GRADE_CONFIGS = $(foreach grade,$(GRADES),$(addsuffix _$(grade),$(LEVELS)))
