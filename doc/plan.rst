@@ -819,6 +819,7 @@ Layout settings
 * After routing, on the extracted wires, each partition's own clock branch (the buffers that drive nothing else on the way to its pin) and ``cfg_clk``'s root buffers take the thresholds that bring their registers nearest the top's at the worst corner. The global routes' estimates had put the partitions within 5 ps of the top's registers, where the extracted layout put them 2.3 to 9.8 ps later at FF and 14.6 to 28.0 ps at SS. A threshold keeps the footprint, so no wire moves.
 * The setup swaps after routing go by each cell's gain on its path: the cells of a path under the margin are tried one threshold faster in the order of their arcs' delay, and a swap stays only if the path's endpoint gains.
 * The cluster's 150 ps credit-to-grant margin is dropped, since the grade already carries the B1 rule that it was held for.
+* The top's nets that the crosstalk bound on the data nets found short of slack route at twice the spacing, by a non-default rule that the detailed-routing stage gives the nets that ``flow/pec_tile.grade_1200.spaced_nets`` names. The list was gathered over two layouts, since spacing the first nine let five others fall short (run 21). The partitions' own nets were not spaced.
 
 Verification
 ------------
