@@ -258,3 +258,12 @@ One row for each run that decided something. Slack is the worst setup slack at t
      - 0, 0, 0
      - 0 at every level
      - 4,757.4, 3,498.9, 1,892.8
+   * - 22 (r22)
+     - every level of both revisions and of the 1,200 MHz grade, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout: release 1.2
+     - SIGNOFF PASS at all eight configurations under the release bars, with the lock and record checks; every own check, the equivalence proofs, GDS comparison and hand-offs pass
+     - as runs 16 and 21
+     - 0
+     - as runs 16 and 21
+     - 0
+     - 0
+     - as runs 16 and 21

@@ -14,10 +14,11 @@ The RTL is frozen (as of commit a83cb5c), and the tile's outline is fixed at 267
 |---|---|---|---|
 | 1.0 | 96d0baa | 14 | SIGNOFF PASS for all five configurations, every own check, the GDS comparison and the hand-off of both revisions; 146,906 placed cells. `make signoff` at that commit still builds it. |
 | 1.1 | ba14eae | 16 | SIGNOFF PASS for `pec_cluster`, `pec_router`, `pec_tile`, `pec_cluster_b1` and `pec_tile_b1`, each with the `lock` check; every own check of both revisions, the equivalence proofs of every final netlist, the GDS comparison and the hand-off of both; 133,997 placed cells. |
+| 1.2 | 527ec9c | 22 | Release 1.1's five configurations and the 1,200 MHz grade's three (`pec_cluster_1200`, `pec_router_1200`, `pec_tile_1200`), SIGNOFF PASS at all eight under sign-off's `--release` bars, with the `lock` and `record` checks; every own check of both revisions and the grade, the equivalence proofs of all eight final netlists, the GDS comparison and the hand-offs of A0, B1 and the grade. |
 
-**Release 1.1 is commit ba14eae.** It lays the base revision out again so that the cells that the layout adds fall at their causes (run 15), and cuts the B1 stepping again on the new base. The layout's repair and port cells fell from 26,564 to 12,784, and the tile from 146,906 to 133,997 placed cells. `signoff/pending` is empty. DRC ran on the windows that sign-off samples (157 of 783 at the tile).
+**Release 1.2 is commit 527ec9c** (run 22: `make signoff SIGNOFF_ARGS=--release` from a clean checkout, 105 minutes, every figure equal to runs 16 and 21). It adds the 1,200 MHz grade to release 1.1 and leaves the base revision's and B1's layouts as they were, byte for byte. **Release 1.1 is commit ba14eae.** It lays the base revision out again so that the cells that the layout adds fall at their causes (run 15), and cuts the B1 stepping again on the new base. The layout's repair and port cells fell from 26,564 to 12,784, and the tile from 146,906 to 133,997 placed cells. `signoff/pending` is empty. DRC ran on the windows that sign-off samples (157 of 783 at the tile).
 
-| Target | Limit | Measured | 1,200 MHz grade, run 21 | Source |
+| Target | Limit | Measured | 1,200 MHz grade, runs 21 and 22 | Source |
 |---|---|---|---|---|
 | core_clk at SS, 5% OCV, 28 ps uncertainty | 0.943 ns, setup slack >= 0 | cluster +34.4, router +16.8, tile +41.0 ps (run 12: +32.4, +48.0, +51.0) | 0.833 ns: cluster +33.4, router +32.7, tile +39.8 ps | sign-off `slack`, run 16 |
 | hold at FF and SS | slack >= 0 | cluster +7.4, router +9.5, tile +4.9 ps (run 12: +9.6, +2.3, +8.9) | cluster +7.8, router +4.1, tile +8.9 ps | sign-off `slack`, run 16 |
@@ -60,7 +61,7 @@ Power and IR drop rest on the SRAMs' stated power (3.0 and 2.0 mW), since their 
 
 ### The 1,200 MHz grade
 
-The grade lays the B1 RTL out again at core_clk 0.833 ns and cfg_clk 1.666 ns, with the tile's edge budgets scaled with the period (mesh 403 ps, fabric and the rest 416 ps, AXI4-Lite 840 ps) and the partitions' pins budgeted by group from its own flat paths (plan, 1,200 MHz grade). Its column in the table above comes from run 21: `signoff run --record` of `pec_cluster_1200`, `pec_router_1200` and `pec_tile_1200` in the working build of commit b9ca979 (SIGNOFF PASS at all three, with the `lock` check), and the own checks of the grade on it (`make check-own LEVEL=... GRADE=1200`, 4 of 4, 4 of 4 and 8 of 8). The release 1.1 layouts missed 0.833 ns by 65.9 ps in the cluster and 69.4 ps flat (run 17); the grade's first layouts met it with +16.5 ps flat (run 20).
+The grade lays the B1 RTL out again at core_clk 0.833 ns and cfg_clk 1.666 ns, with the tile's edge budgets scaled with the period (mesh 403 ps, fabric and the rest 416 ps, AXI4-Lite 840 ps) and the partitions' pins budgeted by group from its own flat paths (plan, 1,200 MHz grade). Its column in the table above comes from run 21: `signoff run --record` of `pec_cluster_1200`, `pec_router_1200` and `pec_tile_1200` in the working build of commit b9ca979 (SIGNOFF PASS at all three, with the `lock` check), and the own checks of the grade on it (`make check-own LEVEL=... GRADE=1200`, 4 of 4, 4 of 4 and 8 of 8). Release 1.2 (run 22) rebuilt the same layouts byte for byte from a clean checkout and passed them again under the release bars. The release 1.1 layouts missed 0.833 ns by 65.9 ps in the cluster and 69.4 ps flat (run 17); the grade's first layouts met it with +16.5 ps flat (run 20).
 
 | Figure | Base, run 16 | Grade, run 21 |
 |---|---|---|
@@ -118,13 +119,12 @@ Hold buffers on nets whose sinks include a scan input (`make repeater-nets`, whi
 
 ## Status
 
-Closed: the specification and the review table, both protocol models (`make model`), the reference model and the twelve-run tile testbench, the full-size RTL at three PEs a cluster, constraints by mode, RTL freeze with the tile's outline, every level taken to GDS, the sign-off of the base revision (runs 10 and 12) and its closure (runs 11 and 12), the B1 stepping as metal-only ECOs (runs 13 and 16), the hand-off of both revisions (`make handoff`, [doc/integration.rst](doc/integration.rst)), release 1.0 (run 14), release 1.1 (run 16), and the 1,200 MHz grade signed off at all three levels in the working build (runs 20 and 21). Release 1.1 recovered the layout's added cells at their causes (run 15): the place-and-route tool's blanket noise cures are off at the top, placement keeps no repair buffers, the scan enable is a designed tree, hold repair may use delay cells, the partitions' chains are stitched again in clock-tree order, the SRAMs stay on the tree as sinks, the top's clock gates get a copy for each region round the router, the partitions' balancing buffers are sized at both corners and again on the global routes, and a scripted stage after detailed routing mends the last setup misses by threshold alone. Every final netlist of both revisions is proved equal to its RTL (`make eq-final-all`), the path behind every hold buffer is named (`make hold-paths`), and the B1 frozen exceptions are written from the ECO (`make b1-frozen-nets`). For the grade, the pin budgets come from the flat paths (`make grade-timing`, `scripts/grade_budgets.py`), the partitions' clock branches and `cfg_clk`'s root buffers take their thresholds again on the extracted wires, the setup swaps after routing go by each cell's gain, the scan enable's tree keeps room for one load at every leaf, and the top's nets that broke the crosstalk bound route at twice the spacing.
+Closed: the specification and the review table, both protocol models (`make model`), the reference model and the twelve-run tile testbench, the full-size RTL at three PEs a cluster, constraints by mode, RTL freeze with the tile's outline, every level taken to GDS, the sign-off of the base revision (runs 10 and 12) and its closure (runs 11 and 12), the B1 stepping as metal-only ECOs (runs 13 and 16), the hand-off of both revisions (`make handoff`, [doc/integration.rst](doc/integration.rst)), release 1.0 (run 14), release 1.1 (run 16), the 1,200 MHz grade (runs 17 to 21) and release 1.2 (run 22). Release 1.1 recovered the layout's added cells at their causes (run 15): the place-and-route tool's blanket noise cures are off at the top, placement keeps no repair buffers, the scan enable is a designed tree, hold repair may use delay cells, the partitions' chains are stitched again in clock-tree order, the SRAMs stay on the tree as sinks, the top's clock gates get a copy for each region round the router, the partitions' balancing buffers are sized at both corners and again on the global routes, and a scripted stage after detailed routing mends the last setup misses by threshold alone. Every final netlist of both revisions is proved equal to its RTL (`make eq-final-all`), the path behind every hold buffer is named (`make hold-paths`), and the B1 frozen exceptions are written from the ECO (`make b1-frozen-nets`). For the grade, the pin budgets come from the flat paths (`make grade-timing`, `scripts/grade_budgets.py`), the partitions' clock branches and `cfg_clk`'s root buffers take their thresholds again on the extracted wires, the setup swaps after routing go by each cell's gain, the scan enable's tree keeps room for one load at every leaf, and the top's nets that broke the crosstalk bound route at twice the spacing.
 
 Open:
 
 * The tile places 133,997 cells against the requirements' figure of about 112,000, at the smallest size the architecture allows (three PEs a cluster). Synthesized logic alone is 114,782 placed cells.
 * Power did not fall with the cells (table above); the partitions' clock power rose by 0.09 and 0.13 mW.
-* Release 1.2 (the grade with release 1.1's five configurations, from a clean checkout with sign-off's `--release`) has not run yet; the grade's figures above come from the working build (run 21).
 * Sign-off times no crosstalk, and the tool's blanket noise cures are off at the top. The crosstalk bound (`make crosstalk`, runs 18, 19 and 21), with the extracted coupling doubled for setup at SS and removed for hold at FF on the data nets and the clock nets held at nominal, breaks timing at every level of the base revision: on the base tile setup is -13.32 ps and hold -0.22 ps (8 nets), in the cluster and the router setup is -13.15 and -151.23 ps. The grade's tile passes it (+13.98 and +0.98 ps) with 14 nets at twice the spacing; its cluster (-2.19 ps, 9 nets) and router (-168.46 ps, 1,072 nets, mostly the mesh switch) do not, and were not mended. The coupling of `core_clk`'s tree against the port budgets is bounded and not judged, because the flow has no shielding and the tree's upper levels already run on double spacing. With it, the base tile's hold falls to -13.29 ps on 76 ends, which all pass with the clock nets at nominal. The bound leaves out glitch noise, timing windows and the partitions' wires beside the top's.
 * The top's chains keep the location order (19 hold buffers on scan hops, 39 in the grade), and 618 of the top's 640 hold buffers pad paths into registers clocked 30 ps (median) after their launch register (grade: 511 of 565).
 * In the base revision the global routes put the partitions within 5 ps of the top's registers, but the extracted layout puts them 7.6 to 12.8 ps later at FF and up to 24.7 ps later at SS; `cfg_clk` arrives 28.5 ps after `core_clk` at SS. Sign-off's clock checks pass. The grade corrects both after routing (run 21); the base keeps its released layout.
