@@ -1,7 +1,7 @@
 Run 22: release 1.2
 ===================
 
-Release 1.2 is commit 527ec9c. ``make signoff SIGNOFF_ARGS=--release`` ran in a clean clone of it beside the project's locked files, so that sign-off's ``lock`` check compared them, with an empty build folder that the clone's first attempt had filled 15 minutes before. That attempt, at commit a15ab5a, whose flow, constraints and configurations are those of 527ec9c, built every level of both revisions and of the grade from scratch, then gave sign-off ``--release --record`` together, which sign-off refuses (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``) at every configuration. It was stopped, the Makefile's comment and the README were put right (527ec9c), and the clone moved to that commit. The second call found every stage up to date and took 6,303 s (105 min), sign-off with 8 cores, one configuration at a time. Every final DEF, GDS and SPEF of the clean build equals the working build's byte for byte (base, B1 and grade), so the base's figures are run 16's and the grade's run 21's, which sign-off's ``record`` check compared within its 2%.
+Release 1.2 is commit 527ec9c. ``make signoff SIGNOFF_ARGS=--release`` ran in a clean clone of it beside the project's locked files, so that sign-off's ``lock`` check compared them, with the build folder that the clone's first attempt had filled, from empty, 15 minutes before. That attempt, at commit a15ab5a, whose flow, constraints and configurations are those of 527ec9c, built every level of both revisions and of the grade from scratch, then gave sign-off ``--release --record`` together, which sign-off refuses (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``) at every configuration. It was stopped, the Makefile's comment and the README were put right (527ec9c), and the clone moved to that commit. The second call found every stage up to date and took 6,303 s (105 min), sign-off with 8 cores, one configuration at a time. Every final DEF, GDS and SPEF of the clean build equals the working build's byte for byte (base, B1 and grade), so the base's figures are run 16's and the grade's run 21's, which sign-off's ``record`` check compared within its 2%.
 
 .. list-table::
    :header-rows: 1
