@@ -257,6 +257,25 @@ proc branch_gap {inst pin_name clock scenes own} {
   return $worst
 }
 
+# Each buffer in turn, from the first, keeps the threshold that leaves the smallest gap, which the
+# command prefix gives at the worst corner; the last gap is returned.
+proc keep_best_thresholds {buffers gap gap_command channel prefix} {
+  foreach buffer $buffers {
+    set best [get_property [get_cells $buffer] ref_name]
+    foreach cell [threshold_variants $best] {
+      replace_cell $buffer $cell
+      set trial [{*}$gap_command]
+      if {abs($trial) < abs($gap) - 0.05} {
+        set best $cell
+        set gap $trial
+      }
+    }
+    replace_cell $buffer $best
+    puts $channel [format "%s%s as %s: %+.1f ps" $prefix $buffer $best $gap]
+  }
+  return $gap
+}
+
 proc balance_block_thresholds {clock pin_name scenes report} {
   set channel [open $report w]
   set own [dict create]
@@ -268,22 +287,22 @@ proc balance_block_thresholds {clock pin_name scenes report} {
     set branch [block_branch $inst $pin_name]
     set gap [branch_gap $inst $pin_name $clock $scenes $own]
     puts $channel [format "%s as routed: inside registers %+.1f ps from the top's, branch %s" $name $gap $branch]
-    # one buffer at a time, from the pin back, each keeping its best threshold
-    foreach buffer $branch {
-      set best [get_property [get_cells $buffer] ref_name]
-      foreach cell [threshold_variants $best] {
-        replace_cell $buffer $cell
-        set trial [branch_gap $inst $pin_name $clock $scenes $own]
-        if {abs($trial) < abs($gap) - 0.05} {
-          set best $cell
-          set gap $trial
-        }
-      }
-      replace_cell $buffer $best
-      puts $channel [format "%s %s as %s: %+.1f ps" $name $buffer $best $gap]
-    }
+    # from the pin back
+    keep_best_thresholds $branch $gap [list branch_gap $inst $pin_name $clock $scenes $own] $channel "$name "
   }
   close $channel
+}
+
+# a clock's mean register arrival against another's, given for each corner, the larger gap kept
+proc clock_gap_worst {clock scenes reference_means} {
+  set worst 0.0
+  foreach scene $scenes {
+    set gap [expr {[mean_clock_arrival $clock $scene] - [dict get $reference_means $scene]}]
+    if {abs($gap) > abs($worst)} {
+      set worst $gap
+    }
+  }
+  return $worst
 }
 
 # After routing, the delay buffers at a clock's root take the thresholds that bring its registers
@@ -294,35 +313,13 @@ proc balance_clock_thresholds {clock reference scenes report} {
   foreach scene $scenes {
     dict set own $scene [mean_clock_arrival $reference $scene]
   }
-  set gap_of {{clock scenes own} {
-    set worst 0.0
-    foreach scene $scenes {
-      set gap [expr {[mean_clock_arrival $clock $scene] - [dict get $own $scene]}]
-      if {abs($gap) > abs($worst)} {
-        set worst $gap
-      }
-    }
-    return $worst
-  }}
-  set gap [apply $gap_of $clock $scenes $own]
+  set gap [clock_gap_worst $clock $scenes $own]
   set chain [lsort [lmap inst [[ord::get_db_block] getInsts] {
     if {![string match ${clock}_delay* [$inst getName]]} continue
     $inst getName
   }]]
   puts $channel [format "%s as routed: %+.1f ps from %s at the worst corner, %d delay buffers" $clock $gap $reference [llength $chain]]
-  foreach buffer $chain {
-    set best [get_property [get_cells $buffer] ref_name]
-    foreach cell [threshold_variants $best] {
-      replace_cell $buffer $cell
-      set trial [apply $gap_of $clock $scenes $own]
-      if {abs($trial) < abs($gap) - 0.05} {
-        set best $cell
-        set gap $trial
-      }
-    }
-    replace_cell $buffer $best
-    puts $channel [format "%s as %s: %+.1f ps" $buffer $best $gap]
-  }
+  keep_best_thresholds $chain $gap [list clock_gap_worst $clock $scenes $own] $channel ""
   foreach scene $scenes {
     puts $channel [format "%s at %s: %.1f ps, %s %.1f ps" $clock $scene [mean_clock_arrival $clock $scene] $reference [dict get $own $scene]]
   }

@@ -88,45 +88,47 @@ set masters [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-if {[info exists route_block_balance] && $route_block_balance && [llength [block_instances pec_*]] > 0} {
-  set clock_estimate ""
-  report_block_clocks $level_dir/route_eco.blocks.before.rpt core_clk core_clk
-  balance_block_thresholds core_clk core_clk [scene_names] $level_dir/route_eco.block_balance.rpt
-  report_block_clocks $level_dir/route_eco.blocks.rpt core_clk core_clk
-}
-if {[info exists route_block_balance] && $route_block_balance && [llength $clock_balance] > 0} {
-  balance_clock_thresholds {*}$clock_balance [scene_names] $level_dir/route_eco.clock_balance.rpt
+if {[info exists route_block_balance] && $route_block_balance} {
+  if {[llength [block_instances pec_*]] > 0} {
+    set clock_estimate ""
+    report_block_clocks $level_dir/route_eco.blocks.before.rpt core_clk core_clk
+    balance_block_thresholds core_clk core_clk [scene_names] $level_dir/route_eco.block_balance.rpt
+    report_block_clocks $level_dir/route_eco.blocks.rpt core_clk core_clk
+  }
+  if {[llength $clock_balance] > 0} {
+    balance_clock_thresholds {*}$clock_balance [scene_names] $level_dir/route_eco.clock_balance.rpt
+  }
 }
 
 report_worst_slack -max
 if {[info exists route_eco_rule] && $route_eco_rule eq "gain"} {
   swap_by_gain $route_eco_setup_margin
 } else {
-# every cell of a path under the margin, the endpoint's register or clock gate too, goes one step
-# faster in each round
-for {set round 0} {$round < 3} {incr round} {
-  set paths [find_timing_paths -path_delay max -slack_max $route_eco_setup_margin -group_path_count 200 -endpoint_path_count 1]
-  set changed 0
-  set seen [dict create]
-  foreach path $paths {
-    foreach point [get_property $path points] {
-      set pin_name [get_full_name [get_property $point pin]]
-      set cell_name [file dirname $pin_name]
-      if {$cell_name eq "." || [dict exists $seen $cell_name]} {
-        continue
-      }
-      dict set seen $cell_name 1
-      set faster [faster_cell [get_property [get_cells $cell_name] ref_name]]
-      if {$faster ne ""} {
-        replace_cell $cell_name $faster
-        incr changed
+  # every cell of a path under the margin, the endpoint's register or clock gate too, goes one step
+  # faster in each round
+  for {set round 0} {$round < 3} {incr round} {
+    set paths [find_timing_paths -path_delay max -slack_max $route_eco_setup_margin -group_path_count 200 -endpoint_path_count 1]
+    set changed 0
+    set seen [dict create]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin_name [get_full_name [get_property $point pin]]
+        set cell_name [file dirname $pin_name]
+        if {$cell_name eq "." || [dict exists $seen $cell_name]} {
+          continue
+        }
+        dict set seen $cell_name 1
+        set faster [faster_cell [get_property [get_cells $cell_name] ref_name]]
+        if {$faster ne ""} {
+          replace_cell $cell_name $faster
+          incr changed
+        }
       }
     }
+    if {$changed == 0} {
+      break
+    }
   }
-  if {$changed == 0} {
-    break
-  }
-}
 }
 report_worst_slack -max
 report_worst_slack -min
