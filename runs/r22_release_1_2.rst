@@ -55,3 +55,5 @@ Release 1.2 is commit 527ec9c. ``make signoff SIGNOFF_ARGS=--release`` ran in a 
 The ``lock`` check passed in all eight, and the ``record`` check (16 items) in each. The own checks passed at every level of the base (4 of 4, 4 of 4, 8 of 8), of B1 (6 of 6) and of the grade (4 of 4, 4 of 4, 8 of 8). ``make eq-final-all`` proved all eight final netlists equal to their RTL, the grade's to the B1 RTL. ``make gds-compare`` passed at both changed levels of B1, and ``make handoff`` wrote the hand-offs of A0, B1 and the grade (33 files each). Excerpts are in ``runs/signoff/*_run22.txt``.
 
 Not done here: the figures were not recorded again, since they equal the record; the crosstalk bound is outside ``make signoff``; DRC ran on the windows that sign-off samples.
+
+After the release, commit 1aa31a5 made one procedure serve both post-route threshold balances in ``flow/clocks.tcl`` and tidied ``flow/route_eco.tcl``. Rebuilt from the clock tree on, all 70 final files of the base, B1 and the grade equal release 1.2's byte for byte.
