@@ -107,6 +107,7 @@ help:
 	@echo "make repeater-nets LEVEL=name  the nets that carry the level's repair buffers"
 	@echo "make hold-paths LEVEL=name    the path behind each hold buffer of the routed level"
 	@echo "make crosstalk LEVEL=name     delay bound of the routed level's extracted coupling, judged on the data nets"
+	@echo "make crosstalk-cause LEVEL=   the bound's worst setup paths: their wires, neighbours, placement and routing use"
 	@echo "make check-own-bad             each own check on its bad input"
 	@echo "make grade-timing             every level and the tile flat at a speed grade's constraints"
 	@echo "make grade-timing-bad         grade-timing on a session without parasitics and bad reports"

@@ -1,6 +1,6 @@
 .PHONY: check-cells check-cells-bad cell-classes cell-classes-bad repeater-groups-bad ir-split ir-split-cases check-own check-own-bad \
   grade-timing grade-timing-bad grade-classes-bad \
-  gds-compare gds-compare-bad crosstalk crosstalk-bad
+  gds-compare gds-compare-bad crosstalk crosstalk-bad crosstalk-cause crosstalk-cause-bad
 
 # SLVT share of the placed level
 # Spare area and reach are held by check-floorplan, so they are not repeated here.
@@ -229,6 +229,47 @@ crosstalk: flow-pnr
 	  --def $(XTALK_DEF) $(if $(XTALK_BLOCK_LEFS),$(addprefix --block-lef ,$(XTALK_BLOCK_LEFS)) \
 	    --rules $(PLATFORM_DIR)/rcx_patterns.rules) \
 	  --report $(XTALK_FILES).rpt --nets $(XTALK_FILES).nets.tsv --failing-nets $(XTALK_FILES).failing_nets.txt
+
+# why the bound's worst setup paths couple: their nets' wires, drivers and neighbours, the switch's
+# registers against its ports and the routing use in the logic column, with a picture. The bound's
+# outputs are read from XTALK_CAUSE_IN, so another build's can be read in place.
+XTALK_CAUSE_IN ?= $(XTALK_FILES)
+XTALK_CAUSE_OUT ?= $(XTALK_FILES)
+XTALK_CAUSE_PATHS ?= 10
+XTALK_CAUSE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+XTALK_CAUSE = $(XTALK_CAUSE_PYTHON) scripts/crosstalk_cause.py --level $(LEVEL) \
+  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(addprefix --macro-lef ,$(SRAM_LEFS)) \
+  --worst $(XTALK_CAUSE_PATHS)
+xtalk_cause_inputs = --def $(1) --spef $(XTALK_SPEF) --paths $(2).setup.paths --table $(XTALK_CAUSE_IN).setup.tsv
+
+crosstalk-cause:
+	@mkdir -p $(dir $(XTALK_CAUSE_OUT))
+	$(XTALK_CAUSE) $(call xtalk_cause_inputs,$(XTALK_DEF),$(XTALK_CAUSE_IN)) \
+	  --report $(XTALK_CAUSE_OUT).cause.rpt --picture $(XTALK_CAUSE_OUT).cause.png
+
+# a DEF cut at half its lines, and a path file whose first unnamed cell on the worst path is renamed
+XTALK_CAUSE_BAD = $(CHECKS)/crosstalk_cause_bad
+
+define xtalk_cause_bad_case
+	@if $(XTALK_CAUSE) $(call xtalk_cause_inputs,$(2),$(3)) --report $(XTALK_CAUSE_BAD)/$(1).rpt \
+	    2> $(XTALK_CAUSE_BAD)/$(1).txt; then \
+	  echo "crosstalk-cause-bad: $(1) passed"; exit 1; fi
+	@cat $(XTALK_CAUSE_BAD)/$(1).txt
+	@grep -q -F "$(4)" $(XTALK_CAUSE_BAD)/$(1).txt || \
+	  { echo "crosstalk-cause-bad: $(1) failed without '$(4)'"; exit 1; }
+
+endef
+
+crosstalk-cause-bad:
+	rm -rf $(XTALK_CAUSE_BAD)
+	mkdir -p $(XTALK_CAUSE_BAD)
+	head -n $$(( $$(wc -l < $(XTALK_DEF)) / 2 )) $(XTALK_DEF) > $(XTALK_CAUSE_BAD)/cut.def
+	sed '0,/ _[0-9]*_\/Y (/s// _no_such_cell_\/Y (/' $(XTALK_CAUSE_IN).setup.paths > $(XTALK_CAUSE_BAD)/unknown_pin.setup.paths
+	@cmp -s $(XTALK_CAUSE_IN).setup.paths $(XTALK_CAUSE_BAD)/unknown_pin.setup.paths && \
+	  { echo "crosstalk-cause-bad: no unnamed cell to rename in $(XTALK_CAUSE_IN).setup.paths"; exit 1; } || true
+	$(call xtalk_cause_bad_case,cut_def,$(XTALK_CAUSE_BAD)/cut.def,$(XTALK_CAUSE_IN),ends before END DESIGN)
+	$(call xtalk_cause_bad_case,unknown_pin,$(XTALK_DEF),$(XTALK_CAUSE_BAD)/unknown_pin,cannot map the pin _no_such_cell_/Y)
+	@echo "crosstalk-cause-bad: rejected as expected"
 
 # Broken inputs that the check must refuse: the routed tile's parasitics without their coupling,
 # with a section that the check does not read, without the first net, with one coupling capacitance
