@@ -117,5 +117,7 @@ help:
 	@echo "make signoff                  sign-off of every level of both revisions, and the hand-off"
 	@echo "make b1                       the B1 ECOs on the base revision's layouts"
 	@echo "make b1-frozen-nets           the nets that the B1 configurations list as frozen exceptions"
+	@echo "make b1-frozen-nets-write     those lists written into the B1 configurations"
+	@echo "make b1-frozen-nets-check     each B1 configuration's list against the script's"
 	@echo "make gds-compare LEVEL=name    the B1 GDS against A0's, layer by layer"
 	@echo "make handoff                  the hand-off of each laid-out revision to chip integration"

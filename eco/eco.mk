@@ -3,7 +3,8 @@ B1_DIR = $(BUILD)/b1
 B1_RTL = $(B1_DIR)/rtl
 B1_PATCHES = $(sort $(wildcard eco/*.patch))
 
-.PHONY: b1-rtl b1-eco b1-layout b1 b1-scan-shift b1-check-own b1-frozen-nets
+.PHONY: b1-rtl b1-eco b1-layout b1 b1-scan-shift b1-check-own b1-frozen-nets \
+  b1-frozen-nets-write b1-frozen-nets-check
 
 b1-rtl: $(B1_RTL)/.patched
 
@@ -38,13 +39,30 @@ b1: b1-rtl
 	$(MAKE) --no-print-directory b1-synth b1-layout LEVEL=pec_cluster
 	$(MAKE) --no-print-directory b1-synth b1-layout LEVEL=pec_tile
 
-# the nets whose V1 vias the ECO changed, which the B1 configurations list as [frozen] exceptions
+# The B1 configurations' [frozen] except lists are written by the script alone: b1-frozen-nets
+# prints them, b1-frozen-nets-write puts them into the configurations and b1-frozen-nets-check
+# fails where a configuration's list differs from the script's.
+FROZEN_NETS = $(PYTHON) scripts/eco_v1_nets.py --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+FROZEN_CONFIGS = signoff/pec_cluster_b1.toml signoff/pec_tile_b1.toml
+
 b1-frozen-nets:
-	@for level in pec_cluster pec_tile; do \
-	  echo "# $$level"; \
-	  $(PYTHON) scripts/eco_v1_nets.py --base $(BUILD)/$$level/final.def --eco $(B1_DIR)/$$level/final.def \
-	    --report $(B1_DIR)/$$level/eco.rpt || exit 1; \
+	@for config in $(FROZEN_CONFIGS); do \
+	  echo "# $$config"; \
+	  $(FROZEN_NETS) --config $$config || exit 1; \
 	done
+
+b1-frozen-nets-write:
+	@for config in $(FROZEN_CONFIGS); do \
+	  $(FROZEN_NETS) --config $$config --write > /dev/null || exit 1; \
+	  echo "b1-frozen-nets-write: wrote the except list of $$config"; \
+	done
+
+b1-frozen-nets-check:
+	@status=0; \
+	for config in $(FROZEN_CONFIGS); do \
+	  $(FROZEN_NETS) --config $$config --check || status=1; \
+	done; \
+	exit $$status
 
 # every chain of B1 shifts, from the final netlists, the router's being A0's
 b1-scan-shift:
