@@ -119,5 +119,6 @@ help:
 	@echo "make b1-frozen-nets           the nets that the B1 configurations list as frozen exceptions"
 	@echo "make b1-frozen-nets-write     those lists written into the B1 configurations"
 	@echo "make b1-frozen-nets-check     each B1 configuration's list against the script's"
+	@echo "make b1-frozen-nets-bad       the list check on its bad inputs"
 	@echo "make gds-compare LEVEL=name    the B1 GDS against A0's, layer by layer"
 	@echo "make handoff                  the hand-off of each laid-out revision to chip integration"

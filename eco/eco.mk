@@ -4,7 +4,7 @@ B1_RTL = $(B1_DIR)/rtl
 B1_PATCHES = $(sort $(wildcard eco/*.patch))
 
 .PHONY: b1-rtl b1-eco b1-layout b1 b1-scan-shift b1-check-own b1-frozen-nets \
-  b1-frozen-nets-write b1-frozen-nets-check
+  b1-frozen-nets-write b1-frozen-nets-check b1-frozen-nets-bad
 
 b1-rtl: $(B1_RTL)/.patched
 
@@ -63,6 +63,36 @@ b1-frozen-nets-check:
 	  $(FROZEN_NETS) --config $$config --check || status=1; \
 	done; \
 	exit $$status
+
+# The right list must pass. A list judged by net rather than by shape, a list short of a changed
+# net and one out of order must differ (exit 1); a missing DEF or report, a changed net that the
+# ECO did not route, an unreadable point and an undefined via must stop the script (exit 2). Each
+# case must also print its own message, so that a crash never counts as a rejection.
+FROZEN_CASES = $(BUILD)/checks/frozen_nets
+FROZEN_BAD_CASES = \
+  "by_net:1:listed but unchanged: a" \
+  "missing:1:changed but not listed: d" \
+  "reordered:1:in another order" \
+  "no_base:2:cannot read $(FROZEN_CASES)/absent.def" \
+  "no_report:2:no list of rerouted nets" \
+  "unrouted:2:not routed again by the ECO: b" \
+  "unread_point:2:cannot read the point" \
+  "unknown_via:2:uses via VIA12_TALL"
+
+b1-frozen-nets-bad:
+	$(PYTHON) tests/cases/frozen_nets/make_cases.py --out $(FROZEN_CASES) > /dev/null
+	$(FROZEN_NETS) --config $(FROZEN_CASES)/right.toml --check
+	@for entry in $(FROZEN_BAD_CASES); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; expected=$${rest%%:*}; message=$${rest#*:}; \
+	  $(FROZEN_NETS) --config $(FROZEN_CASES)/$$name.toml --check > $(FROZEN_CASES)/$$name.txt 2>&1; status=$$?; \
+	  cat $(FROZEN_CASES)/$$name.txt; \
+	  if [ $$status -ne $$expected ]; then \
+	    echo "b1-frozen-nets-bad: $$name ended with $$status, not $$expected"; exit 1; \
+	  fi; \
+	  grep -qF "$$message" $(FROZEN_CASES)/$$name.txt || \
+	    { echo "b1-frozen-nets-bad: $$name did not print '$$message'"; exit 1; }; \
+	done
+	@echo "b1-frozen-nets-bad: rejected as expected"
 
 # every chain of B1 shifts, from the final netlists, the router's being A0's
 b1-scan-shift:

@@ -292,7 +292,7 @@ check-own:
 check-own-bad:
 	@passed=0; failed=0; \
 	for check in four-state-bad scan-shift-bad check-cells-bad cell-classes-bad repeater-groups-bad ir-split-cases \
-	  gds-compare-bad hold-paths-bad grade-classes-bad; do \
+	  gds-compare-bad hold-paths-bad grade-classes-bad b1-frozen-nets-bad; do \
 	  echo "== $$check"; \
 	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
