@@ -100,8 +100,9 @@ b1-scan-shift:
 	  CHECK_DIR_pec_cluster=$(B1_DIR)/pec_cluster CHECK_DIR_pec_tile=$(B1_DIR)/pec_tile \
 	  CHECK_DIR_pec_router=$(BUILD)/pec_router
 
-# the own checks of B1 that its change can move, on the B1 sign-off runs; cells, floorplan and
-# spares stand as in A0, which sign-off's frozen check holds
+# the own checks of B1 that its change can move, on the B1 sign-off runs, and the frozen
+# exceptions against the script; cells, floorplan and spares stand as in A0, which sign-off's
+# frozen check holds
 B1_RUNS = FLAT_RUN_pec_cluster=pec_cluster_b1 FLAT_RUN_pec_tile=pec_tile_b1 CHECKS=$(B1_DIR)/checks
 
 b1-check-own:
@@ -109,7 +110,7 @@ b1-check-own:
 	for check in "b1-scan-shift LEVEL=pec_cluster" "b1-scan-shift LEVEL=pec_tile" \
 	  "four-state FOUR_STATE_DESIGN=designs/pec_tile_b1.json CHECKS=$(B1_DIR)/checks" \
 	  "ir-split CHECK_PARTITIONS='pec_cluster_b1 pec_router' CHECK_TOP=pec_tile_b1" \
-	  "flat-timing $(B1_RUNS)" "mesh-timing $(B1_RUNS)"; do \
+	  "flat-timing $(B1_RUNS)" "mesh-timing $(B1_RUNS)" b1-frozen-nets-check; do \
 	  echo "== $$check"; \
 	  if eval $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); echo "PASS $$check"; \
 	  else failed=$$((failed + 1)); echo "FAIL $$check"; fi; \

@@ -12,24 +12,41 @@ gds = "build/b1/pec_cluster/final.gds"
 start = "build/pec_cluster/final.def"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["V0", "M1"]
-# the nets that the ECO routes again whose V1 vias changed, as make b1-frozen-nets writes them
-# (scripts/eco_v1_nets.py) from build/b1/pec_cluster/eco.rpt and the two final DEFs
+# the nets that the ECO routes again whose V0 and M1 shapes differ from those at the same places in
+# the start DEF, whichever net held them; make b1-frozen-nets-write writes the list from
+# scripts/eco_v1_nets.py and make b1-frozen-nets-check fails on any other list
 except = [
   "gen_weight_queue[0].u_queue.gen_reader[0].credit_ok_a0_n",
   "gen_weight_queue[0].u_queue.gen_reader[0].credit_ok_b1",
-  "gen_weight_queue[0].u_queue.gen_reader[0].credit_ok", "spare_3_low", "_06886_",
+  "gen_weight_queue[0].u_queue.gen_reader[0].credit_ok",
+  "spare_3_low",
+  "_06886_",
   "gen_weight_queue[1].u_queue.gen_reader[0].credit_ok_a0_n",
   "gen_weight_queue[1].u_queue.gen_reader[0].credit_ok_b1",
-  "gen_weight_queue[1].u_queue.gen_reader[0].credit_ok", "spare_9_low", "spare_74_low", "_06889_",
+  "gen_weight_queue[1].u_queue.gen_reader[0].credit_ok",
+  "spare_9_low",
+  "spare_74_low",
+  "_06889_",
   "gen_weight_queue[2].u_queue.gen_reader[0].credit_ok_a0_n",
   "gen_weight_queue[2].u_queue.gen_reader[0].credit_ok_b1",
-  "gen_weight_queue[2].u_queue.gen_reader[0].credit_ok", "_06883_",
-  "u_act_queue.gen_reader[0].credit_ok_a0_n", "u_act_queue.gen_reader[0].credit_ok_b1",
-  "u_act_queue.gen_reader[0].credit_ok", "spare_32_low", "spare_33_low", "_06898_",
-  "u_act_queue.gen_reader[1].credit_ok_a0_n", "u_act_queue.gen_reader[1].credit_ok_b1",
-  "u_act_queue.gen_reader[1].credit_ok", "_06892_", "u_act_queue.gen_reader[2].credit_ok_a0_n",
-  "u_act_queue.gen_reader[2].credit_ok_b1", "u_act_queue.gen_reader[2].credit_ok", "spare_38_low",
-  "spare_39_low", "_06895_"
+  "gen_weight_queue[2].u_queue.gen_reader[0].credit_ok",
+  "_06883_",
+  "u_act_queue.gen_reader[0].credit_ok_a0_n",
+  "u_act_queue.gen_reader[0].credit_ok_b1",
+  "u_act_queue.gen_reader[0].credit_ok",
+  "spare_32_low",
+  "spare_33_low",
+  "_06898_",
+  "u_act_queue.gen_reader[1].credit_ok_a0_n",
+  "u_act_queue.gen_reader[1].credit_ok_b1",
+  "u_act_queue.gen_reader[1].credit_ok",
+  "_06892_",
+  "u_act_queue.gen_reader[2].credit_ok_a0_n",
+  "u_act_queue.gen_reader[2].credit_ok_b1",
+  "u_act_queue.gen_reader[2].credit_ok",
+  "spare_38_low",
+  "spare_39_low",
+  "_06895_",
 ]
 reason = "the B1 stepping rewires spare cells placed in A0 on V1 and above; the V1 vias of the nets that it routes again land on M1 pads, so those nets are left out of the M1 comparison, and the GDS comparison holds every layer below V1"
 

@@ -25,14 +25,29 @@ gds = "build/b1/pec_tile/final.gds"
 start = "build/pec_tile/final.def"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["V0", "M1"]
-# the nets that the ECO routes again whose V1 vias changed, as make b1-frozen-nets writes them
-# (scripts/eco_v1_nets.py) from build/b1/pec_tile/eco.rpt and the two final DEFs, less _03510_,
-# whose new V1 via stands where the spare's tie net had its own, so that sign-off sees no change
+# the nets that the ECO routes again whose V0 and M1 shapes differ from those at the same places in
+# the start DEF, whichever net held them; make b1-frozen-nets-write writes the list from
+# scripts/eco_v1_nets.py and make b1-frozen-nets-check fails on any other list. _03510_ is routed
+# again but not listed, since its new V1 via sits on the M1 pad that the spare's tie net left
 except = [
-  "sat_flag_n", "sat_flag", "sat_clear_n", "sat_reset", "sat_clip_none", "sat_hold_n", "sat_next",
-  "spare_34_low", "u_regs.status_w1c_strobe", "_03659_", "gen_lane[2].u_requant.clip",
-  "gen_lane[0].u_requant.clip", "gen_lane[1].u_requant.clip", "spare_38_low", "_02657_",
-  "spare_33_low", "_10901_", "scan_en_tree_0_40_out7529"
+  "sat_flag_n",
+  "sat_flag",
+  "sat_clear_n",
+  "sat_reset",
+  "sat_clip_none",
+  "sat_hold_n",
+  "sat_next",
+  "spare_34_low",
+  "u_regs.status_w1c_strobe",
+  "_03659_",
+  "gen_lane[2].u_requant.clip",
+  "gen_lane[0].u_requant.clip",
+  "gen_lane[1].u_requant.clip",
+  "spare_38_low",
+  "_02657_",
+  "spare_33_low",
+  "_10901_",
+  "scan_en_tree_0_40_out7529",
 ]
 reason = "the B1 stepping rewires spare cells placed in A0 on V1 and above; the V1 vias of the nets that it routes again land on M1 pads, so those nets are left out of the M1 comparison, and the GDS comparison holds every layer below V1"
 
