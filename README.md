@@ -119,7 +119,7 @@ Hold buffers on nets whose sinks include a scan input (`make repeater-nets`, whi
 
 ## Status
 
-Closed: the specification and the review table, both protocol models (`make model`), the reference model and the twelve-run tile testbench, the full-size RTL at three PEs a cluster, constraints by mode, RTL freeze with the tile's outline, every level taken to GDS, the sign-off of the base revision (runs 10 and 12) and its closure (runs 11 and 12), the B1 stepping as metal-only ECOs (runs 13 and 16), the hand-off of both revisions (`make handoff`, [doc/integration.rst](doc/integration.rst)), release 1.0 (run 14), release 1.1 (run 16), the 1,200 MHz grade (runs 17 to 21) and release 1.2 (run 22). Release 1.1 recovered the layout's added cells at their causes (run 15): the place-and-route tool's blanket noise cures are off at the top, placement keeps no repair buffers, the scan enable is a designed tree, hold repair may use delay cells, the partitions' chains are stitched again in clock-tree order, the SRAMs stay on the tree as sinks, the top's clock gates get a copy for each region round the router, the partitions' balancing buffers are sized at both corners and again on the global routes, and a scripted stage after detailed routing mends the last setup misses by threshold alone. Every final netlist of both revisions is proved equal to its RTL (`make eq-final-all`), the path behind every hold buffer is named (`make hold-paths`), and the B1 frozen exceptions are written from the ECO (`make b1-frozen-nets`). For the grade, the pin budgets come from the flat paths (`make grade-timing`, `scripts/grade_budgets.py`), the partitions' clock branches and `cfg_clk`'s root buffers take their thresholds again on the extracted wires, the setup swaps after routing go by each cell's gain, the scan enable's tree keeps room for one load at every leaf, and the top's nets that broke the crosstalk bound route at twice the spacing.
+Closed: the specification and the review table, both protocol models (`make model`), the reference model and the twelve-run tile testbench, the full-size RTL at three PEs a cluster, constraints by mode, RTL freeze with the tile's outline, every level taken to GDS, the sign-off of the base revision (runs 10 and 12) and its closure (runs 11 and 12), the B1 stepping as metal-only ECOs (runs 13 and 16), the hand-off of both revisions (`make handoff`, [doc/integration.rst](doc/integration.rst)), release 1.0 (run 14), release 1.1 (run 16), the 1,200 MHz grade (runs 17 to 21) and release 1.2 (run 22). Release 1.1 recovered the layout's added cells at their causes (run 15): the place-and-route tool's blanket noise cures are off at the top, placement keeps no repair buffers, the scan enable is a designed tree, hold repair may use delay cells, the partitions' chains are stitched again in clock-tree order, the SRAMs stay on the tree as sinks, the top's clock gates get a copy for each region round the router, the partitions' balancing buffers are sized at both corners and again on the global routes, and a scripted stage after detailed routing mends the last setup misses by threshold alone. Every final netlist of both revisions is proved equal to its RTL (`make eq-final-all`), the path behind every hold buffer is named (`make hold-paths`), and the B1 frozen exceptions are written from the ECO by the script alone (`make b1-frozen-nets-write`), which `make b1-frozen-nets-check` holds them to. For the grade, the pin budgets come from the flat paths (`make grade-timing`, `scripts/grade_budgets.py`), the partitions' clock branches and `cfg_clk`'s root buffers take their thresholds again on the extracted wires, the setup swaps after routing go by each cell's gain, the scan enable's tree keeps room for one load at every leaf, and the top's nets that broke the crosstalk bound route at twice the spacing.
 
 Open:
 
@@ -129,7 +129,7 @@ Open:
 * The top's chains keep the location order (19 hold buffers on scan hops, 39 in the grade), and 618 of the top's 640 hold buffers pad paths into registers clocked 30 ps (median) after their launch register (grade: 511 of 565).
 * In the base revision the global routes put the partitions within 5 ps of the top's registers, but the extracted layout puts them 7.6 to 12.8 ps later at FF and up to 24.7 ps later at SS; `cfg_clk` arrives 28.5 ps after `core_clk` at SS. Sign-off's clock checks pass. The grade corrects both after routing (run 21); the base keeps its released layout.
 * The router's setup slack fell to +16.8 ps (+48.0 in run 12), on the input path from `gbf_valid` into `u_gb_inject`'s registers. Its capture register sits 0.9 ps before the router's mean arrival; 34.7 ps of the loss is the clock derate between the budget's reference register and the capture register, which the timer does not credit as a common path (runs 17 and 20). The grade's budgets, taken from flat paths, carry it. One clock gate's enable from `fab_out_ready` missed by 0.1 ps until the route_eco stage moved the gate to LVT.
-* The B1 tile's frozen exceptions are the script's list less one net (`_03510_`), whose new V1 via stands where the spare tie's stood, so that sign-off sees no change on it; the script counts vias by net and place, sign-off by geometry.
+* Mended: the B1 tile's frozen exceptions were the script's list less `_03510_`, taken out by hand, because the script compared each net's V1 vias by net and place while sign-off compares the layers by geometry. `_03510_`'s new V1 via sits on the M1 pad that the spare's tie net left. `scripts/eco_v1_nets.py` now lists a rerouted net only where its V0 and M1 shapes, V1 via pads included, differ from every shape that stood at the same place in the other DEF, whichever net held it. On the final DEFs of the working build of commit c55199e its lists equal the configurations' at both levels (cluster 31 nets, tile 18, `make b1-frozen-nets-check`), and sign-off's `frozen` check passes on them at both levels with no except name left unmatched.
 * A weight packet sent during a layer, which the interface forbids, can still hang the tile when output staging is full (design review R3-1).
 * The drop analysis draws a partition's current at the middle of its supply pins; the tile's grid crosses every partition's middle with two M7 pairs for that reason (run 7). A partition's real current enters over all its straps, so the top's drop at the partitions is likely overstated; it was not measured another way.
 * `make eq-final-all` proves the top through its synthesized netlist, since one proof of the top's final netlist against its RTL does not settle ([tools/README.rst](tools/README.rst)). These proofs hold `scan_en` low, take the partitions as black boxes at the top, and leave glitches and clock-domain crossings at the top to other checks.
@@ -137,7 +137,7 @@ Open:
 
 ## Building and testing
 
-`make test` runs the landing checks (the README's test command; `.ci/run` installs what they use and calls it). It runs the testbench with coverage and mutants at every level, the model tests, the cluster's flow through global and detailed placement with its equivalence, early sign-off at every level, the floorplan check and every own check on its bad input. `make signoff` rebuilds every level of both revisions and of the 1,200 MHz grade from a clean checkout to GDS, the B1 ECOs included, and runs the whole sign-off of all eight configurations, the own checks of both revisions and the grade, the equivalence proofs of every final netlist, the GDS comparison of each changed level and the hand-offs (`make check-own LEVEL=...`: scan shift, four-state reset, cell mix, placed cells by class, floorplan, IR split, flat timing and mesh timing); `make signoff SIGNOFF_ARGS=--release` applies sign-off's release bars, which compare every figure with `runs/signoff.csv`; sign-off writes that record only in a run without them (`make signoff SIGNOFF_ARGS=--record`). Any target takes `GRADE=1200` to work on the grade, which builds in `build/g1200`. `make repeater-nets LEVEL=...` names the nets that carry a level's repair buffers, `make hold-paths LEVEL=...` the path behind each hold buffer, `make crosstalk LEVEL=...` the delay bound of a level's extracted coupling (outside sign-off), `make grade-timing` a set of layouts at the grade's constraints, each level alone and flat, with failing endpoints in classes, the pin groups' flat decomposition and the partitions' port registers against the top's, `make b1-frozen-nets` the B1 configurations' frozen exceptions, and `scripts/clock_summary.py` gives a level's clock figures. Other targets: `make help`.
+`make test` runs the landing checks (the README's test command; `.ci/run` installs what they use and calls it). It runs the testbench with coverage and mutants at every level, the model tests, the cluster's flow through global and detailed placement with its equivalence, early sign-off at every level, the floorplan check and every own check on its bad input. `make signoff` rebuilds every level of both revisions and of the 1,200 MHz grade from a clean checkout to GDS, the B1 ECOs included, and runs the whole sign-off of all eight configurations, the own checks of both revisions and the grade, the equivalence proofs of every final netlist, the GDS comparison of each changed level and the hand-offs (`make check-own LEVEL=...`: scan shift, four-state reset, cell mix, placed cells by class, floorplan, IR split, flat timing and mesh timing); `make signoff SIGNOFF_ARGS=--release` applies sign-off's release bars, which compare every figure with `runs/signoff.csv`; sign-off writes that record only in a run without them (`make signoff SIGNOFF_ARGS=--record`). Any target takes `GRADE=1200` to work on the grade, which builds in `build/g1200`. `make repeater-nets LEVEL=...` names the nets that carry a level's repair buffers, `make hold-paths LEVEL=...` the path behind each hold buffer, `make crosstalk LEVEL=...` the delay bound of a level's extracted coupling (outside sign-off), `make grade-timing` a set of layouts at the grade's constraints, each level alone and flat, with failing endpoints in classes, the pin groups' flat decomposition and the partitions' port registers against the top's, `make b1-frozen-nets` the B1 configurations' frozen exceptions (`make b1-frozen-nets-check` compares them with the configurations, and `make b1-check-own` runs it), and `scripts/clock_summary.py` gives a level's clock figures. Other targets: `make help`.
 
 The project needs these installed tools: the sign-off command `signoff`, which is the project's sign-off (only SIGNOFF PASS is signed off), the synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, Yosys, Verilator, KLayout and, for `make model` only, rumur. The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`. Build results go to `build/`, which may be a link to a cache folder. Every result rebuilds from the committed files.
 
