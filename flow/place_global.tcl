@@ -11,6 +11,7 @@ stitch_scan_chains
 
 # timing-driven pass from there, at the real clock
 global_placement -timing_driven -virtual_cts -skip_initial_place -density $place_density {*}$place_global_options
+connect_scan_ports
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -104,6 +104,23 @@ proc inst_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Each chain begins and ends at the register nearest its own ports, so that scan_in and scan_out,
+# which sign-off times at speed in the functional mode, keep short wires.
+proc nearest_to_port {insts name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  set at [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set best ""
+  set best_distance 1e30
+  foreach inst $insts {
+    set hop [distance $at [inst_center $inst]]
+    if {$hop < $best_distance} {
+      set best $inst
+      set best_distance $hop
+    }
+  }
+  return $best
+}
+
 # bands of equal flop count from the bottom up, each walked in strips that turn at the edges
 proc order_by_location {insts chains strip_height} {
   set points {}
@@ -155,16 +172,30 @@ proc stitch_scan_chains {} {
   set strip_height [um 4.32]
   foreach {domain indexes} $scan_domains {
     set members [dict get $flops $domain]
+    set ends [dict create]
+    foreach index $indexes {
+      set first [nearest_to_port $members "scan_in\[$index\]"]
+      set members [lsearch -all -inline -not -exact $members $first]
+      set last [nearest_to_port $members "scan_out\[$index\]"]
+      set members [lsearch -all -inline -not -exact $members $last]
+      dict set ends $index [list $first $last]
+    }
     set bands [order_by_location $members [llength $indexes] $strip_height]
     foreach index $indexes band $bands {
+      lassign [dict get $ends $index] first last
+      set band [concat [list $first] $band [list $last]]
       set length [llength $band]
       if {$length > $scan_max_length} {
         puts "scan: chain $index of $domain has $length flops, more than $scan_max_length"
       }
-      set previous [port_net "scan_in\[$index\]"]
+      set previous ""
       set position 0
       foreach inst $band {
-        [$inst findITerm SI] connect $previous
+        if {$previous eq ""} {
+          dict set ::scan_port_starts $index [$inst findITerm SI]
+        } else {
+          [$inst findITerm SI] connect $previous
+        }
         set previous [output_net [$inst findITerm QN] "scan_${index}_$position"]
         incr position
       }
@@ -174,11 +205,23 @@ proc stitch_scan_chains {} {
         $out disconnect
         remove_dangling_tie $old
       }
-      $out connect $previous
+      dict set ::scan_port_ends $index $previous
       puts $channel "chain $index $domain $length"
     }
   }
   close $channel
+}
+
+# The chains meet their ports only after the timing-driven pass. Joined before it, the pins at
+# the bottom edge pulled a chain's first and last registers out of their logic, one of them 100 um.
+proc connect_scan_ports {} {
+  set block [ord::get_db_block]
+  dict for {index pin} $::scan_port_starts {
+    $pin connect [port_net "scan_in\[$index\]"]
+  }
+  dict for {index net} $::scan_port_ends {
+    [$block findBTerm "scan_out\[$index\]"] connect $net
+  }
 }
 
 # The tie that held a scan output low goes once the port has left its net, with any buffer that
@@ -520,9 +563,8 @@ proc remove_unloaded {names} {
 }
 
 # Once the tree stands, each clock domain's chains are stitched again in the order of
-# order_by_clock_tree, with the same lengths behind the same ports. The last flop of each chain
-# stays where it is, since the path from its output to scan_out can share cells with its
-# functional loads.
+# order_by_clock_tree, with the same lengths behind the same ports. The first and last flops of
+# each chain stay where they are, beside its ports.
 proc restitch_scan_chains {scene weight exit_slack} {
   global scan_domains level_dir
   set block [ord::get_db_block]
@@ -543,8 +585,8 @@ proc restitch_scan_chains {scene weight exit_slack} {
     set members {}
     foreach index $indexes {
       lassign [trace_chain $index] head flops tail
-      dict set chains $index [list $head [llength $flops] [lindex $flops end]]
-      lappend members {*}[lrange $flops 0 end-1]
+      dict set chains $index [list $head [llength $flops] [lindex $flops 0] [lindex $flops end]]
+      lappend members {*}[lrange $flops 1 end-1]
     }
     set order [order_by_clock_tree $members $clock $scene $weight $exit_slack]
 
@@ -557,29 +599,29 @@ proc restitch_scan_chains {scene weight exit_slack} {
     }
     set first 0
     foreach index $indexes {
-      lassign [dict get $chains $index] head length last
+      lassign [dict get $chains $index] head length entry last
       set si [$last findITerm SI]
       lappend loose [[$si getNet] getName]
       $si disconnect
-      set previous $head
+      set previous [output_net [$entry findITerm QN] "scan_${index}_entry"]
       set step 0
-      foreach name [lrange $order $first [expr {$first + $length - 2}]] {
+      foreach name [lrange $order $first [expr {$first + $length - 3}]] {
         set inst [$block findInst $name]
         [$inst findITerm SI] connect $previous
         set previous [output_net [$inst findITerm QN] "scan_${index}_$step"]
         incr step
       }
       [$last findITerm SI] connect $previous
-      incr first [expr {$length - 1}]
+      incr first [expr {$length - 2}]
     }
     set removed [remove_unloaded [lsort -unique $loose]]
 
     # the new chains must run whole from port to port
     set hops 0.0
     foreach index $indexes {
-      lassign [dict get $chains $index] head length last
+      lassign [dict get $chains $index] head length entry last
       lassign [trace_chain $index] head flops tail
-      if {[llength $flops] != $length || [lindex $flops end] ne $last} {
+      if {[llength $flops] != $length || [lindex $flops 0] ne $entry || [lindex $flops end] ne $last} {
         error "scan: chain $index holds [llength $flops] flops after restitching, not $length"
       }
       for {set at 1} {$at < $length} {incr at} {
@@ -588,7 +630,7 @@ proc restitch_scan_chains {scene weight exit_slack} {
       puts $channel "chain $index $domain $length"
     }
     puts $log [format "%s: %d flops in %d chains in the order of the clock tree, hops %.0f um in all, %d buffers taken off" \
-      $domain [expr {[llength $members] + [llength $indexes]}] [llength $indexes] [to_um $hops] $removed]
+      $domain [expr {[llength $members] + 2 * [llength $indexes]}] [llength $indexes] [to_um $hops] $removed]
   }
   close $log
   close $channel
