@@ -40,6 +40,15 @@ if {[info exists ::env(GRADE_CFG)]} {
   source $::env(GRADE_CFG)
 }
 
+# no wire longer than this goes without a repeater; 0 sets no limit
+if {![info exists max_wire_length]} {
+  set max_wire_length 0
+}
+# a clock gate's enable driver with loads further than this, in um, gets a copy beside the gate
+if {![info exists enable_copy_reach]} {
+  set enable_copy_reach 20
+}
+
 proc um {value} {
   return [expr {round($value * 1000.0)}]
 }
@@ -171,8 +180,42 @@ proc save_stage {stage} {
 }
 
 proc set_wire_values {} {
-  global platform
+  global platform corners coupling_estimate
   source $platform/setRC.tcl
+
+  # Estimates carry the crosstalk bound: the signal layers' capacitance rises at SS and falls at
+  # FF by the share of it that neighbours couple, so that repair sizes drivers for the load that
+  # switching neighbours present.
+  if {![info exists coupling_estimate]} {
+    return
+  }
+  set channel [open $platform/setRC.tcl]
+  set text [read $channel]
+  close $channel
+  foreach {- layer resistance capacitance} [regexp -all -inline \
+      {set_layer_rc -layer (M[2-9]) -resistance (\S+) -capacitance (\S+)} $text] {
+    foreach corner $corners {
+      set factor [dict get {slow 1.0 typical 0.0 fast -1.0} $corner]
+      set scaled [expr {$capacitance * (1.0 + $factor * $coupling_estimate)}]
+      if {[llength $corners] > 1} {
+        set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance $scaled
+      } else {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $scaled
+      }
+    }
+  }
+  if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $text -> resistance capacitance]} {
+    error "no signal wire values in $platform/setRC.tcl"
+  }
+  foreach corner $corners {
+    set factor [dict get {slow 1.0 typical 0.0 fast -1.0} $corner]
+    set scaled [expr {$capacitance * (1.0 + $factor * $coupling_estimate)}]
+    if {[llength $corners] > 1} {
+      set_wire_rc -signal -corner $corner -resistance $resistance -capacitance $scaled
+    } else {
+      set_wire_rc -signal -resistance $resistance -capacitance $scaled
+    }
+  }
 }
 
 # thin and fractional drives crowd the pins, DFFHQx4 has no scan twin

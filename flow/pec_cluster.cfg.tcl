@@ -37,6 +37,9 @@ set scan_domains {core_clk {0 1 2 3 4 5 6 7}}
 set scan_max_length 1000
 
 # placement
+# the crosstalk bound in the estimates, as in the router and the top: the cluster's coupling is
+# 21% of its extracted capacitance, but 42% on the port net that missed hold at the bound
+set coupling_estimate 0.4
 set min_signal_layer M2
 set min_clock_layer M4
 set max_signal_layer M6
@@ -80,6 +83,9 @@ set setup_margin 10
 # after detailed routing, threshold swaps alone aim 5 ps past zero: on the router's clock gate
 # enable from fab_out_ready, sign-off read 1 ps less than the flow's final report (run 16)
 set route_eco_setup_margin 5
+# setup swaps after routing by each cell's gain, judged at the crosstalk bound
+set route_eco_rule gain
+set route_eco_coupling {slow 2 fast 0}
 set hold_margin 12
 
 # routing

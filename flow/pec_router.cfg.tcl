@@ -45,6 +45,11 @@ set scan_domains {core_clk {0 1 2 3 4 5 6 7}}
 set scan_max_length 1000
 
 # placement
+# the crosstalk bound in the estimates: coupling's share of the extracted capacitance (37.9%), see
+# the plan's section on crosstalk
+set coupling_estimate 0.4
+# the column is 158 um tall, and long nets of the switch got x1 drivers
+set max_wire_length 50
 set min_signal_layer M2
 set min_clock_layer M4
 set max_signal_layer M6
@@ -81,6 +86,9 @@ set scan_order_exit_slack 100
 # on nets into a scan input.
 set setup_margin 10
 set route_eco_setup_margin 5
+# setup swaps after routing by each cell's gain, judged at the crosstalk bound
+set route_eco_rule gain
+set route_eco_coupling {slow 2 fast 0}
 set hold_margin 8
 
 # routing

@@ -30,7 +30,7 @@ build_fanout_tree [port_load_net scan_en] BUFx4_ASAP7_75t_R $scan_enable_fanout 
 
 # slew, load and fanout, the scan enable tree among them
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup
 
 detailed_placement

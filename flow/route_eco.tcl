@@ -100,6 +100,15 @@ if {[info exists route_block_balance] && $route_block_balance} {
   }
 }
 
+# Swaps may be judged at the crosstalk bound: the extracted coupling scaled for each corner, as
+# make crosstalk reads it, so that the drivers of coupled nets get the faster thresholds.
+if {[info exists route_eco_coupling]} {
+  foreach corner $corners {
+    read_spef -corner $corner -coupling_reduction_factor [dict get $route_eco_coupling $corner] \
+      $level_dir/route_eco.spef
+  }
+}
+
 report_worst_slack -max
 if {[info exists route_eco_rule] && $route_eco_rule eq "gain"} {
   swap_by_gain $route_eco_setup_margin

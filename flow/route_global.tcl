@@ -24,7 +24,7 @@ if {[llength [block_instances pec_*]] > 0} {
   set clock_estimate -global_routing
   balance_blocks core_clk core_clk $block_balance_cells {slow fast} $level_dir/route_global.block_balance.rpt
 }
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $setup_margin $hold_margin
 detailed_placement
