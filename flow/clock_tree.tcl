@@ -47,6 +47,8 @@ if {[llength $clock_balance] > 0} {
   balance_clock {*}$clock_balance $clock_leaf_buffer $clock_balance_corner
 }
 
+puts "clock_tree: [copy_enable_drivers $enable_copy_reach] clock gate enables from copies of their drivers"
+
 # port budgets now count from the registers' mean arrival
 read_constraints $level_dir/constraints.rpt
 set_propagated_clock [all_clocks]
@@ -60,7 +62,7 @@ if {[info exists scan_order_corner]} {
 }
 
 # setup first, then hold at both corners with a margin
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $setup_margin $hold_margin
 detailed_placement

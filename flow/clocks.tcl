@@ -325,3 +325,51 @@ proc balance_clock_thresholds {clock reference scenes report} {
   }
   close $channel
 }
+
+# A clock gate's enable comes from a gate of its own. Where the enable's driver also feeds loads
+# more than reach away, the placer put it between them: on the router's fabric output gate the
+# enable ran 64 um up the column and back, into a gate clocked 96 ps before the mean. A copy of
+# the driver beside the clock gate takes the enable, and the original keeps the far loads.
+proc copy_enable_drivers {reach} {
+  set block [ord::get_db_block]
+  set limit [um $reach]
+  set copied 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set enable [$gate findITerm ENA]
+    set net [$enable getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver ""
+    set far 0
+    set at [inst_center $gate]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {$iterm ne $enable && [distance $at [inst_center [$iterm getInst]]] > $limit} {
+        set far 1
+      }
+    }
+    if {$driver eq "" || !$far || [[$driver getMaster] getType] ne "CORE" || [[$driver getMaster] isSequential]
+        || [llength [lsearch -all [lmap iterm [$driver getITerms] {$iterm isOutputSignal}] 1]] != 1} {
+      continue
+    }
+    set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_enable_copy"]
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set copy_net [odb::dbNet_create $block "[$net getName]_enable_copy"]
+    [output_pin $copy] connect $copy_net
+    $enable disconnect
+    $enable connect $copy_net
+    $copy setLocation {*}[$gate getLocation]
+    $copy setPlacementStatus PLACED
+    incr copied
+  }
+  return $copied
+}
