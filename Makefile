@@ -21,7 +21,6 @@ FLAT_TOP_SDC = $(GRADE_SDC_DIR)/pec_tile.sdc
 XTALK_SDC = $(GRADE_SDC_DIR)/$(LEVEL).sdc
 PICTURE = runs/$(LEVEL)_$(GRADE)_placed.png
 ROUTED_PICTURE = runs/$(LEVEL)_$(GRADE)_routed.png
-GRADE_SPACED_NETS = flow/$(LEVEL).grade_$(GRADE).spaced_nets
 MESH_ENV = MESH_PERIOD=$(shell awk '$$1 == "set" && $$2 == "grade_core_period" {print $$3}' $(GRADE_SDC_DIR)/grade.sdc)
 endif
 # sign-off writes its runs under the project's build folder, whichever folder a grade builds in

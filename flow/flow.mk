@@ -137,7 +137,7 @@ check-floorplan-bad:
 TIMING_CORNERS = slow fast
 TREE_SCRIPTS = $(LEVEL_SCRIPTS) flow/clock_tree.tcl flow/clocks.tcl flow/scan.tcl flow/reports.tcl flow/fanout_tree.tcl
 GLOBAL_ROUTE_SCRIPTS = $(LEVEL_SCRIPTS) flow/route_global.tcl flow/reports.tcl flow/clocks.tcl
-DETAIL_ROUTE_SCRIPTS = $(LEVEL_SCRIPTS) flow/route_detail.tcl $(wildcard $(GRADE_SPACED_NETS))
+DETAIL_ROUTE_SCRIPTS = $(LEVEL_SCRIPTS) flow/route_detail.tcl
 FINAL_SCRIPTS = $(LEVEL_SCRIPTS) flow/final.tcl flow/reports.tcl
 VIEW_SCRIPTS = $(LEVEL_SCRIPTS) flow/block_views.tcl
 

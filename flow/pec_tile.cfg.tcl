@@ -54,6 +54,9 @@ set scan_domains {core_clk {40 41 42} cfg_clk {43}}
 set scan_max_length 1000
 
 # placement
+# the crosstalk bound in the estimates: coupling's share of the extracted capacitance (38.5%), see
+# the plan's section on crosstalk
+set coupling_estimate 0.4
 set min_signal_layer M2
 set min_clock_layer M4
 set max_signal_layer M7
@@ -90,6 +93,9 @@ set clock_max_skew 30
 set clock_ndr half
 # the register bank's cfg_clk tree waits for core_clk's, to which it is synchronous
 set clock_balance {cfg_clk core_clk}
+# cfg_clk's registers drive the sequencer's, on core_clk, and hold binds at FF: the delay at
+# cfg_clk's root is set there. Balanced at SS, cfg_clk came 22 ps before core_clk at FF.
+set clock_balance_corner fast
 
 # repair after the tree and after global routing. Sign-off's hold slack came out about 1 ps over
 # the hold margin (slack-only runs on side builds: 8 ps gave +8.9 ps, 12 ps +11.1 ps, 20 ps
@@ -97,9 +103,16 @@ set clock_balance {cfg_clk core_clk}
 # The top's registers now spread over 21 ps at SS, against 56 ps in run 9.
 set setup_margin 10
 set route_eco_setup_margin 5
+# setup swaps after routing by each cell's gain, judged at the crosstalk bound
+set route_eco_rule gain
+set route_eco_coupling {slow 2 fast 0}
 set hold_margin 8
 
 # routing
+# The global routes' estimates put the partitions within 5 ps of the top's registers, and the
+# extracted layout up to 25 ps later at SS. After routing, each partition's own branch of the
+# tree takes its thresholds again by the extracted wires.
+set route_block_balance 1
 set route_adjustments {M2-M7 0.25}
 set route_time_limit 3600
 # each threshold flavour fills its own gaps

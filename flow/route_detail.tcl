@@ -15,26 +15,6 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 filler_placement $fill_cells
 check_placement -verbose
 
-# nets that the crosstalk bound found short of slack get twice the spacing
-if {[info exists spaced_nets_file]} {
-  create_ndr -name coupling_space -spacing *2
-  set channel [open $spaced_nets_file]
-  set spaced 0
-  foreach name [split [read $channel] "\n"] {
-    set name [string trim $name]
-    if {$name eq "" || [string index $name 0] eq "#"} {
-      continue
-    }
-    if {[[ord::get_db_block] findNet $name] eq "NULL"} {
-      error "route_detail: no net $name, which $spaced_nets_file names"
-    }
-    assign_ndr -ndr coupling_space -net $name
-    incr spaced
-  }
-  close $channel
-  puts "route_detail: $spaced nets at twice the spacing"
-}
-
 detailed_route -output_drc $level_dir/route_detail.drc.rpt -droute_end_iter 64 \
   -droute_time_limit $route_time_limit -verbose 1
 set violations [detailed_route_num_drvs]
