@@ -104,13 +104,16 @@ b1-scan-shift:
 # exceptions against the script; cells, floorplan and spares stand as in A0, which sign-off's
 # frozen check holds
 B1_RUNS = FLAT_RUN_pec_cluster=pec_cluster_b1 FLAT_RUN_pec_tile=pec_tile_b1 CHECKS=$(B1_DIR)/checks
+B1_XTALK = XTALK_OUT=$(B1_DIR)/checks/crosstalk
 
 b1-check-own:
 	@passed=0; failed=0; \
 	for check in "b1-scan-shift LEVEL=pec_cluster" "b1-scan-shift LEVEL=pec_tile" \
 	  "four-state FOUR_STATE_DESIGN=designs/pec_tile_b1.json CHECKS=$(B1_DIR)/checks" \
 	  "ir-split CHECK_PARTITIONS='pec_cluster_b1 pec_router' CHECK_TOP=pec_tile_b1" \
-	  "flat-timing $(B1_RUNS)" "mesh-timing $(B1_RUNS)" b1-frozen-nets-check; do \
+	  "flat-timing $(B1_RUNS)" "mesh-timing $(B1_RUNS)" b1-frozen-nets-check \
+	  "own-check CHECK=crosstalk LEVEL=pec_cluster OWN_CONFIG=pec_cluster_b1 XTALK_DIR=$(B1_DIR)/pec_cluster $(B1_XTALK)" \
+	  "own-check CHECK=crosstalk LEVEL=pec_tile OWN_CONFIG=pec_tile_b1 XTALK_DIR=$(B1_DIR)/pec_tile $(B1_XTALK) XTALK_VIEWS_pec_cluster=$(B1_DIR)/pec_cluster"; do \
 	  echo "== $$check"; \
 	  if eval $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); echo "PASS $$check"; \
 	  else failed=$$((failed + 1)); echo "FAIL $$check"; fi; \

@@ -1,4 +1,4 @@
-.PHONY: check-cells check-cells-bad cell-classes cell-classes-bad repeater-groups-bad ir-split ir-split-cases check-own check-own-bad \
+.PHONY: own-check own-check-bad own-check-miss own-check-meet check-cells check-cells-bad cell-classes cell-classes-bad repeater-groups-bad ir-split ir-split-cases check-own check-own-bad \
   grade-timing grade-timing-bad grade-classes-bad \
   gds-compare gds-compare-bad crosstalk crosstalk-bad crosstalk-cause crosstalk-cause-bad
 
@@ -319,21 +319,57 @@ crosstalk-bad:
 
 # every own check of a level, run to the end
 OWN_CHECKS = $(if $(filter $(CHECK_TOP),$(LEVEL)),four-state) scan-shift check-cells cell-classes check-floorplan \
-  $(if $(filter $(CHECK_TOP),$(LEVEL)),ir-split flat-timing mesh-timing)
+  $(if $(filter $(CHECK_TOP),$(LEVEL)),ir-split flat-timing mesh-timing) crosstalk
+
+# An own check that misses may stand open in signoff/pending under the key CHECK:CONFIGURATION,
+# with its figure and reason; sign-off leaves such rows to the project. A row under which the
+# check passes fails, as sign-off's own rows do.
+OWN_CONFIG ?= $(if $(FLAT_RUN_$(LEVEL)),$(FLAT_RUN_$(LEVEL)),$(LEVEL))
+OWN_PENDING = signoff/pending
+
+own-check:
+	@test -n "$(CHECK)" || { echo "own-check: CHECK names the check"; exit 1; }
+	@test -f $(OWN_PENDING) || { echo "own-check: no $(OWN_PENDING)"; exit 1; }
+	@row=$$(grep -E "^$(CHECK):$(OWN_CONFIG)[[:space:]]" $(OWN_PENDING)); \
+	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(CHECK); then \
+	  if [ -n "$$row" ]; then echo "FAIL $(CHECK) $(OWN_CONFIG): passes, so its row in $(OWN_PENDING) must go"; exit 1; fi; \
+	  echo "PASS $(CHECK) $(OWN_CONFIG)"; \
+	elif [ -n "$$row" ]; then \
+	  echo "OPEN $(CHECK) $(OWN_CONFIG): $$row"; \
+	else \
+	  echo "FAIL $(CHECK) $(OWN_CONFIG)"; exit 1; \
+	fi
+
+# A miss without its row must fail, and so must a row under a check that passes; a miss with its
+# row stands open.
+own-check-miss:
+	@exit 1
+
+own-check-meet:
+	@true
+
+own-check-bad:
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-check CHECK=own-check-miss OWN_CONFIG=case \
+	    OWN_PENDING=tests/cases/own_check/none; then echo "own-check-bad: a miss without a row passed"; exit 1; fi
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-check CHECK=own-check-meet OWN_CONFIG=case \
+	    OWN_PENDING=tests/cases/own_check/pending; then echo "own-check-bad: a row under a passing check passed"; exit 1; fi
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-check CHECK=own-check-miss OWN_CONFIG=case \
+	  OWN_PENDING=tests/cases/own_check/pending || { echo "own-check-bad: a miss with its row failed"; exit 1; }
+	@echo "own-check-bad: rejected as expected"
 
 check-own:
 	@passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check LEVEL=$(LEVEL)"; \
-	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check LEVEL=$(LEVEL); then passed=$$((passed + 1)); echo "PASS $$check"; \
-	  else failed=$$((failed + 1)); echo "FAIL $$check"; fi; \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-check CHECK=$$check LEVEL=$(LEVEL); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	echo "$$passed passed or open, $$failed failed"; test $$failed -eq 0
 
 check-own-bad:
 	@passed=0; failed=0; \
 	for check in four-state-bad scan-shift-bad check-cells-bad cell-classes-bad repeater-groups-bad ir-split-cases \
-	  gds-compare-bad hold-paths-bad grade-classes-bad b1-frozen-nets-bad; do \
+	  gds-compare-bad hold-paths-bad grade-classes-bad own-check-bad b1-frozen-nets-bad; do \
 	  echo "== $$check"; \
 	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
