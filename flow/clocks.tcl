@@ -357,13 +357,20 @@ proc copy_enable_drivers {reach} {
         || [llength [lsearch -all [lmap iterm [$driver getITerms] {$iterm isOutputSignal}] 1]] != 1} {
       continue
     }
-    set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_enable_copy"]
+    # a driver may serve several gates, the tree builder's copies of one gate among them
+    set name "[$driver getName]_enable_copy"
+    set suffix 0
+    while {[$block findInst "$name$suffix"] ne "NULL" || [$block findNet "$name$suffix"] ne "NULL"} {
+      incr suffix
+    }
+    set name "$name$suffix"
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
     foreach iterm [$driver getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
         [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
       }
     }
-    set copy_net [odb::dbNet_create $block "[$net getName]_enable_copy"]
+    set copy_net [odb::dbNet_create $block $name]
     [output_pin $copy] connect $copy_net
     $enable disconnect
     $enable connect $copy_net
