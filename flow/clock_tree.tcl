@@ -49,6 +49,11 @@ if {[llength $clock_balance] > 0} {
 
 puts "clock_tree: [copy_enable_drivers $enable_copy_reach] clock gate enables from copies of their drivers"
 
+# the clock gates' outputs and the leaf nets may take the tree's non-default rule too
+if {[info exists clock_ndr_lower] && $clock_ndr_lower} {
+  puts "clock_tree: [rule_on_clock_nets] lower clock nets on the tree's non-default rule"
+}
+
 # port budgets now count from the registers' mean arrival
 read_constraints $level_dir/constraints.rpt
 set_propagated_clock [all_clocks]

@@ -380,3 +380,28 @@ proc copy_enable_drivers {reach} {
   }
   return $copied
 }
+
+# The tree builder gives its non-default rule to the upper levels only. This gives the same rule
+# to every clock net still without one: the clock gates' outputs and the leaf nets. Returns the
+# count of nets that took it.
+proc rule_on_clock_nets {} {
+  set block [ord::get_db_block]
+  set rule ""
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+      set rule [$net getNonDefaultRule]
+      break
+    }
+  }
+  if {$rule eq ""} {
+    error "rule_on_clock_nets: no clock net carries a non-default rule"
+  }
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] eq "NULL"} {
+      $net setNonDefaultRule $rule
+      incr count
+    }
+  }
+  return $count
+}

@@ -66,6 +66,11 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_leaf_buffer BUFx4_ASAP7_75t_L
 set clock_max_skew 30
+# Every clock net below the tree's upper levels (leaf nets, clock gates' outputs) takes the tree's
+# double-spacing rule too. In the router it cut the clock nets' coupling from 282 to 119 fF and
+# the crosstalk bound's reading with the launch clock late and the capture clock early from
+# -23.9 to -6.7 ps, and routed clean (see the plan's section on crosstalk).
+set clock_ndr_lower 1
 set clock_balance {}
 
 # scan chains again after the tree, in its order, timed at the corner where hold binds. A hop may

@@ -86,6 +86,11 @@ set block_balance_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L B
   BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
   BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_max_skew 30
+# Every clock net below the tree's upper levels (leaf nets, clock gates' outputs) takes the tree's
+# double-spacing rule too. In the router it cut the clock nets' coupling from 282 to 119 fF and
+# the crosstalk bound's reading with the launch clock late and the capture clock early from
+# -23.9 to -6.7 ps, and routed clean (see the plan's section on crosstalk).
+set clock_ndr_lower 1
 # The upper half of the tree's levels get the non-default rule, as in the partitions. Where blocks
 # cover most of the core the tree builder would give it to every net, those into the partitions'
 # clock pins too, and the wire into the router's pin, amid its staging ports, then left the one
