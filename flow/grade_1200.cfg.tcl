@@ -12,3 +12,11 @@ if {$level eq "pec_cluster"} {
 # tree keeps room for one load under the fanout limit of 32.
 set scan_enable_fanout 31
 
+
+# repair
+# The router's input ports lose up to 11 ps of hold at FF under the crosstalk bound, on the port
+# buffers' coupled nets (mesh_n_in_valid into edge_valid[0]: +9.7 ps nominal, -1.4 at the bound
+# with a hold margin of 8), so its hold repair aims further past zero.
+if {$level eq "pec_router"} {
+  set hold_margin 14
+}
