@@ -20,31 +20,29 @@ except = [
   "gen_weight_queue[0].u_queue.gen_reader[0].credit_ok_b1",
   "gen_weight_queue[0].u_queue.gen_reader[0].credit_ok",
   "spare_3_low",
+  "spare_72_low",
   "_06886_",
   "gen_weight_queue[1].u_queue.gen_reader[0].credit_ok_a0_n",
   "gen_weight_queue[1].u_queue.gen_reader[0].credit_ok_b1",
   "gen_weight_queue[1].u_queue.gen_reader[0].credit_ok",
   "spare_9_low",
   "spare_74_low",
-  "_06889_",
   "gen_weight_queue[2].u_queue.gen_reader[0].credit_ok_a0_n",
   "gen_weight_queue[2].u_queue.gen_reader[0].credit_ok_b1",
   "gen_weight_queue[2].u_queue.gen_reader[0].credit_ok",
-  "_06883_",
   "u_act_queue.gen_reader[0].credit_ok_a0_n",
   "u_act_queue.gen_reader[0].credit_ok_b1",
   "u_act_queue.gen_reader[0].credit_ok",
-  "spare_32_low",
   "spare_33_low",
   "_06898_",
   "u_act_queue.gen_reader[1].credit_ok_a0_n",
   "u_act_queue.gen_reader[1].credit_ok_b1",
   "u_act_queue.gen_reader[1].credit_ok",
+  "spare_32_low",
   "_06892_",
   "u_act_queue.gen_reader[2].credit_ok_a0_n",
   "u_act_queue.gen_reader[2].credit_ok_b1",
   "u_act_queue.gen_reader[2].credit_ok",
-  "spare_38_low",
   "spare_39_low",
   "_06895_",
 ]

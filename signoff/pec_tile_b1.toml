@@ -27,8 +27,8 @@ keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", 
 layers = ["V0", "M1"]
 # the nets that the ECO routes again whose V0 and M1 shapes differ from those at the same places in
 # the start DEF, whichever net held them; make b1-frozen-nets-write writes the list from
-# scripts/eco_v1_nets.py and make b1-frozen-nets-check fails on any other list. _03510_ is routed
-# again but not listed, since its new V1 via sits on the M1 pad that the spare's tie net left
+# scripts/eco_v1_nets.py and make b1-frozen-nets-check fails on any other list. A net routed again
+# whose new V1 via sits on an M1 pad that another net left is not listed, since the shapes stand
 except = [
   "sat_flag_n",
   "sat_flag",
@@ -37,17 +37,18 @@ except = [
   "sat_clip_none",
   "sat_hold_n",
   "sat_next",
-  "spare_34_low",
+  "spare_38_low",
   "u_regs.status_w1c_strobe",
-  "_03659_",
+  "_03668_",
   "gen_lane[2].u_requant.clip",
   "gen_lane[0].u_requant.clip",
   "gen_lane[1].u_requant.clip",
-  "spare_38_low",
-  "_02657_",
-  "spare_33_low",
-  "_10901_",
-  "scan_en_tree_0_40_out7529",
+  "spare_13_low",
+  "_02656_",
+  "_09540_",
+  "_10839_",
+  "net12201",
+  "_00259_",
 ]
 reason = "the B1 stepping rewires spare cells placed in A0 on V1 and above; the V1 vias of the nets that it routes again land on M1 pads, so those nets are left out of the M1 comparison, and the GDS comparison holds every layer below V1"
 
