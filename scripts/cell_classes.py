@@ -17,9 +17,10 @@ import sys
 NAME_CLASSES = [
     ("spares", re.compile(r"^spare_\d+_")),
     # the tree's buffers, the flow's balancing buffers, and copies of clock gates with the
-    # buffers that the tree builder puts on their enables
+    # buffers that the tree builder puts on their enables and the copies of enable drivers that
+    # the clock-tree stage places at the gates
     ("clock tree", re.compile(r"^(clkbuf_|clkload|clkinv|macro_clock\d|\w+_clock_delay\d|(core|cfg)_clk_(delay|root)\d*$"
-                              r"|clone_\d+_|clkgate_enable\d+$|.*_icg_(left|right|below|above)$)")),
+                              r"|clone_\d+_|clkgate_enable\d+$|.*_icg_(left|right|below|above)$|.*_enable_copy\d+$)")),
     ("hold buffers", re.compile(r"^hold\d+$")),
     ("slew repeaters", re.compile(r"^(load_slew|max_length|max_cap|wire)\d+$")),
     ("fanout repeaters", re.compile(r"^fanout\d+$")),
