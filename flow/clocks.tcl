@@ -360,7 +360,7 @@ proc copy_enable_drivers {reach} {
     # a driver may serve several gates, the tree builder's copies of one gate among them
     set name "[$driver getName]_enable_copy"
     set suffix 0
-    while {[$block findInst "$name$suffix"] ne "NULL" || [$block findNet "$name$suffix"] ne "NULL"} {
+    while {[$block findInst "$name$suffix"] ne "NULL" || [$block findNet "$name${suffix}_net"] ne "NULL"} {
       incr suffix
     }
     set name "$name$suffix"
@@ -370,7 +370,8 @@ proc copy_enable_drivers {reach} {
         [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
       }
     }
-    set copy_net [odb::dbNet_create $block $name]
+    # a netlist cannot give a net and a cell one name
+    set copy_net [odb::dbNet_create $block "${name}_net"]
     [output_pin $copy] connect $copy_net
     $enable disconnect
     $enable connect $copy_net
