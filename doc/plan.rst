@@ -815,11 +815,41 @@ Layout settings
 
 * The partitions keep the base's core width (cluster) and height (router), so that the tile keeps its outline. Synthesized for 833 ps, the cluster's logic would have widened its core by 0.432 um.
 * The scan enable's tree is built with 31 loads a leaf, and the clock-tree stage moves any load that the tree builder's gate copies add past that to the nearest leaf with room, so that a later ECO finds a scan enable within reach of every spare flop. The chains are stitched again in clock-tree order, as in the base.
-* ``cfg_clk``'s root delay is set against ``core_clk`` at FF, where hold binds, and not at SS. Set at SS it left ``cfg_clk`` 22 ps early at FF, and 445 hold buffers on the paths from the register bank into the sequencer (run 20).
-* After routing, on the extracted wires, each partition's own clock branch (the buffers that drive nothing else on the way to its pin) and ``cfg_clk``'s root buffers take the thresholds that bring their registers nearest the top's at the worst corner. The global routes' estimates had put the partitions within 5 ps of the top's registers, where the extracted layout put them 2.3 to 9.8 ps later at FF and 14.6 to 28.0 ps at SS. A threshold keeps the footprint, so no wire moves.
-* The setup swaps after routing go by each cell's gain on its path: the cells of a path under the margin are tried one threshold faster in the order of their arcs' delay, and a swap stays only if the path's endpoint gains.
 * The cluster's 150 ps credit-to-grant margin is dropped, since the grade already carries the B1 rule that it was held for.
-* The top's nets that the crosstalk bound on the data nets found short of slack route at twice the spacing, by a non-default rule that the detailed-routing stage gives the nets that ``flow/pec_tile.grade_1200.spaced_nets`` names. The list was gathered over two layouts, since spacing the first nine let five others fall short (run 21). The partitions' own nets were not spaced.
+* The router's hold repair aims 14 ps past zero, not 8: at the crosstalk bound its input ports lost up to 11 ps of hold on the port buffers' coupled nets (run 24).
+
+Three settings that the grade brought in now stand in the tile's own configuration, so that the base takes them too (run 24): ``cfg_clk``'s root delay is set against ``core_clk`` at FF, where hold binds, and not at SS (set at SS it left ``cfg_clk`` 22 ps early at FF, and 445 hold buffers on the paths from the register bank into the sequencer, run 20); after routing, on the extracted wires, each partition's own clock branch (the buffers that drive nothing else on the way to its pin) and ``cfg_clk``'s root buffers take the thresholds that bring their registers nearest the top's at the worst corner (the global routes' estimates had put the partitions within 5 ps of the top's registers, where the extracted layout put them 2.3 to 9.8 ps later at FF and 14.6 to 28.0 ps at SS; a threshold keeps the footprint, so no wire moves); and the setup swaps after routing go by each cell's gain on its path (the cells of a path under the margin are tried one threshold faster in the order of their arcs' delay, and a swap stays only if the path's endpoint gains), now at every level and judged at the crosstalk bound. The list of 14 top nets at twice the spacing that run 21 used is gone; the mends of the section on crosstalk replace it.
+
+Crosstalk
+---------
+
+Sign-off times no crosstalk. The project bounds it with its own check, ``make crosstalk`` (section Verification), which doubles every data net's extracted coupling for setup at SS and removes it for hold at FF, with the clock nets at nominal. It runs as an own check of every level of the base, B1 and the grade in ``make signoff``; a level short of it would stand in ``signoff/pending`` under the key ``crosstalk:CONFIGURATION`` with its figure.
+
+Cause
+^^^^^
+
+In release 1.2 the bound failed the router by about 150 ps (run 23). The switch's allocation state sits in the middle of the router's logic column, so each output's flit bits cross most of the column's 158 um height to their port on long vertical M5 wires, which M5 carries at 55% of its tracks over the column and up to 70% in 10 um bands. Setup repair sized their drivers (x1 and x2 cells) for the nominal capacitance, though 55 to 76% of their load is coupling, and only 14 to 23% of that coupling is to bits of the same bus. In the grade, the placer had also pulled a chain's last scan flop 100 um toward its ``scan_out`` pin, stretching an input pointer's increment loop to 265 um.
+
+Mends
+^^^^^
+
+Each follows from that cause, and each stands in the flow at every level:
+
+* The wire estimates carry the bound. ``set_wire_values`` raises the capacitance of the signal layers (M2 to M9) and of ``set_wire_rc -signal`` by ``coupling_estimate`` at SS and lowers it by as much at FF; every level sets 0.4, near coupling's share of the extracted capacitance in the router (37.9%) and the top (38.5%). In the cluster, where the share is 21%, the port net that missed hold at the bound had 42%. Placement's repair, the tree's and global routing's then size drivers and split nets for switching neighbours.
+* ``repair_design`` takes a maximum wire length (50 um in the router, none elsewhere), so that no long switch net runs without a repeater.
+* Each scan chain starts at the flop nearest its ``scan_in`` pin and ends at the one nearest its ``scan_out`` pin, and the ports are connected only after the timing-driven placement, so that they pull no flop; the chains' end flops stay fixed when the chains are stitched again in clock-tree order.
+* The threshold swaps after routing read the extracted coupling as the bound does (factor 2 at SS, 0 at FF) and go by each cell's gain on its path.
+* A clock gate's enable driver that also drives loads beyond 20 um gets a copy placed at the gate (``copy_enable_drivers``). In the grade router the OR2 that drove the fabric output gate's enable from ``fab_out_ready`` sat 64 um from the gate, whose clock arrives about 96 ps before the registers' mean, and the path missed by 27.5 ps once the other mends moved the fabric logic.
+* The clock gates' outputs and the tree's leaf nets take the tree's double-spacing non-default rule, which the tree builder gives only the upper levels (``clock_ndr_lower``, section below).
+
+Rejected: a non-default double spacing on nets chosen by a rule on the same run's layout (nets over a length on M5 in the logic column). Alone it left the grade router at -109 ps and took routing capacity in the column that M5 lacks, since most of the coupling is to other nets. A pipeline stage in the switch was not needed.
+
+The clock nets
+^^^^^^^^^^^^^^
+
+The bound judges the data nets with the clock nets at nominal, and reports beside it a reading with the launch clock's nets at factor 2 and the capture clock's at 0 for setup (the reverse for hold), which the clock tree's own coupling sets. On the router's routed layout that reading was -23.9 ps for setup against +9.3 ps for the data nets alone, with 282 fF of coupling on the clock nets, most of it on leaf nets. With every clock net on the double-spacing rule the clock nets' coupling fell to 119 fF, the reading to -6.7 ps, and routing stayed clean (run 24), so every level takes it.
+
+Unjudged: that reading itself (it counts every clock net's coupling at its extreme at once, on both sides of a path's divergence, and the flow has no shielding); glitch noise on quiet nets; the neighbours' timing windows, since the bound assumes that every neighbour switches against the victim; and, at the top, the coupling between the top's wires and the partitions' own wires beneath them, which the top's extraction does not see (the check charges the plate capacitance to the partitions' top layer instead).
 
 Verification
 ------------
@@ -864,8 +894,8 @@ A reference model and the specification come before the RTL. A self-checking top
      - ``make signoff``
    * - crosstalk bound
      - the delay that coupling can add or take on each level's routed nets
-     - ``make crosstalk``, outside sign-off
+     - sign-off, as an own check of every level of the base, B1 and the grade (``make crosstalk``)
 
 Sign-off times no crosstalk. ``make crosstalk LEVEL=...`` bounds its effect on delay from the coupling capacitance of the flow's extraction. Func mode, with the sign-off constraints and the partitions by their views, is timed with every coupling capacitance counted once to ground, then with it doubled for setup at SS and removed for hold at FF. The verdict is taken with the data nets at the bound and every clock net (a net whose driver carries a clock) at the nominal factor, because the clock tree's coupling cannot be reduced by the layout: the flow has no shielding, and the upper levels of the tree already run on the double-spacing non-default rule. The bound on every net, clock nets included, and a reading with late paths at factor 2 and early ones at 0 are reported with the clock tree's share but not judged. For the data-net reading the check writes the clock nets' own sections of the SPEF and reads them over the bound. This is exact only because the extraction lists each coupling capacitance under both of its nets, which the check confirms, and the check also confirms that every clock net then has its nominal wire and every data net that of the bound.
 
-The check lists each coupled net with its capacitance, its share of the net's load and the delay added or lost at its worst sink. It fails on any data net whose slack falls below zero, and lists those nets with the end of the worst path through each, in the report and as a file of DEF net names (``LEVEL.failing_nets.txt``) that a layout stage can read. It also fails wherever it cannot judge (no SPEF, no coupling in it, a section that it does not read, a coupling capacitance listed under one of its nets only, a loaded net without parasitics, a constraint that matches nothing, clock-net parasitics that are missing or that leave a net at the wrong reading). At the top it charges each signal wire over a partition with the plate capacitance to the partition's top layer from the kit's extraction rules, because the top's extraction does not see the partitions' wires. The level's folder, its constraint files and the partitions' view folders are make variables, so that a speed grade can run the check on its own layouts. On the base revision and on the 1,200 MHz grade the data nets alone break timing at every level (runs 18 and 19).
+The check lists each coupled net with its capacitance, its share of the net's load and the delay added or lost at its worst sink. It fails on any data net whose slack falls below zero, and lists those nets with the end of the worst path through each, in the report and as a file of DEF net names (``LEVEL.failing_nets.txt``) that a layout stage can read. It also fails wherever it cannot judge (no SPEF, no coupling in it, a section that it does not read, a coupling capacitance listed under one of its nets only, a loaded net without parasitics, a constraint that matches nothing, clock-net parasitics that are missing or that leave a net at the wrong reading). At the top it charges each signal wire over a partition with the plate capacitance to the partition's top layer from the kit's extraction rules, because the top's extraction does not see the partitions' wires. The level's folder, its constraint files and the partitions' view folders are make variables, so that a speed grade can run the check on its own layouts. On the release 1.2 layouts the data nets alone broke timing at every level but the grade's tile (runs 18, 19 and 21); the mends of the section on crosstalk close the bound at every level of the three products (run 24).

@@ -267,3 +267,22 @@ One row for each run that decided something. Slack is the worst setup slack at t
      - 0
      - 0
      - as runs 16 and 21
+   * - 23 (r23)
+     - the release 1.2 router laid out again, base and grade, and read for the cause of its crosstalk bound
+     - routed; bound -151.23 / -1.18 (base) and -168.46 / -9.79 (grade), as runs 19 and 21
+     - +11.48 (base), +6.71 (grade), the bound's nominal reading
+     - 0
+     - +9.89, +3.40
+     - 0
+     - 0
+     - router 3,513.2 (base), 3,498.9 (grade)
+   * - 24 (r24)
+     - every level of the base, B1 and the grade laid out again with the crosstalk mends (estimates at the bound, wire length limit, chain ends, enable copies, clock nets on the double-spacing rule, swaps at the bound)
+     - routed; the crosstalk bound passes at all eight levels
+     - flow: +31.5, +45.3, +40.7 (base); +42.8, +15.6, +59.3 (grade)
+     - 0
+     - flow: +12.3, +7.7, +9.3 (base); +12.4, +13.7, +7.8 (grade)
+     - 0
+     - 0
+     - 4,761.7, 3,581.7, 1,970.5 (base); 4,855.2, 3,614.9, 2,014.4 (grade)
+
