@@ -285,4 +285,12 @@ One row for each run that decided something. Slack is the worst setup slack at t
      - 0
      - 0
      - 4,761.7, 3,581.7, 1,970.5 (base); 4,855.2, 3,614.9, 2,014.4 (grade)
-
+   * - 25 (r25)
+     - every level of both revisions and of the 1,200 MHz grade, ``make signoff SIGNOFF_ARGS=--record`` in the working build of commit 0bebbbf (run 24's layouts)
+     - SIGNOFF PASS at all eight configurations with the lock check, the record written; every own check (crosstalk bound included), the equivalence proofs, GDS comparison and hand-offs pass
+     - +48.6, +45.6, +57.5 (base); +43.0, +28.1, +63.6 (grade); flat +56.6, +52.5
+     - 0
+     - +12.1, +6.2, +9.2 (base); +12.3, +13.3, +7.8 (grade); flat +9.2, +7.8
+     - 0
+     - 0
+     - 4,761.7, 3,581.7, 1,970.5 (base); 4,855.2, 3,614.9, 2,014.4 (grade)
