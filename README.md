@@ -68,7 +68,7 @@ The grade lays the B1 RTL out again at core_clk 0.833 ns and cfg_clk 1.666 ns. T
 
 ### Release 1.3's layouts against release 1.2
 
-Each product, run 25 against release 1.2 (runs 16 and 21, which the release run 22 repeated byte for byte). A figure that got worse has its reason in run 24.
+Each product, run 25 against release 1.2 (runs 16 and 21, which the release run 22 repeated byte for byte). A figure that got worse has its reason below or in runs 24 and 25, or is listed as not traced.
 
 | Figure | Base, run 25 (release 1.2) | Grade, run 25 (release 1.2) |
 |---|---|---|
@@ -79,7 +79,7 @@ Each product, run 25 against release 1.2 (runs 16 and 21, which the release run 
 | power, tile in all (the top's own) | 93.73 (2.13) mW (92.45 (1.88)) | 106.75 (2.63) mW (105.33 (2.31)) |
 | of it clock, cluster / router / top | 2.34 / 1.52 / 1.29 mW (2.19 / 1.49 / 1.04) | 2.59 / 1.80 / 1.62 mW (2.57 / 1.54 / 1.33) |
 | static IR drop, cluster / router / top | 0.30% / 0.24% / 1.09% (0.28% / 0.24% / 1.07%) | 0.35% / 0.36% / 1.24% (0.31% / 0.24% / 1.22%) |
-| partitions' port registers against the top's, SS / FF (flow extraction, `final.blocks.rpt`) | +8.9 to +20.6 / +8.2 to +19.5 ps (+10.8 to +24.7 / +7.6 to +12.8) | +9.8 to +15.5 / +11.5 to +19.2 ps (flat, run 21: +1.2 to +9.9 / +2.5 to +9.6) |
+| partitions' registers against the top's, SS / FF | flow extraction (`final.blocks.rpt`): +8.9 to +20.6 / +8.2 to +19.5 ps (+10.8 to +24.7 / +7.6 to +12.8) | port registers' means, flat (`make grade-timing`): +13.8 to +20.4 / +14.0 to +22.7 ps (+1.2 to +9.9 / +2.5 to +9.6) |
 | `cfg_clk`'s registers against `core_clk`'s, SS / FF (flow) | +7.8 / -9.3 ps (+28.5 / +6.8) | +2.7 / -7.2 ps (-1.5 / +3.1) |
 | top's hold buffers: all, on scan hops, on functional paths (`make hold-paths`) | 710, 129, 577 (640, 19, 618) | 663, 182, 476 (565, 39, 511) |
 | crosstalk bound at the top, data nets: setup / hold | +32.86 / +3.87 ps (-13.32 / -0.22) | +46.02 / +7.82 ps (+13.98 / +0.98, with 14 nets spaced) |
@@ -139,7 +139,7 @@ Open:
 * Power did not fall with the cells in release 1.1, and rose with the bound's cells in run 25 (tile 93.73 mW against 92.45).
 * Sign-off times no crosstalk, and the tool's blanket noise cures are off at the top. The project's bound (`make crosstalk`) passes at every level of the three products, but it is a bound on the extracted coupling, not a noise analysis: it leaves out glitch noise, the neighbours' timing windows and, at the top, the partitions' own wires beside the top's. Its reading with the launch clock's nets late and the capture clock's early is reported and not judged; at the base top it reads -21.46 ps of hold on 270 ends, and in the grade router -19.33 ps of setup (plan, Crosstalk).
 * The top's chains keep the location order. Its hold buffers on scan hops rose from 19 to 129 (grade 39 to 182) with run 24's mends, while those on functional paths fell from 618 to 577 (511 to 476); which mend adds them, the chains' new end flops or hold repair on the estimates' lower FF capacitance, was not separated.
-* The partitions' registers arrive +8.9 to +20.6 ps after the top's at SS and +8.2 to +19.5 ps at FF in the base (flow extraction), and +9.8 to +15.5 and +11.5 to +19.2 ps in the grade; the router's branch is balanced again after routing at SS, where it now arrives 20.6 ps late in the base. Sign-off's clock checks pass. The grade's flat figure of run 21 (+1.2 to +9.9 ps) was not taken again on these layouts, since `make grade-timing` needs the grade's pin budgets and was not run on the base.
+* The grade's partitions' port registers arrive +13.8 to +20.4 ps after the top's registers at SS and +14.0 to +22.7 ps at FF, flat, where release 1.2 had +1.2 to +9.9 and +2.5 to +9.6 ps, although the same stage after routing balances their branches; in the base the flow's report puts them +8.9 to +20.6 ps after at SS (+10.8 to +24.7) and +8.2 to +19.5 ps at FF (+7.6 to +12.8). Why the correction no longer reaches in the grade was not traced (run 25). Sign-off's clock checks pass, and flat timing holds +7.8 ps (grade) and +9.2 ps (base) of hold at FF. `make grade-timing` needs the grade's pin budgets, so the base has no flat reading of it.
 * A weight packet sent during a layer, which the interface forbids, can still hang the tile when output staging is full (design review R3-1).
 * The drop analysis draws a partition's current at the middle of its supply pins; the tile's grid crosses every partition's middle with two M7 pairs for that reason (run 7). A partition's real current enters over all its straps, so the top's drop at the partitions is likely overstated; it was not measured another way.
 * `make eq-final-all` proves the top through its synthesized netlist, since one proof of the top's final netlist against its RTL does not settle ([tools/README.rst](tools/README.rst)). These proofs hold `scan_en` low, take the partitions as black boxes at the top, and leave glitches and clock-domain crossings at the top to other checks.
