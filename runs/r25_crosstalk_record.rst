@@ -134,4 +134,4 @@ The top's clock
      - +14.0 to +22.7 ps
      - +17.9, +18.6 ps
 
-The grade's partitions arrive about 15 ps later against the top's registers than in release 1.2, although the same stage after routing balances their branches; flat setup is +52.5 ps and flat hold +7.8 ps at FF (+33.4 and +8.3 in run 21). Why the correction no longer reaches was not traced in this run: the partitions' own trees changed (every clock net on the double-spacing rule, the tree built on new placements), and so did the top's. The same reading cannot be taken on the base with ``make grade-timing``, which needs the grade's pin budgets; the flow's own report (``final.blocks.rpt``, flow extraction) puts the base's partitions +8.9 to +20.6 ps after the top's registers at SS and +8.2 to +19.5 ps at FF, against +10.8 to +24.7 and +7.6 to +12.8 ps in release 1.2.
+The grade's partitions arrive about 15 ps later against the top's registers than in release 1.2, although the same stage after routing balances their branches; flat setup is +52.5 ps and flat hold +7.8 ps at FF (+33.4 and +8.3 in run 21). The flow's own reports of the grade tile point at a cause that no layout has yet confirmed by a change. Run 24's estimates raise every layer's capacitance by 40% at SS and lower it by 40% at FF, and the clock trunks to the partitions' pins are priced by those layers too. At the clock-tree stage (``clock_tree.blocks.rpt``) the estimates put the partitions 14.0 to 16.7 ps before the top's registers at SS and 9.3 to 17.9 ps after them at FF; the balance after global routing found them 24 to 36 ps early on the same estimates and added a buffer to each branch (``route_global.block_balance.rpt``); as routed, on the extracted wires, they came 19.0 to 31.9 ps late at SS, and the swaps of the last stage, which end with every branch buffer on SLVT, took them back only to +15.2 to +20.8 ps (``route_eco.block_balance.rpt``). The base's reports read alike (as routed +17.4 to +28.3 ps). Holding the clock nets at the nominal values in the estimates, as the bound holds them, is the mend that this calls for. The same reading cannot be taken on the base with ``make grade-timing``, which needs the grade's pin budgets; the flow's own report (``final.blocks.rpt``, flow extraction) puts the base's partitions +8.9 to +20.6 ps after the top's registers at SS and +8.2 to +19.5 ps at FF, against +10.8 to +24.7 and +7.6 to +12.8 ps in release 1.2.

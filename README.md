@@ -139,7 +139,7 @@ Open:
 * Power did not fall with the cells in release 1.1, and rose with the bound's cells in run 25 (tile 93.73 mW against 92.45).
 * Sign-off times no crosstalk, and the tool's blanket noise cures are off at the top. The project's bound (`make crosstalk`) passes at every level of the three products, but it is a bound on the extracted coupling, not a noise analysis: it leaves out glitch noise, the neighbours' timing windows and, at the top, the partitions' own wires beside the top's. Its reading with the launch clock's nets late and the capture clock's early is reported and not judged; at the base top it reads -21.46 ps of hold on 270 ends, and in the grade router -19.33 ps of setup (plan, Crosstalk).
 * The top's chains keep the location order. Its hold buffers on scan hops rose from 19 to 129 (grade 39 to 182) with run 24's mends, while those on functional paths fell from 618 to 577 (511 to 476); which mend adds them, the chains' new end flops or hold repair on the estimates' lower FF capacitance, was not separated.
-* The grade's partitions' port registers arrive +13.8 to +20.4 ps after the top's registers at SS and +14.0 to +22.7 ps at FF, flat, where release 1.2 had +1.2 to +9.9 and +2.5 to +9.6 ps, although the same stage after routing balances their branches; in the base the flow's report puts them +8.9 to +20.6 ps after at SS (+10.8 to +24.7) and +8.2 to +19.5 ps at FF (+7.6 to +12.8). Why the correction no longer reaches in the grade was not traced (run 25). Sign-off's clock checks pass, and flat timing holds +7.8 ps (grade) and +9.2 ps (base) of hold at FF. `make grade-timing` needs the grade's pin budgets, so the base has no flat reading of it.
+* The grade's partitions' port registers arrive +13.8 to +20.4 ps after the top's registers at SS and +14.0 to +22.7 ps at FF, flat, where release 1.2 had +1.2 to +9.9 and +2.5 to +9.6 ps, although the same stage after routing balances their branches; in the base the flow's report puts them +8.9 to +20.6 ps after at SS (+10.8 to +24.7) and +8.2 to +19.5 ps at FF (+7.6 to +12.8). The flow's own reports point at the cause, which no run has yet confirmed by a change (run 25): the wire estimates now raise every layer's capacitance by 40% at SS and lower it at FF, the clock trunks' included, so at the clock-tree stage the estimates put the partitions 14 to 17 ps before the top's registers at SS and 9 to 18 ps after them at FF (grade; base alike), the balance after global routing adds delay to their branches on those estimates, and as routed they come 19 to 32 ps late at SS, more than threshold swaps on branches already at SLVT can take back. Sign-off's clock checks pass, and flat timing holds +7.8 ps (grade) and +9.2 ps (base) of hold at FF. `make grade-timing` needs the grade's pin budgets, so the base has no flat reading of it.
 * A weight packet sent during a layer, which the interface forbids, can still hang the tile when output staging is full (design review R3-1).
 * The drop analysis draws a partition's current at the middle of its supply pins; the tile's grid crosses every partition's middle with two M7 pairs for that reason (run 7). A partition's real current enters over all its straps, so the top's drop at the partitions is likely overstated; it was not measured another way.
 * `make eq-final-all` proves the top through its synthesized netlist, since one proof of the top's final netlist against its RTL does not settle ([tools/README.rst](tools/README.rst)). These proofs hold `scan_en` low, take the partitions as black boxes at the top, and leave glitches and clock-domain crossings at the top to other checks.
