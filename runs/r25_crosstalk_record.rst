@@ -1,5 +1,5 @@
 Run 25: sign-off of the crosstalk closure, with the record
-=========================================================
+==========================================================
 
 ``make signoff SIGNOFF_ARGS=--record`` ran in the working build of commit 0bebbbf, on the layouts of run 24, with sign-off's ``lock`` check comparing the locked files. Every stage was up to date, so it signed off the eight configurations one after the other with 8 cores each, wrote their figures into ``runs/signoff.csv``, and then ran the own checks of both revisions and the grade (the crosstalk bound among them), the equivalence proofs of every final netlist, the GDS comparison of both B1 levels and the three hand-offs. A landing-check trial from a clean clone of commit 2a8e9e1 (flow as 0bebbbf), with an empty home, overlapped its first hour, so sign-off's run times in the excerpts are longer than release 1.2's. It is a record run, not a release: no clean checkout rebuilt these layouts under ``--release``.
 
