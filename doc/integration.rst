@@ -414,7 +414,7 @@ In shift, ``test_mode`` disables every SRAM's chip enable. ``scan_en`` drives a 
      - ``core_clk``, and ``cfg_clk`` for chain 43
      - 339 to 549
 
-The chain lengths come from ``make check-floorplan`` (run 25). Every flop is an SDFHx1, which has only an inverted output, so each chain inverts once for every flop it passes and its output follows the parity of its length. ``make scan-shift`` shifts all 44 chains of the tile (run 16).
+The chain lengths come from ``make check-floorplan`` (run 25). Every flop is an SDFHx1, which has only an inverted output, so each chain inverts once for every flop it passes and its output follows the parity of its length. ``make scan-shift`` shifts all 44 chains of the tile (run 25).
 
 B1 stepping
 -----------
@@ -452,7 +452,7 @@ Known limits
 * A weight packet sent during a layer, which the interface forbids, can still hang the tile when output staging is full and the read that frees it waits behind the weights on the fabric input. The cluster's unit tests cover the fix that was taken, and no tile testbench case covers the remaining hang (Bridport-PEC design review, R3-1). Software must load weights before START.
 * The SRAM views have a typical corner only. They are derated by 10% early and late at every corner, so every slack through an SRAM is an estimate (Bridport-PEC plan, Clocks and modes). The kit holds no layout for the two SRAMs either, so their 22 instances are empty cells in the hand-off GDS and the chip must supply their layouts.
 * The drop analysis draws a partition's current at the middle of its M6 supply pins, and the tile's grid crosses every partition's middle with two M7 pairs for that reason (run 7, run 9). A partition's real current enters over all its straps, so the top's drop at the partitions is likely overstated. It was not measured another way.
-* The partitions' registers arrive 8.2 to 19.5 ps after the top's at FF and 8.9 to 20.6 ps after them at SS (flow extraction), where the flow's global routes had put them within 5 ps; the top's tree is balanced again after routing at SS only. Flat timing across the tile finds +9.2 ps of hold and +56.6 ps of setup (run 25).
+* The partitions' registers arrive 8.2 to 19.5 ps after the top's at FF and 8.9 to 20.6 ps after them at SS (flow extraction). At the clock-tree stage the flow's estimates, which price the clock trunks with the same 40% coupling factor as the signal wires, had put them 1 to 19 ps before the top's registers at SS and 11 to 20 ps after them at FF; the top's tree is balanced again after routing at SS only (Bridport-PEC plan, Crosstalk). Flat timing across the tile finds +9.2 ps of hold and +56.6 ps of setup (run 25).
 * Sign-off times no crosstalk. The project's bound, which doubles the extracted coupling on the data nets for setup at SS and removes it for hold at FF, passes at every level of both revisions and the grade (run 25; Bridport-PEC plan, Crosstalk), but it is no noise analysis: it leaves out glitches, the neighbours' timing windows and the coupling between the top's wires and the partitions' wires beneath them.
 * The tile's timing views rest on the partitions' views. The timer warned, when it wrote them, that a model cannot show pins that switch together, such as the clusters' ``drain_ready`` inputs, nor the effect of partition pins that the top ties to a constant, such as some bits of ``pass_desc``.
 
