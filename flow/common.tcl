@@ -179,15 +179,18 @@ proc save_stage {stage} {
   write_def $level_dir/$stage.def
 }
 
-proc set_wire_values {} {
+proc set_wire_values {{coupling ""}} {
   global platform corners coupling_estimate
   source $platform/setRC.tcl
 
   # Estimates carry the crosstalk bound: the signal layers' capacitance rises at SS and falls at
   # FF by the share of it that neighbours couple, so that repair sizes drivers for the load that
-  # switching neighbours present.
-  if {![info exists coupling_estimate]} {
-    return
+  # switching neighbours present. A caller may give another share, 0 for nominal values.
+  if {$coupling eq ""} {
+    if {![info exists coupling_estimate]} {
+      return
+    }
+    set coupling $coupling_estimate
   }
   set channel [open $platform/setRC.tcl]
   set text [read $channel]
@@ -196,7 +199,7 @@ proc set_wire_values {} {
       {set_layer_rc -layer (M[2-9]) -resistance (\S+) -capacitance (\S+)} $text] {
     foreach corner $corners {
       set factor [dict get {slow 1.0 typical 0.0 fast -1.0} $corner]
-      set scaled [expr {$capacitance * (1.0 + $factor * $coupling_estimate)}]
+      set scaled [expr {$capacitance * (1.0 + $factor * $coupling)}]
       if {[llength $corners] > 1} {
         set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance $scaled
       } else {
@@ -209,13 +212,34 @@ proc set_wire_values {} {
   }
   foreach corner $corners {
     set factor [dict get {slow 1.0 typical 0.0 fast -1.0} $corner]
-    set scaled [expr {$capacitance * (1.0 + $factor * $coupling_estimate)}]
+    set scaled [expr {$capacitance * (1.0 + $factor * $coupling)}]
     if {[llength $corners] > 1} {
       set_wire_rc -signal -corner $corner -resistance $resistance -capacitance $scaled
     } else {
       set_wire_rc -signal -resistance $resistance -capacitance $scaled
     }
   }
+}
+
+# A level may judge clock arrival at nominal wire values (clock_estimate_nominal): the coupling
+# share prices a data net's switching neighbours, while the clock nets run on the tree's
+# double-spacing rule and sign-off times them on their extracted capacitance alone. The estimates
+# price clock trunks by their layers too, so the layers go nominal while clocks are built or
+# balanced, and the share comes back for the repairs.
+proc clock_wire_values {state} {
+  global clock_estimate_nominal clock_wire_layer
+  if {![info exists clock_estimate_nominal] || !$clock_estimate_nominal} {
+    return 0
+  }
+  if {$state eq "nominal"} {
+    set_wire_values 0.0
+  } else {
+    set_wire_values
+  }
+  if {[info exists clock_wire_layer]} {
+    set_wire_rc -clock -layer $clock_wire_layer
+  }
+  return 1
 }
 
 # thin and fractional drives crowd the pins, DFFHQx4 has no scan twin

@@ -22,7 +22,11 @@ report_corners $level_dir/route_global.before
 global_route -start_incremental
 if {[llength [block_instances pec_*]] > 0} {
   set clock_estimate -global_routing
+  clock_wire_values nominal
   balance_blocks core_clk core_clk $block_balance_cells {slow fast} $level_dir/route_global.block_balance.rpt
+  if {[clock_wire_values coupled]} {
+    estimate_parasitics -global_routing
+  }
 }
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
