@@ -294,3 +294,12 @@ One row for each run that decided something. Slack is the worst setup slack at t
      - 0
      - 0
      - 4,761.7, 3,581.7, 1,970.5 (base); 4,855.2, 3,614.9, 2,014.4 (grade)
+   * - 27 (r27)
+     - trial: the grade's tile with its clocks built and balanced on nominal wire estimates (``clock_estimate_nominal``, set in the trial build only), and every level rebuilt with the switch off
+     - routed; sign-off's parasitics, slack, clocks and electrical groups pass (PARTIAL, not signed off); with the switch off all eight levels equal run 25 byte for byte
+     - +65.0 (tile, sign-off's slack group); flat +58.5
+     - 0
+     - +8.2 (tile); flat +8.2
+     - 0
+     - router 0 (sign-off's drc not run)
+     - not read
