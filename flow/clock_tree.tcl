@@ -19,7 +19,7 @@ if {[info exists clock_gate_regions]} {
   }
 }
 
-clock_wire_values nominal
+clock_wire_values tree nominal
 
 # CTS_ARGS adds options that the place-and-route tool's make include gives its tree builder
 set tree_options {}
@@ -48,7 +48,7 @@ if {[llength $clock_balance] > 0} {
   }
   balance_clock {*}$clock_balance $clock_leaf_buffer $clock_balance_corner
 }
-clock_wire_values coupled
+clock_wire_values tree coupled
 
 puts "clock_tree: [copy_enable_drivers $enable_copy_reach] clock gate enables from copies of their drivers"
 
@@ -79,11 +79,11 @@ check_placement -verbose
 estimate_parasitics -placement
 report_clocks $level_dir/clock_tree.clock.rpt repaired
 if {[llength [block_instances pec_*]] > 0} {
-  if {[clock_wire_values nominal]} {
+  if {[clock_wire_values report nominal]} {
     estimate_parasitics -placement
   }
   report_block_clocks $level_dir/clock_tree.blocks.rpt core_clk core_clk
-  if {[clock_wire_values coupled]} {
+  if {[clock_wire_values report coupled]} {
     estimate_parasitics -placement
   }
 }

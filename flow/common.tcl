@@ -221,14 +221,24 @@ proc set_wire_values {{coupling ""}} {
   }
 }
 
-# A level may judge clock arrival at nominal wire values (clock_estimate_nominal): the coupling
-# share prices a data net's switching neighbours, while the clock nets run on the tree's
-# double-spacing rule and sign-off times them on their extracted capacitance alone. The estimates
-# price clock trunks by their layers too, so the layers go nominal while clocks are built or
-# balanced, and the share comes back for the repairs.
-proc clock_wire_values {state} {
+# A level may judge clock arrival at nominal wire values: the coupling share prices a data net's
+# switching neighbours, while the clock nets run on the tree's double-spacing rule and sign-off
+# times them on their extracted capacitance alone. The estimates price clock trunks by their layers
+# too, so the layers go nominal for the steps that clock_estimate_nominal names, and the share comes
+# back for the repairs: "tree" while the tree is built and its partitions and second clock are
+# balanced, "balance" while the partitions' branches are balanced after global routing. The tree
+# stage's report of the partitions' arrival reads nominal values when any step is named ("report").
+proc clock_wire_values {step state} {
   global clock_estimate_nominal clock_wire_layer
-  if {![info exists clock_estimate_nominal] || !$clock_estimate_nominal} {
+  if {![info exists clock_estimate_nominal] || [llength $clock_estimate_nominal] == 0} {
+    return 0
+  }
+  foreach named $clock_estimate_nominal {
+    if {$named ni {tree balance}} {
+      error "clock_estimate_nominal names $named, not tree or balance"
+    }
+  }
+  if {$step ne "report" && $step ni $clock_estimate_nominal} {
     return 0
   }
   if {$state eq "nominal"} {

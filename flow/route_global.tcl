@@ -22,9 +22,9 @@ report_corners $level_dir/route_global.before
 global_route -start_incremental
 if {[llength [block_instances pec_*]] > 0} {
   set clock_estimate -global_routing
-  clock_wire_values nominal
+  clock_wire_values balance nominal
   balance_blocks core_clk core_clk $block_balance_cells {slow fast} $level_dir/route_global.block_balance.rpt
-  if {[clock_wire_values coupled]} {
+  if {[clock_wire_values balance coupled]} {
     estimate_parasitics -global_routing
   }
 }
