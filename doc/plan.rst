@@ -835,7 +835,7 @@ Mends
 
 Each follows from that cause, and each stands in the flow at every level:
 
-* The wire estimates carry the bound. ``set_wire_values`` raises the capacitance of the signal layers (M2 to M9) and of ``set_wire_rc -signal`` by ``coupling_estimate`` at SS and lowers it by as much at FF; every level sets 0.4, near coupling's share of the extracted capacitance in the router (37.9%) and the top (38.5%). In the cluster, where the share is 21%, the port net that missed hold at the bound had 42%. Placement's repair, the tree's and global routing's then size drivers and split nets for switching neighbours. The clock trunks are priced by the same layer values, so the tree's balance of the partitions against the top's registers also works on the scaled estimates; run 25 ties the partitions' late clock at the top to this. ``clock_estimate_nominal`` puts the layers at nominal values while a level's tree is built and balanced and while its partitions' branches are balanced after global routing, and brings the share back for the repairs. On the grade's tile (run 27, a trial) it brought the partitions' port registers 6 to 9 ps nearer the top's registers flat, shortened the tree by 33 ps and halved the top's hold buffers; no level sets it in release 1.3, whose layouts it leaves unchanged when off, and turning it on at the tile needs a new layout, record and release.
+* The wire estimates carry the bound. ``set_wire_values`` raises the capacitance of the signal layers (M2 to M9) and of ``set_wire_rc -signal`` by ``coupling_estimate`` at SS and lowers it by as much at FF; every level sets 0.4, near coupling's share of the extracted capacitance in the router (37.9%) and the top (38.5%). In the cluster, where the share is 21%, the port net that missed hold at the bound had 42%. Placement's repair, the tree's and global routing's then size drivers and split nets for switching neighbours. The clock trunks are priced by the same layer values, so the tree's balance of the partitions against the top's registers also works on the scaled estimates; run 25 ties the partitions' late clock at the top to this. ``clock_estimate_nominal`` names the steps at which a level reads its clocks on nominal wire values, ``tree`` (the tree and its balances) and ``balance`` (the partitions' branches after global routing), and the coupling share comes back for the repairs. In run 27's trials both steps brought the grade's partitions' port registers 6 to 9 ps nearer the top's registers flat, shortened its tree by 33 ps and halved the top's hold buffers, but lengthened the base's tree by 49 ps and cost it 24 ps of setup on the ``cfg_clk`` crossing; ``balance`` alone helped both tiles with the tree unchanged. No level names a step in release 1.3, whose layouts the setting leaves unchanged when empty; taking it up needs a new layout, record and release.
 * ``repair_design`` takes a maximum wire length (50 um in the router, none elsewhere), so that no long switch net runs without a repeater.
 * Each scan chain starts at the flop nearest its ``scan_in`` pin and ends at the one nearest its ``scan_out`` pin, and the ports are connected only after the timing-driven placement, so that they pull no flop; the chains' end flops stay fixed when the chains are stitched again in clock-tree order.
 * The threshold swaps after routing read the extracted coupling as the bound does (factor 2 at SS, 0 at FF) and go by each cell's gain on its path.

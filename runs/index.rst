@@ -295,11 +295,11 @@ One row for each run that decided something. Slack is the worst setup slack at t
      - 0
      - 4,761.7, 3,581.7, 1,970.5 (base); 4,855.2, 3,614.9, 2,014.4 (grade)
    * - 27 (r27)
-     - trial: the grade's tile with its clocks built and balanced on nominal wire estimates (``clock_estimate_nominal``, set in the trial build only), and every level rebuilt with the switch off
-     - routed; sign-off's parasitics, slack, clocks and electrical groups pass (PARTIAL, not signed off); with the switch off all eight levels equal run 25 byte for byte
-     - +65.0 (tile, sign-off's slack group); flat +58.5
+     - trials: the base's and the grade's tiles with their clocks read on nominal wire estimates (``clock_estimate_nominal``, set in the trial build only), four settings; every level rebuilt with none
+     - routed; grade trial 2's sign-off parasitics, slack, clocks and electrical groups pass (PARTIAL, not signed off); the bound passes in the three trials that ran it; with no setting all eight levels equal run 25 byte for byte
+     - grade trial 2: +65.0 (sign-off's slack group), flat +58.5; base trial 3 +16.9, trial 4 +40.8 (flow)
      - 0
-     - +8.2 (tile); flat +8.2
-     - 0
+     - grade trial 2: +8.2, flat +8.2; base trial 3 +7.7, trial 4 +8.4 (flow)
+     - 0 beyond the tracks (the base's tile, as in run 25: one gcell edge over the adjusted capacity)
      - router 0 (sign-off's drc not run)
      - not read

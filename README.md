@@ -139,7 +139,7 @@ Open:
 * Power did not fall with the cells in release 1.1, and rose with the bound's cells in run 25 (tile 93.73 mW against 92.45).
 * Sign-off times no crosstalk, and the tool's blanket noise cures are off at the top. The project's bound (`make crosstalk`) passes at every level of the three products, but it is a bound on the extracted coupling, not a noise analysis: it leaves out glitch noise, the neighbours' timing windows and, at the top, the partitions' own wires beside the top's. Its reading with the launch clock's nets late and the capture clock's early is reported and not judged; at the base top it reads -21.46 ps of hold on 270 ends, and in the grade router -19.33 ps of setup (plan, Crosstalk).
 * The top's chains keep the location order. Its hold buffers on scan hops rose from 19 to 129 (grade 39 to 182) with run 24's mends, while those on functional paths fell from 618 to 577 (511 to 476); which mend adds them, the chains' new end flops or hold repair on the estimates' lower FF capacitance, was not separated. On the grade's tile, run 27's nominal clock estimates left 103 on scan hops and 213 on functional register paths, so the partitions' late clock accounts for part of them.
-* The grade's partitions' port registers arrive +13.8 to +20.4 ps after the top's registers at SS and +14.0 to +22.7 ps at FF, flat, where release 1.2 had +1.2 to +9.9 and +2.5 to +9.6 ps, although the same stage after routing balances their branches; in the base the flow's report puts them +8.9 to +20.6 ps after at SS (+10.8 to +24.7) and +8.2 to +19.5 ps at FF (+7.6 to +12.8). Sign-off's clock checks pass, and flat timing holds +7.8 ps (grade) and +9.2 ps (base) of hold at FF. The cause (run 25) is the wire estimates' coupling share, which prices the clock trunks too, so that the tree and the balance after global routing delay the partitions' branches on estimates that put the top's registers late at SS. Run 27 tried the mend on the grade's tile in a build of its own: with `clock_estimate_nominal`, which holds the layers at nominal values while clocks are built and balanced, the port registers came to +5.3 to +13.3 ps (SS) and +7.4 to +16.7 ps (FF) flat, the tree's latency fell from 325.6 to 290.1 ps, its skew from 27.0 to 19.9 ps and the top's hold buffers from 663 to 323, with setup +65.0 and hold +8.2 ps in sign-off's slack group (not a full sign-off). The switch is in the flow since commit f7c1147 and set by no level, so release 1.3's layouts are unchanged (all eight levels rebuilt byte for byte); turning it on at the tile needs a new layout of the base, B1 and grade tiles, a record and a release. `make grade-timing` needs the grade's pin budgets, so the base has no flat reading of it.
+* The grade's partitions' port registers arrive +13.8 to +20.4 ps after the top's registers at SS and +14.0 to +22.7 ps at FF, flat, where release 1.2 had +1.2 to +9.9 and +2.5 to +9.6 ps, although the same stage after routing balances their branches; in the base the flow's report puts them +8.9 to +20.6 ps after at SS (+10.8 to +24.7) and +8.2 to +19.5 ps at FF (+7.6 to +12.8). Sign-off's clock checks pass, and flat timing holds +7.8 ps (grade) and +9.2 ps (base) of hold at FF. The cause (run 25) is the wire estimates' coupling share, which prices the clock trunks too, so that the tree and the balance after global routing delay the partitions' branches on estimates that put the top's registers late at SS. Run 27 tried the mend in a build of its own. `clock_estimate_nominal` names the steps that read the clocks on nominal wire values: with `tree balance` on the grade's tile the port registers came to +5.3 to +13.3 ps (SS) and +7.4 to +16.7 ps (FF) flat, the tree's latency fell from 325.6 to 290.1 ps, its skew from 27.0 to 19.9 ps and the top's hold buffers from 663 to 323, with setup +65.0 and hold +8.2 ps in sign-off's slack group (not a full sign-off); on the base's tile the same setting lengthened the tree by 49 ps and cost 24 ps of the flow's setup on the `cfg_clk` crossing, for a reason not found, while `balance` alone brought its partitions from +8.9 to +20.6 ps to -3.6 to +9.6 ps at SS in the flow's reading with the tree unchanged. The setting is in the flow since commits f7c1147 and 70c3bf4 and named by no level, so release 1.3's layouts are unchanged (all eight levels rebuilt byte for byte); taking it into a release needs a new layout of the base, B1 and grade tiles, a record and a release. `make grade-timing` needs the grade's pin budgets, so the base has no flat reading of it.
 * A weight packet sent during a layer, which the interface forbids, can still hang the tile when output staging is full (design review R3-1).
 * The drop analysis draws a partition's current at the middle of its supply pins; the tile's grid crosses every partition's middle with two M7 pairs for that reason (run 7). A partition's real current enters over all its straps, so the top's drop at the partitions is likely overstated; it was not measured another way.
 * `make eq-final-all` proves the top through its synthesized netlist, since one proof of the top's final netlist against its RTL does not settle ([tools/README.rst](tools/README.rst)). These proofs hold `scan_en` low, take the partitions as black boxes at the top, and leave glitches and clock-domain crossings at the top to other checks.
