@@ -294,6 +294,15 @@ One row for each run that decided something. Slack is the worst setup slack at t
      - 0
      - 0
      - 4,761.7, 3,581.7, 1,970.5 (base); 4,855.2, 3,614.9, 2,014.4 (grade)
+   * - 26 (r26)
+     - release 1.3: every level of both revisions and of the 1,200 MHz grade, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit f833fe0 with an empty build folder
+     - SIGNOFF PASS at all eight configurations under the release bars, with the lock and record checks; every own check (crosstalk bound included), the equivalence proofs, GDS comparison and hand-offs pass; every final file equal to run 25's byte for byte
+     - +48.6, +45.6, +57.5 (base); +43.0, +28.1, +63.6 (grade); flat +56.6, +52.5
+     - 0
+     - +12.1, +6.2, +9.2 (base); +12.3, +13.3, +7.8 (grade); flat +9.2, +7.8
+     - 0
+     - 0
+     - 4,761.7, 3,581.7, 1,970.5 (base); 4,855.2, 3,614.9, 2,014.4 (grade)
    * - 27 (r27)
      - trials: the base's and the grade's tiles with their clocks read on nominal wire estimates (``clock_estimate_nominal``, set in the trial build only), four settings; every level rebuilt with none
      - routed; grade trial 2's sign-off parasitics, slack, clocks and electrical groups pass (PARTIAL, not signed off); the bound passes in the three trials that ran it; with no setting all eight levels equal run 25 byte for byte

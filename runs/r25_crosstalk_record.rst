@@ -90,7 +90,7 @@ Own checks and the rest
      - +56.6 / +9.2 ps (+40.6 / +9.0)
      - +52.5 / +7.8 ps (+33.4 / +8.3)
    * - flat timing, shift
-     - +4,133.3 / +9.2 ps (+4,638 / +9.0)
+     - +4,133.9 / +9.2 ps, B1 +4,133.3 / +9.2 ps (+4,638 / +9.0)
      - +4,512.0 / +7.8 ps (+4,342 / +8.3)
    * - three abutted tiles over the 308 link nets: setup at SS / hold at FF
      - +328.8 / +114.6 ps (+346.0 / +107.4)

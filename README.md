@@ -8,16 +8,16 @@ The specification is in [doc/plan.rst](doc/plan.rst) (floorplan, clocking, budge
 
 ## Targets and results
 
-The RTL is frozen (as of commit a83cb5c), and the tile's outline is fixed at 267.408 x 284.58 um (plan, RTL freeze), which the tile's locked limits hold as a goal. Figures come from run 25: `make signoff SIGNOFF_ARGS=--record` in the working build of commit 0bebbbf, whose layouts run 24 made with the crosstalk mends (plan, Crosstalk). It signed off all eight configurations with sign-off's `lock` check, ran every own check, the equivalence proofs, the GDS comparison and the hand-offs, and wrote the figures into `runs/signoff.csv`. Release 1.2's figures (runs 16 and 21) stand in brackets. Run records are in [runs/](runs/index.rst), with sign-off excerpts in [runs/signoff/](runs/signoff).
+The RTL is frozen (as of commit a83cb5c), and the tile's outline is fixed at 267.408 x 284.58 um (plan, RTL freeze), which the tile's locked limits hold as a goal. Figures come from run 25: `make signoff SIGNOFF_ARGS=--record` in the working build of commit 0bebbbf, whose layouts run 24 made with the crosstalk mends (plan, Crosstalk). It signed off all eight configurations with sign-off's `lock` check, ran every own check, the equivalence proofs, the GDS comparison and the hand-offs, and wrote the figures into `runs/signoff.csv`. Release 1.3 (run 26) rebuilt these layouts from a clean checkout byte for byte and signed them off under the release bars. Release 1.2's figures (runs 16 and 21) stand in brackets. Run records are in [runs/](runs/index.rst), with sign-off excerpts in [runs/signoff/](runs/signoff).
 
 | Release | Commit | Run | Result |
 |---|---|---|---|
 | 1.0 | 96d0baa | 14 | SIGNOFF PASS for all five configurations, every own check, the GDS comparison and the hand-off of both revisions; 146,906 placed cells. `make signoff` at that commit still builds it. |
 | 1.1 | ba14eae | 16 | SIGNOFF PASS for `pec_cluster`, `pec_router`, `pec_tile`, `pec_cluster_b1` and `pec_tile_b1`, each with the `lock` check; every own check of both revisions, the equivalence proofs of every final netlist, the GDS comparison and the hand-off of both; 133,997 placed cells. |
 | 1.2 | 527ec9c | 22 | Release 1.1's five configurations and the 1,200 MHz grade's three (`pec_cluster_1200`, `pec_router_1200`, `pec_tile_1200`), SIGNOFF PASS at all eight under sign-off's `--release` bars, with the `lock` and `record` checks; every own check of both revisions and the grade, the equivalence proofs of all eight final netlists, the GDS comparison and the hand-offs of A0, B1 and the grade. |
-| 1.3 | not made | | The release run of the crosstalk closure, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of the commit that holds run 25's record, has not been made. Run 25 is its record run, in the working build. |
+| 1.3 | f833fe0 | 26 | The crosstalk closure: the base, B1 and the grade laid out again with the mends of run 24, SIGNOFF PASS at all eight configurations under sign-off's `--release` bars, with the `lock` and `record` checks; every own check of both revisions and the grade, the crosstalk bound at every level among them, the equivalence proofs of all eight final netlists, the GDS comparison and the hand-offs of A0, B1 and the grade; 136,817 placed cells (grade 138,894). |
 
-**Release 1.2 is commit 527ec9c** (run 22: `make signoff SIGNOFF_ARGS=--release` from a clean checkout, 105 minutes, every figure equal to runs 16 and 21). It adds the 1,200 MHz grade to release 1.1 and leaves the base revision's and B1's layouts as they were, byte for byte. **Release 1.1 is commit ba14eae.** It lays the base revision out again so that the cells that the layout adds fall at their causes (run 15), and cuts the B1 stepping again on the new base. The layouts of run 25 are not yet a release: they close the crosstalk bound at every level of the base, B1 and the grade, and every target below is met on them, but no `--release` run from a clean checkout has rebuilt them. `signoff/pending` is empty. DRC ran on the windows that sign-off samples.
+**Release 1.3 is commit f833fe0** (run 26: `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder, 4 h 34 min, every final file equal to run 25's working build byte for byte). It closes the crosstalk bound at every level of the base, B1 and the grade with the mends of run 24, and every target below is met on its layouts. **Release 1.2 is commit 527ec9c** (run 22). It adds the 1,200 MHz grade to release 1.1 and leaves the base revision's and B1's layouts as they were, byte for byte. **Release 1.1 is commit ba14eae.** It lays the base revision out again so that the cells that the layout adds fall at their causes (run 15), and cuts the B1 stepping again on the new base. Later commits add the flow setting that run 27 tried (`clock_estimate_nominal`), which no level uses; with it unused every level rebuilds as release 1.3, byte for byte (run 27). `signoff/pending` is empty. DRC ran on the windows that sign-off samples.
 
 | Target | Limit | Measured, run 25 (release 1.2) | 1,200 MHz grade, run 25 (release 1.2) | Source |
 |---|---|---|---|---|
@@ -130,11 +130,10 @@ Hold buffers on nets whose sinks include a scan input (`make repeater-nets`, whi
 
 ## Status
 
-Closed: the specification and the review table, both protocol models (`make model`), the reference model and the twelve-run tile testbench, the full-size RTL at three PEs a cluster, constraints by mode, RTL freeze with the tile's outline, every level taken to GDS, the sign-off of the base revision (runs 10 and 12) and its closure (runs 11 and 12), the B1 stepping as metal-only ECOs (runs 13 and 16), the hand-off of both revisions (`make handoff`, [doc/integration.rst](doc/integration.rst)), release 1.0 (run 14), release 1.1 (run 16), the 1,200 MHz grade (runs 17 to 21), release 1.2 (run 22) and the crosstalk bound at every level of the base, B1 and the grade (runs 23 to 25). Release 1.1 recovered the layout's added cells at their causes (run 15): the place-and-route tool's blanket noise cures are off at the top, placement keeps no repair buffers, the scan enable is a designed tree, hold repair may use delay cells, the partitions' chains are stitched again in clock-tree order, the SRAMs stay on the tree as sinks, the top's clock gates get a copy for each region round the router, the partitions' balancing buffers are sized at both corners and again on the global routes, and a scripted stage after detailed routing mends the last setup misses by threshold alone. Every final netlist of both revisions is proved equal to its RTL (`make eq-final-all`), the path behind every hold buffer is named (`make hold-paths`), and the B1 frozen exceptions are written from the ECO by the script alone (`make b1-frozen-nets-write`), which `make b1-frozen-nets-check` holds them to. For the grade, the pin budgets come from the flat paths (`make grade-timing`, `scripts/grade_budgets.py`), the partitions' clock branches and `cfg_clk`'s root buffers take their thresholds again on the extracted wires, the setup swaps after routing go by each cell's gain, and the scan enable's tree keeps room for one load at every leaf. For the crosstalk bound (plan, Crosstalk), the flow's wire estimates carry the coupling at SS and FF, repair limits the router's wires to 50 um, the chains end at the flops nearest their ports, clock gate enables get a copy of their driver at the gate, every clock net takes the tree's double-spacing rule, and the swaps after routing are judged at the bound; the bound runs in `make signoff` as an own check of every level, and a level short of it would stand in `signoff/pending` (`make own-check`). The base's top takes the grade's clock corrections after routing. The B1 tile's frozen exceptions come from the script alone, which judges the V0 and M1 shapes by geometry (`make b1-frozen-nets-check`).
+Closed: the specification and the review table, both protocol models (`make model`), the reference model and the twelve-run tile testbench, the full-size RTL at three PEs a cluster, constraints by mode, RTL freeze with the tile's outline, every level taken to GDS, the sign-off of the base revision (runs 10 and 12) and its closure (runs 11 and 12), the B1 stepping as metal-only ECOs (runs 13 and 16), the hand-off of both revisions (`make handoff`, [doc/integration.rst](doc/integration.rst)), release 1.0 (run 14), release 1.1 (run 16), the 1,200 MHz grade (runs 17 to 21), release 1.2 (run 22), the crosstalk bound at every level of the base, B1 and the grade (runs 23 to 25) and release 1.3 (run 26). Release 1.1 recovered the layout's added cells at their causes (run 15): the place-and-route tool's blanket noise cures are off at the top, placement keeps no repair buffers, the scan enable is a designed tree, hold repair may use delay cells, the partitions' chains are stitched again in clock-tree order, the SRAMs stay on the tree as sinks, the top's clock gates get a copy for each region round the router, the partitions' balancing buffers are sized at both corners and again on the global routes, and a scripted stage after detailed routing mends the last setup misses by threshold alone. Every final netlist of both revisions is proved equal to its RTL (`make eq-final-all`), the path behind every hold buffer is named (`make hold-paths`), and the B1 frozen exceptions are written from the ECO by the script alone (`make b1-frozen-nets-write`), which `make b1-frozen-nets-check` holds them to. For the grade, the pin budgets come from the flat paths (`make grade-timing`, `scripts/grade_budgets.py`), the partitions' clock branches and `cfg_clk`'s root buffers take their thresholds again on the extracted wires, the setup swaps after routing go by each cell's gain, and the scan enable's tree keeps room for one load at every leaf. For the crosstalk bound (plan, Crosstalk), the flow's wire estimates carry the coupling at SS and FF, repair limits the router's wires to 50 um, the chains end at the flops nearest their ports, clock gate enables get a copy of their driver at the gate, every clock net takes the tree's double-spacing rule, and the swaps after routing are judged at the bound; the bound runs in `make signoff` as an own check of every level, and a level short of it would stand in `signoff/pending` (`make own-check`). The base's top takes the grade's clock corrections after routing. The B1 tile's frozen exceptions come from the script alone, which judges the V0 and M1 shapes by geometry (`make b1-frozen-nets-check`).
 
 Open:
 
-* Release 1.3 is not made: run 25 signed off the crosstalk closure in the working build of commit 0bebbbf, with `--record`, but the `--release` run from a clean checkout of the commit that holds its record has not been made.
 * The tile places 136,817 cells against the requirements' figure of about 112,000, at the smallest size the architecture allows (three PEs a cluster); the crosstalk bound cost 2,820 of them (run 24). Synthesized logic alone is 114,837 placed cells.
 * Power did not fall with the cells in release 1.1, and rose with the bound's cells in run 25 (tile 93.73 mW against 92.45).
 * Sign-off times no crosstalk, and the tool's blanket noise cures are off at the top. The project's bound (`make crosstalk`) passes at every level of the three products, but it is a bound on the extracted coupling, not a noise analysis: it leaves out glitch noise, the neighbours' timing windows and, at the top, the partitions' own wires beside the top's. Its reading with the launch clock's nets late and the capture clock's early is reported and not judged; at the base top it reads -21.46 ps of hold on 270 ends, and in the grade router -19.33 ps of setup (plan, Crosstalk).
