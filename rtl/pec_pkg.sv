@@ -26,7 +26,8 @@ package pec_pkg;
 
   // list words
   localparam int ENTRIES_PER_WORD = 5;
-  localparam int COORD_W = 12;
+  // wide enough for the longest lists: 256 weight words of 5 entries, each up to 16 apart
+  localparam int COORD_W = 15;
   localparam int VALUE_W = 8;
   localparam int RUN_W = 4;
   localparam int WORD_COUNT_LSB = 60;

@@ -25,6 +25,7 @@ module pec_regs
 
   // status from core_clk
   input  logic                              busy,
+  input  logic                              core_reset,
   input  logic                              done_set,
   input  logic [1:0]                        os_full,
   input  logic [1:0]                        os_count_load,
@@ -149,7 +150,7 @@ module pec_regs
   localparam logic [31:0] LAYER_BITS = 32'hffff_ff07;
   localparam logic [31:0] ACT_BITS = 32'h00ff_03ff;
   localparam logic [31:0] QUANT_BITS = 32'hff1f_ffff;
-  localparam logic [31:0] WLIST_BITS = 32'h011f_ffff;
+  localparam logic [31:0] WLIST_BITS = 32'h0101_ffff;
 
   logic [31:0]     irq_enable_q;
   logic [31:0]     layer_q;
@@ -222,7 +223,9 @@ module pec_regs
       // a set wins over a clear that takes effect at the same edge
       done_q <= done_set | (done_q & ~(status_w1c_strobe & write_data_q[1]));
 
-      start_q <= write_pending_q & (write_word_q == ADDR_CTRL) & write_strobe_q[0] & write_data_q[0] & ~busy;
+      // a START is held while the sequencer is in reset, and reaches it once the reset ends
+      start_q <= (write_pending_q & (write_word_q == ADDR_CTRL) & write_strobe_q[0] & write_data_q[0] & ~busy) |
+                 (start_q & core_reset);
 
       if (os_count_load[0]) begin
         os_count0_q <= os_count[7:0];
@@ -250,7 +253,7 @@ module pec_regs
     read_value = '0;
     case (read_word_q)
       ADDR_ID: read_value = {ID_CODE, 8'(P)};
-      // BUSY includes a START still on its way to core_clk
+      // BUSY includes a START still on its way to core_clk or held through its reset
       ADDR_STATUS: read_value = {27'd0, os_full, 1'b0, done_q, busy | start_q};
       ADDR_IRQ_EN: read_value = irq_enable_q;
       ADDR_LAYER: read_value = layer_q;

@@ -358,6 +358,7 @@ module pec_tile
     .rdata(axi_rdata),
     .irq(regs_irq),
     .busy(busy),
+    .core_reset(!core_rst_local_n),
     .done_set(done_pulse),
     .os_full(os_full),
     .os_count_load(os_count_load),
