@@ -26,7 +26,7 @@ endif
 # sign-off writes its runs under the project's build folder, whichever folder a grade builds in
 SIGNOFF_RUNS := build/signoff
 
-.PHONY: all test ci model signoff help
+.PHONY: all test ci model signoff help unit
 
 all: test
 
@@ -41,6 +41,12 @@ include flow/handoff.mk
 # the checks that run at every landing
 test ci:
 	bash scripts/ci.sh
+
+# the unit benches of the cluster, the router and the top's own logic
+unit:
+	sh tests/unit/cluster/run.sh
+	sh tests/unit/router/run.sh
+	sh tests/unit/top/run.sh
 
 # every level of both revisions and of the speed grade from a clean checkout through sign-off: the
 # partitions first, since the top is synthesized and laid out against their routed views, then the
@@ -90,6 +96,7 @@ signoff:
 
 help:
 	@echo "make test                     the landing checks"
+	@echo "make unit                     the unit benches of the cluster, the router and the top"
 	@echo "make synth LEVEL=name         synthesis of one level"
 	@echo "make place LEVEL=name         floorplan through detailed placement"
 	@echo "make ci-place LEVEL=name      floorplan through global placement"

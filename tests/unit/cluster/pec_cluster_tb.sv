@@ -872,6 +872,111 @@ module pec_cluster_tb;
     end
   endfunction
 
+  // a list of the entries given, in coordinate order
+  function automatic ListData entries_of(int coordinates[$], int values[$]);
+    ListData list;
+    list = new();
+    foreach (coordinates[i]) begin
+      list.coordinate.push_back(coordinates[i]);
+      list.value.push_back(values[i]);
+    end
+    return list;
+  endfunction
+
+  // entries of list words by the list rule: the first at its run, each later
+  // one at previous + 1 + run, entries of value 0 only advancing the coordinate
+  function automatic void decode(logic [63:0] words[$], ref int coordinates[$], ref int values[$]);
+    int previous;
+    previous = -1;
+    coordinates.delete();
+    values.delete();
+    foreach (words[i]) begin
+      for (int j = 0; j < int'(words[i][62:60]) && j < ENTRIES_PER_WORD; j++) begin
+        int value;
+        value = int'(signed'(words[i][12*j +: 8]));
+        previous = previous + 1 + int'(words[i][12*j+8 +: 4]);
+        if (value != 0) begin
+          coordinates.push_back(previous);
+          values.push_back(value);
+        end
+      end
+      if (words[i][63]) begin
+        break;
+      end
+    end
+  endfunction
+
+  // one pass of one group: lane `lane` reads the weights given from SRAM
+  // `sram`, every other lane an empty list (one end word, count 0) from the
+  // other SRAM; the lists are full words of five entries, runs longer than
+  // 15 carried by entries of value 0 with run 15
+  function automatic void long_run_layer(int log2s, ListData act, ListData weights, int lane, int sram);
+    PassData pass;
+    new_layer(log2s, 1, 1);
+    pass = new();
+    pass.act = act;
+    encode(pass.act, 1'b0, 1'b0, 1'b0);
+    pass.act_base = 0;
+    new_fill(pass);
+    pass.release_bank = 1'b1;
+    for (int p = 0; p < P; p++) begin
+      ListData list;
+      if (p == lane) begin
+        list = weights;
+        pass.sram[p] = sram;
+      end else begin
+        list = new();
+        pass.sram[p] = 1 - sram;
+      end
+      encode(list, 1'b0, 1'b0, 1'b0);
+      pass.weights[p] = list;
+      pass.base[p] = place_weights(pass.sram[p], list);
+    end
+    passes.push_back(pass);
+  endfunction
+
+  // runs a long_run_layer after checking its list lengths and entries, and
+  // that the reference gives `sum` in slot `slot` of lane `lane` and 0 in
+  // every other slot; the drain monitor then checks the cluster against it
+  task automatic long_run_case(string name, int log2s, ListData act, ListData weights, int lane, int sram,
+                               int slot, int act_words, int weight_words, int sum);
+    int coordinates[$];
+    int values[$];
+    long_run_layer(log2s, act, weights, lane, sram);
+    if (passes[0].act.words.size() != act_words || passes[0].weights[lane].words.size() != weight_words) begin
+      fail($sformatf("%s: lists of %0d and %0d words, expected %0d and %0d", name, passes[0].act.words.size(),
+                     passes[0].weights[lane].words.size(), act_words, weight_words));
+    end
+    decode(passes[0].act.words, coordinates, values);
+    if (coordinates != act.coordinate || values != act.value) begin
+      fail($sformatf("%s: activation list words do not decode to their entries", name));
+    end
+    decode(passes[0].weights[lane].words, coordinates, values);
+    if (coordinates != weights.coordinate || values != weights.value) begin
+      fail($sformatf("%s: weight list words do not decode to their entries", name));
+    end
+    if (overflow) begin
+      fail($sformatf("%s: the weight lists do not fit the SRAMs", name));
+    end
+    expect_layer();
+    for (int p = 0; p < P; p++) begin
+      for (int o = 0; o < (1 << log2s); o++) begin
+        int want;
+        want = (p == lane && o == slot) ? sum : 0;
+        if (expected_data[p][o] != want) begin
+          fail($sformatf("%s: reference lane %0d slot %0d is %0d, expected %0d", name, p, o,
+                         expected_data[p][o], want));
+        end
+      end
+    end
+    load_weights();
+    fork
+      send_passes();
+      send_fills();
+    join
+    finish_layer();
+  endtask
+
   function automatic longint pass_products(PassData pass);
     longint count;
     bit     act_here[int];
@@ -1070,6 +1175,25 @@ module pec_cluster_tb;
           end
         join
         finish_layer();
+      end
+      "long_runs": begin
+        // coordinates of 4096 and above, reached through entries of value 0
+        // with run 15, meet the entries that the rule gives them; a
+        // coordinate taken modulo 4096 would meet another entry or none.
+        // S = 2: activation 2 at 2050 after 128 value-0 entries (26 words)
+        // meets weight 7 at 2 x 2050 + 0 = 4100 after 256 of them (52 words)
+        long_run_case("S 2, 4100", 1, entries_of('{2050}, '{2}), entries_of('{4100}, '{7}), 0, 0, 0, 26, 52, 2 * 7);
+        // S = 1: weight 7 at 4100 meets activation 2 at 4100, not 1 at 4
+        long_run_case("S 1, activations 4 and 4100", 0, entries_of('{4, 4100}, '{1, 2}), entries_of('{4100}, '{7}),
+                      P - 1, 1, 0, 52, 52, 2 * 7);
+        // S = 1: activation 2 at 4100 meets weight 7 at 4100, not 3 at 4
+        long_run_case("S 1, weights 4 and 4100", 0, entries_of('{4100}, '{2}), entries_of('{4, 4100}, '{3, 7}),
+                      P > 1 ? 1 : 0, 0, 0, 52, 52, 2 * 7);
+        // the longest lists, S = 2: activation 3 at 10239 (128 words) meets
+        // weight 5 at 2 x 10239 + 1 = 20479 (256 words, one SRAM), and weight
+        // 11 at 4095 = 2 x 2047 + 1 meets nothing
+        long_run_case("S 2, longest lists", 1, entries_of('{10239}, '{3}), entries_of('{4095, 20479}, '{11, 5}),
+                      0, 0, 1, 128, 256, 3 * 5);
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));

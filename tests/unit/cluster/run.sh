@@ -3,7 +3,7 @@
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${CLUSTER_BUILD:-$root/build/unit_cluster}
-tests=${*:-"dense workload diagonal conflict saturate shapes random reset weights_queued weights_in_flight weights_running"}
+tests=${*:-"dense workload diagonal conflict saturate shapes random reset weights_queued weights_in_flight weights_running long_runs"}
 
 mkdir -p "$build"
 cd "$root"

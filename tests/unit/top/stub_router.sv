@@ -112,7 +112,9 @@ module pec_router
     lucky = $urandom_range(0, ready_chance) != 0;
   end
 
-  assign gbf_ready = gbf_valid && (tokens[gbf_cluster] > 0) && lucky;
+  // no fill request is taken while the router is in reset, as the router's
+  // registered ready is low then
+  assign gbf_ready = local_rst_n && gbf_valid && (tokens[gbf_cluster] > 0) && lucky;
 
   always @(posedge core_clk) begin
     clu_fill_valid <= '0;

@@ -131,9 +131,31 @@ module tb_regs;
     end
   endtask
 
+  // listed bits of the settings registers, from the register table
+  function automatic logic [31:0] field(int high, int low);
+    logic [31:0] bits;
+    bits = '0;
+    for (int b = low; b <= high; b++) begin
+      bits[b] = 1'b1;
+    end
+    return bits;
+  endfunction
+
+  // IRQ_EN 0 DONE; LAYER 2:0 LOG2S, 15:8 PASSES, 31:16 GROUPS; ACT 9:0 BASE,
+  // 23:16 WORDS; QUANT 15:0 SCALE, 20:16 SHIFT, 31:24 ZERO; WLIST_p 7:0 BASE,
+  // 16:8 LEN, 24 SRAM
+  localparam logic [31:0] IRQ_EN_LISTED = field(0, 0);
+  localparam logic [31:0] LAYER_LISTED = field(2, 0) | field(15, 8) | field(31, 16);
+  localparam logic [31:0] ACT_LISTED = field(9, 0) | field(23, 16);
+  localparam logic [31:0] QUANT_LISTED = field(15, 0) | field(20, 16) | field(31, 24);
+  localparam logic [31:0] WLIST_LISTED = field(7, 0) | field(16, 8) | field(24, 24);
+
   logic [31:0] data;
   logic [31:0] old_data;
   int          count;
+  logic [11:0] settings_addr[$];
+  string       settings_name[$];
+  logic [31:0] settings_bits[$];
 
   initial begin
     repeat (4) @(negedge clk);
@@ -144,18 +166,25 @@ module tb_regs;
     expect_read(12'h004, 32'h0, "CTRL");
     expect_read(12'h008, 32'h0, "STATUS");
 
-    // read-write registers and their defined bits
-    axi_write(12'h00c, 32'hffff_ffff, 4'hf);
-    expect_read(12'h00c, 32'h0000_0001, "IRQ_EN");
-    axi_write(12'h010, 32'hffff_ffff, 4'hf);
-    expect_read(12'h010, 32'hffff_ff07, "LAYER");
-    axi_write(12'h014, 32'hffff_ffff, 4'hf);
-    expect_read(12'h014, 32'h00ff_03ff, "ACT");
-    axi_write(12'h018, 32'hffff_ffff, 4'hf);
-    expect_read(12'h018, 32'hff1f_ffff, "QUANT");
+    // read-write registers and their defined bits: all zeros, then all
+    // ones, which read back as exactly the bits that the register table lists
+    settings_addr = {12'h00c, 12'h010, 12'h014, 12'h018};
+    settings_name = {"IRQ_EN", "LAYER", "ACT", "QUANT"};
+    settings_bits = {IRQ_EN_LISTED, LAYER_LISTED, ACT_LISTED, QUANT_LISTED};
     for (int p = 0; p < P; p++) begin
-      axi_write(12'h020 + 12'(4 * p), 32'hffff_ffff, 4'hf);
-      expect_read(12'h020 + 12'(4 * p), 32'h011f_ffff, "WLIST");
+      settings_addr.push_back(12'h020 + 12'(4 * p));
+      settings_name.push_back($sformatf("WLIST_%0d", p));
+      settings_bits.push_back(WLIST_LISTED);
+    end
+    foreach (settings_addr[i]) begin
+      axi_write(settings_addr[i], 32'h0000_0000, 4'hf);
+      expect_read(settings_addr[i], 32'h0000_0000, {settings_name[i], " all zeros"});
+      axi_write(settings_addr[i], 32'hffff_ffff, 4'hf);
+      expect_read(settings_addr[i], settings_bits[i], {settings_name[i], " all ones"});
+    end
+    if (wlist_base !== '1 || wlist_len !== '1 || wlist_sram !== '1) begin
+      $display("ERROR WLIST fields %h %h %b after all ones", wlist_base, wlist_len, wlist_sram);
+      errors++;
     end
 
     // byte strobes

@@ -316,7 +316,218 @@ module tb_tile;
     expected.delete();
   endtask
 
+  // START and a reset of the core_clk domain alone. core_clk rising edges
+  // are numbered from the first one, at 0.5 ns, and cfg_clk rises with the
+  // even ones.
+  localparam longint START_BOUND = 1000;
+
+  function automatic longint edge_now();
+    return longint'($floor($realtime - 0.5));
+  endfunction
+
+  // to the falling edge of core_clk before core edge e
+  task automatic to_core_edge(input longint e);
+    @(negedge core_clk);
+    while (edge_now() < e - 1) @(negedge core_clk);
+    if (edge_now() != e - 1) begin
+      $display("ERROR bench late for core edge %0d", e);
+      errors++;
+    end
+  endtask
+
+  // to the falling edge of cfg_clk before cfg edge e
+  task automatic to_cfg_edge(input longint e);
+    @(negedge cfg_clk);
+    while (edge_now() < e - 1) @(negedge cfg_clk);
+    if (edge_now() != e - 1) begin
+      $display("ERROR bench late for cfg edge %0d", e);
+      errors++;
+    end
+  endtask
+
+  task automatic axi_write_resp(input logic [11:0] addr, input logic [31:0] data, output logic [1:0] resp);
+    awvalid = 1'b1;
+    awaddr = addr;
+    wvalid = 1'b1;
+    wdata = data;
+    wstrb = 4'hf;
+    do @(negedge cfg_clk); while (!awready);
+    @(negedge cfg_clk);
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    while (!bvalid) @(negedge cfg_clk);
+    resp = bresp;
+    @(negedge cfg_clk);
+  endtask
+
+  // edges at which a CTRL write and a read were handshaken, and at which
+  // core_rst_n was sampled low and high again
+  longint ctrl_handshake_edge = -1;
+  longint read_handshake_edge = -1;
+  longint core_pin_low_edge = -1;
+  longint core_pin_high_edge = -1;
+  bit     core_pin_was = 1'b1;
+
+  always @(posedge cfg_clk) begin
+    if (awvalid && awready && wvalid && wready && awaddr[11:2] == 10'h001) begin
+      ctrl_handshake_edge = edge_now();
+    end
+    if (arvalid && arready) begin
+      read_handshake_edge = edge_now();
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n && core_pin_was) begin
+      core_pin_low_edge = edge_now();
+    end
+    if (core_rst_n && !core_pin_was) begin
+      core_pin_high_edge = edge_now();
+    end
+    core_pin_was = core_rst_n;
+  end
+
+  // core_rst_n sampled low at t0, a cfg edge, and high again from
+  // t1 = t0 + reset_cycles; the write of 1 to CTRL handshaken at
+  // h = t0 + offset. A START at t0 or later is held and runs once the
+  // core_clk domain has left reset: every STATUS read after it reads BUSY 1
+  // until DONE is set, and irq is high once DONE is. A START at t0 - 2 or
+  // earlier starts a layer that the reset loses: DONE stays clear, no output
+  // word is written, irq stays low, and BUSY reads 0 from the read
+  // handshaken at t0 + 2 on. STATUS is read from the cfg edge after the
+  // write's handshake, and then back to back until DONE is set or until
+  // t1 + START_BOUND.
+  int start_cases = 0;
+
+  task automatic start_in_core_reset(input longint offset, input int reset_cycles);
+    string       name;
+    bit          held;
+    longint      t0;
+    longint      t1;
+    longint      h;
+    logic [1:0]  resp;
+    logic [31:0] status;
+    bit          ran;
+    bit          timed_out;
+    int          busy_low_reads;
+    longint      done_edge;
+
+    name = $sformatf("START at t0 %s %0d, reset of %0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset,
+                     reset_cycles);
+    held = offset >= 0;
+    start_cases++;
+    axi_write(12'h008, 32'h2);
+    dut.u_router.received.delete();
+    expected.delete();
+    ran = 1'b0;
+    timed_out = 1'b0;
+    busy_low_reads = 0;
+    done_edge = -1;
+    resp = 2'bxx;
+
+    t0 = edge_now() + 24;
+    t0 += t0 % 2;
+    t1 = t0 + reset_cycles;
+    h = t0 + offset;
+    fork
+      begin
+        to_core_edge(t0);
+        core_rst_n = 1'b0;
+        to_core_edge(t1);
+        core_rst_n = 1'b1;
+      end
+      begin
+        to_cfg_edge(h - 2);
+        fork
+          axi_write_resp(12'h004, 32'h1, resp);
+          begin
+            // handshaken one cfg edge after the write
+            @(negedge cfg_clk);
+            axi_read(12'h008, status);
+          end
+        join
+        while (!ran && !timed_out) begin
+          if (read_handshake_edge <= h) begin
+            $display("ERROR %s: STATUS read at %0d, not after the START", name, read_handshake_edge);
+            errors++;
+          end
+          if (status[1]) begin
+            ran = 1'b1;
+            done_edge = read_handshake_edge;
+            if (!irq) begin
+              $display("ERROR %s: DONE set without irq", name);
+              errors++;
+            end
+          end else begin
+            if (held && !status[0]) begin
+              busy_low_reads++;
+            end
+            if (!held && status[0] && read_handshake_edge >= t0 + 2) begin
+              $display("ERROR %s: BUSY read 1 at %0d, after the reset", name, read_handshake_edge);
+              errors++;
+            end
+            if (!held && irq) begin
+              $display("ERROR %s: irq raised", name);
+              errors++;
+            end
+            if (edge_now() > t1 + START_BOUND) begin
+              timed_out = 1'b1;
+            end else begin
+              axi_read(12'h008, status);
+            end
+          end
+        end
+      end
+    join
+
+    if (resp !== 2'b00) begin
+      $display("ERROR %s: write response %b, expected OKAY", name, resp);
+      errors++;
+    end
+    if (ctrl_handshake_edge != h || core_pin_low_edge != t0 || core_pin_high_edge != t1) begin
+      $display("ERROR %s: handshake at %0d, reset %0d to %0d, planned %0d, %0d to %0d", name, ctrl_handshake_edge,
+               core_pin_low_edge, core_pin_high_edge, h, t0, t1);
+      errors++;
+    end
+
+    if (held) begin
+      if (!ran) begin
+        $display("ERROR %s: START lost, DONE not set by edge t1 + %0d", name, START_BOUND);
+        errors++;
+      end
+      if (busy_low_reads != 0) begin
+        $display("ERROR %s: %0d reads of BUSY 0 and DONE 0 after the START", name, busy_low_reads);
+        errors++;
+      end
+      if (ran) begin
+        do axi_read(12'h008, status); while (status[0]);
+        passes_since_reset = 0;
+        plan_layer(1, 2, 1, 3, 2, 1);
+        check_words(name);
+      end
+    end else begin
+      if (ran) begin
+        $display("ERROR %s: DONE set, read at %0d, for a layer started before the reset", name, done_edge);
+        errors++;
+      end
+      if (dut.u_router.received.size() != 0) begin
+        $display("ERROR %s: %0d words written for a layer started before the reset", name,
+                 dut.u_router.received.size());
+        errors++;
+      end
+    end
+    axi_write(12'h008, 32'h2);
+    if (irq) begin
+      $display("ERROR %s: irq not cleared", name);
+      errors++;
+    end
+    dut.u_router.received.delete();
+    expected.delete();
+  endtask
+
   logic [31:0] data;
+  int          reset_lengths[$] = '{8, 30};
+  int          count;
 
   initial begin
     repeat (10) @(negedge core_clk);
@@ -421,6 +632,26 @@ module tb_tile;
 
     run_layer("after core reset", 3, 2, 4, 7, 9, -5);
 
+    // a START written around a reset of the core_clk domain alone, at every
+    // cfg edge from t0 - 4 to t1 + 8, for resets of 8 and of 30 cycles
+    axi_write(12'h008, 32'h2);
+    axi_write(12'h00c, 32'h1);
+    configure(1, 2, 1, 3, 2, 1);
+    foreach (reset_lengths[r]) begin
+      for (longint offset = -4; offset <= reset_lengths[r] + 8; offset += 2) begin
+        start_in_core_reset(offset, reset_lengths[r]);
+      end
+    end
+    run_layer("after START sweep", 2, 2, 2, 5, 6, 0);
+
+    count = 0;
+    foreach (reset_lengths[r]) begin
+      count += (reset_lengths[r] + 12) / 2 + 1;
+    end
+    if (start_cases != count) begin
+      $display("ERROR %0d START cases run, expected %0d", start_cases, count);
+      errors++;
+    end
     if (quiet_checks < 2) begin
       $display("ERROR port release checked %0d times", quiet_checks);
       errors++;
