@@ -130,7 +130,7 @@ The plan was reviewed before design work began, from the requirements and the pl
    * - R3-5
      - medium
      - ``core_rst_n`` is sampled low at edge t0 while the fabric streams words. ``fab_in_ready`` comes from a router register, which takes its reset first at edge t0 + 6, so it can still be high at edges t0 + 1 to t0 + 6. Words are taken there, although the interface allows no transfer from t0 + 1, and all of them are lost. After release the register is first written at t1 + 6 and is seen high at t1 + 7 at the earliest, not at t1 + 6. The ``cfg_clk`` ports behave alike, with handshakes possible at t0 + 1 to t0 + 3 and the first one after release at t1 + 4 instead of t1 + 3.
-     - Not taken, because the case does not arise. The top holds every port handshake low from its own first reset register, so no transfer is taken from t0 + 1, and the partitions' port registers leave reset so that the first transfer is taken at t1 + 6 (``core_clk``) and t1 + 3 (``cfg_clk``). The interface now says where the window starts (interface, Clocks and resets).
+     - Taken in part. The top holds every port handshake low from its own first reset register, so no transfer is taken from t0 + 1, and the partitions' port registers leave reset so that the first ``core_clk`` transfer is taken at t1 + 6. The register bank first sees the AXI valids at t1 + 3 and raises its ready a cycle later, so the first ``cfg_clk`` handshake is at t1 + 4, as the interface states. The interface says where the window starts and ends (interface, Clocks and resets).
      - The reset cases at the tile ports, sampling every ready, valid and credit at each edge from t0 to t1 + 8.
    * - R3-6
      - high

@@ -234,7 +234,7 @@ Resets
      - 8 cycles
      - 470 ps
 
-Either reset may be asserted alone. With a reset pin sampled low at edge t0 and high from edge t1 on, a ``core_clk`` port takes no transfer at edges t0 + 1 to t1 + 5 and can take one at t1 + 6, and a ``cfg_clk`` port takes none at its edges t0 + 1 to t1 + 2 and can take one at t1 + 3. ``core_rst_n`` must be common to every tile of the array, because each mesh output regains 8 credits at release on the assumption that its neighbour's buffers are empty too (Bridport-PEC interface, Clocks and resets).
+Either reset may be asserted alone. With a reset pin sampled low at edge t0 and high from edge t1 on, a ``core_clk`` port takes no transfer at edges t0 + 1 to t1 + 5 and can take one at t1 + 6, and a ``cfg_clk`` port takes none at its edges t0 + 1 to t1 + 3 and can take one at t1 + 4. ``core_rst_n`` must be common to every tile of the array, because each mesh output regains 8 credits at release on the assumption that its neighbour's buffers are empty too (Bridport-PEC interface, Clocks and resets).
 
 Port budgets
 ------------

@@ -10,20 +10,21 @@ Clocks and resets
 
 Each level registers its reset once at its boundary and spreads it through a pipeline, ``RESET_STAGES`` registers in all. The top logic sees a reset pin three edges after it changes, and the clusters and the router see ``core_rst_n`` six edges after it changes, because their pipelines follow the top's. A reset pulse must last at least 8 cycles of its own clock. Every clock gate's enable includes the local reset, so gated registers are reset too.
 
-Ports count as in reset for as long as the logic behind them. The top holds the port handshakes low from its own first reset register, so the window starts one edge after the pin, before the reset reaches the partitions. Where a reset pin is sampled low at edge t0 and high again from edge t1 on, a ``core_clk`` port takes no transfer at edges t0 + 1 to t1 + 5 and can take one at t1 + 6, and a ``cfg_clk`` port takes none at ``cfg_clk`` edges t0 + 1 to t1 + 2 and can take one at t1 + 3. In that time ``fab_in_ready``, ``fab_out_valid``, every ``mesh_*_in_credit`` and ``mesh_*_out_valid`` are low (``core_rst_n``), and so are ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_rvalid`` and ``irq`` (``cfg_rst_n``). A neighbour tile follows the same rule, so no flit crosses a link in that time.
+Ports count as in reset for as long as the logic behind them. The top holds the port handshakes low from its own first reset register, so the window starts one edge after the pin, before the reset reaches the partitions. Where a reset pin is sampled low at edge t0 and high again from edge t1 on, a ``core_clk`` port takes no transfer at edges t0 + 1 to t1 + 5 and can take one at t1 + 6, and a ``cfg_clk`` port takes none at ``cfg_clk`` edges t0 + 1 to t1 + 3 and can take one at t1 + 4. In that time ``fab_in_ready``, ``fab_out_valid``, every ``mesh_*_in_credit`` and ``mesh_*_out_valid`` are low (``core_rst_n``), and so are ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_rvalid`` and ``irq`` (``cfg_rst_n``). A neighbour tile follows the same rule, so no flit crosses a link in that time.
 
 A reset of ``core_clk``'s domain alone (``core_rst_n`` low, ``cfg_rst_n`` high):
 
-* clears every cluster, the router, the global buffer and output staging control, the sequencer, the reduction, the requantizer and the encoder. SRAM contents are kept but count as lost.
+* clears every cluster, the router, the global buffer and output staging control, the sequencer, the reduction, the requantizer, the encoder and ``PERF``. SRAM contents are kept but count as lost.
 * gives each mesh output 8 credits again at release, because ``core_rst_n`` is common to every tile of the array and the neighbour's buffers are empty too.
-* leaves the register bank running. ``STATUS.BUSY`` reads 0. A layer that was running is lost and ``STATUS.DONE`` is not set for it.
+* leaves the register bank running, with every register, ``STATUS.DONE`` and ``OS_COUNT0/1`` as they were. A layer that was running is lost, and DONE is not set for it, which includes a layer whose START handshake fell at edge t0 - 2. ``STATUS.BUSY`` reads 0 in every read whose handshake falls at edge t0 + 2 or later, unless a START is held.
+* holds a START whose handshake falls at edges t0 - 1 to t1. It is answered OKAY, its layer starts at edge t1 + 4, and BUSY reads 1 from it until the layer ends.
 
 A reset of ``cfg_clk``'s domain alone (``cfg_rst_n`` low, ``core_rst_n`` high):
 
-* returns every register to its reset value and ends any AXI transfer.
+* returns every register to its reset value and ends any AXI transfer. A write whose handshake falls at or before t0 takes effect, and a response due after t0 is not given.
 * does not disturb a running layer, because the sequencer works from ``core_clk`` shadow copies of the layer registers. A layer end that falls inside the reset sets no ``STATUS.DONE``.
 
-An access in the first cycle after a reset ends is accepted as in normal operation.
+After the window every port works as in normal operation.
 
 Tile ports
 ----------
@@ -181,12 +182,12 @@ Flit
      - last
      - set on the packet's last flit
 
-A packet is a header flit followed by zero or more data flits, each carrying one 64-bit word. Every flit of a packet carries the same dst_x, dst_y, dst_port and kind. The header's data field holds the destination word address in its low bits (see below). Data words are written at consecutive addresses from it. A packet of a header alone has ``last`` set on the header.
+A packet is a header flit followed by zero or more data flits, each carrying one 64-bit word. Every flit of a packet carries the same dst_x, dst_y, dst_port and kind. The header's data field holds the destination word address in its low bits (see below). Data words are written at consecutive addresses from it. A weight packet's words wrap from word 255 to word 0 of the same SRAM, and global buffer writes wrap from word 1023 to word 0. A packet of a header alone has ``last`` set on the header.
 
 Routing
 ^^^^^^^
 
-The east neighbour has ``tile_x + 1``, the west neighbour ``tile_x - 1``, the south neighbour ``tile_y + 1`` and the north neighbour ``tile_y - 1``. A packet is routed in x first and then in y. A packet whose dst_x and dst_y equal ``tile_x`` and ``tile_y`` leaves the router at dst_port: ports 0 to 3 to cluster c, and ports 4 to 7 to the global buffer, which writes every packet it receives at the header's address (``header[9:0]``). Flits of one source and destination arrive in order. A packet that would need a turn that x-then-y routing never makes (from y into x, or back out of the side it came in) is discarded whole at its input, and its credits are returned. Data flits follow their header's route whatever their own routing fields hold.
+The east neighbour has ``tile_x + 1``, the west neighbour ``tile_x - 1``, the south neighbour ``tile_y + 1`` and the north neighbour ``tile_y - 1``. A packet is routed in x first and then in y. A packet whose dst_x and dst_y equal ``tile_x`` and ``tile_y`` leaves the router at dst_port: ports 0 to 3 to cluster c, and ports 4 to 7 to the global buffer, which writes every packet it receives at the header's address (``header[9:0]``) and ignores the other header bits. Flits of one source and destination arrive in order. A packet that would need a turn that x-then-y routing never makes (from y into x, or back out of the side it came in) is discarded whole at its input, and its credits are returned. A packet that fabric op 1 sends to this tile's own global buffer is written there. Data flits follow their header's route whatever their own routing fields hold.
 
 The router is input-buffered with wormhole switching. An output is held by one input from the grant of a header flit until that packet's last flit has passed, so packets never interleave. Inputs that compete for a free output are served round robin. Which of two packets that arrive together for one output goes first is free, but both arrive whole and in their own order.
 
@@ -205,7 +206,7 @@ Cluster fills
 
 A packet with dst_port 0 to 3 and kind activation fill is written into the activation bank that the cluster fills next (the banks are filled alternately, bank 0 first after reset), at ``header[6:0]``. Such packets come only from the router's own fill engine. The router holds two fill tokens per cluster after reset and regains one each time the cluster frees a bank. It registers a fill request from the sequencer at the handshake and holds it, with ``gbf_ready`` low, until it holds a token for that cluster. The token is spent as the held request passes to the fill engine, and a held request never enters the global buffer input. The packet then streams into the bank at up to one flit a cycle and never waits for the cluster, so a fill can never block the global buffer input while it waits for a pass. A token spent at the output instead would let a fill wait inside the router's global buffer input and hold up fabric packets behind it, which deadlocks the tile (see Bridport-PEC protocol models). Activation fills for a cluster must therefore not be sent by fabric op 1 or over the mesh. The router does not check this, and such a packet can overwrite a bank in use. Other tiles send activations to the global buffer instead.
 
-A packet with kind weight fill is written into weight SRAM ``header[8]`` at ``header[7:0]``. Its header is let onto the cluster's output only while no pass whose activation fill has begun is held in the cluster. A pass's weight readers start once its activation fill has begun, and packets reach a cluster one at a time and in order, so weights sent by fabric op 1 before START are written before any pass reads them. Weights must be loaded before the layer starts. A weight packet sent during a layer waits until no such pass remains, and is then written between passes, which corrupts the layer's results. Weights sent over the mesh are not ordered with the fills. Packets of other kinds for a cluster are discarded whole by the cluster.
+A packet with kind weight fill is written into weight SRAM ``header[8]`` at ``header[7:0]``. Other header bits are ignored in both kinds. Its header is let onto the cluster's output only while no pass whose activation fill has begun is held in the cluster. A pass's weight readers start once its activation fill has begun, and packets reach a cluster one at a time and in order, so weights sent by fabric op 1 before START are written before any pass reads them. Weights must be loaded before the layer starts. A weight packet sent during a layer waits until no such pass remains, and is then written between passes, which corrupts the layer's results. Weight packets must come by this tile's fabric op 1, because nothing shows when one from the mesh has been written. Packets of other kinds for a cluster are discarded whole by the cluster.
 
 Fabric
 ------
@@ -246,7 +247,7 @@ For op 1 the router makes a packet of a header flit and two data flits per data 
 
 For ops 2 and 3 the router returns ``length`` words on ``fab_out``, each holding two consecutive 64-bit words of staging or of the global buffer, low address in bits 63:0. Addresses wrap within the bank (op 2) or the buffer (op 3).
 
-Commands are taken in order, and a read returns all its words before a later read starts. A global buffer read meets other accesses to a bank after the fill read in priority.
+Commands are taken in order, and a read returns all its words before a later read starts. An op 3 read returns the data of every earlier op 0 write. A global buffer read meets other accesses to a bank after the fill read in priority.
 
 Global buffer and fills
 -----------------------
@@ -258,7 +259,7 @@ One bank serves one access a cycle. Where a fabric write, a write from the mesh 
 Output staging
 --------------
 
-The output staging holds two banks of 128 words. The encoder fills one bank while the fabric may read the other. The encoder starts in bank 0 after reset. It closes the bank it writes at the end of each layer, or when the bank is full, marks it full, and moves to the other bank, waiting until that bank is free. ``STATUS.OS_FULL0`` and ``OS_FULL1`` show full banks, and ``OS_COUNT0`` and ``OS_COUNT1`` give the words that each bank received in its last fill. A staging read with ``release`` set frees the bank once its last word has been taken.
+The output staging holds two banks of 128 words. The encoder fills one bank while the fabric may read the other. The encoder starts in bank 0 after reset. It closes the bank it writes at the end of each layer, or when the bank is full, marks it full, and moves to the other bank, waiting until that bank is free. ``STATUS.OS_FULL0`` and ``OS_FULL1`` show full banks, and ``OS_COUNT0`` and ``OS_COUNT1`` give the words that each bank received in its last fill. ``OS_COUNTb`` is loaded when bank b is closed and holds that count until the bank is closed again. A staging read with ``release`` set frees the bank once its last word has been taken.
 
 Computation
 -----------
@@ -282,7 +283,7 @@ Weights, activations and outputs are stored as run-length lists of 64-bit words.
    * - 63
      - end of list
 
-The first entry of a list has coordinate ``run``, and each later one ``previous + 1 + run``. A run of more than 15 zeros is carried by entries of value 0, which advance the coordinate and are otherwise ignored. A list ends with the word that has end-of-list set. A list of ``length`` 0 words is empty. Bits of invalid entries are ignored.
+The first entry of a list has coordinate ``run``, and each later one ``previous + 1 + run``. Coordinates do not wrap at any list length that the registers allow. A run of more than 15 zeros is carried by entries of value 0, which advance the coordinate and are otherwise ignored. A list ends with the word that has end-of-list set. A list of ``length`` 0 words is empty. Bits of invalid entries are ignored.
 
 Passes
 ^^^^^^
@@ -340,7 +341,7 @@ All registers are 32 bits wide at word addresses. Unlisted addresses and unliste
      - 0 START
      - W1
      - 0
-     - writing 1 starts a layer when ``STATUS.BUSY`` is 0, and is ignored otherwise. Reads 0
+     - writing 1 starts a layer when ``STATUS.BUSY`` is 0, and is ignored otherwise. A START taken during a ``core_clk`` reset runs after it. START leaves DONE as it is. Reads 0
    * - 0x008
      - STATUS
      - 0 BUSY, 1 DONE, 2 SAT (B1; reserved in A0), 3 OS_FULL0, 4 OS_FULL1
@@ -352,7 +353,7 @@ All registers are 32 bits wide at word addresses. Unlisted addresses and unliste
      - 0 DONE
      - RW
      - 0
-     - ``irq`` = DONE and IRQ_EN.DONE
+     - ``irq`` = DONE and IRQ_EN.DONE, and changes at the ``cfg_clk`` edge at which either changes
    * - 0x010
      - LAYER
      - 2:0 LOG2S, 15:8 PASSES, 31:16 GROUPS
@@ -392,11 +393,11 @@ All registers are 32 bits wide at word addresses. Unlisted addresses and unliste
 
 Layer registers are copied into ``core_clk`` shadow registers at START. Writes during a layer take effect at the next START.
 
-``STATUS.BUSY`` reads 1 from the read that follows the START write. It falls after DONE has been set, so no read sees both BUSY and DONE low at a layer's end. ``PERF.PEAK`` counts the window still open, so a layer shorter than 1024 cycles reports its whole product count. A ``cfg_clk`` reset clears DONE and OS_COUNT0/1. BUSY, OS_FULL0/1 and PERF show ``core_clk`` state and are not cleared by it.
+``STATUS.BUSY`` reads 1 in every read whose handshake comes after START's, until the layer ends. It falls after DONE has been set, so no read sees both BUSY and DONE low at a layer's end. ``PERF.PEAK`` counts the window still open, so a layer shorter than 1024 cycles reports its whole product count. A ``cfg_clk`` reset clears DONE and OS_COUNT0/1. BUSY, OS_FULL0/1 and PERF show ``core_clk`` state and are not cleared by it.
 
-AXI timing: the slave raises ``axi_awready`` and ``axi_wready`` together one cycle after both valids are seen, and ``axi_arready`` one cycle after ``axi_arvalid``. ``axi_bvalid`` and ``axi_rvalid`` follow one cycle after the handshake. Address bits 1:0 are ignored.
+AXI timing: the slave raises ``axi_awready`` and ``axi_wready`` together one cycle after both valids are seen, and ``axi_arready`` one cycle after ``axi_arvalid``. ``axi_bvalid`` and ``axi_rvalid`` follow two cycles after the handshake. The slave takes one write and one read at a time. Address bits 1:0 are ignored.
 
-An AXI write and a read of one register in the same cycle return the value from before the write. A write of 1 to ``STATUS.DONE`` takes effect at the ``cfg_clk`` edge after its handshake. If the hardware sets DONE at that same edge, DONE stays set. A clear that takes effect at any later edge clears it. The slave takes one write and one read at a time, and ``axi_awready`` and ``axi_wready`` rise together once both address and data are valid.
+A write takes effect at the ``cfg_clk`` edge after its handshake, and a read returns the registers as they stand just after the edge of its own handshake. BUSY, OS_FULL0/1 and PERF are read as they stand at the ``cfg_clk`` edge after the handshake. If the hardware sets DONE at the edge at which a write of 1 to DONE takes effect, DONE stays set. A clear that takes effect at any later edge clears it.
 
 B1 stepping
 ^^^^^^^^^^^

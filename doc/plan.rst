@@ -690,7 +690,7 @@ B1 stepping
 The base revision A0 is signed off first. The B1 stepping then makes two metal-only changes on the A0 databases:
 
 #. Cluster, all four instances: the pair-delivery switch grants to a PE queue with one free entry, where A0 waits for two. This is about 20 gates on the credit-to-grant path, in the densest region of the cluster. It waits for the architects' approval of the queue's full-flag timing.
-#. Top: a sticky saturation flag in the reserved bit 2 of ``STATUS``, set when any requantize lane clips and cleared by writing one. A set and a clear in the same cycle leave it set, as for ``DONE``, and either reset clears it, as for every register. It is one flop and a few gates. It waits for the customer's driver team.
+#. Top: a sticky saturation flag in the reserved bit 2 of ``STATUS``, set when any requantize lane clips and cleared by writing one. A set and a clear in the same cycle leave it set, as for ``DONE``, and either reset clears it. It is one flop and a few gates. It waits for the customer's driver team.
 
 The flag's flop runs on ``core_clk``, because a clip lasts one ``core_clk`` cycle and a ``cfg_clk`` flop would miss half of them. It is a spare flop already on a ``core_clk`` leaf near the requantizer, and it joins one of the top's ``core_clk`` chains (40 to 42), whose parity then changes.
 
@@ -863,7 +863,7 @@ A reference model and the specification come before the RTL. A self-checking top
      - Covers
      - Runs
    * - testbench cases
-     - every rule of the interface, every row of the design review table, the tile at several positions in the array, and each reset alone, in mid-traffic and with an access in the first cycle after it ends
+     - every rule of the interface, every row of the design review table, the tile at several positions in the array, and each reset alone, in mid-traffic and with an access at the first edge that the interface allows after it ends
      - every landing
    * - workload
      - throughput (``FIGURE macs_per_cycle`` against 8 x ``pes_per_cluster``, the highest mean over 1,024 consecutive cycles) and the activity for power
