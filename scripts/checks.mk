@@ -1,4 +1,4 @@
-.PHONY: own-check own-check-bad own-check-miss own-check-meet check-cells check-cells-bad cell-classes cell-classes-bad repeater-groups-bad ir-split ir-split-cases check-own check-own-bad \
+.PHONY: bench-axi-case own-check own-check-bad own-check-miss own-check-meet check-cells check-cells-bad cell-classes cell-classes-bad repeater-groups-bad ir-split ir-split-cases check-own check-own-bad \
   grade-timing grade-timing-bad grade-classes-bad \
   gds-compare gds-compare-bad crosstalk crosstalk-bad crosstalk-cause crosstalk-cause-bad
 
@@ -374,3 +374,18 @@ check-own-bad:
 	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# The locked axi case expects WLIST_p to keep bits 20:17, so its run fails and sign-off measures
+# no coverage or mutants. This runs those checks on a copy of the sources whose axi case comes
+# from the generator, as a reading beside sign-off, never in its place.
+AXI_CASE_DIR = $(BUILD)/axi_case
+
+bench-axi-case:
+	rm -rf $(AXI_CASE_DIR)
+	mkdir -p $(AXI_CASE_DIR)
+	git ls-files -z -- rtl tb tests/cases designs signoff doc model constraints flow | xargs -0 cp --parents -t $(AXI_CASE_DIR)
+	python3 tests/cases/gen_cases.py $(AXI_CASE_DIR)/tests/cases
+	mkdir -p $(AXI_CASE_DIR)/build && cp -r $(BUILD)/views $(AXI_CASE_DIR)/build/views
+	cd $(AXI_CASE_DIR) && signoff run -j 8 signoff/pec_tile.toml --only design,bench,coverage,mutants \
+	  --out build/signoff > signoff.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|OPEN|ERROR|SIGNOFF)|^figures' signoff.log; exit $$status

@@ -35,7 +35,8 @@ bench_group() {
 # reference model, generated cases and the own checks on their bad inputs
 model_group() {
   step model model_tests python3 -m pytest -q -p no:cacheprovider tests/model
-  step model cases_current bash -c 'python3 tests/cases/gen_cases.py && git diff --exit-code --stat -- tests/cases'
+  step model cases_current bash scripts/cases_current.sh build/ci/cases
+  step model unit_benches make unit
   step model four_state make four-state
   step model own_checks_bad make check-own-bad
   step model floorplan_check_bad make check-floorplan-bad

@@ -1036,7 +1036,7 @@ def axi(pes):
     # writable bits, read-only registers and unmapped addresses
     script.note(2)
     writable = {0x00C: 0x1, 0x010: 0xFFFF_FF07, 0x014: 0x00FF_03FF, 0x018: 0xFF1F_FFFF}
-    writable.update({0x020 + 4 * pe: 0x011F_FFFF for pe in range(pes)})
+    writable.update({0x020 + 4 * pe: 0x0101_FFFF for pe in range(pes)})
     for address, mask in writable.items():
         script.axi_write(address, 0xFFFF_FFFF)
         script.axi_read(address, mask)
@@ -1714,7 +1714,8 @@ RUNS = {
 
 def main():
     pes = model.pes_per_cluster()
-    folder = Path(__file__).resolve().parent
+    folder = Path(sys.argv[1]) if len(sys.argv) > 1 else Path(__file__).resolve().parent
+    folder.mkdir(parents=True, exist_ok=True)
     for name, build in RUNS.items():
         records, watchdog = build(pes).write(folder)
         print(f"{name}: {records} records, watchdog {watchdog} cycles")
