@@ -823,7 +823,7 @@ Three settings that the grade brought in now stand in the tile's own configurati
 Crosstalk
 ---------
 
-Sign-off times no crosstalk. The project bounds it with its own check, ``make crosstalk`` (section Verification), which doubles every data net's extracted coupling for setup at SS and removes it for hold at FF, with the clock nets at nominal. It runs as an own check of every level of the base, B1 and the grade in ``make signoff``; a level short of it would stand in ``signoff/pending`` under the key ``crosstalk:CONFIGURATION`` with its figure.
+Sign-off times no crosstalk. The project bounds it with its own check, ``make crosstalk`` (section Verification), which doubles every data net's extracted coupling for setup at SS and removes it for hold at FF, with the clock nets at nominal. It runs as an own check of every level of the base, B1 and the grade in ``make signoff``; a level short of it would stand in ``tb/pending`` under the key ``crosstalk:CONFIGURATION`` with its figure.
 
 Cause
 ^^^^^

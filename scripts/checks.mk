@@ -321,11 +321,11 @@ crosstalk-bad:
 OWN_CHECKS = $(if $(filter $(CHECK_TOP),$(LEVEL)),four-state) scan-shift check-cells cell-classes check-floorplan \
   $(if $(filter $(CHECK_TOP),$(LEVEL)),ir-split flat-timing mesh-timing) crosstalk
 
-# An own check that misses may stand open in signoff/pending under the key CHECK:CONFIGURATION,
+# An own check that misses may stand open in tb/pending under the key CHECK:CONFIGURATION,
 # with its figure and reason; sign-off leaves such rows to the project. A row under which the
 # check passes fails, as sign-off's own rows do.
 OWN_CONFIG ?= $(if $(FLAT_RUN_$(LEVEL)),$(FLAT_RUN_$(LEVEL)),$(LEVEL))
-OWN_PENDING = signoff/pending
+OWN_PENDING = tb/pending
 
 own-check:
 	@test -n "$(CHECK)" || { echo "own-check: CHECK names the check"; exit 1; }
