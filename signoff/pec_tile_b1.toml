@@ -37,18 +37,17 @@ except = [
   "sat_clip_none",
   "sat_hold_n",
   "sat_next",
-  "spare_38_low",
+  "spare_41_low",
   "u_regs.status_w1c_strobe",
-  "_03668_",
+  "_03664_",
   "gen_lane[2].u_requant.clip",
   "gen_lane[0].u_requant.clip",
   "gen_lane[1].u_requant.clip",
-  "spare_13_low",
+  "spare_14_low",
   "_02656_",
-  "_09540_",
-  "_10839_",
-  "net12201",
-  "_00259_",
+  "_10820_",
+  "scan_en_tree_0_25_out10090",
+  "_01979_",
 ]
 reason = "the B1 stepping rewires spare cells placed in A0 on V1 and above; the V1 vias of the nets that it routes again land on M1 pads, so those nets are left out of the M1 comparison, and the GDS comparison holds every layer below V1"
 
