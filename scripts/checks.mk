@@ -377,15 +377,17 @@ check-own-bad:
 
 # The locked axi case expects WLIST_p to keep bits 20:17, so its run fails and sign-off measures
 # no coverage or mutants. This runs those checks on a copy of the sources whose axi case comes
-# from the generator, as a reading beside sign-off, never in its place.
+# from the generator and with no open rows, as a reading beside sign-off, never in its place.
 AXI_CASE_DIR = $(BUILD)/axi_case
+AXI_CASE_JOBS ?= 8
 
 bench-axi-case:
 	rm -rf $(AXI_CASE_DIR)
 	mkdir -p $(AXI_CASE_DIR)
 	git ls-files -z -- rtl tb tests/cases designs signoff doc model constraints flow | xargs -0 cp --parents -t $(AXI_CASE_DIR)
 	python3 tests/cases/gen_cases.py $(AXI_CASE_DIR)/tests/cases
+	rm -f $(AXI_CASE_DIR)/tb/pending
 	mkdir -p $(AXI_CASE_DIR)/build && cp -r $(BUILD)/views $(AXI_CASE_DIR)/build/views
-	cd $(AXI_CASE_DIR) && signoff run -j 8 signoff/pec_tile.toml --only design,bench,coverage,mutants \
+	cd $(AXI_CASE_DIR) && signoff run -j $(AXI_CASE_JOBS) signoff/pec_tile.toml --only design,bench,coverage,mutants \
 	  --out build/signoff > signoff.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|OPEN|ERROR|SIGNOFF)|^figures' signoff.log; exit $$status

@@ -59,6 +59,12 @@ what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
 reason = "all registers are 32 bits wide at word addresses, so the byte offset within a word is not decoded; axi_wstrb selects the bytes"
 
+# START and a reset of the core_clk domain alone, which the locked bench does not reach
+[[extra_bench]]
+top = "pec_tile_start_tb"
+files = ["tb/pec_tile_start_tb.sv"]
+plusargs = ["+seed=1"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
