@@ -313,6 +313,8 @@ The clusters sit in the four quadrants and the router in a centre column, betwee
 * Height: two cluster rows of 135.0 um and a 12 um channel give a core of 282.42 um, rounded to row pairs, and a die of 284.58 um.
 * Area: 267.408 x 284.58 = 76,099 um² (0.0761 mm²), with an aspect ratio of 1.06.
 
+The cluster's core keeps the 85.104 um width of RTL freeze. The list coordinates were widened from 12 to 15 bits after it, which added 7% to the cluster's cell area, so the cluster now starts at 55.7% of its rows (grade 56.5%) rather than widen the tile.
+
 The planning estimate was 245 x 285 um. The height is as planned, because the cluster column sets it. The width grew by 22 um, because the clusters came out at 86 um instead of 64, with three PEs and about 7,000 flip-flops each, while the router came out narrower and taller than planned (its height now follows its area, not its column).
 
 .. code-block:: text
@@ -813,7 +815,7 @@ Layout settings
 
 ``flow/grade_1200.cfg.tcl`` holds what the grade sets beyond the base:
 
-* The partitions keep the base's core width (cluster) and height (router), so that the tile keeps its outline. Synthesized for 833 ps, the cluster's logic would have widened its core by 0.432 um.
+* The partitions keep the base's core width (cluster) and height (router), so that the tile keeps its outline.
 * The scan enable's tree is built with 31 loads a leaf, and the clock-tree stage moves any load that the tree builder's gate copies add past that to the nearest leaf with room, so that a later ECO finds a scan enable within reach of every spare flop. The chains are stitched again in clock-tree order, as in the base.
 * The cluster's 150 ps credit-to-grant margin is dropped, since the grade already carries the B1 rule that it was held for.
 * The router's hold repair aims 14 ps past zero, not 8: at the crosstalk bound its input ports lost up to 11 ps of hold on the port buffers' coupled nets (run 24).

@@ -1,9 +1,7 @@
 # floorplan
 # The grade keeps the base revision's outlines, the partitions' and so the tile's. The cluster's
-# logic, synthesized for 833 ps, would have widened its core by one step of 0.432 um.
-if {$level eq "pec_cluster"} {
-  set outline_core_width 85.104
-} elseif {$level eq "pec_router"} {
+# width is held by its own settings, and the router's height here.
+if {$level eq "pec_router"} {
   set outline_core_height 157.68
 }
 
