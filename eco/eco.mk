@@ -66,7 +66,8 @@ b1-frozen-nets-check:
 
 # The right list must pass. A list judged by net rather than by shape, a list short of a changed
 # net and one out of order must differ (exit 1); a missing DEF or report, a changed net that the
-# ECO did not route, an unreadable point and an undefined via must stop the script (exit 2). Each
+# ECO did not route, one that the router moved with a frozen wire changed, an unreadable point and
+# an undefined via must stop the script (exit 2). Each
 # case must also print its own message, so that a crash never counts as a rejection.
 FROZEN_CASES = $(BUILD)/checks/frozen_nets
 FROZEN_BAD_CASES = \
@@ -76,6 +77,7 @@ FROZEN_BAD_CASES = \
   "no_base:2:cannot read $(FROZEN_CASES)/absent.def" \
   "no_report:2:no list of rerouted nets" \
   "unrouted:2:not routed again by the ECO: b" \
+  "moved_wire:2:not routed again by the ECO: e" \
   "unread_point:2:cannot read the point" \
   "unknown_via:2:uses via VIA12_TALL"
 

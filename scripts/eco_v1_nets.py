@@ -3,7 +3,10 @@
 
 A V1 via carries an M1 pad, so a net that the ECO routes again can change M1 although no M1 wire
 moved. A shape counts as changed only where the same shape did not stand on the same layer in the
-other DEF, whichever net held it there, because the frozen layers are compared by geometry.
+other DEF, whichever net held it there, because the frozen layers are compared by geometry. The
+router may also move a via of a neighbouring net while it routes the ECO's nets. Such a net is
+listed after the rerouted ones only where its pins are the same in both DEFs and no wire on the
+frozen layers changed, only via pads; the GDS comparison then judges the merged layers.
 """
 import argparse
 import os
@@ -203,6 +206,19 @@ def routing_shapes(net, body, vias, layers, where):
     return shapes
 
 
+def net_pins(path):
+    text = read(path)
+    section = re.search(r"^NETS\s+(\d+)\s*;(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        raise Unjudged(f"no NETS section in {path}")
+    pins = {}
+    for body in re.finditer(r"^\s*-\s+(\S+)(.*?);\s*$", section.group(2), re.M | re.S):
+        name = body.group(1).replace("\\", "")
+        connections = body.group(2).split("+", 1)[0]
+        pins[name] = frozenset(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections))
+    return pins
+
+
 def layer_shapes(path, lef, layers):
     text = read(path)
     match = re.search(r"^UNITS DISTANCE MICRONS (\d+)\s*;", text, re.M)
@@ -236,23 +252,33 @@ def rerouted(path):
     return names
 
 
-def changed_nets(base, eco, report):
+def changed_nets(base, eco, report, base_pins, eco_pins):
     base_all = set().union(*base.values())
     eco_all = set().union(*eco.values())
-    changed = set()
+    changed = {}
     for name in set(base) | set(eco):
         added = eco.get(name, set()) - base_all
         removed = base.get(name, set()) - eco_all
         if added or removed:
-            changed.add(name)
+            changed[name] = added | removed
     order = rerouted(report)
     for name in order:
         if name not in eco:
             raise Unjudged(f"rerouted net {name} is not in the B1 DEF")
-    unrouted = sorted(changed - set(order))
+    moved = []
+    unrouted = []
+    for name in sorted(set(changed) - set(order)):
+        same_pins = name in base_pins and base_pins.get(name) == eco_pins.get(name)
+        if same_pins and all(shape[1] != "wire" for shape in changed[name]):
+            moved.append(name)
+        else:
+            unrouted.append(name)
     if unrouted:
         raise Unjudged(f"changed on the frozen layers but not routed again by the ECO: {', '.join(unrouted)}")
-    return [name for name in order if name in changed]
+    if moved:
+        print(f"eco_v1_nets: vias moved by the router, pins and frozen wires unchanged: {', '.join(moved)}",
+              file=sys.stderr)
+    return [name for name in order if name in changed] + moved
 
 
 def configuration(path):
@@ -328,7 +354,8 @@ def main():
         for path in args.lef:
             lef.update(lef_vias(path))
         names = changed_nets(layer_shapes(base_path, lef, layers), layer_shapes(eco_path, lef, layers),
-                             args.report or os.path.join(os.path.dirname(eco_path), "eco.rpt"))
+                             args.report or os.path.join(os.path.dirname(eco_path), "eco.rpt"),
+                             net_pins(base_path), net_pins(eco_path))
         if args.check:
             return check(args.config, config, names)
         if args.write:

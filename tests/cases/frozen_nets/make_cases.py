@@ -14,7 +14,8 @@ END VIAS
 """
 
 # the tie net gives up the via at 2000 1000 to net a, which sits on the same M1 pad, and gains
-# one at 1500 1000; b gains a via, c changes on M2 alone, d widens the pad of its via
+# one at 1500 1000; b gains a via, c changes on M2 alone, d widens the pad of its via, and the
+# router moves one via of e, which the ECO does not route
 BASE_NETS = {
     "tie": "( tie L ) ( spare_1 A ) ( spare_1 B ) + USE SIGNAL\n"
            "      + ROUTED M2 ( 1000 1000 ) ( 2000 * )\n"
@@ -36,6 +37,10 @@ BASE_NETS = {
          "      + ROUTED M2 ( 2000 7000 ) ( 3000 * )\n"
          "      NEW M1 ( 2000 7000 ) VIA12\n"
          "      NEW M1 ( 3000 7000 ) VIA12",
+    "e": "( u10 Y ) ( u11 A ) + USE SIGNAL\n"
+         "      + ROUTED M2 ( 8000 9000 ) ( 9000 * )\n"
+         "      NEW M1 ( 8000 9000 ) VIA12\n"
+         "      NEW M1 ( 9000 9000 ) VIA12",
 }
 
 ECO_NETS = {
@@ -68,6 +73,11 @@ ECO_NETS = {
          "      + ROUTED M2 ( 2000 7000 ) ( 3000 * )\n"
          "      NEW M1 ( 2000 7000 ) VIA12_WIDE\n"
          "      NEW M1 ( 3000 7000 ) VIA12",
+    "e": "( u10 Y ) ( u11 A ) + USE SIGNAL\n"
+         "      + ROUTED M2 ( 8000 9000 ) ( 9000 * )\n"
+         "      NEW M2 ( 9000 9000 ) ( * 8964 )\n"
+         "      NEW M1 ( 8000 9000 ) VIA12\n"
+         "      NEW M1 ( 9000 8964 ) VIA12",
 }
 
 REPORT = "nets routed again: 5\n  tie\n  a\n  b\n  c\n  d\n"
@@ -109,6 +119,7 @@ def main():
     broken = {
         "no_report": (def_text(ECO_NETS), "nets routed: 5\n"),
         "unrouted": (def_text(ECO_NETS), "nets routed again: 4\n  tie\n  a\n  c\n  d\n"),
+        "moved_wire": (def_text(dict(ECO_NETS, e=ECO_NETS["e"] + "\n      NEW M1 ( 9000 8964 ) ( * 9000 )")), REPORT),
         "unread_point": (def_text(dict(ECO_NETS, b=ECO_NETS["b"].replace("( 6500 3000 ) VIA12", "( 6500 ) VIA12"))),
                          REPORT),
         "unknown_via": (def_text(dict(ECO_NETS, b=ECO_NETS["b"].replace("( 6500 3000 ) VIA12", "( 6500 3000 ) VIA12_TALL"))),
@@ -119,17 +130,18 @@ def main():
         write(path(f"{case}/eco.def"), text)
         write(path(f"{case}/eco.rpt"), report)
 
-    right = ["tie", "b", "d"]
+    right = ["tie", "b", "d", "e"]
     eco = path("eco.def")
     base = path("base.def")
     cases = {
         "right": (base, eco, right),
-        "by_net": (base, eco, ["tie", "a", "b", "d"]),
+        "by_net": (base, eco, ["tie", "a", "b", "d", "e"]),
         "missing": (base, eco, ["tie", "b"]),
-        "reordered": (base, eco, ["b", "tie", "d"]),
+        "reordered": (base, eco, ["b", "tie", "d", "e"]),
         "no_base": (path("absent.def"), eco, right),
         "no_report": (base, path("no_report/eco.def"), right),
         "unrouted": (base, path("unrouted/eco.def"), right),
+        "moved_wire": (base, path("moved_wire/eco.def"), right),
         "unread_point": (base, path("unread_point/eco.def"), right),
         "unknown_via": (base, path("unknown_via/eco.def"), right),
     }
