@@ -19,31 +19,30 @@ except = [
   "gen_weight_queue[0].u_queue.gen_reader[0].credit_ok_a0_n",
   "gen_weight_queue[0].u_queue.gen_reader[0].credit_ok_b1",
   "gen_weight_queue[0].u_queue.gen_reader[0].credit_ok",
-  "spare_16_low",
+  "spare_23_low",
   "_07369_",
   "gen_weight_queue[1].u_queue.gen_reader[0].credit_ok_a0_n",
   "gen_weight_queue[1].u_queue.gen_reader[0].credit_ok_b1",
   "gen_weight_queue[1].u_queue.gen_reader[0].credit_ok",
-  "spare_75_low",
-  "_07372_",
+  "spare_22_low",
   "gen_weight_queue[2].u_queue.gen_reader[0].credit_ok_a0_n",
   "gen_weight_queue[2].u_queue.gen_reader[0].credit_ok_b1",
   "gen_weight_queue[2].u_queue.gen_reader[0].credit_ok",
   "spare_76_low",
+  "_07366_",
   "u_act_queue.gen_reader[0].credit_ok_a0_n",
   "u_act_queue.gen_reader[0].credit_ok_b1",
   "u_act_queue.gen_reader[0].credit_ok",
-  "spare_10_low",
-  "_07375_",
+  "spare_15_low",
+  "spare_16_low",
   "u_act_queue.gen_reader[1].credit_ok_a0_n",
   "u_act_queue.gen_reader[1].credit_ok_b1",
   "u_act_queue.gen_reader[1].credit_ok",
-  "spare_4_low",
   "_07381_",
   "u_act_queue.gen_reader[2].credit_ok_a0_n",
   "u_act_queue.gen_reader[2].credit_ok_b1",
   "u_act_queue.gen_reader[2].credit_ok",
-  "spare_72_low",
+  "spare_21_low",
   "_07378_",
 ]
 reason = "the B1 stepping rewires spare cells placed in A0 on V1 and above; the V1 vias of the nets that it routes again land on M1 pads, so those nets are left out of the M1 comparison, and the GDS comparison holds every layer below V1"

@@ -37,17 +37,19 @@ except = [
   "sat_clip_none",
   "sat_hold_n",
   "sat_next",
-  "spare_41_low",
+  "spare_34_low",
   "u_regs.status_w1c_strobe",
-  "_03664_",
+  "_03635_",
   "gen_lane[2].u_requant.clip",
   "gen_lane[0].u_requant.clip",
   "gen_lane[1].u_requant.clip",
-  "spare_14_low",
-  "_02656_",
-  "_10820_",
-  "scan_en_tree_0_25_out10090",
-  "_01979_",
+  "spare_35_low",
+  "_02826_",
+  "spare_33_low",
+  "_10775_",
+  "net13510",
+  "_07529_",
+  "_07832_",
 ]
 reason = "the B1 stepping rewires spare cells placed in A0 on V1 and above; the V1 vias of the nets that it routes again land on M1 pads, so those nets are left out of the M1 comparison, and the GDS comparison holds every layer below V1"
 
