@@ -380,6 +380,7 @@ check-own-bad:
 # from the generator and with no open rows, as a reading beside sign-off, never in its place.
 AXI_CASE_DIR = $(BUILD)/axi_case
 AXI_CASE_JOBS ?= 8
+AXI_CASE_CONFIGS ?= pec_cluster pec_router pec_tile
 
 bench-axi-case:
 	rm -rf $(AXI_CASE_DIR)
@@ -388,6 +389,8 @@ bench-axi-case:
 	python3 tests/cases/gen_cases.py $(AXI_CASE_DIR)/tests/cases
 	rm -f $(AXI_CASE_DIR)/tb/pending
 	mkdir -p $(AXI_CASE_DIR)/build && cp -r $(BUILD)/views $(AXI_CASE_DIR)/build/views
-	cd $(AXI_CASE_DIR) && signoff run -j $(AXI_CASE_JOBS) signoff/pec_tile.toml --only design,bench,coverage,mutants \
-	  --out build/signoff > signoff.log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL|OPEN|ERROR|SIGNOFF)|^figures' signoff.log; exit $$status
+	@status=0; for config in $(AXI_CASE_CONFIGS); do \
+	  (cd $(AXI_CASE_DIR) && signoff run -j $(AXI_CASE_JOBS) signoff/$$config.toml --only design,bench,coverage,mutants \
+	    --out build/signoff/$$config > $$config.log 2>&1) || status=1; \
+	  grep -E '^(PASS|FAIL|OPEN|ERROR|SIGNOFF)|^figures' $(AXI_CASE_DIR)/$$config.log; \
+	done; exit $$status
