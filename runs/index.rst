@@ -312,3 +312,12 @@ One row for each run that decided something. Slack is the worst setup slack at t
      - 0 beyond the tracks (the base's tile, as in run 25: one gcell edge over the adjusted capacity)
      - router 0 (sign-off's drc not run)
      - not read
+   * - 28 (r28)
+     - the three RTL mends (15-bit coordinates, a START held through a ``core_clk`` reset, ``WLIST_p``'s bits): base, B1 and grade laid out again, ``make signoff SIGNOFF_ARGS=--record`` in the working build of commit d24f8f9
+     - routed; SIGNOFF OPEN at all eight configurations, with bench, gatesim, coverage and mutants open on the locked axi case and every other check passing; every own check, the equivalence proofs, GDS comparison and hand-offs pass; a first layout at 52% widened the tile to 78,558 um² and failed the outline goal
+     - +51.4, +45.6, +100.6 (base); +40.5, +28.1, +71.4 (grade); flat +91.9, +55.5
+     - 0
+     - +12.2, +6.2, +9.7 (base); +9.7, +13.3, +9.4 (grade); flat +9.6, +9.4
+     - 1 or 2 tracks over the adjusted capacity at each level; one edge short of its tracks at the grade tile
+     - 0
+     - 5,136.8, 3,581.7, 2,026.6 (base); 5,168.2, 3,614.9, 1,982.1 (grade)
