@@ -321,3 +321,12 @@ One row for each run that decided something. Slack is the worst setup slack at t
      - 1 or 2 tracks over the adjusted capacity at each level; one edge short of its tracks at the grade tile
      - 0
      - 5,136.8, 3,581.7, 2,026.6 (base); 5,168.2, 3,614.9, 1,982.1 (grade)
+   * - 29 (r29)
+     - run 28's layouts from a clean checkout of commit 20bdb4c with an empty build folder, ``make signoff``
+     - all 60 final files equal run 28's byte for byte; SIGNOFF OPEN at all eight configurations on the locked axi case alone, the record check passing at each; every own check, the equivalence proofs, GDS comparison and hand-offs pass
+     - as run 28
+     - 0
+     - as run 28
+     - as run 28
+     - 0
+     - as run 28
