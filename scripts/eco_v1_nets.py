@@ -206,20 +206,8 @@ def routing_shapes(net, body, vias, layers, where):
     return shapes
 
 
-def net_pins(path):
-    text = read(path)
-    section = re.search(r"^NETS\s+(\d+)\s*;(.*?)^END NETS", text, re.M | re.S)
-    if not section:
-        raise Unjudged(f"no NETS section in {path}")
-    pins = {}
-    for body in re.finditer(r"^\s*-\s+(\S+)(.*?);\s*$", section.group(2), re.M | re.S):
-        name = body.group(1).replace("\\", "")
-        connections = body.group(2).split("+", 1)[0]
-        pins[name] = frozenset(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections))
-    return pins
-
-
 def layer_shapes(path, lef, layers):
+    """Each net's shapes on the given layers, and the pins that it connects."""
     text = read(path)
     match = re.search(r"^UNITS DISTANCE MICRONS (\d+)\s*;", text, re.M)
     if not match:
@@ -233,12 +221,15 @@ def layer_shapes(path, lef, layers):
     if not section:
         raise Unjudged(f"no NETS section in {path}")
     shapes = {}
+    pins = {}
     for body in re.finditer(r"^\s*-\s+(\S+)(.*?);\s*$", section.group(2), re.M | re.S):
         name = body.group(1).replace("\\", "")
         shapes[name] = routing_shapes(name, body.group(2), vias, layers, path)
+        connections = body.group(2).split("+", 1)[0]
+        pins[name] = frozenset(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections))
     if len(shapes) != int(section.group(1)):
         raise Unjudged(f"{path} counts {section.group(1)} nets and {len(shapes)} were read")
-    return shapes
+    return shapes, pins
 
 
 def rerouted(path):
@@ -353,9 +344,11 @@ def main():
         lef = {}
         for path in args.lef:
             lef.update(lef_vias(path))
-        names = changed_nets(layer_shapes(base_path, lef, layers), layer_shapes(eco_path, lef, layers),
+        base_shapes, base_pins = layer_shapes(base_path, lef, layers)
+        eco_shapes, eco_pins = layer_shapes(eco_path, lef, layers)
+        names = changed_nets(base_shapes, eco_shapes,
                              args.report or os.path.join(os.path.dirname(eco_path), "eco.rpt"),
-                             net_pins(base_path), net_pins(eco_path))
+                             base_pins, eco_pins)
         if args.check:
             return check(args.config, config, names)
         if args.write:
