@@ -1,4 +1,4 @@
-.PHONY: bench-axi-case own-check own-check-bad own-check-miss own-check-meet check-cells check-cells-bad cell-classes cell-classes-bad repeater-groups-bad ir-split ir-split-cases check-own check-own-bad \
+.PHONY: own-check own-check-bad own-check-miss own-check-meet check-cells check-cells-bad cell-classes cell-classes-bad repeater-groups-bad ir-split ir-split-cases check-own check-own-bad \
   grade-timing grade-timing-bad grade-classes-bad \
   gds-compare gds-compare-bad crosstalk crosstalk-bad crosstalk-cause crosstalk-cause-bad
 
@@ -375,22 +375,3 @@ check-own-bad:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# The locked axi case expects WLIST_p to keep bits 20:17, so its run fails and sign-off measures
-# no coverage or mutants. This runs those checks on a copy of the sources whose axi case comes
-# from the generator and with no open rows, as a reading beside sign-off, never in its place.
-AXI_CASE_DIR = $(BUILD)/axi_case
-AXI_CASE_JOBS ?= 8
-AXI_CASE_CONFIGS ?= pec_cluster pec_router pec_tile
-
-bench-axi-case:
-	rm -rf $(AXI_CASE_DIR)
-	mkdir -p $(AXI_CASE_DIR)
-	git ls-files -z -- rtl tb tests/cases designs signoff doc model constraints flow | xargs -0 cp --parents -t $(AXI_CASE_DIR)
-	python3 tests/cases/gen_cases.py $(AXI_CASE_DIR)/tests/cases
-	rm -f $(AXI_CASE_DIR)/tb/pending
-	mkdir -p $(AXI_CASE_DIR)/build && cp -r $(BUILD)/views $(AXI_CASE_DIR)/build/views
-	@status=0; for config in $(AXI_CASE_CONFIGS); do \
-	  (cd $(AXI_CASE_DIR) && signoff run -j $(AXI_CASE_JOBS) signoff/$$config.toml --only design,bench,coverage,mutants \
-	    --out build/signoff/$$config > $$config.log 2>&1) || status=1; \
-	  grep -E '^(PASS|FAIL|OPEN|ERROR|SIGNOFF)|^figures' $(AXI_CASE_DIR)/$$config.log; \
-	done; exit $$status

@@ -142,7 +142,7 @@ Open:
 
 ## Building and testing
 
-`make test` runs the landing checks (the README's test command; `.ci/run` installs what they use and calls it). It runs the testbench with coverage and mutants at every level, the unit benches of the cluster, the router and the top (`make unit`), the model tests, the check that the generated bench cases match the committed ones, the cluster's flow through global and detailed placement with its equivalence, early sign-off at every level, the floorplan check and every own check on its bad input. `make signoff` rebuilds every level of both revisions and of the 1,200 MHz grade from a clean checkout to GDS, the B1 ECOs included, and runs the whole sign-off of all eight configurations, the own checks of both revisions and the grade, the equivalence proofs of every final netlist, the GDS comparison of each changed level and the hand-offs (`make check-own LEVEL=...`: scan shift, four-state reset, cell mix, placed cells by class, floorplan, IR split, flat timing, mesh timing and the crosstalk bound); `make signoff SIGNOFF_ARGS=--release` applies sign-off's release bars, which compare every figure with `runs/signoff.csv`; sign-off writes that record only in a run without them (`make signoff SIGNOFF_ARGS=--record`). Any target takes `GRADE=1200` to work on the grade, which builds in `build/g1200`. `make repeater-nets LEVEL=...` names the nets that carry a level's repair buffers, `make hold-paths LEVEL=...` the path behind each hold buffer, `make crosstalk LEVEL=...` the delay bound of a level's extracted coupling (an own check in `make signoff`; `make own-check CHECK=crosstalk LEVEL=...` reads `tb/pending` for an open row), `make crosstalk-cause LEVEL=...` the failing paths' nets, placement against the ports and per-layer use, `make grade-timing` a set of layouts at the grade's constraints, each level alone and flat, with failing endpoints in classes, the pin groups' flat decomposition and the partitions' port registers against the top's, `make b1-frozen-nets` the B1 configurations' frozen exceptions (`make b1-frozen-nets-check` compares them with the configurations, and `make b1-check-own` runs it), `make bench-axi-case` runs sign-off's bench, coverage and mutants on a copy of the sources whose axi case comes from the generator, as a reading beside sign-off (Open, below), and `scripts/clock_summary.py` gives a level's clock figures. Other targets: `make help`.
+`make test` runs the landing checks (the README's test command; `.ci/run` installs what they use and calls it). It runs the testbench with coverage and mutants at every level, the unit benches of the cluster, the router and the top (`make unit`), the model tests, the check that the generated bench cases match the committed ones, the cluster's flow through global and detailed placement with its equivalence, early sign-off at every level, the floorplan check and every own check on its bad input. `make signoff` rebuilds every level of both revisions and of the 1,200 MHz grade from a clean checkout to GDS, the B1 ECOs included, and runs the whole sign-off of all eight configurations, the own checks of both revisions and the grade, the equivalence proofs of every final netlist, the GDS comparison of each changed level and the hand-offs (`make check-own LEVEL=...`: scan shift, four-state reset, cell mix, placed cells by class, floorplan, IR split, flat timing, mesh timing and the crosstalk bound); `make signoff SIGNOFF_ARGS=--release` applies sign-off's release bars, which compare every figure with `runs/signoff.csv`; sign-off writes that record only in a run without them (`make signoff SIGNOFF_ARGS=--record`). Any target takes `GRADE=1200` to work on the grade, which builds in `build/g1200`. `make repeater-nets LEVEL=...` names the nets that carry a level's repair buffers, `make hold-paths LEVEL=...` the path behind each hold buffer, `make crosstalk LEVEL=...` the delay bound of a level's extracted coupling (an own check in `make signoff`; `make own-check CHECK=crosstalk LEVEL=...` reads `tb/pending` for an open row), `make crosstalk-cause LEVEL=...` the failing paths' nets, placement against the ports and per-layer use, `make grade-timing` a set of layouts at the grade's constraints, each level alone and flat, with failing endpoints in classes, the pin groups' flat decomposition and the partitions' port registers against the top's, `make b1-frozen-nets` the B1 configurations' frozen exceptions (`make b1-frozen-nets-check` compares them with the configurations, and `make b1-check-own` runs it), and `scripts/clock_summary.py` gives a level's clock figures. Other targets: `make help`.
 
 The project needs these installed tools: the sign-off command `signoff`, which is the project's sign-off (only SIGNOFF PASS is signed off), the synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, Yosys, Verilator, KLayout and, for `make model` only, rumur. The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`. Build results go to `build/`, which may be a link to a cache folder. Every result rebuilds from the committed files.
 
