@@ -31,8 +31,6 @@ module pec_cluster
 );
 
   localparam int P = PES_PER_CLUSTER;
-  localparam int ENTRY_W = COORD_W + VALUE_W;
-  localparam int DECODED_W = ENTRIES_PER_WORD * ENTRY_W + 4;
   localparam int WEIGHT_WORD_W = DECODED_W + 3;
 
   // the ready registers at the pass port leave reset a cycle before the

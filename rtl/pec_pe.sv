@@ -1,15 +1,13 @@
 module pec_pe
   import pec_pkg::*;
 #(
-  localparam int ENTRY_W = COORD_W + VALUE_W,
-  localparam int DECODED_W = ENTRIES_PER_WORD * ENTRY_W + 4,
   localparam int WEIGHT_WORD_W = DECODED_W + 3
 ) (
   input  logic                      core_clk,
   input  logic                      rst_n,
   input  logic                      scan_en,
 
-  // queue heads: {log2s, end, count, entries} for weights, {end, count, entries} for activations
+  // queue heads: {log2s, decoded word} for weights, the decoded word for activations
   input  logic                      weight_valid,
   input  logic [WEIGHT_WORD_W-1:0]  weight_word,
   output logic                      weight_pop,
@@ -107,6 +105,16 @@ module pec_pe
   logic [2:0]    act_in_add;
   act_entry_t    act_in [E];
 
+  // entry coordinates from the word's first one and the deltas
+  function automatic logic [COORD_W-1:0] entry_coordinate(logic [DECODED_W-1:0] word, int j);
+    logic [COORD_W-1:0] first;
+    first = word[DECODED_FIRST_LSB +: COORD_W];
+    if (j == 0) begin
+      return first;
+    end
+    return first + COORD_W'(word[E*VALUE_W+DELTA_W*(j-1) +: DELTA_W]) + COORD_W'(1);
+  endfunction
+
   // split weight coordinates into k and slot
   always_comb begin
     weight_in_count = weight_word[DECODED_W-4 +: 3];
@@ -116,10 +124,10 @@ module pec_pe
     weight_in_add = weight_in_marker ? 3'd1 : weight_in_count;
     for (int j = 0; j < E; j++) begin
       logic [COORD_W-1:0] coordinate;
-      coordinate = weight_word[ENTRY_W*j+VALUE_W +: COORD_W];
+      coordinate = entry_coordinate(weight_word[DECODED_W-1:0], j);
       weight_in[j].k = coordinate >> weight_in_log2s;
       weight_in[j].slot = coordinate[4:0] & ~(5'h1f << weight_in_log2s);
-      weight_in[j].value = weight_word[ENTRY_W*j +: VALUE_W];
+      weight_in[j].value = weight_word[VALUE_W*j +: VALUE_W];
       weight_in[j].last = weight_in_end && weight_in_count == 3'(j + 1);
     end
 
@@ -128,8 +136,8 @@ module pec_pe
     act_in_marker = act_in_end && act_in_count == '0;
     act_in_add = act_in_marker ? 3'd1 : act_in_count;
     for (int j = 0; j < E; j++) begin
-      act_in[j].k = act_word[ENTRY_W*j+VALUE_W +: COORD_W];
-      act_in[j].value = act_word[ENTRY_W*j +: VALUE_W];
+      act_in[j].k = entry_coordinate(act_word, j);
+      act_in[j].value = act_word[VALUE_W*j +: VALUE_W];
       act_in[j].last = act_in_end && act_in_count == 3'(j + 1);
     end
   end

@@ -33,6 +33,12 @@ package pec_pkg;
   localparam int WORD_COUNT_LSB = 60;
   localparam int WORD_EOL_BIT = 63;
 
+  // decoded words: {end, count, first coordinate, deltas of entries 4 to 1, values 4 to 0}
+  // A delta is one less than an entry's distance from the word's first kept entry, at most 64.
+  localparam int DELTA_W = 6;
+  localparam int DECODED_FIRST_LSB = ENTRIES_PER_WORD * VALUE_W + (ENTRIES_PER_WORD - 1) * DELTA_W;
+  localparam int DECODED_W = DECODED_FIRST_LSB + COORD_W + 4;
+
   // queues between switch and PEs
   localparam int QUEUE_WORDS = 5;
 

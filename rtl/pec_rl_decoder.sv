@@ -2,9 +2,7 @@ module pec_rl_decoder
   import pec_pkg::*;
 #(
   parameter int INPUTS = 1,
-  parameter int LISTS = 1,
-  localparam int ENTRY_W = COORD_W + VALUE_W,
-  localparam int DECODED_W = ENTRIES_PER_WORD * ENTRY_W + 4
+  parameter int LISTS = 1
 ) (
   input  logic                        core_clk,
   input  logic                        rst_n,
@@ -19,7 +17,7 @@ module pec_rl_decoder
 
   input  logic [INPUTS*WORD_W-1:0]    read_data,
 
-  // decoded word: {end, count[2:0], entries 4 to 0 as {coordinate, value}}
+  // decoded word, as pec_pkg lays it out
   output logic                        out_valid,
   output logic [LISTS-1:0]            out_list,
   output logic [DECODED_W-1:0]        out_word
@@ -179,7 +177,8 @@ module pec_rl_decoder
   logic [COORD_W-1:0] carry_next;
   logic               word_end;
   logic [2:0]         word_count;
-  logic [E*ENTRY_W-1:0] entries;
+  logic [COORD_W-1:0] first;
+  logic [(E-1)*DELTA_W-1:0] deltas;
 
   always_comb begin
     carried = '0;
@@ -203,9 +202,11 @@ module pec_rl_decoder
     word_end = (stage1_eol_q | stage1_final_q) & ~ended;
     word_count = ended ? 3'd0 : stage1_kept_q;
 
-    for (int n = 0; n < E; n++) begin
-      entries[ENTRY_W*n +: VALUE_W] = stage1_values_q[VALUE_W*n +: VALUE_W];
-      entries[ENTRY_W*n+VALUE_W +: COORD_W] = base + COORD_W'(stage1_offsets_q[OFFSET_W*n +: OFFSET_W]);
+    // entries after the first as deltas from it, so that a queue word holds one coordinate
+    first = base + COORD_W'(stage1_offsets_q[0 +: OFFSET_W]);
+    for (int n = 1; n < E; n++) begin
+      deltas[DELTA_W*(n-1) +: DELTA_W] =
+        DELTA_W'(stage1_offsets_q[OFFSET_W*n +: OFFSET_W] - stage1_offsets_q[0 +: OFFSET_W] - OFFSET_W'(1));
     end
   end
 
@@ -236,7 +237,7 @@ module pec_rl_decoder
 
   always_ff @(posedge decode_clk) begin
     stage2_list_q <= stage1_list_q;
-    stage2_word_q <= {word_end, word_count, entries};
+    stage2_word_q <= {word_end, word_count, first, deltas, stage1_values_q};
   end
 
   always_ff @(posedge core_clk) begin
