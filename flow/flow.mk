@@ -109,14 +109,15 @@ CHECK_ARGS = --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(addprefix --le
 check-floorplan:
 	@test -n "$(CHECK_DEF)" || { echo "no placed DEF under $(LEVEL_DIR)"; exit 1; }
 	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --def $(CHECK_DEF) \
-	  --settings flow/$(LEVEL).cfg.tcl $(CHECK_ARGS)
+	  --start-def $(LEVEL_DIR)/floorplan.def --settings flow/$(LEVEL).cfg.tcl $(CHECK_ARGS)
 
 # the checker must reject these placements: a turned SRAM, a pin on the wrong edge, a cell in a halo,
-# and a tile whose channels beside the router are 14.3 um wide
+# a start at 64% of the free rows, and a tile whose channels beside the router are 14.3 um wide
 check-floorplan-bad:
 	@mkdir -p $(BUILD)
 	@if $(PYTHON) scripts/check_floorplan.py --level pec_cluster \
-	    --def tests/cases/floorplan/bad_cluster.def --settings flow/pec_cluster.cfg.tcl \
+	    --def tests/cases/floorplan/bad_cluster.def --start-def tests/cases/floorplan/crowded_start.def \
+	    --settings flow/pec_cluster.cfg.tcl \
 	    $(CHECK_ARGS) > $(BUILD)/check_floorplan_bad.txt; then \
 	  cat $(BUILD)/check_floorplan_bad.txt; echo "the bad floorplan passed"; exit 1; \
 	fi
@@ -124,6 +125,7 @@ check-floorplan-bad:
 	@grep -q "FAIL macro orientation" $(BUILD)/check_floorplan_bad.txt
 	@grep -q "FAIL pin side" $(BUILD)/check_floorplan_bad.txt
 	@grep -q "FAIL keep-out" $(BUILD)/check_floorplan_bad.txt
+	@grep -q "FAIL start utilization" $(BUILD)/check_floorplan_bad.txt
 	@if $(PYTHON) scripts/check_floorplan.py --level pec_tile \
 	    --def tests/cases/floorplan/bad_tile.def --settings flow/pec_tile.cfg.tcl \
 	    $(CHECK_ARGS) --lef tests/cases/floorplan/bad_tile_blocks.lef > $(BUILD)/check_floorplan_bad_tile.txt; then \

@@ -266,11 +266,37 @@ class Report:
         print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
 
 
+def check_start(report, design, macros, target):
+    # The outline is fixed, so the start is measured, not read from the flow's setting. The target
+    # is held to the whole percent in which it is stated.
+    fixed_like = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+    cell_area = 0.0
+    for item in design["components"].values():
+        master = macros.get(item["master"])
+        if master is None or master["class"] == "BLOCK" or fixed_like.match(item["master"]):
+            continue
+        width, height = master["size"]
+        cell_area += width * height
+    row_area = sum(length * macros.get(site, {"size": (0, 0.27)})["size"][1] for site, length in design["rows"])
+    held = 0.0
+    for blockage in design["blockages"]:
+        if blockage["layer"] is not None:
+            continue
+        x0, y0, x1, y1 = blockage["box"]
+        share = 1.0 if blockage["partial"] is None else (100.0 - blockage["partial"]) / 100.0
+        held += (x1 - x0) * (y1 - y0) * share
+    free = row_area - held
+    if cell_area <= 0 or free <= 0:
+        report.check("start utilization", False, f"cells {cell_area:.1f} um2, free rows {free:.1f} um2")
+        return
+    use = cell_area / free
+    limit = target["utilization"]
+    report.check("start utilization", round(100 * use) <= round(100 * limit),
+                 f"{100 * use:.1f}% (cells {cell_area:.1f} um2 over {free:.1f} um2 of rows less keep-outs), "
+                 f"target {100 * limit:.0f}%")
+
+
 def check_settings(report, settings, target):
-    if "utilization" in target:
-        value = float(settings.get("utilization", "nan"))
-        report.check("settings utilization", math.isclose(value, target["utilization"]),
-                     f"flow {value}, target {target['utilization']}")
     value = settings.get("max_signal_layer", "")
     report.check("settings routing layers", value == target["max_signal_layer"],
                  f"flow {value}, target {target['max_signal_layer']}")
@@ -550,6 +576,7 @@ def main():
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True, help="the level's flow settings (Tcl)")
+    parser.add_argument("--start-def", help="the floorplan before placement, for the start utilization")
     parser.add_argument("--lef", action="append", default=[], help="technology, cell and block LEF")
     args = parser.parse_args()
 
@@ -561,6 +588,14 @@ def main():
     report = Report()
     report.check("views", not missing, f"{len(missing)} masters without a LEF: {', '.join(missing[:4])}")
     check_settings(report, settings, target)
+    if "utilization" in target:
+        if args.start_def is None:
+            report.check("start utilization", False, "no floorplan DEF given")
+        else:
+            start = read_def(args.start_def)
+            missing = sorted({item["master"] for item in start["components"].values()} - set(macros))
+            report.check("start views", not missing, f"{len(missing)} masters without a LEF: {', '.join(missing[:4])}")
+            check_start(report, start, macros, target)
     check_design(report, design, settings, macros, target, args.level)
     print(f"{args.level}: {report.failed} failed")
     return 1 if report.failed else 0
