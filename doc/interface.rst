@@ -17,7 +17,7 @@ A reset of ``core_clk``'s domain alone (``core_rst_n`` low, ``cfg_rst_n`` high):
 * clears every cluster, the router, the global buffer and output staging control, the sequencer, the reduction, the requantizer, the encoder and ``PERF``. SRAM contents are kept but count as lost.
 * gives each mesh output 8 credits again at release, because ``core_rst_n`` is common to every tile of the array and the neighbour's buffers are empty too.
 * leaves the register bank running, with every register, ``STATUS.DONE`` and ``OS_COUNT0/1`` as they were. A layer that was running is lost, and DONE is not set for it, which includes a layer whose START handshake fell at edge t0 - 2. ``STATUS.BUSY`` reads 0 in every read whose handshake falls at edge t0 + 2 or later, unless a START is held.
-* holds a START whose handshake falls at edges t0 - 1 to t1. It is answered OKAY, its layer starts at edge t1 + 4, and BUSY reads 1 from it until the layer ends.
+* holds a START whose handshake falls at edges t0 - 1 to t1 while BUSY reads 0. It is answered OKAY, its layer starts at edge t1 + 4, and BUSY reads 1 from it until the layer ends. A running layer keeps BUSY at 1 in reads whose handshake falls at t0 + 1 or earlier, and a START there is ignored.
 
 A reset of ``cfg_clk``'s domain alone (``cfg_rst_n`` low, ``core_rst_n`` high):
 
@@ -341,7 +341,7 @@ All registers are 32 bits wide at word addresses. Unlisted addresses and unliste
      - 0 START
      - W1
      - 0
-     - writing 1 starts a layer when ``STATUS.BUSY`` is 0, and is ignored otherwise. A START taken during a ``core_clk`` reset runs after it. START leaves DONE as it is. Reads 0
+     - writing 1 starts a layer when ``STATUS.BUSY`` is 0, and is ignored otherwise. A START that BUSY does not refuse during a ``core_clk`` reset runs after it (Clocks and resets). START leaves DONE as it is. Reads 0
    * - 0x008
      - STATUS
      - 0 BUSY, 1 DONE, 2 SAT (B1; reserved in A0), 3 OS_FULL0, 4 OS_FULL1
