@@ -4,10 +4,12 @@ module pec_cluster_tb;
   localparam int P = PES_PER_CLUSTER;
   localparam int MAX_CYCLES = 400000;
 
-  // list of {coordinate, value} entries and its run-length words
+  // list of {coordinate, value} entries and its run-length words, with the
+  // entries of each word in counts where given
   class ListData;
     int          coordinate[$];
     int          value[$];
+    int          counts[$];
     logic [63:0] words[$];
   endclass
 
@@ -181,6 +183,9 @@ module pec_cluster_tb;
       logic [63:0] word;
       int count;
       count = short_words ? $urandom_range(1, 5) : 5;
+      if (list.words.size() < list.counts.size()) begin
+        count = list.counts[list.words.size()];
+      end
       if (count > runs.size() - index) begin
         count = runs.size() - index;
       end
@@ -1194,6 +1199,84 @@ module pec_cluster_tb;
         // 11 at 4095 = 2 x 2047 + 1 meets nothing
         long_run_case("S 2, longest lists", 1, entries_of('{10239}, '{3}), entries_of('{4095, 20479}, '{11, 5}),
                       0, 0, 1, 128, 256, 3 * 5);
+      end
+      "word_spans": begin
+        ListData spans;
+        ListData partner;
+        ListData top;
+        int      coordinates[$];
+        int      values[$];
+        int      previous;
+        int      sum;
+
+        // span list at S = 1, from run 0 at coordinate 0: first and last
+        // kept entry 64 apart in words 0, 2 and 17 (value-0 entries between
+        // them in 0 and 17), the last entry the only one kept in words 1, 11
+        // and 12, every distance from 1 to 16 inside words 2 to 8, and a
+        // first kept entry after a word that ends in value-0 entries in
+        // words 10, 15 and 17
+        coordinates = '{0, 64, 144, 160, 176, 192, 208, 224, 225, 226, 228, 231, 235, 245, 250, 256, 263, 266,
+                        274, 283, 284, 294, 300, 311, 323, 336, 350, 352, 367, 383, 387, 426, 427, 459, 492, 516,
+                        532, 580, 599, 615, 652, 733, 749, 781, 797, 806, 869};
+        foreach (coordinates[i]) begin
+          values.push_back(i + 1);
+        end
+        spans = entries_of(coordinates, values);
+        spans.counts = '{5, 5, 5, 5, 4, 3, 2, 5, 3, 3, 4, 3, 2, 4, 5, 1, 5, 5, 5};
+
+        // partner list: every entry of the span list, with -1 where that
+        // holds a value-0 entry, one entry a word so that it has no spans
+        // of its own
+        partner = new();
+        previous = -1;
+        sum = 0;
+        foreach (spans.coordinate[i]) begin
+          for (int c = previous + 16; c < spans.coordinate[i]; c += 16) begin
+            partner.coordinate.push_back(c);
+            partner.value.push_back(-1);
+          end
+          partner.coordinate.push_back(spans.coordinate[i]);
+          partner.value.push_back(100 - i);
+          sum += spans.value[i] * (100 - i);
+          previous = spans.coordinate[i];
+        end
+        foreach (partner.coordinate[i]) begin
+          partner.counts.push_back(1);
+        end
+        long_run_case("spans in weights", 0, partner, spans, 0, 0, 0, 74, 19, sum);
+        long_run_case("spans in activations", 0, spans, partner, P - 1, 1, 0, 19, 74, sum);
+
+        // round 2^14 and the longest lists, with every product in one slot
+        // and entries 1 or 64 away from a partner that meet nothing. An
+        // activation list ends at 10239 at most, so the weights at 16383 and
+        // 16384 meet nothing at S = 1 and the activations at 8191 and 8192
+        // stand for 2^14 at S = 2
+        long_run_case("S 1, longest activation list", 0,
+                      entries_of('{8191, 8255, 10175, 10239}, '{3, -5, 7, -9}),
+                      entries_of('{8191, 8192, 8254, 10111, 10239, 10240, 10303, 16383, 16384},
+                                 '{11, 13, -17, 19, 23, -29, 31, 37, -41}),
+                      P > 1 ? 1 : 0, 1, 0, 128, 206, 3 * 11 - 9 * 23);
+        long_run_case("S 2, 16320 to 16384 in one word", 1,
+                      entries_of('{8160, 8161, 8191, 8192, 8256}, '{2, -3, 5, -7, 11}),
+                      entries_of('{16256, 16320, 16384, 16448}, '{13, -17, 19, -23}),
+                      0, 1, 0, 104, 206, -17 * 2 + 19 * -7);
+        long_run_case("S 4, 16320 to 16384 in one word", 2,
+                      entries_of('{4080, 4095, 4096, 4097, 4160}, '{2, -3, -7, 5, 11}),
+                      entries_of('{16256, 16320, 16384, 16448}, '{13, -17, 19, -23}),
+                      P - 1, 0, 0, 53, 206, -17 * 2 + 19 * -7);
+
+        // the longest weight list, 256 words of entries with run 15 in one
+        // SRAM, meets at 16383 and at 20479 in slot S - 1
+        top = entries_of('{16383, 16399, 16447, 20415, 20479}, '{3, -5, 7, -11, 13});
+        long_run_case("S 2, longest lists from 16383", 1,
+                      entries_of('{8127, 8191, 10175, 10239}, '{17, -19, -29, 31}),
+                      top, 0, 1, 1, 128, 256, 3 * -19 + 13 * 31);
+        long_run_case("S 4, longest weight list", 2,
+                      entries_of('{4094, 4095, 4096, 4159, 5119, 5120}, '{17, -19, 23, -29, 31, -37}),
+                      top, P - 1, 0, 3, 65, 256, 3 * -19 + 13 * 31);
+        long_run_case("S 32, longest weight list", 5,
+                      entries_of('{510, 511, 575, 639, 640}, '{17, -19, -29, 31, -37}),
+                      top, P > 1 ? 1 : 0, 1, 31, 9, 256, 3 * -19 + 13 * 31);
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));

@@ -3,7 +3,7 @@
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${CLUSTER_BUILD:-$root/build/unit_cluster}
-tests=${*:-"dense workload diagonal conflict saturate shapes random reset weights_queued weights_in_flight weights_running long_runs"}
+tests=${*:-"dense workload diagonal conflict saturate shapes random reset weights_queued weights_in_flight weights_running long_runs word_spans"}
 
 mkdir -p "$build"
 cd "$root"
