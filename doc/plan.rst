@@ -132,6 +132,8 @@ Operation
 
 The fabric port writes activations into the global buffer and sends weights to the clusters as packets. At the start of each pass the sequencer has the router send every cluster its activation list as one fill packet, into the activation bank that the cluster is not reading. In each cluster, run-length decoders turn the weight and activation words into coordinate lists, and the pair-delivery switch feeds them into credit-based queues, one pair of queues for each PE. Each PE intersects its weight list with the activation list, issues up to two products a cycle and accumulates them into one half of its psum file. After the last pass of a group the PEs drain that half to the top, which adds the four clusters' lanes, requantizes the sums to INT8, encodes them as run-length lists and writes them into the output staging, from which the fabric reads them. Packets between tiles cross the mesh, routed in x first and then in y.
 
+A decoded word carries the coordinate of its first kept entry in full and, for each of the other four, one less than its distance from that entry. Coordinates take 15 bits, enough for 256 weight words of five entries each up to 16 apart, and a distance takes 6, since the entries of one word lie at most 64 apart. A queue word is then 83 bits, or 86 with a weight list's log2 S, against 119 with five full coordinates. The PE adds the distances back as a word enters its window, so the adders lie on the refill path and not in the intersect-and-advance loop.
+
 Pipeline and latencies
 ^^^^^^^^^^^^^^^^^^^^^^
 

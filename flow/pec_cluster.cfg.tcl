@@ -1,6 +1,5 @@
 # floorplan
-# The core keeps the width that 52% gave at RTL freeze, so that the tile keeps its outline. The
-# 15-bit list coordinates added 7% of cell area since, which at 52% would widen it to 89.424 um.
+# The core keeps the width fixed at RTL freeze, so that the tile keeps its outline.
 set utilization 0.52
 set outline_core_width 85.104
 set core_margin 0.54
