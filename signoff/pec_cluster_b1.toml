@@ -19,31 +19,30 @@ except = [
   "gen_weight_queue[0].u_queue.gen_reader[0].credit_ok_a0_n",
   "gen_weight_queue[0].u_queue.gen_reader[0].credit_ok_b1",
   "gen_weight_queue[0].u_queue.gen_reader[0].credit_ok",
-  "spare_23_low",
-  "_07369_",
+  "spare_72_low",
   "gen_weight_queue[1].u_queue.gen_reader[0].credit_ok_a0_n",
   "gen_weight_queue[1].u_queue.gen_reader[0].credit_ok_b1",
   "gen_weight_queue[1].u_queue.gen_reader[0].credit_ok",
-  "spare_22_low",
+  "spare_2_low",
+  "_06532_",
   "gen_weight_queue[2].u_queue.gen_reader[0].credit_ok_a0_n",
   "gen_weight_queue[2].u_queue.gen_reader[0].credit_ok_b1",
   "gen_weight_queue[2].u_queue.gen_reader[0].credit_ok",
-  "spare_76_low",
-  "_07366_",
+  "spare_9_low",
   "u_act_queue.gen_reader[0].credit_ok_a0_n",
   "u_act_queue.gen_reader[0].credit_ok_b1",
   "u_act_queue.gen_reader[0].credit_ok",
-  "spare_15_low",
-  "spare_16_low",
+  "spare_8_low",
+  "spare_76_low",
   "u_act_queue.gen_reader[1].credit_ok_a0_n",
   "u_act_queue.gen_reader[1].credit_ok_b1",
   "u_act_queue.gen_reader[1].credit_ok",
-  "_07381_",
+  "_06541_",
   "u_act_queue.gen_reader[2].credit_ok_a0_n",
   "u_act_queue.gen_reader[2].credit_ok_b1",
   "u_act_queue.gen_reader[2].credit_ok",
-  "spare_21_low",
-  "_07378_",
+  "spare_38_low",
+  "_06538_",
 ]
 reason = "the B1 stepping rewires spare cells placed in A0 on V1 and above; the V1 vias of the nets that it routes again land on M1 pads, so those nets are left out of the M1 comparison, and the GDS comparison holds every layer below V1"
 
