@@ -11,7 +11,7 @@ KIT_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_20102
               "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "empty.v"]
 THRESHOLDS = ["R", "L", "SL"]
 EXTRA_BITS = 64
-SEARCH_DEPTH = 8
+SEARCH_DEPTH = 32
 
 TOKEN = re.compile(r"\\\S+|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|[A-Za-z_][\w$]*|\d+|//[^\n]*|/\*.*?\*/|\S", re.S)
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
