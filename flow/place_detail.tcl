@@ -40,6 +40,7 @@ improve_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+cover_far_flops
 check_placement -verbose
 spare_reach_report
 

@@ -225,6 +225,51 @@ proc insert_spare_cells {} {
   puts "spares: $index groups, pitch [format %.2f $pitch] um"
 }
 
+# Legalization and repair can carry a flop out of its group's reach after insertion, so each
+# such flop gets a group beside it and the placement is legalized again.
+proc cover_far_flops {} {
+  global spare_reach
+  set groups {}
+  set flops {}
+  set index 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[regexp {^spare_(\d+)_0$} $name -> number]} {
+      lappend groups [inst_center $inst]
+      set index [expr {max($index, $number + 1)}]
+    } elseif {![string match spare_* $name] && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] \
+        && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend flops [inst_center $inst]
+    }
+  }
+  set added 0
+  foreach flop $flops {
+    lassign $flop fx fy
+    set fx [to_um $fx]
+    set fy [to_um $fy]
+    set near 0
+    foreach group $groups {
+      lassign $group gx gy
+      if {hypot($fx - [to_um $gx], $fy - [to_um $gy]) <= $spare_reach} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      place_spare_group $index $fx $fy
+      lappend groups [list [um $fx] [um $fy]]
+      incr index
+      incr added
+    }
+  }
+  if {$added > 0} {
+    global_connect
+    detailed_placement
+    puts "spares: $added groups beside flops out of reach after legalization"
+  }
+  return $added
+}
+
 # after legalization: the furthest flop from any spare group
 proc spare_reach_report {} {
   global level_dir
