@@ -47,7 +47,9 @@ except = [
   "gen_lane[0].u_requant.clip",
   "gen_lane[1].u_requant.clip",
   "spare_36_low",
+  "_03545_",
   "_10739_",
+  "net13224",
   "_00470_",
 ]
 reason = "the B1 stepping rewires spare cells placed in A0 on V1 and above; the V1 vias of the nets that it routes again land on M1 pads, so those nets are left out of the M1 comparison, and the GDS comparison holds every layer below V1"
