@@ -1,9 +1,9 @@
 Bridport-PEC integration manual
 ===============================
 
-Bridport-PEC is one tile of a 16-tile NPU, laid out on ASAP7 for a core clock of 1.06 GHz. The chip places 16 identical tiles in a 4 x 4 array, abutted edge to edge, and joins neighbours through the tile's mesh ports. Each tile holds four instances of the cluster partition (``pec_cluster``), one router partition (``pec_router``) and the top's own logic (``pec_tile``), with 22 SRAM macros and 136,817 placed cells (run 25). Behaviour at the ports and in the registers is given in the Bridport-PEC interface, and the floorplan, clocking and budgets are derived in the Bridport-PEC plan.
+Bridport-PEC is one tile of a 16-tile NPU, laid out on ASAP7 for a core clock of 1.06 GHz. The chip places 16 identical tiles in a 4 x 4 array, abutted edge to edge, and joins neighbours through the tile's mesh ports. Each tile holds four instances of the cluster partition (``pec_cluster``), one router partition (``pec_router``) and the top's own logic (``pec_tile``), with 22 SRAM macros and 138,828 placed cells (run 30). Behaviour at the ports and in the registers is given in the Bridport-PEC interface, and the floorplan, clocking and budgets are derived in the Bridport-PEC plan.
 
-Two revisions are delivered. Both revisions are signed off at every level (SIGNOFF PASS, run 25, in the working build of commit 0bebbbf, and release 1.3 at commit f833fe0, run 26, from a clean checkout under the release bars; release 1.2 at commit 527ec9c holds the layouts before the crosstalk closure). The B1 stepping is a metal-only change of the cluster and the top, and the router is the same in both. Every figure in this manual is A0's unless it says otherwise, and names the run or report that it comes from. Runs are those of the project's run table. Release 1.3's hand-off holds the layouts that run 25 signed off, which release 1.3 rebuilt from a clean checkout byte for byte, and the figures in this manual are theirs. At later commits, whose RTL mends three faults of release 1.3 (list coordinates of 4,096 and above, a START written during a ``core_clk`` reset, ``WLIST_p``'s unlisted bits), ``make handoff`` writes the layouts of run 28, which are not signed off while the locked tile bench case keeps four of sign-off's checks open.
+Two revisions are delivered. The B1 stepping is a metal-only change of the cluster and the top, and the router is the same in both. Every figure in this manual is A0's unless it says otherwise, and names the run or report that it comes from. Runs are those of the project's run table. Run 30's layouts are signed off at every level of both revisions (SIGNOFF PASS in the working build); no release has been made from them yet. ``make handoff`` writes those layouts. The hand-off of release 1.3 (commit f833fe0, run 26) holds the layouts of the RTL before commit ebe28f7, and the figures in this manual that name run 25 are that release's.
 
 Hand-off
 --------

@@ -1,46 +1,46 @@
 name,figure,value
 pec_cluster,bench_macs_per_cycle,24
 pec_cluster,bench_pes_per_cluster,3
-pec_cluster,cell_area_um2,5136.81
+pec_cluster,cell_area_um2,4742.7
 pec_cluster,core_area_um2,8866.04
 pec_cluster,die_area_um2,11634.8
 pec_cluster,excepted_endpoints,0
 pec_cluster,exceptions,2
-pec_cluster,hold_slack_ns,0.012162
+pec_cluster,hold_slack_ns,0.012212
 pec_cluster,period_ns,0.943
-pec_cluster,power_mw,18.3185
-pec_cluster,setup_slack_ns,0.051403
-pec_cluster,synth_cells,24761
-pec_cluster,timed_endpoints,38842
-pec_cluster,wire_length_um,196873
+pec_cluster,power_mw,18.1476
+pec_cluster,setup_slack_ns,0.032521
+pec_cluster,synth_cells,23310
+pec_cluster,timed_endpoints,34642
+pec_cluster,wire_length_um,176125
 pec_cluster_1200,bench_macs_per_cycle,24
 pec_cluster_1200,bench_pes_per_cluster,3
-pec_cluster_1200,cell_area_um2,5168.19
+pec_cluster_1200,cell_area_um2,4843.1
 pec_cluster_1200,core_area_um2,8866.04
 pec_cluster_1200,die_area_um2,11634.8
 pec_cluster_1200,excepted_endpoints,0
 pec_cluster_1200,exceptions,2
-pec_cluster_1200,hold_slack_ns,0.009716
+pec_cluster_1200,hold_slack_ns,0.012485
 pec_cluster_1200,period_ns,0.833
-pec_cluster_1200,power_mw,20.9538
-pec_cluster_1200,setup_slack_ns,0.040484
-pec_cluster_1200,synth_cells,25409
-pec_cluster_1200,timed_endpoints,38842
-pec_cluster_1200,wire_length_um,196379
+pec_cluster_1200,power_mw,20.8144
+pec_cluster_1200,setup_slack_ns,0.034503
+pec_cluster_1200,synth_cells,24404
+pec_cluster_1200,timed_endpoints,34642
+pec_cluster_1200,wire_length_um,183482
 pec_cluster_b1,bench_macs_per_cycle,24
 pec_cluster_b1,bench_pes_per_cluster,3
-pec_cluster_b1,cell_area_um2,5136.81
+pec_cluster_b1,cell_area_um2,4742.7
 pec_cluster_b1,core_area_um2,8866.04
 pec_cluster_b1,die_area_um2,11634.8
 pec_cluster_b1,excepted_endpoints,0
 pec_cluster_b1,exceptions,2
-pec_cluster_b1,hold_slack_ns,0.012162
+pec_cluster_b1,hold_slack_ns,0.012212
 pec_cluster_b1,period_ns,0.943
-pec_cluster_b1,power_mw,18.317
-pec_cluster_b1,setup_slack_ns,0.050034
-pec_cluster_b1,synth_cells,25106
-pec_cluster_b1,timed_endpoints,38842
-pec_cluster_b1,wire_length_um,196996
+pec_cluster_b1,power_mw,18.1441
+pec_cluster_b1,setup_slack_ns,0.033954
+pec_cluster_b1,synth_cells,23698
+pec_cluster_b1,timed_endpoints,34642
+pec_cluster_b1,wire_length_um,176230
 pec_router,bench_macs_per_cycle,24
 pec_router,bench_pes_per_cluster,3
 pec_router,cell_area_um2,3581.74
@@ -71,46 +71,46 @@ pec_router_1200,timed_endpoints,33309
 pec_router_1200,wire_length_um,213710
 pec_tile,bench_macs_per_cycle,24
 pec_tile,bench_pes_per_cluster,3
-pec_tile,cell_area_um2,2026.59
+pec_tile,cell_area_um2,1981.49
 pec_tile,core_area_um2,74911.3
 pec_tile,die_area_um2,76099
 pec_tile,excepted_endpoints,0
 pec_tile,exceptions,2
-pec_tile,hold_slack_ns,0.009742
+pec_tile,hold_slack_ns,0.007542
 pec_tile,macs_per_cycle_over_peak,0
 pec_tile,period_ns,0.943
-pec_tile,power_mw,95.4039
-pec_tile,setup_slack_ns,0.100562
-pec_tile,synth_cells,9351
-pec_tile,timed_endpoints,13500
-pec_tile,wire_length_um,217705
+pec_tile,power_mw,94.9135
+pec_tile,setup_slack_ns,0.086428
+pec_tile,synth_cells,9299
+pec_tile,timed_endpoints,13548
+pec_tile,wire_length_um,215723
 pec_tile_1200,bench_macs_per_cycle,24
 pec_tile_1200,bench_pes_per_cluster,3
-pec_tile_1200,cell_area_um2,1982.12
+pec_tile_1200,cell_area_um2,2010.3
 pec_tile_1200,core_area_um2,74911.3
 pec_tile_1200,die_area_um2,76099
 pec_tile_1200,excepted_endpoints,0
 pec_tile_1200,exceptions,2
-pec_tile_1200,hold_slack_ns,0.009407
+pec_tile_1200,hold_slack_ns,0.00871
 pec_tile_1200,macs_per_cycle_over_peak,0
 pec_tile_1200,period_ns,0.833
-pec_tile_1200,power_mw,109.159
-pec_tile_1200,setup_slack_ns,0.071371
-pec_tile_1200,synth_cells,9731
-pec_tile_1200,timed_endpoints,13520
-pec_tile_1200,wire_length_um,213005
+pec_tile_1200,power_mw,108.745
+pec_tile_1200,setup_slack_ns,0.058348
+pec_tile_1200,synth_cells,9629
+pec_tile_1200,timed_endpoints,13538
+pec_tile_1200,wire_length_um,214807
 pec_tile_b1,bench_macs_per_cycle,24
 pec_tile_b1,bench_pes_per_cluster,3
-pec_tile_b1,cell_area_um2,2026.59
+pec_tile_b1,cell_area_um2,1981.49
 pec_tile_b1,core_area_um2,74911.3
 pec_tile_b1,die_area_um2,76099
 pec_tile_b1,excepted_endpoints,0
 pec_tile_b1,exceptions,2
-pec_tile_b1,hold_slack_ns,0.009743
+pec_tile_b1,hold_slack_ns,0.007541
 pec_tile_b1,macs_per_cycle_over_peak,0
 pec_tile_b1,period_ns,0.943
-pec_tile_b1,power_mw,95.3978
-pec_tile_b1,setup_slack_ns,0.100554
-pec_tile_b1,synth_cells,9185
-pec_tile_b1,timed_endpoints,13505
-pec_tile_b1,wire_length_um,217942
+pec_tile_b1,power_mw,94.8996
+pec_tile_b1,setup_slack_ns,0.086428
+pec_tile_b1,synth_cells,9224
+pec_tile_b1,timed_endpoints,13553
+pec_tile_b1,wire_length_um,215961
