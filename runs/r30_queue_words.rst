@@ -124,5 +124,5 @@ Not run or not judged
 ---------------------
 
 * No release: there was no time for a clean-checkout ``make signoff SIGNOFF_ARGS=--release`` (about 3 h 20 min on this machine). The six configurations after the first two were signed off one at a time by hand rather than inside ``make signoff``.
-* ``make check-own`` of the grade tile, the grade's flat timing, mesh links and bound at the top, and ``make handoff`` were not part of this record.
+* ``make check-own`` of the grade tile: 8 of 9 pass (flat func +49.0 / +8.7 ps, mesh links +243.8 / +112.3 ps), and the bound fails: ``crosstalk pec_tile: FAIL, data nets at the bound setup -0.63 ps (+37.20 nominal), hold +8.61 ps, 4 data nets below zero``. It stands in ``tb/pending``; not traced. ``make handoff`` was not run.
 * The survivors of every level (cluster: a queue word's clock gate enable, the marker in ``w0_real``, a psum entry's gate reset, activation coordinate bit 14, a decoder's valid reset, a PE's gate enable) got no new test.

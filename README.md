@@ -23,9 +23,9 @@ The RTL was frozen at commit a83cb5c, and the tile's outline is fixed at 267.408
 |---|---|---|---|---|
 | core_clk at SS, 5% OCV, 28 ps uncertainty | 0.943 ns, setup slack >= 0 | cluster +32.5, router +45.6, tile +86.4 ps (+51.4, +45.6, +100.6) | 0.833 ns: cluster +34.5, router +28.1, tile +58.3 ps (+40.5, +28.1, +71.4) | sign-off `slack`, run 30 |
 | hold at FF and SS | slack >= 0 | cluster +12.2, router +6.2, tile +7.5 ps (+12.2, +6.2, +9.7) | cluster +12.5, router +13.3, tile +8.7 ps (+9.7, +13.3, +9.4) | sign-off `slack`, run 30 |
-| crosstalk bound, data nets at 2 (SS) and 0 (FF), clock nets at 1 | slack >= 0 at every level (the project's own target) | setup / hold: cluster +31.06 / +12.44, router +7.93 / +6.81, tile +71.20 / +4.05 ps (+44.42 / +10.80, +7.93 / +6.81, +60.89 / +2.66) | cluster +31.03 / +9.96, router +2.18 / +10.01 ps; the grade tile's not read in run 30 | `make crosstalk`, run 30 |
-| flat timing across the hierarchy | slack >= 0 in func and shift, at SS and FF | func setup +80.3 ps at SS, hold +7.6 ps at FF; shift +3,942.0 / +7.6 ps (func +91.9 / +9.6 ps) | not read in run 30 (run 28: func +55.5 / +9.4 ps) | `make flat-timing`, run 30 |
-| mesh links between abutting tiles | 915 ps from one tile's output register to the next tile's input register | three abutted tiles: setup +357.2 ps at SS, hold +115.1 ps at FF over the links; with two tiles clocked 28 ps late, +329.2 and +92.0 ps (+319.6 / +117.3; +306.0 / +89.3) | not read in run 30 (run 28: +264.3 / +108.4 ps) | `make mesh-timing`, run 30 |
+| crosstalk bound, data nets at 2 (SS) and 0 (FF), clock nets at 1 | slack >= 0 at every level (the project's own target) | setup / hold: cluster +31.06 / +12.44, router +7.93 / +6.81, tile +71.20 / +4.05 ps (+44.42 / +10.80, +7.93 / +6.81, +60.89 / +2.66) | cluster +31.03 / +9.96, router +2.18 / +10.01, tile -0.63 / +8.61 ps: the grade tile misses it on 4 data nets (open) | `make crosstalk`, run 30 |
+| flat timing across the hierarchy | slack >= 0 in func and shift, at SS and FF | func setup +80.3 ps at SS, hold +7.6 ps at FF; shift +3,942.0 / +7.6 ps (func +91.9 / +9.6 ps) | func +49.0 / +8.7 ps (+55.5 / +9.4) | `make flat-timing`, run 30 |
+| mesh links between abutting tiles | 915 ps from one tile's output register to the next tile's input register | three abutted tiles: setup +357.2 ps at SS, hold +115.1 ps at FF over the links; with two tiles clocked 28 ps late, +329.2 and +92.0 ps (+319.6 / +117.3; +306.0 / +89.3) | 805 ps at 833: +243.8 / +112.3 ps; with two tiles 28 ps late, +215.8 / +84.3 ps (+264.3 / +108.4) | `make mesh-timing`, run 30 |
 | placed cells | about 112,000 | 138,828 placed (4 x 26,411 + 19,171 + 14,013), of which 113,615 synthesized logic (146,365; 119,718) | grade cluster 27,498, router 19,583, top 14,239: 143,814 | sign-off `placement`, `make cell-classes`, run 30 |
 | SRAM macros | 22 | 22 (4 x 4 in the clusters, 6 in the router) | 22 | netlists |
 | throughput | 8 x PES_PER_CLUSTER products a cycle, at least 24 | 24.0 at P = 3 (highest mean over 1,024 cycles) | 24.0 at P = 3 | bench workload run, sign-off `bench`, run 28 |
@@ -100,7 +100,8 @@ Closed: the specification and the review table, both protocol models (`make mode
 
 Open:
 
-* No release has been made from the RTL of commit ebe28f7 or later. Run 30 signed off all eight configurations in the working build; the clean-checkout `make signoff SIGNOFF_ARGS=--release` has not been run on them, and `make handoff` and the grade tile's own checks were not part of run 30's record.
+* No release has been made from the RTL of commit ebe28f7 or later. Run 30 signed off all eight configurations in the working build; the clean-checkout `make signoff SIGNOFF_ARGS=--release` has not been run on them, and `make handoff` was not part of run 30's record.
+* The grade tile misses the project's crosstalk bound: -0.63 ps of setup on 4 data nets (run 30; +18.64 ps in run 28), while sign-off passes it. The row stands in `tb/pending` with its figure; the cause was not traced and no fix was tried.
 * The tile places 138,828 cells against the requirements' figure of about 112,000, at the smallest size the architecture allows (three PEs a cluster); synthesized logic alone is 113,615 placed cells (run 30).
 * The cluster's mutant 30 (bit 14 of an activation coordinate held at 0 in the PE's compare) survives every bench, because no activation list that the registers allow reaches coordinate 16,384 (the longest reaches 10,239).
 * Every level keeps surviving mutants that no test was written for (run 30's record lists the cluster's); the cluster's mutant 30 cannot be caught, as above.
