@@ -332,7 +332,7 @@ One row for each run that decided something. Slack is the worst setup slack at t
      - as run 28
    * - 30 (r30)
      - queue words of one coordinate and four deltas (cluster 51.0% of its rows at the floorplan), a spare group beside a flop out of reach, base, B1 and grade laid out again; ``signoff run --record`` in full at all eight configurations in the working build
-     - routed; SIGNOFF PASS at all eight configurations; the base's own checks, ``make b1-check-own``, the grade partitions' own checks, ``make eq-final-all`` and ``make gds-compare`` pass; no release
+     - routed; SIGNOFF PASS at all eight configurations; the base's own checks, ``make b1-check-own``, the grade partitions' own checks, ``make eq-final-all`` and ``make gds-compare`` pass; the grade tile's bound fails at -0.63 ps (open in ``tb/pending``); no release
      - +32.5, +45.6, +86.4 (base); +34.5, +28.1, +58.3 (grade); flat +80.3
      - 0
      - +12.2, +6.2, +7.5 (base); +12.5, +13.3, +8.7 (grade); flat +7.6

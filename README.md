@@ -8,7 +8,7 @@ The specification is in [doc/plan.rst](doc/plan.rst) (floorplan, clocking, budge
 
 ## Targets and results
 
-The RTL was frozen at commit a83cb5c, and the tile's outline is fixed at 267.408 x 284.58 um (plan, RTL freeze), which the tile's locked limits hold as a goal. List coordinates are 15 bits wide, and each PE queue word carries one of them with four 6-bit deltas (plan, Operation). Figures come from run 30 ([runs/r30_queue_words.rst](runs/r30_queue_words.rst)): the base, B1 and the grade laid out again in the working build of commit 33ca2ec, and `signoff run --record` in full at all eight configurations, which gave SIGNOFF PASS at every one and wrote `runs/signoff.csv`. No release has been made from these layouts: the clean-checkout `make signoff SIGNOFF_ARGS=--release` has not been run. Run 28's figures stand in brackets. Run records are in [runs/](runs/index.rst), with sign-off excerpts in [runs/signoff/](runs/signoff).
+The RTL was frozen at commit a83cb5c, and the tile's outline is fixed at 267.408 x 284.58 um (plan, RTL freeze), which the tile's locked limits hold as a goal. List coordinates are 15 bits wide, and each PE queue word carries one of them with four 6-bit deltas (plan, Operation). Figures come from run 30 ([runs/r30_queue_words.rst](runs/r30_queue_words.rst)): the base, B1 and the grade laid out again in one working build, and `signoff run --record` in full at all eight configurations (the partitions at commit bcdf8ca, the rest at commit 33ca2ec, with the same partition layouts), which gave SIGNOFF PASS at every one and wrote `runs/signoff.csv`. No release has been made from these layouts: the clean-checkout `make signoff SIGNOFF_ARGS=--release` has not been run. Run 28's figures stand in brackets. Run records are in [runs/](runs/index.rst), with sign-off excerpts in [runs/signoff/](runs/signoff).
 
 | Release | Commit | Run | Result |
 |---|---|---|---|
@@ -17,7 +17,7 @@ The RTL was frozen at commit a83cb5c, and the tile's outline is fixed at 267.408
 | 1.2 | 527ec9c | 22 | Release 1.1's five configurations and the 1,200 MHz grade's three (`pec_cluster_1200`, `pec_router_1200`, `pec_tile_1200`), SIGNOFF PASS at all eight under sign-off's `--release` bars, with the `lock` and `record` checks; every own check of both revisions and the grade, the equivalence proofs of all eight final netlists, the GDS comparison and the hand-offs of A0, B1 and the grade. |
 | 1.3 | f833fe0 | 26 | The crosstalk closure: the base, B1 and the grade laid out again with the mends of run 24, SIGNOFF PASS at all eight configurations under sign-off's `--release` bars, with the `lock` and `record` checks; every own check of both revisions and the grade, the crosstalk bound at every level among them, the equivalence proofs of all eight final netlists, the GDS comparison and the hand-offs of A0, B1 and the grade; 136,817 placed cells (grade 138,894). |
 
-**Release 1.3 is commit f833fe0** (run 26: `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder, 4 h 34 min). It closes the crosstalk bound at every level of the base, B1 and the grade, and holds the three faults that commit ebe28f7 mends. **Release 1.2 is commit 527ec9c** (run 22) and **release 1.1 is commit ba14eae** (run 16). No release has been made from the mended RTL, because sign-off's release bars admit no open item. DRC ran on the windows that sign-off samples.
+**Release 1.3 is commit f833fe0** (run 26: `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder, 4 h 34 min). It closes the crosstalk bound at every level of the base, B1 and the grade, and holds the three faults that commit ebe28f7 mends. **Release 1.2 is commit 527ec9c** (run 22) and **release 1.1 is commit ba14eae** (run 16). No release has been made from the mended RTL: run 30 signed its layouts off in the working build, and the clean-checkout release run has not been made. DRC ran on the windows that sign-off samples.
 
 | Target | Limit | Measured, run 30 (run 28) | 1,200 MHz grade, run 30 (run 28) | Source |
 |---|---|---|---|---|
