@@ -100,13 +100,89 @@ if {[info exists route_block_balance] && $route_block_balance} {
   }
 }
 
-# Swaps may be judged at the crosstalk bound: the extracted coupling scaled for each corner, as
-# make crosstalk reads it, so that the drivers of coupled nets get the faster thresholds.
+# the nets that carry a clock: driven by a pin that a clock reaches, or by a clock's source port
+proc clock_net_names {} {
+  set sources [dict create]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set sources [get_full_name $source] 1
+    }
+  }
+  set names [dict create]
+  foreach net [get_nets *] {
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] == 1} {
+      set clock [expr {[llength [get_property [lindex $drivers 0] clocks]] > 0}]
+    } else {
+      set ports [get_ports -quiet -of_objects $net -filter "direction == input"]
+      set clock [expr {[llength $ports] == 1 && [dict exists $sources [get_full_name [lindex $ports 0]]]}]
+    }
+    if {$clock} {
+      dict set names [get_full_name $net] 1
+    }
+  }
+  return $names
+}
+
+# a copy of the SPEF's header, name map and ports, with the sections of the named nets alone
+# (names compared without the SPEF's escapes, as the timer gives them); returns the nets written
+proc write_net_spef {source target names} {
+  set input [open $source]
+  set output [open $target w]
+  set map [dict create]
+  set mapping 0
+  set in_nets 0
+  set keep 0
+  set written 0
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\*D_NET\s+(\S+)} $line -> name]} {
+      set in_nets 1
+      if {[dict exists $map $name]} {
+        set name [dict get $map $name]
+      }
+      set keep [dict exists $names [regsub -all {\\(.)} $name {\1}]]
+      incr written $keep
+    } elseif {!$in_nets} {
+      if {$line eq "*NAME_MAP"} {
+        set mapping 1
+      } elseif {[regexp {^\*[A-Z]} $line]} {
+        set mapping 0
+      } elseif {$mapping && [regexp {^(\*\d+)\s+(\S+)$} $line -> index name]} {
+        dict set map $index $name
+      }
+      puts $output $line
+      continue
+    }
+    if {$keep} {
+      puts $output $line
+      if {$line eq "*END"} {
+        puts $output ""
+        set keep 0
+      }
+    }
+  }
+  close $input
+  close $output
+  return $written
+}
+
+# Swaps may be judged at the crosstalk bound as make crosstalk gives its verdict: the extracted
+# coupling of the data nets scaled for each corner, and the clock nets' sections read again at the
+# nominal factor 1, so that the drivers of coupled data nets get the faster thresholds.
 if {[info exists route_eco_coupling]} {
   foreach corner $corners {
     read_spef -corner $corner -coupling_reduction_factor [dict get $route_eco_coupling $corner] \
       $level_dir/route_eco.spef
   }
+  set clock_nets [clock_net_names]
+  set written [write_net_spef $level_dir/route_eco.spef $level_dir/route_eco.clock.spef $clock_nets]
+  if {$written == 0 || $written != [dict size $clock_nets]} {
+    error "route_eco: [dict size $clock_nets] clock nets, $written of them in $level_dir/route_eco.spef"
+  }
+  foreach corner $corners {
+    read_spef -corner $corner -coupling_reduction_factor 1 $level_dir/route_eco.clock.spef
+  }
+  puts "route_eco: $written clock nets read at the nominal coupling, the data nets at the bound"
 }
 
 report_worst_slack -max

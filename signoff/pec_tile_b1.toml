@@ -30,9 +30,6 @@ layers = ["V0", "M1"]
 # scripts/eco_v1_nets.py and make b1-frozen-nets-check fails on any other list. A net routed again
 # whose new V1 via sits on an M1 pad that another net left is not listed, since the shapes stand
 except = [
-  "_00006__true",
-  "spare_13_low",
-  "_00006_",
   "sat_flag_n",
   "sat_flag",
   "sat_clear_n",
@@ -40,17 +37,16 @@ except = [
   "sat_clip_none",
   "sat_hold_n",
   "sat_next",
-  "spare_37_low",
+  "spare_34_low",
   "u_regs.status_w1c_strobe",
-  "_03642_",
   "gen_lane[2].u_requant.clip",
   "gen_lane[0].u_requant.clip",
   "gen_lane[1].u_requant.clip",
-  "spare_36_low",
+  "spare_37_low",
+  "net12724",
   "_03545_",
+  "spare_33_low",
   "_10739_",
-  "net13224",
-  "_00470_",
 ]
 reason = "the B1 stepping rewires spare cells placed in A0 on V1 and above; the V1 vias of the nets that it routes again land on M1 pads, so those nets are left out of the M1 comparison, and the GDS comparison holds every layer below V1"
 
