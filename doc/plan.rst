@@ -315,7 +315,7 @@ The clusters sit in the four quadrants and the router in a centre column, betwee
 * Height: two cluster rows of 135.0 um and a 12 um channel give a core of 282.42 um, rounded to row pairs, and a die of 284.58 um.
 * Area: 267.408 x 284.58 = 76,099 um² (0.0761 mm²), with an aspect ratio of 1.06.
 
-The cluster's core keeps the 85.104 um width of RTL freeze. The list coordinates were widened from 12 to 15 bits after it, which added 7% to the cluster's cell area, so the cluster now starts at 55.7% of its rows (grade 56.5%) rather than widen the tile.
+The cluster's core keeps the 85.104 um width of RTL freeze. With 15-bit list coordinates, and queue words that carry one of them with four 6-bit distances (Operation), its standard cells start at 51.0% of its rows less the keep-outs' held share, and the grade's at 52.1% (``make check-floorplan``, run 30).
 
 The planning estimate was 245 x 285 um. The height is as planned, because the cluster column sets it. The width grew by 22 um, because the clusters came out at 86 um instead of 64, with three PEs and about 7,000 flip-flops each, while the router came out narrower and taller than planned (its height now follows its area, not its column).
 
