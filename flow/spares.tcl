@@ -225,10 +225,9 @@ proc insert_spare_cells {} {
   puts "spares: $index groups, pitch [format %.2f $pitch] um"
 }
 
-# Legalization and repair can carry a flop out of its group's reach after insertion, so each
-# such flop gets a group beside it and the placement is legalized again.
-proc cover_far_flops {} {
-  global spare_reach
+# the spare groups' first cells and the level's flops (no spare, block or clock gate), each as its
+# centre, and the next free group number
+proc spare_groups_and_flops {} {
   set groups {}
   set flops {}
   set index 0
@@ -242,6 +241,14 @@ proc cover_far_flops {} {
       lappend flops [inst_center $inst]
     }
   }
+  return [list $groups $flops $index]
+}
+
+# Legalization and repair can carry a flop out of its group's reach after insertion, so each
+# such flop gets a group beside it and the placement is legalized again.
+proc cover_far_flops {} {
+  global spare_reach
+  lassign [spare_groups_and_flops] groups flops index
   set added 0
   foreach flop $flops {
     lassign $flop fx fy
@@ -273,17 +280,7 @@ proc cover_far_flops {} {
 # after legalization: the furthest flop from any spare group
 proc spare_reach_report {} {
   global level_dir
-  set groups {}
-  set flops {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[string match spare_*_0 $name]} {
-      lappend groups [inst_center $inst]
-    } elseif {![string match spare_* $name] && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] \
-        && ![string match ICG* [[$inst getMaster] getName]]} {
-      lappend flops [inst_center $inst]
-    }
-  }
+  lassign [spare_groups_and_flops] groups flops
   set worst 0.0
   foreach flop $flops {
     lassign $flop fx fy
