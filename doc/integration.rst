@@ -1,9 +1,9 @@
 Bridport-PEC integration manual
 ===============================
 
-Bridport-PEC is one tile of a 16-tile NPU, laid out on ASAP7 for a core clock of 1.06 GHz. The chip places 16 identical tiles in a 4 x 4 array, abutted edge to edge, and joins neighbours through the tile's mesh ports. Each tile holds four instances of the cluster partition (``pec_cluster``), one router partition (``pec_router``) and the top's own logic (``pec_tile``), with 22 SRAM macros and 138,828 placed cells (run 30). Behaviour at the ports and in the registers is given in the Bridport-PEC interface, and the floorplan, clocking and budgets are derived in the Bridport-PEC plan.
+Bridport-PEC is one tile of a 16-tile NPU, laid out on ASAP7 for a core clock of 1.06 GHz. The chip places 16 identical tiles in a 4 x 4 array, abutted edge to edge, and joins neighbours through the tile's mesh ports. Each tile holds four instances of the cluster partition (``pec_cluster``), one router partition (``pec_router``) and the top's own logic (``pec_tile``), with 22 SRAM macros and 139,273 placed cells (run 31). Behaviour at the ports and in the registers is given in the Bridport-PEC interface, and the floorplan, clocking and budgets are derived in the Bridport-PEC plan.
 
-Two revisions are delivered. The B1 stepping is a metal-only change of the cluster and the top, and the router is the same in both. Every figure in this manual is A0's unless it says otherwise, and names the run or report that it comes from. Runs are those of the project's run table. Run 30's layouts are signed off at every level of both revisions (SIGNOFF PASS in the working build); no release has been made from them yet. ``make handoff`` writes those layouts. The hand-off of release 1.3 (commit f833fe0, run 26) holds the layouts of the RTL before commit ebe28f7, and the figures in this manual that name run 25 are that release's.
+Two revisions are delivered. The B1 stepping is a metal-only change of the cluster and the top, and the router is the same in both. Every figure in this manual is A0's unless it says otherwise, and names the run or report that it comes from. Runs are those of the project's run table. Run 31's layouts are signed off at every level of both revisions and the grade (SIGNOFF PASS in the working build), and ``make handoff`` writes them; no release has been made from them. Release 1.3 (commit f833fe0, run 26) holds the layouts of an earlier RTL.
 
 Hand-off
 --------
@@ -50,12 +50,12 @@ The timing views are written one corner a session from the level's constraints w
      - fast, 0.77 V, 0 C
      - hold
 
-The voltages and temperatures are those that the views state. The kit's cells and SRAM views are not part of the hand-off. The signed-off databases, sign-off reports and equivalence results stay in the build folders. Every level's final netlist was proved equal to its synthesized netlist at sign-off, and to its RTL by ``make eq-final-all``, in both revisions (run 25).
+The voltages and temperatures are those that the views state. The kit's cells and SRAM views are not part of the hand-off. The signed-off databases, sign-off reports and equivalence results stay in the build folders. Every level's final netlist was proved equal to its synthesized netlist at sign-off, and to its RTL by ``make eq-final-all``, in both revisions (run 31).
 
 Outline and abutment
 --------------------
 
-The tile is 267.408 x 284.58 um (76,099 um²), fixed at RTL freeze (Bridport-PEC plan, RTL freeze) and held by sign-off's ``goals`` check (run 25). The core margin is 1.08 um on every side. Sixteen abutted tiles make an array of 1,069.632 x 1,138.32 um.
+The tile is 267.408 x 284.58 um (76,099 um²), fixed at RTL freeze (Bridport-PEC plan, RTL freeze) and held by sign-off's ``goals`` check (run 31). The core margin is 1.08 um on every side. Sixteen abutted tiles make an array of 1,069.632 x 1,138.32 um.
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +87,7 @@ The tile is 267.408 x 284.58 um (76,099 um²), fixed at RTL freeze (Bridport-PEC
 
 The partitions' outlines are 86.184 x 135.0 um (``pec_cluster``) and 68.904 x 158.76 um (``pec_router``), and the top's own logic lies above and below the router (Bridport-PEC plan, Tile outline).
 
-Tiles must abut with no gap. Every mesh pin stands at the same position as its partner on the opposite edge, so that ``mesh_e_out_data[i]`` meets the east neighbour's ``mesh_w_in_data[i]`` and ``mesh_n_out_data[i]`` the north neighbour's ``mesh_s_in_data[i]`` without a wire. The mesh link budget below assumes this. ``make mesh-timing`` times three abutted tiles, one with neighbours to the east and to the north (run 25).
+Tiles must abut with no gap. Every mesh pin stands at the same position as its partner on the opposite edge, so that ``mesh_e_out_data[i]`` meets the east neighbour's ``mesh_w_in_data[i]`` and ``mesh_n_out_data[i]`` the north neighbour's ``mesh_s_in_data[i]`` without a wire. The mesh link budget below assumes this. ``make mesh-timing`` times three abutted tiles, one with neighbours to the east and to the north (run 31).
 
 Pins
 ----
@@ -164,7 +164,7 @@ Clocks
 
 ``cfg_clk`` is divided by two from ``core_clk``'s source outside the tile, so each of its rising edges falls on every second rising edge of ``core_clk``. Paths between the two clocks are timed as one synchronous system, and the tile has no synchronizer between them. The chip must deliver both clocks to the tile's pins with matched arrival, since the constraints create both at the pins at time zero and leave only the clock uncertainty of 28 ps for setup and 8 ps for hold (Bridport-PEC plan, Clocks and modes). The constraints give ``cfg_clk`` a 50% duty cycle. In shift both clocks run at 10 ns, so ``cfg_clk`` is then not divided from ``core_clk``.
 
-Inside the tile, the ``cfg_clk`` tree of the register bank is balanced against ``core_clk``'s register arrival. The flow's clock report of the final stage (``final.clock.rpt``, layout of run 25) puts the mean arrival of ``cfg_clk`` 7.8 ps after ``core_clk``'s at SS and 9.3 ps before it at FF, since the flow sets ``cfg_clk``'s root delay at FF, where the paths from the register bank into the sequencer bind hold, and then takes the root buffers' thresholds again on the extracted wires. The tile's Liberty views carry each clock's insertion delay as a minimum and a maximum clock tree path.
+Inside the tile, the ``cfg_clk`` tree of the register bank is balanced against ``core_clk``'s register arrival. The flow's clock report of the final stage (``final.clock.rpt``, layout of run 31) puts the mean arrival of ``cfg_clk`` 5.0 ps after ``core_clk``'s at SS and 6.3 ps before it at FF, since the flow sets ``cfg_clk``'s root delay at FF, where the paths from the register bank into the sequencer bind hold, and then takes the root buffers' thresholds again on the extracted wires. The tile's Liberty views carry each clock's insertion delay as a minimum and a maximum clock tree path.
 
 .. list-table::
    :header-rows: 1
@@ -176,36 +176,36 @@ Inside the tile, the ``cfg_clk`` tree of the register bank is balanced against `
      - Clock tree path in the tile's view, rise, smallest input slew (ps)
    * - ``core_clk``
      - SS
-     - 340.7
-     - 18.0
-     - 313.5 to 374.7
+     - 404.5
+     - 23.0
+     - 373.3 to 434.7
    * - ``core_clk``
      - TT
      - not reported
      - not reported
-     - 238.2 to 288.1
+     - 280.9 to 329.0
    * - ``core_clk``
      - FF
-     - 210.4
-     - 14.8
-     - 194.4 to 239.8
+     - 246.4
+     - 15.3
+     - 228.9 to 271.4
    * - ``cfg_clk``
      - SS
-     - 348.5
-     - 2.8
-     - 336.5 to 348.6
+     - 409.5
+     - 3.1
+     - 397.3 to 410.4
    * - ``cfg_clk``
      - TT
      - not reported
      - not reported
-     - 247.4 to 255.9
+     - 294.7 to 303.8
    * - ``cfg_clk``
      - FF
-     - 201.1
-     - 2.7
-     - 195.1 to 202.1
+     - 240.1
+     - 2.2
+     - 233.9 to 241.0
 
-The first two columns of figures come from the flow's clock report, which covers SS and FF only. The last comes from the tile's views in the A0 hand-off. The partitions' registers arrive 8.9 to 20.6 ps after the top's registers at SS and 8.2 to 19.5 ps after them at FF (``final.blocks.rpt``, layout of run 25).
+The first two columns of figures come from the flow's clock report, which covers SS and FF only. The last comes from the tile's views in the A0 hand-off. The partitions' registers arrive 7.7 to 17.2 ps after the top's registers at SS and 6.2 to 16.4 ps after them at FF (``final.blocks.rpt``, layout of run 31).
 
 Resets
 ------
@@ -239,7 +239,7 @@ Either reset may be asserted alone. With a reset pin sampled low at edge t0 and 
 Port budgets
 ------------
 
-Budgets are external delays at SS, counted from the mean clock arrival at the level's registers. The hand-off SDC names the register that stands for that mean. At the A0 tile it is ``u_sequencer.words_q[7]$_SDFFE_PP0P_`` for ``core_clk`` and ``u_regs.act_q[7]$_SDFFE_PP0P_`` for ``cfg_clk``. Every minimum delay is 0, every input is driven by a ``BUFx4_ASAP7_75t_R``, and the limits are 320 ps of transition and a fanout of 32.
+Budgets are external delays at SS, counted from the mean clock arrival at the level's registers. The hand-off SDC names the register that stands for that mean. At the A0 tile it is ``u_reduce.raw_q[233]$_DFF_P_`` for ``core_clk`` and ``u_regs.act_q[22]$_SDFFE_PP0P_`` for ``cfg_clk``. Every minimum delay is 0, every input is driven by a ``BUFx4_ASAP7_75t_R``, and the limits are 320 ps of transition and a fanout of 32.
 
 .. list-table:: Tile
    :header-rows: 1
@@ -318,29 +318,29 @@ The 28 ps of uncertainty covers jitter and the difference between the two tiles'
 .. list-table::
    :header-rows: 1
 
-   * - Three abutted tiles (``make mesh-timing``, run 25)
+   * - Three abutted tiles (``make mesh-timing``, run 31)
      - Setup at SS
      - Hold at FF
    * - clocked together
-     - +328.8 ps
-     - +114.6 ps
+     - +340.2 ps
+     - +110.6 ps
    * - two tiles clocked 28 ps late
-     - +300.8 ps
-     - +86.6 ps
+     - +312.2 ps
+     - +85.5 ps
 
 Upper layers and the M7 bands
 -----------------------------
 
-The partitions route on M2 to M6 and no level routes a signal on M1. The top routes signals on M2 to M7 and uses M8 and M9 for power only. A third of M7 is kept for the chip's broadcast buses, in nine north-south bands 10 um wide, one every 30 um from the tile's west edge (0 to 10 um, 30 to 40 um and so on to 240 to 250 um). The bands take 90 um of the width, 33.7% (``make check-floorplan``, run 25), and lie at the same positions in every tile, so a bus runs straight down a column of the array.
+The partitions route on M2 to M6 and no level routes a signal on M1. The top routes signals on M2 to M7 and uses M8 and M9 for power only. A third of M7 is kept for the chip's broadcast buses, in nine north-south bands 10 um wide, one every 30 um from the tile's west edge (0 to 10 um, 30 to 40 um and so on to 240 to 250 um). The bands take 90 um of the width, 33.7% (``make check-floorplan``, run 31), and lie at the same positions in every tile, so a bus runs straight down a column of the array.
 
-The tile's floorplan puts a routing obstruction over each band, so neither its signals nor its M7 straps enter them. The tile's LEF blocks M1 to M9 over the whole outline except M7 over the bands, where its obstruction covers only the strips between them (10 to 30 um, 40 to 60 um and so on to 250 to 267.408 um). ``make check-floorplan`` checks the obstructions, not the routed wires. A count of the M7 wire statements in the tile's final DEF (layout of run 25), made for this manual, found none of 1,345 inside a band (989 in run 16's).
+The tile's floorplan puts a routing obstruction over each band, so neither its signals nor its M7 straps enter them. The tile's LEF blocks M1 to M9 over the whole outline except M7 over the bands, where its obstruction covers only the strips between them (10 to 30 um, 40 to 60 um and so on to 250 to 267.408 um). ``make check-floorplan`` checks the obstructions, not the routed wires. A count of the M7 wire statements in the tile's final DEF (layout of run 31), made for this manual, found none of 1,255 inside a band.
 
 Bumps and supply
 ----------------
 
 M8 and M9 are fed from a bump array over the tile. VDD bumps stand at x = 13.37 + 53.48i um and y = 11.86 + 47.43j um, and VSS bumps at x = 35.11 + 53.48i um and y = 35.57 + 47.43j um, for i = 0 to 4 and j = 0 to 5. That is 30 bumps for each rail and 60 for each tile, and since 267.408 um is 5 x 53.48 and 284.58 um is 6 x 47.43, the array continues at the same pitch across tile borders. Every bump column lies over an M9 strap of its own rail (Bridport-PEC plan, Bumps). Sign-off feeds each bump at three points 6 um apart on the M9 strap under its pad.
 
-The supply is 0.7 V at TT. On the workload of the tile's testbench the tile draws 93.7 mW at TT (sign-off ``power``, run 25), about 134 mA, or 4.5 mA on average for each of the 30 bumps of a rail. Power rests on the SRAMs' stated figures of 3.0 mW (``fakeram_256x64``) and 2.0 mW (``fakeram7_128x64``), and no other workload was measured.
+The supply is 0.7 V at TT. On the workload of the tile's testbench the tile draws 94.7 mW at TT (sign-off ``power``, run 31), about 135 mA, or 4.5 mA on average for each of the 30 bumps of a rail. Power rests on the SRAMs' stated figures of 3.0 mW (``fakeram_256x64``) and 2.0 mW (``fakeram7_128x64``), and no other workload was measured.
 
 Static IR drop
 ^^^^^^^^^^^^^^
@@ -354,22 +354,22 @@ Drops add along the path from a bump to a cell, so the 2% allowed on each rail i
      - Share
      - At 0.7 V
      - Measured from
-     - Measured (run 25)
+     - Measured (run 31)
    * - each partition
      - 0.4%
      - 2.8 mV
      - its M6 supply pins
-     - cluster 0.30%, router 0.24% (sign-off ``ir``)
+     - cluster 0.33%, router 0.24% (sign-off ``ir``)
    * - top
      - 1.6%
      - 11.2 mV
      - the bumps
-     - 1.09% (sign-off ``ir``)
+     - 1.10% (sign-off ``ir``)
    * - total
      - 2.0%
      - 14 mV
      -
-     - 1.386% on VDD, 1.311% on VSS (``make ir-split``)
+     - 1.361% on VDD, 1.409% on VSS (``make ir-split``)
 
 Sign-off holds the feed points of every bump at the supply, so the 2% starts at the bumps. Drop in the bumps, the package and the chip's own distribution comes on top of it.
 
@@ -400,11 +400,11 @@ In shift, ``test_mode`` disables every SRAM's chip enable. ``scan_en`` drives a 
    * - Chains
      - Level
      - Clock
-     - Flops a chain (run 25)
+     - Flops a chain (run 31)
    * - 8c to 8c + 7
      - cluster c
      - ``core_clk``
-     - 882 to 883
+     - 837 to 838
    * - 32 to 39
      - router
      - ``core_clk``
@@ -414,7 +414,7 @@ In shift, ``test_mode`` disables every SRAM's chip enable. ``scan_en`` drives a 
      - ``core_clk``, and ``cfg_clk`` for chain 43
      - 339 to 549
 
-The chain lengths come from ``make check-floorplan`` (run 25). Every flop is an SDFHx1, which has only an inverted output, so each chain inverts once for every flop it passes and its output follows the parity of its length. ``make scan-shift`` shifts all 44 chains of the tile (run 25).
+The chain lengths come from ``make check-floorplan`` (run 31). Every flop is an SDFHx1, which has only an inverted output, so each chain inverts once for every flop it passes and its output follows the parity of its length. ``make scan-shift`` shifts all 44 chains of the tile (run 31).
 
 B1 stepping
 -----------
@@ -444,7 +444,7 @@ Results are the same in both revisions. Only the cycle at which a PE receives a 
 1,200 MHz grade
 ---------------
 
-The 1,200 MHz grade is a separate tile for the faster product, with the same outline, pins, pin order, bumps, M7 bands and abutment as the base, and the B1 stepping's behaviour (``STATUS.SAT`` and the one-credit grant). ``make handoff GRADE=1200`` writes its files as ``build/g1200/handoff/g1200``, in the same form as each revision's. Its clocks are ``core_clk`` at 833 ps and ``cfg_clk`` at 1,666 ps. The mesh ports' outside delay, 403 ps, is half the link less the uncertainty, as in the base, and so tighter than the 35% share of the period that the requirements' 330 ps makes at 943 ps; the fabric ports and the other ``core_clk`` ports take 416 ps and the AXI4-Lite ports 840 ps of ``cfg_clk``, the base's budgets scaled with the period. Two grade tiles close a mesh link in 805 ps with +290.1 ps of setup at SS and +112.3 ps of hold at FF over the link nets (run 25). The grade was signed off in the working build (run 25); its SRAMs' stated power is 3.4 and 2.3 mW, and the tile draws 106.75 mW on the workload against the base's 93.73 mW.
+The 1,200 MHz grade is a separate tile for the faster product, with the same outline, pins, pin order, bumps, M7 bands and abutment as the base, and the B1 stepping's behaviour (``STATUS.SAT`` and the one-credit grant). ``make handoff GRADE=1200`` writes its files as ``build/g1200/handoff/g1200``, in the same form as each revision's. Its clocks are ``core_clk`` at 833 ps and ``cfg_clk`` at 1,666 ps. The mesh ports' outside delay, 403 ps, is half the link less the uncertainty, as in the base, and so tighter than the 35% share of the period that the requirements' 330 ps makes at 943 ps; the fabric ports and the other ``core_clk`` ports take 416 ps and the AXI4-Lite ports 840 ps of ``cfg_clk``, the base's budgets scaled with the period. Two grade tiles close a mesh link in 805 ps with +237.8 ps of setup at SS and +118.4 ps of hold at FF over the link nets (run 31). The grade was signed off in the working build (run 31); its SRAMs' stated power is 3.4 and 2.3 mW, and the tile draws 108.66 mW on the workload against the base's 94.72 mW.
 
 Known limits
 ------------
@@ -452,13 +452,13 @@ Known limits
 * A weight packet sent during a layer, which the interface forbids, can still hang the tile when output staging is full and the read that frees it waits behind the weights on the fabric input. The cluster's unit tests cover the fix that was taken, and no tile testbench case covers the remaining hang (Bridport-PEC design review, R3-1). Software must load weights before START.
 * The SRAM views have a typical corner only. They are derated by 10% early and late at every corner, so every slack through an SRAM is an estimate (Bridport-PEC plan, Clocks and modes). The kit holds no layout for the two SRAMs either, so their 22 instances are empty cells in the hand-off GDS and the chip must supply their layouts.
 * The drop analysis draws a partition's current at the middle of its M6 supply pins, and the tile's grid crosses every partition's middle with two M7 pairs for that reason (run 7, run 9). A partition's real current enters over all its straps, so the top's drop at the partitions is likely overstated. It was not measured another way.
-* The partitions' registers arrive 8.2 to 19.5 ps after the top's at FF and 8.9 to 20.6 ps after them at SS (flow extraction). At the clock-tree stage the flow's estimates, which price the clock trunks with the same 40% coupling factor as the signal wires, had put them 1 to 19 ps before the top's registers at SS and 11 to 20 ps after them at FF; the top's tree is balanced again after routing at SS only (Bridport-PEC plan, Crosstalk). Flat timing across the tile finds +9.2 ps of hold and +56.6 ps of setup (run 25).
-* Sign-off times no crosstalk. The project's bound, which doubles the extracted coupling on the data nets for setup at SS and removes it for hold at FF, passes at every level of both revisions and the grade (run 25; Bridport-PEC plan, Crosstalk), but it is no noise analysis: it leaves out glitches, the neighbours' timing windows and the coupling between the top's wires and the partitions' wires beneath them.
+* The partitions' registers arrive 6.2 to 16.4 ps after the top's at FF and 7.7 to 17.2 ps after them at SS (flow extraction, run 31). At the clock-tree stage the flow's estimates, which price the clock trunks with the same 40% coupling factor as the signal wires, had put them 3.7 to 14.8 ps before the top's registers at SS and 13.3 to 23.1 ps after them at FF; the top's tree is balanced again after routing at SS only (Bridport-PEC plan, Crosstalk). Flat timing across the tile finds +8.7 ps of hold and +80.3 ps of setup (run 31).
+* Sign-off times no crosstalk. The project's bound, which doubles the extracted coupling on the data nets for setup at SS and removes it for hold at FF, passes at every level of both revisions and the grade (run 31; Bridport-PEC plan, Crosstalk), but it is no noise analysis: it leaves out glitches, the neighbours' timing windows and the coupling between the top's wires and the partitions' wires beneath them.
 * The tile's timing views rest on the partitions' views. The timer warned, when it wrote them, that a model cannot show pins that switch together, such as the clusters' ``drain_ready`` inputs, nor the effect of partition pins that the top ties to a constant, such as some bits of ``pass_desc``.
 
 These were not checked:
 
-* DRC ran on the windows that sign-off samples, and LVS traces metal to the cells' pins, since the kit has no LVS deck (run 25). The kit has no antenna rules.
+* DRC ran on the windows that sign-off samples, and LVS traces metal to the cells' pins, since the kit has no LVS deck (run 31). The kit has no antenna rules.
 * No DRC or LVS was run on abutted tiles, so the seams between tiles are unchecked.
 * The tile's views were not compared with flat timing across the tile, and no sign-off run reads them. The hand-off's SDC files were read back in the project's timer only.
 * The mesh links were timed with neighbours clocked up to 28 ps apart and no further.

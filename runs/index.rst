@@ -339,3 +339,12 @@ One row for each run that decided something. Slack is the worst setup slack at t
      - 1 or 2 tracks over the adjusted capacity at each level; one edge short of its tracks at the grade tile
      - 0
      - 4,742.7, 3,581.7, 1,981.5 (base); 4,843.1, 3,614.9, 2,010.3 (grade)
+   * - 31 (r31)
+     - the route ECO's swaps judged at the bound's own reading (clock nets at the nominal coupling), base, B1 and grade laid out again from an empty build folder; ``signoff run`` in full at all eight configurations in the working build, with ``--record`` at the five whose layouts changed
+     - routed; SIGNOFF PASS at all eight configurations; every own check of the base, B1 and the grade passes, the grade tile's bound among them (-0.63 -> +11.92 ps), with ``make eq-final-all``, ``make gds-compare`` and the hand-offs; no release
+     - +32.5, +45.6, +86.9 (base); +34.5, +28.1, +48.9 (grade); flat +80.3, +40.0
+     - 0
+     - +12.2, +6.2, +8.7 (base); +12.5, +13.3, +8.6 (grade); flat +8.7, +8.6
+     - 1 or 2 tracks over the adjusted capacity at each level; one edge short of its tracks at the base tile, 6 tracks on 6 edges (5 short) at the grade tile
+     - 0
+     - 4,742.7, 3,581.7, 2,025.5 (base); 4,843.1, 3,614.9, 2,008.7 (grade)

@@ -64,53 +64,53 @@ pec_router_1200,excepted_endpoints,0
 pec_router_1200,exceptions,2
 pec_router_1200,hold_slack_ns,0.013276
 pec_router_1200,period_ns,0.833
-pec_router_1200,power_mw,22.8026
+pec_router_1200,power_mw,22.8027
 pec_router_1200,setup_slack_ns,0.028061
 pec_router_1200,synth_cells,14599
 pec_router_1200,timed_endpoints,33309
 pec_router_1200,wire_length_um,213710
 pec_tile,bench_macs_per_cycle,24
 pec_tile,bench_pes_per_cluster,3
-pec_tile,cell_area_um2,1981.49
+pec_tile,cell_area_um2,2025.5
 pec_tile,core_area_um2,74911.3
 pec_tile,die_area_um2,76099
 pec_tile,excepted_endpoints,0
 pec_tile,exceptions,2
-pec_tile,hold_slack_ns,0.007542
+pec_tile,hold_slack_ns,0.008708
 pec_tile,macs_per_cycle_over_peak,0
 pec_tile,period_ns,0.943
-pec_tile,power_mw,94.9135
-pec_tile,setup_slack_ns,0.086428
+pec_tile,power_mw,94.7223
+pec_tile,setup_slack_ns,0.086943
 pec_tile,synth_cells,9299
-pec_tile,timed_endpoints,13548
-pec_tile,wire_length_um,215723
+pec_tile,timed_endpoints,13533
+pec_tile,wire_length_um,216175
 pec_tile_1200,bench_macs_per_cycle,24
 pec_tile_1200,bench_pes_per_cluster,3
-pec_tile_1200,cell_area_um2,2010.3
+pec_tile_1200,cell_area_um2,2008.74
 pec_tile_1200,core_area_um2,74911.3
 pec_tile_1200,die_area_um2,76099
 pec_tile_1200,excepted_endpoints,0
 pec_tile_1200,exceptions,2
-pec_tile_1200,hold_slack_ns,0.00871
+pec_tile_1200,hold_slack_ns,0.00856
 pec_tile_1200,macs_per_cycle_over_peak,0
 pec_tile_1200,period_ns,0.833
-pec_tile_1200,power_mw,108.745
-pec_tile_1200,setup_slack_ns,0.058348
+pec_tile_1200,power_mw,108.662
+pec_tile_1200,setup_slack_ns,0.048894
 pec_tile_1200,synth_cells,9629
-pec_tile_1200,timed_endpoints,13538
-pec_tile_1200,wire_length_um,214807
+pec_tile_1200,timed_endpoints,13559
+pec_tile_1200,wire_length_um,214980
 pec_tile_b1,bench_macs_per_cycle,24
 pec_tile_b1,bench_pes_per_cluster,3
-pec_tile_b1,cell_area_um2,1981.49
+pec_tile_b1,cell_area_um2,2025.5
 pec_tile_b1,core_area_um2,74911.3
 pec_tile_b1,die_area_um2,76099
 pec_tile_b1,excepted_endpoints,0
 pec_tile_b1,exceptions,2
-pec_tile_b1,hold_slack_ns,0.007541
+pec_tile_b1,hold_slack_ns,0.008708
 pec_tile_b1,macs_per_cycle_over_peak,0
 pec_tile_b1,period_ns,0.943
-pec_tile_b1,power_mw,94.8996
-pec_tile_b1,setup_slack_ns,0.086428
+pec_tile_b1,power_mw,94.7085
+pec_tile_b1,setup_slack_ns,0.086943
 pec_tile_b1,synth_cells,9224
-pec_tile_b1,timed_endpoints,13553
-pec_tile_b1,wire_length_um,215961
+pec_tile_b1,timed_endpoints,13538
+pec_tile_b1,wire_length_um,216422

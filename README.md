@@ -8,7 +8,7 @@ The specification is in [doc/plan.rst](doc/plan.rst) (floorplan, clocking, budge
 
 ## Targets and results
 
-The RTL was frozen at commit a83cb5c, and the tile's outline is fixed at 267.408 x 284.58 um (plan, RTL freeze), which the tile's locked limits hold as a goal. List coordinates are 15 bits wide, and each PE queue word carries one of them with four 6-bit deltas (plan, Operation). Figures come from run 30 ([runs/r30_queue_words.rst](runs/r30_queue_words.rst)): the base, B1 and the grade laid out again in one working build, and `signoff run --record` in full at all eight configurations (the partitions at commit bcdf8ca, the rest at commit 33ca2ec, with the same partition layouts), which gave SIGNOFF PASS at every one and wrote `runs/signoff.csv`. No release has been made from these layouts: the clean-checkout `make signoff SIGNOFF_ARGS=--release` has not been run. Run 28's figures stand in brackets. Run records are in [runs/](runs/index.rst), with sign-off excerpts in [runs/signoff/](runs/signoff).
+The RTL was frozen at commit a83cb5c, and the tile's outline is fixed at 267.408 x 284.58 um (plan, RTL freeze), which the tile's locked limits hold as a goal. List coordinates are 15 bits wide, and each PE queue word carries one of them with four 6-bit deltas (plan, Operation). Figures come from run 31 ([runs/r31_bound_reading.rst](runs/r31_bound_reading.rst)): the base, B1 and the grade laid out again from an empty build folder in one working build of commit 51c9a7a, and `signoff run` in full at all eight configurations, which gave SIGNOFF PASS at every one (with `--record` at the five whose layouts changed, so that `runs/signoff.csv` holds run 31's figures). No release has been made from these layouts. Run 30's figures stand in brackets. Run records are in [runs/](runs/index.rst), with sign-off excerpts in [runs/signoff/](runs/signoff).
 
 | Release | Commit | Run | Result |
 |---|---|---|---|
@@ -17,58 +17,58 @@ The RTL was frozen at commit a83cb5c, and the tile's outline is fixed at 267.408
 | 1.2 | 527ec9c | 22 | Release 1.1's five configurations and the 1,200 MHz grade's three (`pec_cluster_1200`, `pec_router_1200`, `pec_tile_1200`), SIGNOFF PASS at all eight under sign-off's `--release` bars, with the `lock` and `record` checks; every own check of both revisions and the grade, the equivalence proofs of all eight final netlists, the GDS comparison and the hand-offs of A0, B1 and the grade. |
 | 1.3 | f833fe0 | 26 | The crosstalk closure: the base, B1 and the grade laid out again with the mends of run 24, SIGNOFF PASS at all eight configurations under sign-off's `--release` bars, with the `lock` and `record` checks; every own check of both revisions and the grade, the crosstalk bound at every level among them, the equivalence proofs of all eight final netlists, the GDS comparison and the hand-offs of A0, B1 and the grade; 136,817 placed cells (grade 138,894). |
 
-**Release 1.3 is commit f833fe0** (run 26: `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder, 4 h 34 min). It closes the crosstalk bound at every level of the base, B1 and the grade, and holds the three faults that commit ebe28f7 mends. **Release 1.2 is commit 527ec9c** (run 22) and **release 1.1 is commit ba14eae** (run 16). No release has been made from the mended RTL: run 30 signed its layouts off in the working build, and the clean-checkout release run has not been made. DRC ran on the windows that sign-off samples.
+**Release 1.3 is commit f833fe0** (run 26: `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder, 4 h 34 min). It closes the crosstalk bound at every level of the base, B1 and the grade, and holds the three faults that commit ebe28f7 mends. **Release 1.2 is commit 527ec9c** (run 22) and **release 1.1 is commit ba14eae** (run 16). No release has been made from the mended RTL: run 31 signed its layouts off in the working build, and the clean-checkout release run has not been made from them. DRC ran on the windows that sign-off samples.
 
-| Target | Limit | Measured, run 30 (run 28) | 1,200 MHz grade, run 30 (run 28) | Source |
+| Target | Limit | Measured, run 31 (run 30) | 1,200 MHz grade, run 31 (run 30) | Source |
 |---|---|---|---|---|
-| core_clk at SS, 5% OCV, 28 ps uncertainty | 0.943 ns, setup slack >= 0 | cluster +32.5, router +45.6, tile +86.4 ps (+51.4, +45.6, +100.6) | 0.833 ns: cluster +34.5, router +28.1, tile +58.3 ps (+40.5, +28.1, +71.4) | sign-off `slack`, run 30 |
-| hold at FF and SS | slack >= 0 | cluster +12.2, router +6.2, tile +7.5 ps (+12.2, +6.2, +9.7) | cluster +12.5, router +13.3, tile +8.7 ps (+9.7, +13.3, +9.4) | sign-off `slack`, run 30 |
-| crosstalk bound, data nets at 2 (SS) and 0 (FF), clock nets at 1 | slack >= 0 at every level (the project's own target) | setup / hold: cluster +31.06 / +12.44, router +7.93 / +6.81, tile +71.20 / +4.05 ps (+44.42 / +10.80, +7.93 / +6.81, +60.89 / +2.66) | cluster +31.03 / +9.96, router +2.18 / +10.01, tile -0.63 / +8.61 ps: the grade tile misses it on 4 data nets (open) | `make crosstalk`, run 30 |
-| flat timing across the hierarchy | slack >= 0 in func and shift, at SS and FF | func setup +80.3 ps at SS, hold +7.6 ps at FF; shift +3,942.0 / +7.6 ps (func +91.9 / +9.6 ps) | func +49.0 / +8.7 ps (+55.5 / +9.4) | `make flat-timing`, run 30 |
-| mesh links between abutting tiles | 915 ps from one tile's output register to the next tile's input register | three abutted tiles: setup +357.2 ps at SS, hold +115.1 ps at FF over the links; with two tiles clocked 28 ps late, +329.2 and +92.0 ps (+319.6 / +117.3; +306.0 / +89.3) | 805 ps at 833: +243.8 / +112.3 ps; with two tiles 28 ps late, +215.8 / +84.3 ps (+264.3 / +108.4) | `make mesh-timing`, run 30 |
-| placed cells | about 112,000 | 138,828 placed (4 x 26,411 + 19,171 + 14,013), of which 113,615 synthesized logic (146,365; 119,718) | grade cluster 27,498, router 19,583, top 14,239: 143,814 | sign-off `placement`, `make cell-classes`, run 30 |
+| core_clk at SS, 5% OCV, 28 ps uncertainty | 0.943 ns, setup slack >= 0 | cluster +32.5, router +45.6, tile +86.9 ps (+32.5, +45.6, +86.4) | 0.833 ns: cluster +34.5, router +28.1, tile +48.9 ps (+34.5, +28.1, +58.3) | sign-off `slack`, run 31 |
+| hold at FF and SS | slack >= 0 | cluster +12.2, router +6.2, tile +8.7 ps (+12.2, +6.2, +7.5) | cluster +12.5, router +13.3, tile +8.6 ps (+12.5, +13.3, +8.7) | sign-off `slack`, run 31 |
+| crosstalk bound, data nets at 2 (SS) and 0 (FF), clock nets at 1 | slack >= 0 at every level (the project's own target) | setup / hold: cluster +31.06 / +12.44, router +5.29 / +6.81, tile +47.26 / +5.42 ps (+31.06 / +12.44, +7.93 / +6.81, +71.20 / +4.05) | cluster +31.03 / +9.96, router +5.16 / +10.01, tile +11.92 / +8.47 ps (+31.03 / +9.96, +2.18 / +10.01, -0.63 / +8.61) | `make crosstalk`, run 31 |
+| flat timing across the hierarchy | slack >= 0 in func and shift, at SS and FF | func setup +80.3 ps at SS, hold +8.7 ps at FF; shift +3,965.0 / +8.7 ps (func +80.3 / +7.6 ps) | func +40.0 / +8.6 ps (+49.0 / +8.7) | `make flat-timing`, run 31 |
+| mesh links between abutting tiles | 915 ps from one tile's output register to the next tile's input register | three abutted tiles: setup +340.2 ps at SS, hold +110.6 ps at FF over the links; with two tiles clocked 28 ps late, +312.2 and +85.5 ps (+357.2 / +115.1; +329.2 / +92.0) | 805 ps at 833: +237.8 / +118.4; with two tiles 28 ps late, +209.8 / +90.4 ps (+243.8 / +112.3; +215.8 / +84.3) | `make mesh-timing`, run 31 |
+| placed cells | about 112,000 | 139,273 placed (4 x 26,411 + 19,171 + 14,458), of which 113,605 synthesized logic (138,828; 113,615) | grade cluster 27,498, router 19,583, top 13,966: 143,541 (143,814) | sign-off `placement`, `make cell-classes`, run 31 |
 | SRAM macros | 22 | 22 (4 x 4 in the clusters, 6 in the router) | 22 | netlists |
-| throughput | 8 x PES_PER_CLUSTER products a cycle, at least 24 | 24.0 at P = 3 (highest mean over 1,024 cycles) | 24.0 at P = 3 | bench workload run, sign-off `bench`, run 28 |
+| throughput | 8 x PES_PER_CLUSTER products a cycle, at least 24 | 24.0 at P = 3 (highest mean over 1,024 cycles) | 24.0 at P = 3 | bench workload run, sign-off `bench`, run 31 |
 | mesh hop | at most 6 cycles | 4 cycles | 4 cycles | bench mesh runs, router unit bench |
-| outline | near square, fixed at RTL freeze | 267.408 x 284.58 um (76,099 um²), aspect ratio 1.06 | 267.408 x 284.58 um (76,099 um²) | sign-off `goals`, run 28 |
-| clock skew | the tree's aim 30 ps; port registers within 5% of the period | cluster 18.7, router 19.4, tile 23.6 ps; port skew 10.2, 10.6 and 15.3 of 47.15 ps (19.1, 19.4, 27.9; 12.3, 10.6, 19.6) | cluster 19.3, router 11.7, tile 16.3 ps; port skew 9.9, 6.6 and 8.4 of 41.65 ps | sign-off `clocks`, run 30 |
-| global routing | no gcell edge over capacity when detailed routing starts | 1 or 2 tracks over the adjusted capacity on 1 or 2 gcell edges at each level, none short of its tracks; detailed routing leaves no violation | 1 to 3 tracks on 1 to 3 edges, and one gcell edge short of its tracks at the tile | the flow's global route, run 30 |
+| outline | near square, fixed at RTL freeze | 267.408 x 284.58 um (76,099 um²), aspect ratio 1.06 | 267.408 x 284.58 um (76,099 um²) | sign-off `goals`, run 31 |
+| clock skew | the tree's aim 30 ps; port registers within 5% of the period | cluster 18.7, router 19.4, tile 23.9 ps; port skew 10.2, 10.6 and 9.8 of 47.15 ps (18.7, 19.4, 23.6; 10.2, 10.6, 15.3) | cluster 19.3, router 11.7, tile 22.1 ps; port skew 9.9, 6.6 and 15.9 of 41.65 ps (tile 16.3; 8.4) | sign-off `clocks`, run 31 |
+| global routing | no gcell edge over capacity when detailed routing starts | 1 or 2 tracks over the adjusted capacity on 1 or 2 gcell edges at each level, and one gcell edge short of its tracks at the tile (none in run 30); detailed routing leaves no violation | 1 to 3 tracks on 1 to 3 edges in the partitions; 6 tracks on 6 edges at the tile, 5 of them short of their tracks (run 30: 1 track on 1 edge); detailed routing leaves no violation | the flow's global route, run 31 |
 | partition utilization at start | 52% | cluster 51.0%, router 52.2% of the rows less keep-outs at the floorplan (cluster 55.3% in run 28) | cluster 52.1%, router 52.1% | `make check-floorplan`, run 30 |
-| channels between partitions | at most 12 um | 11.88 um beside the router, 11.976 um between the cluster rows | as the base | `make check-floorplan`, run 28 |
+| channels between partitions | at most 12 um | 11.88 um beside the router, 11.976 um between the cluster rows | as the base | `make check-floorplan`, run 31 |
 | routing layers | partitions M1 to M6, tile M1 to M7, M8 and M9 power | as set; no pin above its level's layer | as the base | `make check-floorplan` |
-| M7 reserved for broadcast buses | one third of the tracks | 9 bands of 10 um, 33.7% of the width | 9 bands, 33.7% | `make check-floorplan`, run 30 |
-| SLVT share | at most 35% at each level | 14.2%, 1.9%, 13.8% (10.7%, 1.9%, 12.6%) | cluster 16.1%, router 2.6% | `make check-cells`, run 30 |
-| spare cells | at least 2% of cell area, every flop within 25 um | 2.41% / 8.1 um, 2.31% / 8.6 um, 3.45% / 19.7 um (2.14% / 10.1, 2.31% / 8.6, 3.69% / 20.8) | cluster 2.42% / 7.9 um, router 2.31% / 8.4 um | `make check-floorplan`, run 30 |
-| scan chains | about 1,000 flops a chain at most, every chain shifts | 8 of 837 to 838, 8 of 768 to 769, 4 of 339 to 549; all 44 chains of the tile shift | partitions as the base | `make check-floorplan`, `make scan-shift`, run 30 |
-| static IR drop | 2% in all: 0.4% per partition, 1.6% at the top | cluster 0.33%, router 0.24%, top 1.10% with the bump array as sources; totals 1.362% (VDD) and 1.409% (VSS) (0.34%, 0.24%, 1.11%; 1.357% and 1.435%) | cluster 0.29%, router 0.36%, top 1.27% | sign-off `ir`, `make ir-split`, run 30 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | cluster 26 / 18, router 26 / 19, tile 29 / 19 | cluster 27 / 18, router 26 / 19, tile 29 / 18 | sign-off `mutants`, run 30 |
-| equivalence | the CI flow's netlist equals the RTL, the final netlist the synthesized one | every level's final netlist equivalent (sign-off `equiv`), and proved equal to its RTL at every level of both revisions (`make eq-final-all`); the cluster's placed netlist in CI (`make eq`) | every final netlist proved equal to the B1 RTL | sign-off, `make eq-final-all`, run 28; CI |
-| coverage | 90% of lines and branches | cluster 100% / 99.55%, router 99.51% / 99.43%, tile 99.86% / 99.47% | cluster 100% / 99.55%, router 99.27% / 98.86%, tile 99.79% / 99.29% | sign-off `coverage`, run 30 |
-| DRC and LVS | no class of error beyond a stock block's | clean at every level, on sign-off's sampled windows; LVS traces metal to the cells' pins, since the kit has no LVS deck | clean at every level, on sign-off's sampled windows | sign-off `drc`, `lvs`, run 30 |
+| M7 reserved for broadcast buses | one third of the tracks | 9 bands of 10 um, 33.7% of the width | 9 bands, 33.7% | `make check-floorplan`, run 31 |
+| SLVT share | at most 35% at each level | 14.2%, 1.9%, 9.1% (14.2%, 1.9%, 13.8%) | cluster 16.1%, router 2.6%, top 15.1% | `make check-cells`, run 31 |
+| spare cells | at least 2% of cell area, every flop within 25 um | 2.41% / 8.1 um, 2.31% / 8.6 um, 3.50% / 19.2 um (tile 3.45% / 19.7 um) | cluster 2.42% / 7.9 um, router 2.31% / 8.4 um, top 3.57% / 24.4 um | `make check-floorplan`, run 31 |
+| scan chains | about 1,000 flops a chain at most, every chain shifts | 8 of 837 to 838, 8 of 768 to 769, 4 of 339 to 549; all 44 chains of the tile shift | partitions as the base | `make check-floorplan`, `make scan-shift`, run 31 |
+| static IR drop | 2% in all: 0.4% per partition, 1.6% at the top | cluster 0.33%, router 0.24%, top 1.10% with the bump array as sources; totals 1.361% (VDD) and 1.409% (VSS) (as run 30 but for VDD's total, 1.362%) | cluster 0.29%, router 0.36%, top 1.27%; totals 1.624% (VDD) and 1.568% (VSS) | sign-off `ir`, `make ir-split`, run 31 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | cluster 26 / 18, router 26 / 19, tile 29 / 19 | cluster 27 / 18, router 26 / 19, tile 29 / 18 | sign-off `mutants`, run 31 |
+| equivalence | the CI flow's netlist equals the RTL, the final netlist the synthesized one | every level's final netlist equivalent (sign-off `equiv`), and proved equal to its RTL at every level of both revisions (`make eq-final-all`); the cluster's placed netlist in CI (`make eq`) | every final netlist proved equal to the B1 RTL | sign-off, `make eq-final-all`, run 31; CI |
+| coverage | 90% of lines and branches | cluster 100% / 99.55%, router 99.51% / 99.43%, tile 99.86% / 99.47% | cluster 100% / 99.55%, router 99.27% / 98.86%, tile 99.79% / 99.29% | sign-off `coverage`, run 31 |
+| DRC and LVS | no class of error beyond a stock block's | clean at every level, on sign-off's sampled windows; LVS traces metal to the cells' pins, since the kit has no LVS deck | clean at every level, on sign-off's sampled windows | sign-off `drc`, `lvs`, run 31 |
 
-The B1 stepping changes the cluster's grant rule and adds the top's saturation flag (STATUS bit 2) by metal-only ECOs on the layouts above; the router is the same in both revisions. Its figures, from run 30 (run 28's in brackets):
+The B1 stepping changes the cluster's grant rule and adds the top's saturation flag (STATUS bit 2) by metal-only ECOs on the layouts above; the router is the same in both revisions. Its figures, from run 31 (run 30's in brackets):
 
 | Target | Limit | B1 measured | Source |
 |---|---|---|---|
-| setup and hold | slack >= 0 | cluster +34.0 / +12.2 ps, tile +86.4 / +7.5 ps (+50.0 / +12.2, +100.6 / +9.7) | sign-off `slack`, run 30 |
-| crosstalk bound, data nets | slack >= 0 | cluster +29.93 / +12.44 ps, tile +71.22 / +4.06 ps (+44.89 / +10.99, +60.90 / +2.70) | `make b1-check-own`, run 30 |
-| flat timing, mesh links | slack >= 0 | func +80.3 ps setup at SS, +7.6 ps hold at FF; links +357.2 / +115.5 ps | `make b1-check-own`, run 30 |
-| metal-only | no cell added, removed or moved; nothing below V1 changed | sign-off's `frozen` passes at both levels; every layer below V1 the same in the GDS, no placed instance differs; 27 and 21 nets in the except lists, written by `make b1-frozen-nets-write` | sign-off `frozen`; `make gds-compare`, run 30 |
-| equivalence | the final netlist equals the RTL | every final netlist proved equal to the B1 RTL | sign-off `equiv`, `make eq-final-all`, run 30 |
+| setup and hold | slack >= 0 | cluster +34.0 / +12.2 ps, tile +86.9 / +8.7 ps (+34.0 / +12.2, +86.4 / +7.5) | sign-off `slack`, run 31 |
+| crosstalk bound, data nets | slack >= 0 | cluster +29.93 / +12.44 ps, tile +46.41 / +5.18 ps (+29.93 / +12.44, +71.22 / +4.06) | `make b1-check-own`, run 31 |
+| flat timing, mesh links | slack >= 0 | func +80.3 ps setup at SS, +8.7 ps hold at FF; links +340.2 / +110.6 ps (+80.3 / +7.6; +357.2 / +115.5) | `make b1-check-own`, run 31 |
+| metal-only | no cell added, removed or moved; nothing below V1 changed | sign-off's `frozen` passes at both levels; every layer below V1 the same in the GDS, no placed instance differs; 27 and 17 nets in the except lists, written by `make b1-frozen-nets-write` | sign-off `frozen`; `make gds-compare`, run 31 |
+| equivalence | the final netlist equals the RTL | every final netlist proved equal to the B1 RTL | sign-off `equiv`, `make eq-final-all`, run 31 |
 | credit-to-grant path | within the 150 ps that A0 holds | +182.8 ps at SS against the full period on run 24's layouts; not read again since | the flow's final reports, run 24 |
-| throughput | 8 x PES_PER_CLUSTER products a cycle, at least 24 | 24.0 at P = 3 (highest mean over 1,024 cycles) | bench workload run, sign-off `bench`, run 30 |
-| scan chains | about 1,000 flops a chain at most, every chain shifts | as the base; all 44 chains shift | `make b1-check-own`, run 30 |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | cluster 100% / 99.55%, 27 / 18; tile 99.79% / 99.29%, 29 / 18 | sign-off, run 30 |
+| throughput | 8 x PES_PER_CLUSTER products a cycle, at least 24 | 24.0 at P = 3 (highest mean over 1,024 cycles) | bench workload run, sign-off `bench`, run 31 |
+| scan chains | about 1,000 flops a chain at most, every chain shifts | as the base; all 44 chains shift | `make b1-check-own`, run 31 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | cluster 100% / 99.55%, 27 / 18; tile 99.79% / 99.29%, 29 / 18 | sign-off, run 31 |
 
 Power and IR drop rest on the SRAMs' stated power (3.0 and 2.0 mW), since their views carry none of their own, and every slack through an SRAM rests on views with a typical corner only, derated by 10%. Both are estimates for that reason.
 
 ### The 1,200 MHz grade
 
-The grade lays the B1 RTL out again at core_clk 0.833 ns and cfg_clk 1.666 ns. The mesh ports' 403 ps is half the link less the uncertainty ((833 - 28) / 2), as in the base (458 ps at 943), and so tighter than the 35% share of the period that the requirements' 330 ps makes at 943 ps, which would be 292 ps at 833; the fabric's and the other ports' 416 ps and AXI4-Lite's 840 ps are the base's budgets scaled with the period. The partitions' pins are budgeted by group from the grade's own flat paths (plan, 1,200 MHz grade). Its column in the tables above comes from run 30, as the base's does; release 1.3 signed off the grade's previous layouts (runs 25 and 26).
+The grade lays the B1 RTL out again at core_clk 0.833 ns and cfg_clk 1.666 ns. The mesh ports' 403 ps is half the link less the uncertainty ((833 - 28) / 2), as in the base (458 ps at 943), and so tighter than the 35% share of the period that the requirements' 330 ps makes at 943 ps, which would be 292 ps at 833; the fabric's and the other ports' 416 ps and AXI4-Lite's 840 ps are the base's budgets scaled with the period. The partitions' pins are budgeted by group from the grade's own flat paths (plan, 1,200 MHz grade). Its column in the tables above comes from run 31, as the base's does; release 1.3 signed off the grade's previous layouts (runs 25 and 26).
 
-### Run 30 against run 28
+### Run 31 against run 30
 
-Run 30's record ([runs/r30_queue_words.rst](runs/r30_queue_words.rst)) gives each changed level before and after, by configuration, with the placed cells, the bound, flat timing, power and IR drop, and the reason for every figure that got worse: the cluster's worst path is now a port path into the pass queue (setup +51.4 -> +32.5 ps), and the top, placed again round the new partitions' views, lost 14 ps of setup and 2 ps of hold. The smaller cluster places 1,793 fewer cells and the tile 7,537 fewer.
+Run 31's record ([runs/r31_bound_reading.rst](runs/r31_bound_reading.rst)) traces the grade tile's miss of the bound to the route ECO, which judged its threshold swaps with every net at the bound, clock nets too, where the bound's verdict reads the clock nets at their nominal coupling: the failing port path read +9.36 ps there, above the ECO's 5 ps margin, and -0.63 ps at the verdict. With the verdict's reading (commit 51c9a7a) the same ECO on run 30's routed grade tile swaps the port buffer and the bound reads +10.08 ps. The clusters' layouts are unchanged; the routers take other swaps, and both tiles were placed again round the routers' new views. The record gives each changed level before and after, and the reason for every figure that got worse: the base top's clock tree came out one level deeper with 68 ps more insertion and 367 more hold buffers (its setup, hold and power did not get worse), and the grade tile lost 9.4 ps of setup on the requantizer's first multiply and starts detailed routing with 6 tracks over capacity on 6 gcell edges (no violation after routing).
 
 ### Cells and power, release 1.0 and release 1.1
 
@@ -96,19 +96,19 @@ Hold buffers on nets whose sinks include a scan input (`make repeater-nets`, whi
 
 ## Status
 
-Closed: the specification and the review table, both protocol models (`make model`), the reference model and the twelve-run tile testbench, the full-size RTL at three PEs a cluster, constraints by mode, RTL freeze with the tile's outline, every level taken to GDS, the sign-off of the base revision (runs 10 and 12) and its closure (runs 11 and 12), the B1 stepping as metal-only ECOs (runs 13 and 16), the hand-off of both revisions (`make handoff`, [doc/integration.rst](doc/integration.rst)), release 1.0 (run 14), release 1.1 (run 16), the 1,200 MHz grade (runs 17 to 21), release 1.2 (run 22), the crosstalk bound at every level of the base, B1 and the grade (runs 23 to 25), release 1.3 (run 26), and the three RTL mends of commit ebe28f7 with a unit-bench test of each that failed on the RTL before them (`make unit`), a second tile bench for a START inside a `core_clk` reset, and the base, B1 and grade laid out again from them with every own check passing (run 28), rebuilt byte for byte from a clean checkout (run 29), the locked axi case as corrected with no open row left for it, the queue words of one coordinate and four deltas that bring the cluster back to 51.0% of its rows at the floorplan, where `make check-floorplan` now measures it, and the sign-off of all eight configurations on their layouts (run 30). Release 1.1 recovered the layout's added cells at their causes (run 15): the place-and-route tool's blanket noise cures are off at the top, placement keeps no repair buffers, the scan enable is a designed tree, hold repair may use delay cells, the partitions' chains are stitched again in clock-tree order, the SRAMs stay on the tree as sinks, the top's clock gates get a copy for each region round the router, the partitions' balancing buffers are sized at both corners and again on the global routes, and a scripted stage after detailed routing mends the last setup misses by threshold alone. Every final netlist of both revisions is proved equal to its RTL (`make eq-final-all`), the path behind every hold buffer is named (`make hold-paths`), and the B1 frozen exceptions are written from the ECO by the script alone (`make b1-frozen-nets-write`), which `make b1-frozen-nets-check` holds them to. For the grade, the pin budgets come from the flat paths (`make grade-timing`, `scripts/grade_budgets.py`), the partitions' clock branches and `cfg_clk`'s root buffers take their thresholds again on the extracted wires, the setup swaps after routing go by each cell's gain, and the scan enable's tree keeps room for one load at every leaf. For the crosstalk bound (plan, Crosstalk), the flow's wire estimates carry the coupling at SS and FF, repair limits the router's wires to 50 um, the chains end at the flops nearest their ports, clock gate enables get a copy of their driver at the gate, every clock net takes the tree's double-spacing rule, and the swaps after routing are judged at the bound; the bound runs in `make signoff` as an own check of every level, and a level short of it would stand in `tb/pending` (`make own-check`). The base's top takes the grade's clock corrections after routing. The B1 tile's frozen exceptions come from the script alone, which judges the V0 and M1 shapes by geometry (`make b1-frozen-nets-check`).
+Closed: the specification and the review table, both protocol models (`make model`), the reference model and the twelve-run tile testbench, the full-size RTL at three PEs a cluster, constraints by mode, RTL freeze with the tile's outline, every level taken to GDS, the sign-off of the base revision (runs 10 and 12) and its closure (runs 11 and 12), the B1 stepping as metal-only ECOs (runs 13 and 16), the hand-off of both revisions (`make handoff`, [doc/integration.rst](doc/integration.rst)), release 1.0 (run 14), release 1.1 (run 16), the 1,200 MHz grade (runs 17 to 21), release 1.2 (run 22), the crosstalk bound at every level of the base, B1 and the grade (runs 23 to 25), release 1.3 (run 26), and the three RTL mends of commit ebe28f7 with a unit-bench test of each that failed on the RTL before them (`make unit`), a second tile bench for a START inside a `core_clk` reset, and the base, B1 and grade laid out again from them with every own check passing (run 28), rebuilt byte for byte from a clean checkout (run 29), the locked axi case as corrected with no open row left for it, the queue words of one coordinate and four deltas that bring the cluster back to 51.0% of its rows at the floorplan, where `make check-floorplan` now measures it, and the sign-off of all eight configurations on their layouts (run 30), and the crosstalk bound at the grade tile, mended by the route ECO's reading, with every configuration signed off again with the record (run 31). Release 1.1 recovered the layout's added cells at their causes (run 15): the place-and-route tool's blanket noise cures are off at the top, placement keeps no repair buffers, the scan enable is a designed tree, hold repair may use delay cells, the partitions' chains are stitched again in clock-tree order, the SRAMs stay on the tree as sinks, the top's clock gates get a copy for each region round the router, the partitions' balancing buffers are sized at both corners and again on the global routes, and a scripted stage after detailed routing mends the last setup misses by threshold alone. Every final netlist of both revisions is proved equal to its RTL (`make eq-final-all`), the path behind every hold buffer is named (`make hold-paths`), and the B1 frozen exceptions are written from the ECO by the script alone (`make b1-frozen-nets-write`), which `make b1-frozen-nets-check` holds them to. For the grade, the pin budgets come from the flat paths (`make grade-timing`, `scripts/grade_budgets.py`), the partitions' clock branches and `cfg_clk`'s root buffers take their thresholds again on the extracted wires, the setup swaps after routing go by each cell's gain, and the scan enable's tree keeps room for one load at every leaf. For the crosstalk bound (plan, Crosstalk), the flow's wire estimates carry the coupling at SS and FF, repair limits the router's wires to 50 um, the chains end at the flops nearest their ports, clock gate enables get a copy of their driver at the gate, every clock net takes the tree's double-spacing rule, and the swaps after routing are judged at the bound; the bound runs in `make signoff` as an own check of every level, and a level short of it would stand in `tb/pending` (`make own-check`). The base's top takes the grade's clock corrections after routing. The B1 tile's frozen exceptions come from the script alone, which judges the V0 and M1 shapes by geometry (`make b1-frozen-nets-check`).
 
 Open:
 
-* No release has been made from the RTL of commit ebe28f7 or later. Run 30 signed off all eight configurations in the working build; the clean-checkout `make signoff SIGNOFF_ARGS=--release` has not been run on them, and `make handoff` was not part of run 30's record.
-* The grade tile misses the project's crosstalk bound: -0.63 ps of setup on 4 data nets (run 30; +18.64 ps in run 28), while sign-off passes it. The row stands in `tb/pending` with its figure; the cause was not traced and no fix was tried.
-* The tile places 138,828 cells against the requirements' figure of about 112,000, at the smallest size the architecture allows (three PEs a cluster); synthesized logic alone is 113,615 placed cells (run 30).
+* No release has been made from the RTL of commit ebe28f7 or later. Run 31 signed off all eight configurations in the working build, with every own check, the equivalence proofs, the GDS comparison and the hand-offs; the clean-checkout `make signoff SIGNOFF_ARGS=--release` has not been run on its layouts.
+* The tile places 139,273 cells against the requirements' figure of about 112,000, at the smallest size the architecture allows (three PEs a cluster); synthesized logic alone is 113,605 placed cells (run 31).
 * The cluster's mutant 30 (bit 14 of an activation coordinate held at 0 in the PE's compare) survives every bench, because no activation list that the registers allow reaches coordinate 16,384 (the longest reaches 10,239).
-* Every level keeps surviving mutants that no test was written for (run 30's record lists the cluster's); the cluster's mutant 30 cannot be caught, as above.
+* Every level keeps surviving mutants that no test was written for (run 30's record lists the cluster's, and the router's are mutants 1, 6, 12, 22 and 99); the cluster's mutant 30 cannot be caught, as above.
 * Power did not fall with the cells in release 1.1, and rose with the bound's cells in run 25 (tile 93.73 mW against 92.45) and with the coordinates' cells in run 28 (95.40 mW).
-* Sign-off times no crosstalk, and the tool's blanket noise cures are off at the top. The project's bound (`make crosstalk`) passes at every level of the three products, but it is a bound on the extracted coupling, not a noise analysis: it leaves out glitch noise, the neighbours' timing windows and, at the top, the partitions' own wires beside the top's. Its reading with the launch clock's nets late and the capture clock's early is reported and not judged; in run 25 it read -21.46 ps of hold on 270 ends at the base top and -19.33 ps of setup in the grade router (plan, Crosstalk), and it was not read again on run 28's or run 30's layouts.
+* Sign-off times no crosstalk, and the tool's blanket noise cures are off at the top. The project's bound (`make crosstalk`) passes at every level of the three products, but it is a bound on the extracted coupling, not a noise analysis: it leaves out glitch noise, the neighbours' timing windows and, at the top, the partitions' own wires beside the top's. Its reading with the launch clock's nets late and the capture clock's early is reported and not judged; in run 25 it read -21.46 ps of hold on 270 ends at the base top and -19.33 ps of setup in the grade router (plan, Crosstalk), and it was not read again on the layouts of run 28 or later.
 * The top's chains keep the location order. Its hold buffers on scan hops rose from 19 to 129 (grade 39 to 182) with run 24's mends, and to 229 in run 28, while those on functional paths fell from 618 to 577 (511 to 476); which mend adds them, the chains' new end flops or hold repair on the estimates' lower FF capacitance, was not separated. On the grade's tile, run 27's nominal clock estimates left 103 on scan hops and 213 on functional register paths, so the partitions' late clock accounts for part of them.
-* In run 25 the grade's partitions' port registers arrived +13.8 to +20.4 ps after the top's registers at SS and +14.0 to +22.7 ps at FF, flat (not read again on run 28's or run 30's layouts), where release 1.2 had +1.2 to +9.9 and +2.5 to +9.6 ps, although the same stage after routing balances their branches; in the base the flow's report puts them +8.9 to +20.6 ps after at SS (+10.8 to +24.7) and +8.2 to +19.5 ps at FF (+7.6 to +12.8). Sign-off's clock checks pass, and flat timing holds +7.8 ps (grade) and +9.2 ps (base) of hold at FF. The cause (run 25) is the wire estimates' coupling share, which prices the clock trunks too, so that the tree and the balance after global routing delay the partitions' branches on estimates that put the top's registers late at SS. Run 27 tried the mend in a build of its own. `clock_estimate_nominal` names the steps that read the clocks on nominal wire values: with `tree balance` on the grade's tile the port registers came to +5.3 to +13.3 ps (SS) and +7.4 to +16.7 ps (FF) flat, the tree's latency fell from 325.6 to 290.1 ps, its skew from 27.0 to 19.9 ps and the top's hold buffers from 663 to 323, with setup +65.0 and hold +8.2 ps in sign-off's slack group (not a full sign-off); on the base's tile the same setting lengthened the tree by 49 ps and cost 24 ps of the flow's setup on the `cfg_clk` crossing, for a reason not found, while `balance` alone brought its partitions from +8.9 to +20.6 ps to -3.6 to +9.6 ps at SS in the flow's reading with the tree unchanged. The setting is in the flow since commits f7c1147 and 70c3bf4 and named by no level; run 28's layouts do not use it either. `make grade-timing` needs the grade's pin budgets, so the base has no flat reading of it.
+* In run 25 the grade's partitions' port registers arrived +13.8 to +20.4 ps after the top's registers at SS and +14.0 to +22.7 ps at FF, flat (not read again on the layouts of run 28 or later), where release 1.2 had +1.2 to +9.9 and +2.5 to +9.6 ps, although the same stage after routing balances their branches; in the base the flow's report puts them +8.9 to +20.6 ps after at SS (+10.8 to +24.7) and +8.2 to +19.5 ps at FF (+7.6 to +12.8). Sign-off's clock checks pass, and flat timing holds +7.8 ps (grade) and +9.2 ps (base) of hold at FF. The cause (run 25) is the wire estimates' coupling share, which prices the clock trunks too, so that the tree and the balance after global routing delay the partitions' branches on estimates that put the top's registers late at SS. Run 27 tried the mend in a build of its own. `clock_estimate_nominal` names the steps that read the clocks on nominal wire values: with `tree balance` on the grade's tile the port registers came to +5.3 to +13.3 ps (SS) and +7.4 to +16.7 ps (FF) flat, the tree's latency fell from 325.6 to 290.1 ps, its skew from 27.0 to 19.9 ps and the top's hold buffers from 663 to 323, with setup +65.0 and hold +8.2 ps in sign-off's slack group (not a full sign-off); on the base's tile the same setting lengthened the tree by 49 ps and cost 24 ps of the flow's setup on the `cfg_clk` crossing, for a reason not found, while `balance` alone brought its partitions from +8.9 to +20.6 ps to -3.6 to +9.6 ps at SS in the flow's reading with the tree unchanged. The setting is in the flow since commits f7c1147 and 70c3bf4 and named by no level; run 28's layouts do not use it either. `make grade-timing` needs the grade's pin budgets, so the base has no flat reading of it.
+* The base top's clock tree came out 68 ps longer at SS in run 31 than in run 30, and hold repair added 367 buffers, on router views that differ by one threshold swap; the tree builder's sensitivity to such a change was not studied, and no setting was tried against it.
 * A weight packet sent during a layer, which the interface forbids, can still hang the tile when output staging is full (design review R3-1).
 * The drop analysis draws a partition's current at the middle of its supply pins; the tile's grid crosses every partition's middle with two M7 pairs for that reason (run 7). A partition's real current enters over all its straps, so the top's drop at the partitions is likely overstated; it was not measured another way.
 * `make eq-final-all` proves the top through its synthesized netlist, since one proof of the top's final netlist against its RTL does not settle ([tools/README.rst](tools/README.rst)). These proofs hold `scan_en` low, take the partitions as black boxes at the top, and leave glitches and clock-domain crossings at the top to other checks.
