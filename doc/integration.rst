@@ -3,7 +3,7 @@ Bridport-PEC integration manual
 
 Bridport-PEC is one tile of a 16-tile NPU, laid out on ASAP7 for a core clock of 1.06 GHz. The chip places 16 identical tiles in a 4 x 4 array, abutted edge to edge, and joins neighbours through the tile's mesh ports. Each tile holds four instances of the cluster partition (``pec_cluster``), one router partition (``pec_router``) and the top's own logic (``pec_tile``), with 22 SRAM macros and 139,273 placed cells (run 31). Behaviour at the ports and in the registers is given in the Bridport-PEC interface, and the floorplan, clocking and budgets are derived in the Bridport-PEC plan.
 
-Two revisions are delivered. The B1 stepping is a metal-only change of the cluster and the top, and the router is the same in both. Every figure in this manual is A0's unless it says otherwise, and names the run or report that it comes from. Runs are those of the project's run table. Run 31's layouts are signed off at every level of both revisions and the grade (SIGNOFF PASS in the working build), and ``make handoff`` writes them; no release has been made from them. Release 1.3 (commit f833fe0, run 26) holds the layouts of an earlier RTL.
+Two revisions are delivered. The B1 stepping is a metal-only change of the cluster and the top, and the router is the same in both. Every figure in this manual is A0's unless it says otherwise, and names the run or report that it comes from. Runs are those of the project's run table. Release 1.4 (commit 7887891, run 32) holds run 31's layouts, signed off at every level of both revisions and the grade, and ``make handoff`` writes them.
 
 Hand-off
 --------

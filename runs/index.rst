@@ -348,3 +348,12 @@ One row for each run that decided something. Slack is the worst setup slack at t
      - 1 or 2 tracks over the adjusted capacity at each level; one edge short of its tracks at the base tile, 6 tracks on 6 edges (5 short) at the grade tile
      - 0
      - 4,742.7, 3,581.7, 2,025.5 (base); 4,843.1, 3,614.9, 2,008.7 (grade)
+   * - 32 (r32)
+     - release 1.4: ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit 7887891 with an empty build folder, 2 h 1 min
+     - every final file, view and hand-off file equals run 31's working build byte for byte (108 files); SIGNOFF PASS at all eight configurations under the release bars, ``lock`` and ``record`` passing at each; every own check, the equivalence proofs, GDS comparison and hand-offs pass
+     - as run 31
+     - 0
+     - as run 31
+     - as run 31
+     - 0
+     - as run 31

@@ -8,7 +8,7 @@ The specification is in [doc/plan.rst](doc/plan.rst) (floorplan, clocking, budge
 
 ## Targets and results
 
-The RTL was frozen at commit a83cb5c, and the tile's outline is fixed at 267.408 x 284.58 um (plan, RTL freeze), which the tile's locked limits hold as a goal. List coordinates are 15 bits wide, and each PE queue word carries one of them with four 6-bit deltas (plan, Operation). Figures come from run 31 ([runs/r31_bound_reading.rst](runs/r31_bound_reading.rst)): the base, B1 and the grade laid out again from an empty build folder in one working build of commit 51c9a7a, and `signoff run` in full at all eight configurations, which gave SIGNOFF PASS at every one (with `--record` at the five whose layouts changed, so that `runs/signoff.csv` holds run 31's figures). No release has been made from these layouts. Run 30's figures stand in brackets. Run records are in [runs/](runs/index.rst), with sign-off excerpts in [runs/signoff/](runs/signoff).
+The RTL was frozen at commit a83cb5c, and the tile's outline is fixed at 267.408 x 284.58 um (plan, RTL freeze), which the tile's locked limits hold as a goal. List coordinates are 15 bits wide, and each PE queue word carries one of them with four 6-bit deltas (plan, Operation). Figures come from run 31 ([runs/r31_bound_reading.rst](runs/r31_bound_reading.rst)): the base, B1 and the grade laid out again from an empty build folder in one working build of commit 51c9a7a, and `signoff run` in full at all eight configurations, which gave SIGNOFF PASS at every one (with `--record` at the five whose layouts changed, so that `runs/signoff.csv` holds run 31's figures). Release 1.4 (run 32) was made from these layouts. Run 30's figures stand in brackets. Run records are in [runs/](runs/index.rst), with sign-off excerpts in [runs/signoff/](runs/signoff).
 
 | Release | Commit | Run | Result |
 |---|---|---|---|
@@ -16,8 +16,9 @@ The RTL was frozen at commit a83cb5c, and the tile's outline is fixed at 267.408
 | 1.1 | ba14eae | 16 | SIGNOFF PASS for `pec_cluster`, `pec_router`, `pec_tile`, `pec_cluster_b1` and `pec_tile_b1`, each with the `lock` check; every own check of both revisions, the equivalence proofs of every final netlist, the GDS comparison and the hand-off of both; 133,997 placed cells. |
 | 1.2 | 527ec9c | 22 | Release 1.1's five configurations and the 1,200 MHz grade's three (`pec_cluster_1200`, `pec_router_1200`, `pec_tile_1200`), SIGNOFF PASS at all eight under sign-off's `--release` bars, with the `lock` and `record` checks; every own check of both revisions and the grade, the equivalence proofs of all eight final netlists, the GDS comparison and the hand-offs of A0, B1 and the grade. |
 | 1.3 | f833fe0 | 26 | The crosstalk closure: the base, B1 and the grade laid out again with the mends of run 24, SIGNOFF PASS at all eight configurations under sign-off's `--release` bars, with the `lock` and `record` checks; every own check of both revisions and the grade, the crosstalk bound at every level among them, the equivalence proofs of all eight final netlists, the GDS comparison and the hand-offs of A0, B1 and the grade; 136,817 placed cells (grade 138,894). |
+| 1.4 | 7887891 | 32 | The grade tile's crosstalk bound mended by the route ECO's reading, on the RTL with 15-bit coordinates and queue words of one coordinate and four deltas: SIGNOFF PASS at all eight configurations under sign-off's `--release` bars, with the `lock` and `record` checks; every own check of both revisions and the grade, the equivalence proofs of all eight final netlists, the GDS comparison and the hand-offs of A0, B1 and the grade; 139,273 placed cells (grade 143,541). |
 
-**Release 1.3 is commit f833fe0** (run 26: `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder, 4 h 34 min). It closes the crosstalk bound at every level of the base, B1 and the grade, and holds the three faults that commit ebe28f7 mends. **Release 1.2 is commit 527ec9c** (run 22) and **release 1.1 is commit ba14eae** (run 16). No release has been made from the mended RTL: run 31 signed its layouts off in the working build, and the clean-checkout release run has not been made from them. DRC ran on the windows that sign-off samples.
+**Release 1.4 is commit 7887891** (run 32: `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder, 2 h 1 min), whose layouts equal run 31's byte for byte, so the figures below are that release's. **Release 1.3 is commit f833fe0** (run 26, 4 h 34 min). It closes the crosstalk bound at every level of the base, B1 and the grade, and holds the three faults that commit ebe28f7 mends. **Release 1.2 is commit 527ec9c** (run 22) and **release 1.1 is commit ba14eae** (run 16). DRC ran on the windows that sign-off samples.
 
 | Target | Limit | Measured, run 31 (run 30) | 1,200 MHz grade, run 31 (run 30) | Source |
 |---|---|---|---|---|
@@ -96,11 +97,10 @@ Hold buffers on nets whose sinks include a scan input (`make repeater-nets`, whi
 
 ## Status
 
-Closed: the specification and the review table, both protocol models (`make model`), the reference model and the twelve-run tile testbench, the full-size RTL at three PEs a cluster, constraints by mode, RTL freeze with the tile's outline, every level taken to GDS, the sign-off of the base revision (runs 10 and 12) and its closure (runs 11 and 12), the B1 stepping as metal-only ECOs (runs 13 and 16), the hand-off of both revisions (`make handoff`, [doc/integration.rst](doc/integration.rst)), release 1.0 (run 14), release 1.1 (run 16), the 1,200 MHz grade (runs 17 to 21), release 1.2 (run 22), the crosstalk bound at every level of the base, B1 and the grade (runs 23 to 25), release 1.3 (run 26), and the three RTL mends of commit ebe28f7 with a unit-bench test of each that failed on the RTL before them (`make unit`), a second tile bench for a START inside a `core_clk` reset, and the base, B1 and grade laid out again from them with every own check passing (run 28), rebuilt byte for byte from a clean checkout (run 29), the locked axi case as corrected with no open row left for it, the queue words of one coordinate and four deltas that bring the cluster back to 51.0% of its rows at the floorplan, where `make check-floorplan` now measures it, and the sign-off of all eight configurations on their layouts (run 30), and the crosstalk bound at the grade tile, mended by the route ECO's reading, with every configuration signed off again with the record (run 31). Release 1.1 recovered the layout's added cells at their causes (run 15): the place-and-route tool's blanket noise cures are off at the top, placement keeps no repair buffers, the scan enable is a designed tree, hold repair may use delay cells, the partitions' chains are stitched again in clock-tree order, the SRAMs stay on the tree as sinks, the top's clock gates get a copy for each region round the router, the partitions' balancing buffers are sized at both corners and again on the global routes, and a scripted stage after detailed routing mends the last setup misses by threshold alone. Every final netlist of both revisions is proved equal to its RTL (`make eq-final-all`), the path behind every hold buffer is named (`make hold-paths`), and the B1 frozen exceptions are written from the ECO by the script alone (`make b1-frozen-nets-write`), which `make b1-frozen-nets-check` holds them to. For the grade, the pin budgets come from the flat paths (`make grade-timing`, `scripts/grade_budgets.py`), the partitions' clock branches and `cfg_clk`'s root buffers take their thresholds again on the extracted wires, the setup swaps after routing go by each cell's gain, and the scan enable's tree keeps room for one load at every leaf. For the crosstalk bound (plan, Crosstalk), the flow's wire estimates carry the coupling at SS and FF, repair limits the router's wires to 50 um, the chains end at the flops nearest their ports, clock gate enables get a copy of their driver at the gate, every clock net takes the tree's double-spacing rule, and the swaps after routing are judged at the bound; the bound runs in `make signoff` as an own check of every level, and a level short of it would stand in `tb/pending` (`make own-check`). The base's top takes the grade's clock corrections after routing. The B1 tile's frozen exceptions come from the script alone, which judges the V0 and M1 shapes by geometry (`make b1-frozen-nets-check`).
+Closed: the specification and the review table, both protocol models (`make model`), the reference model and the twelve-run tile testbench, the full-size RTL at three PEs a cluster, constraints by mode, RTL freeze with the tile's outline, every level taken to GDS, the sign-off of the base revision (runs 10 and 12) and its closure (runs 11 and 12), the B1 stepping as metal-only ECOs (runs 13 and 16), the hand-off of both revisions (`make handoff`, [doc/integration.rst](doc/integration.rst)), release 1.0 (run 14), release 1.1 (run 16), the 1,200 MHz grade (runs 17 to 21), release 1.2 (run 22), the crosstalk bound at every level of the base, B1 and the grade (runs 23 to 25), release 1.3 (run 26), and the three RTL mends of commit ebe28f7 with a unit-bench test of each that failed on the RTL before them (`make unit`), a second tile bench for a START inside a `core_clk` reset, and the base, B1 and grade laid out again from them with every own check passing (run 28), rebuilt byte for byte from a clean checkout (run 29), the locked axi case as corrected with no open row left for it, the queue words of one coordinate and four deltas that bring the cluster back to 51.0% of its rows at the floorplan, where `make check-floorplan` now measures it, and the sign-off of all eight configurations on their layouts (run 30), and the crosstalk bound at the grade tile, mended by the route ECO's reading, with every configuration signed off again with the record (run 31), and release 1.4 (run 32). Release 1.1 recovered the layout's added cells at their causes (run 15): the place-and-route tool's blanket noise cures are off at the top, placement keeps no repair buffers, the scan enable is a designed tree, hold repair may use delay cells, the partitions' chains are stitched again in clock-tree order, the SRAMs stay on the tree as sinks, the top's clock gates get a copy for each region round the router, the partitions' balancing buffers are sized at both corners and again on the global routes, and a scripted stage after detailed routing mends the last setup misses by threshold alone. Every final netlist of both revisions is proved equal to its RTL (`make eq-final-all`), the path behind every hold buffer is named (`make hold-paths`), and the B1 frozen exceptions are written from the ECO by the script alone (`make b1-frozen-nets-write`), which `make b1-frozen-nets-check` holds them to. For the grade, the pin budgets come from the flat paths (`make grade-timing`, `scripts/grade_budgets.py`), the partitions' clock branches and `cfg_clk`'s root buffers take their thresholds again on the extracted wires, the setup swaps after routing go by each cell's gain, and the scan enable's tree keeps room for one load at every leaf. For the crosstalk bound (plan, Crosstalk), the flow's wire estimates carry the coupling at SS and FF, repair limits the router's wires to 50 um, the chains end at the flops nearest their ports, clock gate enables get a copy of their driver at the gate, every clock net takes the tree's double-spacing rule, and the swaps after routing are judged at the bound; the bound runs in `make signoff` as an own check of every level, and a level short of it would stand in `tb/pending` (`make own-check`). The base's top takes the grade's clock corrections after routing. The B1 tile's frozen exceptions come from the script alone, which judges the V0 and M1 shapes by geometry (`make b1-frozen-nets-check`).
 
 Open:
 
-* No release has been made from the RTL of commit ebe28f7 or later. Run 31 signed off all eight configurations in the working build, with every own check, the equivalence proofs, the GDS comparison and the hand-offs; the clean-checkout `make signoff SIGNOFF_ARGS=--release` has not been run on its layouts.
 * The tile places 139,273 cells against the requirements' figure of about 112,000, at the smallest size the architecture allows (three PEs a cluster); synthesized logic alone is 113,605 placed cells (run 31).
 * The cluster's mutant 30 (bit 14 of an activation coordinate held at 0 in the PE's compare) survives every bench, because no activation list that the registers allow reaches coordinate 16,384 (the longest reaches 10,239).
 * Every level keeps surviving mutants that no test was written for (run 30's record lists the cluster's, and the router's are mutants 1, 6, 12, 22 and 99); the cluster's mutant 30 cannot be caught, as above.
