@@ -1,5 +1,5 @@
 Run 31: the route ECO judged at the bound's own reading, and every level signed off again
-========================================================================================
+=========================================================================================
 
 Run 30 left the grade tile 0.63 ps short of the project's crosstalk bound on 4 data nets. This run traced the miss, mended its cause in the flow (commit 51c9a7a), laid out the base, B1 and the grade again in one working build from an empty build folder, and signed off all eight configurations with the record.
 
@@ -185,6 +185,6 @@ Figures that got worse, and why
 Not run or not judged
 ---------------------
 
-* No release: the clean-checkout ``make signoff SIGNOFF_ARGS=--release`` was not made from these layouts. Sign-off refuses ``--record`` together with ``--release`` ("CI and releases compare figures with the record; write it in a run of your own"), so the record came first, in this working build.
+* No release in this run; the release of these layouts followed as run 32 (release 1.4). Sign-off refuses ``--record`` together with ``--release`` ("CI and releases compare figures with the record; write it in a run of your own"), so the record came first, in this working build.
 * The bound's other readings were printed and not judged, as before: with every net at the bound, clock nets too, the base tile reads -3.57 ps of hold (B1 -3.71 ps), and the reading with the launch clock's nets late and the capture clock's early was not read.
 * The survivors of every level got no new test.
