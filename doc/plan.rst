@@ -274,7 +274,9 @@ Floorplan
 Partition outlines
 ^^^^^^^^^^^^^^^^^^
 
-The fakeram_256x64 is 16.72 x 42.0 um and the fakeram7_128x64 16.72 x 21.6 um. Their pins all lie on the left edge, on M4, so a macro faces its logic with its long edge and macros are stacked in columns. A partition's height is set by its column, and its width by its area at 52% utilization. Utilization is counted as sign-off counts it, as standard cells, taps and macros over the core area. Cell area is estimated at 0.12 um² a cell, within the 0.10 to 0.13 um² that ASAP7's 7.5-track cells average.
+The fakeram_256x64 is 16.72 x 42.0 um and the fakeram7_128x64 16.72 x 21.6 um. Their pins all lie on the left edge, on M4, so a macro faces its logic with its long edge and macros are stacked in columns. A partition's height is set by its column, and its width by its standard cells at 52% utilization. Utilization is the standard cells' area, taps, fill and decaps left out, over the rows less the share that keep-outs hold back, at the floorplan (``make check-floorplan``). The floorplan scripts size a partition by the same measure: the cluster's width beside its column is its cell area over 0.52 plus the keep-outs' held share, spread over the column's height, and the router's height adds its macros with their halos and the keep-outs' held share to its cell area over 0.52. Sign-off's placement check reports a figure of its own for the final layout, which counts taps and macros as well and the cells that the clock tree and repair add (run 31: cluster 78.0%, router 66.9%, tile 79.6%); it is not the start measure.
+
+The table below is the planning estimate, made before synthesis, with cell area estimated at 0.12 um² a cell, within the 0.10 to 0.13 um² that ASAP7's 7.5-track cells average. It counted the macros into the 52% and so does not use the measure above. The outlines in use come from the floorplan scripts and were fixed at RTL freeze (Tile outline).
 
 .. list-table::
    :header-rows: 1
@@ -294,17 +296,17 @@ The fakeram_256x64 is 16.72 x 42.0 um and the fakeram7_128x64 16.72 x 21.6 um. T
    * - Cell area (estimate)
      - 20,000 x 0.12 = 2,400 um²
      - 20,000 x 0.12 = 2,400 um²
-   * - Core at 52%
+   * - Core at 52%, planning estimate (macros counted)
      - (2,400 + 2,127) / 0.52 = 8,705 um²
      - (2,400 + 3,531) / 0.52 = 11,406 um²
-   * - Outline
+   * - Outline, planning estimate
      - 8,705 / 136 = 64 um wide, 64 x 136 um
      - 11,406 / 124 = 92 um wide, 92 x 124 um
-   * - Width at 0.10 and 0.13 um² a cell
+   * - Width at 0.10 and 0.13 um² a cell, planning estimate
      - 58 to 67 um
      - 86 to 95 um
 
-At 52% the cells of a cluster fill about 39% of the area beside its column (2,400 um² over 45 x 136 um). The rest takes the growth that scan, the clock tree and hold repair bring, and the wiring of the switch, where congestion is expected. Note that the cluster keeps about 7,000 bits in flip-flops (the psum files hold 4 x 2 x 16 x 24 = 3,072 bits, the PE queues about 4,000), which as SDFHx1 scan flops (0.36 um²) come to about 2,500 um² alone. The cluster may therefore average more than 0.13 um² a cell. The floorplan then widens the clusters, which the aspect ratio allows up to about 110 um.
+In that estimate the cells of a cluster fill about 39% of the area beside its column (2,400 um² over 45 x 136 um). The rest takes the growth that scan, the clock tree and hold repair bring, and the wiring of the switch, where congestion is expected. Note that the cluster keeps about 7,000 bits in flip-flops (the psum files hold 4 x 2 x 16 x 24 = 3,072 bits, the PE queues about 4,000), which as SDFHx1 scan flops (0.36 um²) come to about 2,500 um² alone. The cluster may therefore average more than 0.13 um² a cell. The floorplan then widens the clusters, which the aspect ratio allows up to about 110 um.
 
 Tile outline
 ^^^^^^^^^^^^

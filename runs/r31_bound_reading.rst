@@ -188,3 +188,11 @@ Not run or not judged
 * No release in this run; the release of these layouts followed as run 32 (release 1.4). Sign-off refuses ``--record`` together with ``--release`` ("CI and releases compare figures with the record; write it in a run of your own"), so the record came first, in this working build.
 * The bound's other readings were printed and not judged, as before: with every net at the bound, clock nets too, the base tile reads -3.57 ps of hold (B1 -3.71 ps), and the reading with the launch clock's nets late and the capture clock's early was not read.
 * The survivors of every level got no new test.
+
+Read later from this run's build
+--------------------------------
+
+Read from the files of this run's working build after the run, with nothing run again.
+
+* Partitions' ``core_clk`` arrival against the mean of the top's registers, from the flow's final report (``final.blocks.rpt``, on the flow's extraction). Base: +7.7 (``u_cluster0``) to +17.2 ps (``u_cluster1``, ``u_router``) at SS, +6.2 (``u_cluster2``) to +16.4 ps (``u_router``) at FF. Grade: -4.8 (``u_cluster0``) to +15.7 ps (``u_router``) at SS, +8.5 (``u_cluster0``) to +16.1 ps (``u_router``) at FF.
+* Sign-off's ``utilisation_pct`` of the final layouts (``placement`` check, base): ``pec_cluster`` 78.0%, ``pec_router`` 66.9%, ``pec_tile`` 79.6%. It counts the final layout's cells, taps and macros, and so is not the start measure of ``make check-floorplan``.

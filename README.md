@@ -34,7 +34,7 @@ The RTL was frozen at commit a83cb5c, and the tile's outline is fixed at 267.408
 | outline | near square, fixed at RTL freeze | 267.408 x 284.58 um (76,099 um²), aspect ratio 1.06 | 267.408 x 284.58 um (76,099 um²) | sign-off `goals`, run 31 |
 | clock skew | the tree's aim 30 ps; port registers within 5% of the period | cluster 18.7, router 19.4, tile 23.9 ps; port skew 10.2, 10.6 and 9.8 of 47.15 ps (18.7, 19.4, 23.6; 10.2, 10.6, 15.3) | cluster 19.3, router 11.7, tile 22.1 ps; port skew 9.9, 6.6 and 15.9 of 41.65 ps (tile 16.3; 8.4) | sign-off `clocks`, run 31 |
 | global routing | no gcell edge over capacity when detailed routing starts | 1 or 2 tracks over the adjusted capacity on 1 or 2 gcell edges at each level, and one gcell edge short of its tracks at the tile (none in run 30); detailed routing leaves no violation | 1 to 3 tracks on 1 to 3 edges in the partitions; 6 tracks on 6 edges at the tile, 5 of them short of their tracks (run 30: 1 track on 1 edge); detailed routing leaves no violation | the flow's global route, run 31 |
-| partition utilization at start | 52% | cluster 51.0%, router 52.2% of the rows less keep-outs at the floorplan (cluster 55.3% in run 28) | cluster 52.1%, router 52.1% | `make check-floorplan`, run 30 |
+| partition utilization at start | 52% | cluster 51.0%, router 52.2% of the rows less the keep-outs' held share, standard cells only, at the floorplan | cluster 52.1%, router 52.1% | `make check-floorplan`, run 30 |
 | channels between partitions | at most 12 um | 11.88 um beside the router, 11.976 um between the cluster rows | as the base | `make check-floorplan`, run 31 |
 | routing layers | partitions M1 to M6, tile M1 to M7, M8 and M9 power | as set; no pin above its level's layer | as the base | `make check-floorplan` |
 | M7 reserved for broadcast buses | one third of the tracks | 9 bands of 10 um, 33.7% of the width | 9 bands, 33.7% | `make check-floorplan`, run 31 |
@@ -65,11 +65,7 @@ Power and IR drop rest on the SRAMs' stated power (3.0 and 2.0 mW), since their 
 
 ### The 1,200 MHz grade
 
-The grade lays the B1 RTL out again at core_clk 0.833 ns and cfg_clk 1.666 ns. The mesh ports' 403 ps is half the link less the uncertainty ((833 - 28) / 2), as in the base (458 ps at 943), and so tighter than the 35% share of the period that the requirements' 330 ps makes at 943 ps, which would be 292 ps at 833; the fabric's and the other ports' 416 ps and AXI4-Lite's 840 ps are the base's budgets scaled with the period. The partitions' pins are budgeted by group from the grade's own flat paths (plan, 1,200 MHz grade). Its column in the tables above comes from run 31, as the base's does; release 1.3 signed off the grade's previous layouts (runs 25 and 26).
-
-### Run 31 against run 30
-
-Run 31's record ([runs/r31_bound_reading.rst](runs/r31_bound_reading.rst)) traces the grade tile's miss of the bound to the route ECO, which judged its threshold swaps with every net at the bound, clock nets too, where the bound's verdict reads the clock nets at their nominal coupling: the failing port path read +9.36 ps there, above the ECO's 5 ps margin, and -0.63 ps at the verdict. With the verdict's reading (commit 51c9a7a) the same ECO on run 30's routed grade tile swaps the port buffer and the bound reads +10.08 ps. The clusters' layouts are unchanged; the routers take other swaps, and both tiles were placed again round the routers' new views. The record gives each changed level before and after, and the reason for every figure that got worse: the base top's clock tree came out one level deeper with 68 ps more insertion and 367 more hold buffers (its setup, hold and power did not get worse), and the grade tile lost 9.4 ps of setup on the requantizer's first multiply and starts detailed routing with 6 tracks over capacity on 6 gcell edges (no violation after routing).
+The grade lays the B1 RTL out again at core_clk 0.833 ns and cfg_clk 1.666 ns. The mesh ports' 403 ps is half the link less the uncertainty ((833 - 28) / 2), as in the base (458 ps at 943), and so tighter than the 35% share of the period that the requirements' 330 ps makes at 943 ps, which would be 292 ps at 833; the fabric's and the other ports' 416 ps and AXI4-Lite's 840 ps are the base's budgets scaled with the period. The partitions' pins are budgeted by group from the grade's own flat paths (plan, 1,200 MHz grade). Its column in the tables above comes from run 31, as the base's does.
 
 ### Cells and power, release 1.0 and release 1.1
 
@@ -104,10 +100,10 @@ Open:
 * The tile places 139,273 cells against the requirements' figure of about 112,000, at the smallest size the architecture allows (three PEs a cluster); synthesized logic alone is 113,605 placed cells (run 31).
 * The cluster's mutant 30 (bit 14 of an activation coordinate held at 0 in the PE's compare) survives every bench, because no activation list that the registers allow reaches coordinate 16,384 (the longest reaches 10,239).
 * Every level keeps surviving mutants that no test was written for (run 30's record lists the cluster's, and the router's are mutants 1, 6, 12, 22 and 99); the cluster's mutant 30 cannot be caught, as above.
-* Power did not fall with the cells in release 1.1, and rose with the bound's cells in run 25 (tile 93.73 mW against 92.45) and with the coordinates' cells in run 28 (95.40 mW).
+* Power did not fall with the cells: the tile drew 92.21 mW in release 1.0 with 146,906 placed cells and draws 94.72 mW in run 31 with 139,273 (grade 108.66 mW), on the workload at TT.
 * Sign-off times no crosstalk, and the tool's blanket noise cures are off at the top. The project's bound (`make crosstalk`) passes at every level of the three products, but it is a bound on the extracted coupling, not a noise analysis: it leaves out glitch noise, the neighbours' timing windows and, at the top, the partitions' own wires beside the top's. Its reading with the launch clock's nets late and the capture clock's early is reported and not judged; in run 25 it read -21.46 ps of hold on 270 ends at the base top and -19.33 ps of setup in the grade router (plan, Crosstalk), and it was not read again on the layouts of run 28 or later.
 * The top's chains keep the location order. Its hold buffers on scan hops rose from 19 to 129 (grade 39 to 182) with run 24's mends, and to 229 in run 28, while those on functional paths fell from 618 to 577 (511 to 476); which mend adds them, the chains' new end flops or hold repair on the estimates' lower FF capacitance, was not separated. On the grade's tile, run 27's nominal clock estimates left 103 on scan hops and 213 on functional register paths, so the partitions' late clock accounts for part of them.
-* In run 25 the grade's partitions' port registers arrived +13.8 to +20.4 ps after the top's registers at SS and +14.0 to +22.7 ps at FF, flat (not read again on the layouts of run 28 or later), where release 1.2 had +1.2 to +9.9 and +2.5 to +9.6 ps, although the same stage after routing balances their branches; in the base the flow's report puts them +8.9 to +20.6 ps after at SS (+10.8 to +24.7) and +8.2 to +19.5 ps at FF (+7.6 to +12.8). Sign-off's clock checks pass, and flat timing holds +7.8 ps (grade) and +9.2 ps (base) of hold at FF. The cause (run 25) is the wire estimates' coupling share, which prices the clock trunks too, so that the tree and the balance after global routing delay the partitions' branches on estimates that put the top's registers late at SS. Run 27 tried the mend in a build of its own. `clock_estimate_nominal` names the steps that read the clocks on nominal wire values: with `tree balance` on the grade's tile the port registers came to +5.3 to +13.3 ps (SS) and +7.4 to +16.7 ps (FF) flat, the tree's latency fell from 325.6 to 290.1 ps, its skew from 27.0 to 19.9 ps and the top's hold buffers from 663 to 323, with setup +65.0 and hold +8.2 ps in sign-off's slack group (not a full sign-off); on the base's tile the same setting lengthened the tree by 49 ps and cost 24 ps of the flow's setup on the `cfg_clk` crossing, for a reason not found, while `balance` alone brought its partitions from +8.9 to +20.6 ps to -3.6 to +9.6 ps at SS in the flow's reading with the tree unchanged. The setting is in the flow since commits f7c1147 and 70c3bf4 and named by no level; run 28's layouts do not use it either. `make grade-timing` needs the grade's pin budgets, so the base has no flat reading of it.
+* The partitions' clock arrives mostly after the top's registers. In the flow's final report of run 31 (`final.blocks.rpt`, on the flow's extraction) the base's partitions are +7.7 to +17.2 ps after the top's registers at SS and +6.2 to +16.4 ps at FF, and the grade's -4.8 to +15.7 ps and +8.5 to +16.1 ps, the router latest at both corners. Sign-off's clock checks pass, and flat timing holds +8.7 ps (base) and +8.6 ps (grade) of hold at FF (run 31). The cause found in run 25 is the wire estimates' coupling share, which prices the clock trunks too. The flow's `clock_estimate_nominal` setting, which reads the clocks on nominal wire values, brought the grade tile's port registers nearer the top's in a trial build but lengthened the base tile's tree by 49 ps, for a reason not found (run 27); no level uses it. The flat reading of the port registers (`make grade-timing`) needs the grade's pin budgets, so the base has none, and the grade's was not taken on the layouts of run 28 or later.
 * The base top's clock tree came out 68 ps longer at SS in run 31 than in run 30, and hold repair added 367 buffers, on router views that differ by one threshold swap; the tree builder's sensitivity to such a change was not studied, and no setting was tried against it.
 * A weight packet sent during a layer, which the interface forbids, can still hang the tile when output staging is full (design review R3-1).
 * The drop analysis draws a partition's current at the middle of its supply pins; the tile's grid crosses every partition's middle with two M7 pairs for that reason (run 7). A partition's real current enters over all its straps, so the top's drop at the partitions is likely overstated; it was not measured another way.
