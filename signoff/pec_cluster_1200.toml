@@ -94,6 +94,13 @@ what = "unread_input"
 names = ["fill_flit[64]", "fill_flit[65]", "fill_flit[66]", "fill_flit[67]", "fill_flit[68]", "fill_flit[69]", "fill_flit[70]"]
 reason = "dst_x, dst_y and dst_port of a fill flit have been used by the router to reach this cluster; the cluster reads only data, kind and last"
 
+# the locked bench with its idle mesh output data judged, and runs that it does not hold: a weight list closed
+# by an end word with no entry, SRAM writes with test_mode high, and a core_clk reset with flits sent
+[[extra_bench]]
+top = "pec_tile_extra_tb"
+files = ["tb/pec_tile_tb.sv", "tb/pec_tile_extra_tb.sv"]
+plusargs = ["+test=end_marker +seed=20 +revision=b1", "+test=sram_test_mode +seed=40 +revision=b1", "+test=core_reset +seed=7 +revision=b1"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

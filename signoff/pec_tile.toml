@@ -65,6 +65,13 @@ top = "pec_tile_start_tb"
 files = ["tb/pec_tile_start_tb.sv"]
 plusargs = ["+seed=1"]
 
+# the locked bench with its idle mesh output data judged, and runs that it does not hold: a weight list closed
+# by an end word with no entry, SRAM writes with test_mode high, and a core_clk reset with flits sent
+[[extra_bench]]
+top = "pec_tile_extra_tb"
+files = ["tb/pec_tile_tb.sv", "tb/pec_tile_extra_tb.sv"]
+plusargs = ["+test=end_marker +seed=20", "+test=sram_test_mode +seed=40", "+test=core_reset +seed=7"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

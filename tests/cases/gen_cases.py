@@ -44,6 +44,10 @@ OP_CORE_FIRST_READ = 0x1E
 OP_QUEUES = 0x1F
 OP_PEAK = 0x20
 
+# a write of TEST_MODE_KEY to the spare register, with the level in bit 0, drives test_mode in the extra bench
+REG_SPARE = 0xFF0
+TEST_MODE_KEY = 0x7E57
+
 # what STATUS.SAT must read in B1; A0 reads 0 throughout
 SAT_CLEAR = 0
 SAT_SET = 1
@@ -227,6 +231,9 @@ class Script:
 
     def peak(self, entries):
         self.add(OP_PEAK, entries, 16)
+
+    def test_mode(self, level):
+        self.axi_write(REG_SPARE, TEST_MODE_KEY << 16 | int(level))
 
     def write(self, folder):
         # a closing read of STATUS, so that every run judges bit 2 at least once
@@ -1692,6 +1699,88 @@ def queue_credit(pes):
     return case
 
 
+def sram_test_mode(pes):
+    """Buffer and weight writes made while test_mode is high leave the global buffer and the weight SRAMs as they were,
+    because test_mode holds every SRAM's chip enable low. scan_en stays low, as in a capture cycle of the shift mode."""
+    case = Case("sram_test_mode", pes, seed=40)
+    script = case.script
+    rng = case.rng
+    spare = 64
+
+    # lists of a small layer and a spare buffer region, written as normal
+    script.note(1)
+    case.load_buffer(0, [0] * 4 * model.CLUSTERS)
+    layer = small_layer(case, act_base=0)
+    case.load_buffer(spare, [rng.getrandbits(64) for _ in range(16)])
+    script.fabric_sync()
+
+    # the same places written again with test_mode high; the model keeps the old words
+    script.note(2)
+    script.test_mode(True)
+    script.wait(8)
+    script.fabric(model.buffer_write_command(0, [rng.getrandbits(64) for _ in range(4 * layer.list_words)]))
+    script.fabric(model.buffer_write_command(spare, [rng.getrandbits(64) for _ in range(16)]))
+    for cluster in range(model.CLUSTERS):
+        for sram in range(2):
+            packet = model.weight_packet(case.tile.x, case.tile.y, cluster, sram, 0, [rng.getrandbits(64) for _ in range(16)])
+            script.fabric(model.send_command(packet))
+    script.fabric_sync(64)
+    script.test_mode(False)
+    script.wait(8)
+
+    # the old words read back, and the layer runs on its own lists
+    script.note(3)
+    case.read_buffer(spare, 8)
+    case.read_buffer(0, 2 * layer.list_words)
+    script.out_sync()
+    case.run_layer(layer)
+
+    # writes land again once test_mode is low
+    script.note(4)
+    case.load_buffer(spare, [rng.getrandbits(64) for _ in range(16)])
+    case.read_buffer(spare, 8)
+    script.out_sync()
+    return case
+
+
+def closed_by_marker(pairs, rng):
+    """One word for each of pairs, then end-of-list on a word that holds no entry."""
+    words = [model.pack_word([entry], False, rng.getrandbits(60)) for entry in model.list_entries(pairs)]
+    return words + [model.pack_word([], True, rng.getrandbits(60))]
+
+
+def end_marker(pes):
+    """Two passes in which each PE's first weight list ends on a word of no entries. Its weights come one a word, so a
+    PE meets the last one before the end word arrives, and the activation met is still waiting when that word reaches
+    the head. The word must end the list with no product, which PERF.PEAK shows."""
+    case = Case("end_marker", pes, seed=20)
+    script = case.script
+    rng = case.rng
+    reduction = 40
+    length = 24
+    lists = [model.WeightList((pe // 2) * 2 * length, length, pe % 2) for pe in range(pes)]
+    for step, offset in enumerate((0, 1)):
+        script.note(step + 1)
+        layer = model.Layer(log2s=0, passes=2, groups=1, act_base=256 * step, act_words=reduction // model.ENTRIES_PER_WORD,
+                            scale=1, shift=0, zero=0, weight_lists=lists)
+        acts = [[model.encode_list([(k, rng.choice((-1, 1))) for k in range(reduction)]) for _ in range(model.CLUSTERS)]
+                for _ in range(2)]
+        weights = []
+        for cluster in range(model.CLUSTERS):
+            per_pe = []
+            for pe in range(pes):
+                meet = 20 + (pe + cluster + offset) % 3
+                first = closed_by_marker([(k, rng.choice((-1, 1))) for k in range(meet + 1)], rng)
+                second = model.encode_list([(meet + 2 + index, rng.choice((-1, 1))) for index in range(3)])
+                per_pe.append([first, second])
+            weights.append(per_pe)
+        case.place_lists(layer, acts, weights)
+        script.fabric_sync(64)
+        result = case.run_layer(layer)
+        script.axi_read(model.REG_PERF, result.products, 0xFFFF)
+    return case
+
+
 RUNS = {
     "workload": workload,
     "dense32": dense32,
@@ -1709,6 +1798,8 @@ RUNS = {
     "sat_race": sat_race,
     "sat_reset": sat_reset,
     "queue_credit": queue_credit,
+    "end_marker": end_marker,
+    "sram_test_mode": sram_test_mode,
 }
 
 
