@@ -871,6 +871,9 @@ A reference model and the specification come before the RTL. A self-checking top
    * - testbench cases
      - every rule of the interface, every row of the design review table, the tile at several positions in the array, and each reset alone, in mid-traffic and with an access at the first edge that the interface allows after it ends
      - every landing
+   * - extra testbench runs
+     - idle ``mesh_*_out_data`` in every run of the extra bench, a weight list closed by an end word with no entry, SRAM writes with ``test_mode`` high and ``scan_en`` low, and a ``core_clk`` reset with flits in flight. The testbench's twelve runs are locked, so these stand in an extra bench that instantiates it (``tb/pec_tile_extra_tb.sv``), which sign-off counts except at a release
+     - every landing and sign-off
    * - workload
      - throughput (``FIGURE macs_per_cycle`` against 8 x ``pes_per_cluster``, the highest mean over 1,024 consecutive cycles) and the activity for power
      - every landing and sign-off

@@ -357,3 +357,12 @@ One row for each run that decided something. Slack is the worst setup slack at t
      - as run 31
      - 0
      - as run 31
+   * - 33 (r33)
+     - tests for the survivors of sign-off's mutants: an extra bench with the idle mesh data check and the ``end_marker``, ``sram_test_mode`` and ``core_reset`` runs at every configuration (commit 51d1c1b); ``signoff run`` in full at all eight configurations on run 31's layouts in its working build
+     - SIGNOFF PASS at all eight configurations; mutants caught with both benches: cluster 27, router 27, tile 30 of 30 (base), cluster 28, tile 30 (B1), cluster 28, router 27, tile 30 (grade)
+     - as run 31
+     - 0
+     - as run 31
+     - as run 31
+     - 0
+     - as run 31

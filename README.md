@@ -8,7 +8,7 @@ The specification is in [doc/plan.rst](doc/plan.rst) (floorplan, clocking, budge
 
 ## Targets and results
 
-The RTL was frozen at commit a83cb5c, and the tile's outline is fixed at 267.408 x 284.58 um (plan, RTL freeze), which the tile's locked limits hold as a goal. List coordinates are 15 bits wide, and each PE queue word carries one of them with four 6-bit deltas (plan, Operation). Figures come from run 31 ([runs/r31_bound_reading.rst](runs/r31_bound_reading.rst)): the base, B1 and the grade laid out again from an empty build folder in one working build of commit 51c9a7a, and `signoff run` in full at all eight configurations, which gave SIGNOFF PASS at every one (with `--record` at the five whose layouts changed, so that `runs/signoff.csv` holds run 31's figures). Release 1.4 (run 32) was made from these layouts. Run 30's figures stand in brackets. Run records are in [runs/](runs/index.rst), with sign-off excerpts in [runs/signoff/](runs/signoff).
+The RTL was frozen at commit a83cb5c, and the tile's outline is fixed at 267.408 x 284.58 um (plan, RTL freeze), which the tile's locked limits hold as a goal. List coordinates are 15 bits wide, and each PE queue word carries one of them with four 6-bit deltas (plan, Operation). Figures come from run 31 ([runs/r31_bound_reading.rst](runs/r31_bound_reading.rst)): the base, B1 and the grade laid out again from an empty build folder in one working build of commit 51c9a7a, and `signoff run` in full at all eight configurations, which gave SIGNOFF PASS at every one (with `--record` at the five whose layouts changed, so that `runs/signoff.csv` holds run 31's figures). Release 1.4 (run 32) was made from these layouts. Run 33 signed off all eight configurations again on the same layouts, with SIGNOFF PASS at every one, after an extra bench was added (commit 51d1c1b), and the coverage and mutants rows come from it. Run 30's figures stand in brackets. Run records are in [runs/](runs/index.rst), with sign-off excerpts in [runs/signoff/](runs/signoff).
 
 | Release | Commit | Run | Result |
 |---|---|---|---|
@@ -42,9 +42,9 @@ The RTL was frozen at commit a83cb5c, and the tile's outline is fixed at 267.408
 | spare cells | at least 2% of cell area, every flop within 25 um | 2.41% / 8.1 um, 2.31% / 8.6 um, 3.50% / 19.2 um (tile 3.45% / 19.7 um) | cluster 2.42% / 7.9 um, router 2.31% / 8.4 um, top 3.57% / 24.4 um | `make check-floorplan`, run 31 |
 | scan chains | about 1,000 flops a chain at most, every chain shifts | 8 of 837 to 838, 8 of 768 to 769, 4 of 339 to 549; all 44 chains of the tile shift | partitions as the base | `make check-floorplan`, `make scan-shift`, run 31 |
 | static IR drop | 2% in all: 0.4% per partition, 1.6% at the top | cluster 0.33%, router 0.24%, top 1.10% with the bump array as sources; totals 1.361% (VDD) and 1.409% (VSS) (as run 30 but for VDD's total, 1.362%) | cluster 0.29%, router 0.36%, top 1.27%; totals 1.624% (VDD) and 1.568% (VSS) | sign-off `ir`, `make ir-split`, run 31 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | cluster 26 / 18, router 26 / 19, tile 29 / 19 | cluster 27 / 18, router 26 / 19, tile 29 / 18 | sign-off `mutants`, run 31 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | cluster 27 / 18, router 27 / 19, tile 30 / 19; the locked testbench alone, which binds at a release, 26 / 18, 26 / 19, 28 / 18 (run 31: 26 / 18, 26 / 19, 29 / 19) | cluster 28 / 18, router 27 / 19, tile 30 / 18; the locked testbench alone 27 / 18, 26 / 19, 28 / 18 (run 31: 27 / 18, 26 / 19, 29 / 18) | sign-off `mutants`, run 33 |
 | equivalence | the CI flow's netlist equals the RTL, the final netlist the synthesized one | every level's final netlist equivalent (sign-off `equiv`), and proved equal to its RTL at every level of both revisions (`make eq-final-all`); the cluster's placed netlist in CI (`make eq`) | every final netlist proved equal to the B1 RTL | sign-off, `make eq-final-all`, run 31; CI |
-| coverage | 90% of lines and branches | cluster 100% / 99.55%, router 99.51% / 99.43%, tile 99.86% / 99.47% | cluster 100% / 99.55%, router 99.27% / 98.86%, tile 99.79% / 99.29% | sign-off `coverage`, run 31 |
+| coverage | 90% of lines and branches | cluster 100% / 99.55%, router 99.51% / 99.43%, tile 99.86% / 99.47% | cluster 100% / 99.55%, router 99.27% / 98.86%, tile 99.79% / 99.29% | sign-off `coverage`, runs 31 and 33 |
 | DRC and LVS | no class of error beyond a stock block's | clean at every level, on sign-off's sampled windows; LVS traces metal to the cells' pins, since the kit has no LVS deck | clean at every level, on sign-off's sampled windows | sign-off `drc`, `lvs`, run 31 |
 
 The B1 stepping changes the cluster's grant rule and adds the top's saturation flag (STATUS bit 2) by metal-only ECOs on the layouts above; the router is the same in both revisions. Its figures, from run 31 (run 30's in brackets):
@@ -59,7 +59,7 @@ The B1 stepping changes the cluster's grant rule and adds the top's saturation f
 | credit-to-grant path | within the 150 ps that A0 holds | +182.8 ps at SS against the full period on run 24's layouts; not read again since | the flow's final reports, run 24 |
 | throughput | 8 x PES_PER_CLUSTER products a cycle, at least 24 | 24.0 at P = 3 (highest mean over 1,024 cycles) | bench workload run, sign-off `bench`, run 31 |
 | scan chains | about 1,000 flops a chain at most, every chain shifts | as the base; all 44 chains shift | `make b1-check-own`, run 31 |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | cluster 100% / 99.55%, 27 / 18; tile 99.79% / 99.29%, 29 / 18 | sign-off, run 31 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | cluster 100% / 99.55%, 28 / 18; tile 99.79% / 99.29%, 30 / 18; the locked testbench alone 27 / 18 and 28 / 18 (run 31: 27 / 18, 29 / 18) | sign-off, runs 31 and 33 |
 
 Power and IR drop rest on the SRAMs' stated power (3.0 and 2.0 mW), since their views carry none of their own, and every slack through an SRAM rests on views with a typical corner only, derated by 10%. Both are estimates for that reason.
 
@@ -93,13 +93,13 @@ Hold buffers on nets whose sinks include a scan input (`make repeater-nets`, whi
 
 ## Status
 
-Closed: the specification and the review table, both protocol models (`make model`), the reference model and the twelve-run tile testbench, the full-size RTL at three PEs a cluster, constraints by mode, RTL freeze with the tile's outline, every level taken to GDS, the sign-off of the base revision (runs 10 and 12) and its closure (runs 11 and 12), the B1 stepping as metal-only ECOs (runs 13 and 16), the hand-off of both revisions (`make handoff`, [doc/integration.rst](doc/integration.rst)), release 1.0 (run 14), release 1.1 (run 16), the 1,200 MHz grade (runs 17 to 21), release 1.2 (run 22), the crosstalk bound at every level of the base, B1 and the grade (runs 23 to 25), release 1.3 (run 26), and the three RTL mends of commit ebe28f7 with a unit-bench test of each that failed on the RTL before them (`make unit`), a second tile bench for a START inside a `core_clk` reset, and the base, B1 and grade laid out again from them with every own check passing (run 28), rebuilt byte for byte from a clean checkout (run 29), the locked axi case as corrected with no open row left for it, the queue words of one coordinate and four deltas that bring the cluster back to 51.0% of its rows at the floorplan, where `make check-floorplan` now measures it, and the sign-off of all eight configurations on their layouts (run 30), and the crosstalk bound at the grade tile, mended by the route ECO's reading, with every configuration signed off again with the record (run 31), and release 1.4 (run 32). Release 1.1 recovered the layout's added cells at their causes (run 15): the place-and-route tool's blanket noise cures are off at the top, placement keeps no repair buffers, the scan enable is a designed tree, hold repair may use delay cells, the partitions' chains are stitched again in clock-tree order, the SRAMs stay on the tree as sinks, the top's clock gates get a copy for each region round the router, the partitions' balancing buffers are sized at both corners and again on the global routes, and a scripted stage after detailed routing mends the last setup misses by threshold alone. Every final netlist of both revisions is proved equal to its RTL (`make eq-final-all`), the path behind every hold buffer is named (`make hold-paths`), and the B1 frozen exceptions are written from the ECO by the script alone (`make b1-frozen-nets-write`), which `make b1-frozen-nets-check` holds them to. For the grade, the pin budgets come from the flat paths (`make grade-timing`, `scripts/grade_budgets.py`), the partitions' clock branches and `cfg_clk`'s root buffers take their thresholds again on the extracted wires, the setup swaps after routing go by each cell's gain, and the scan enable's tree keeps room for one load at every leaf. For the crosstalk bound (plan, Crosstalk), the flow's wire estimates carry the coupling at SS and FF, repair limits the router's wires to 50 um, the chains end at the flops nearest their ports, clock gate enables get a copy of their driver at the gate, every clock net takes the tree's double-spacing rule, and the swaps after routing are judged at the bound; the bound runs in `make signoff` as an own check of every level, and a level short of it would stand in `tb/pending` (`make own-check`). The base's top takes the grade's clock corrections after routing. The B1 tile's frozen exceptions come from the script alone, which judges the V0 and M1 shapes by geometry (`make b1-frozen-nets-check`).
+Closed: the specification and the review table, both protocol models (`make model`), the reference model and the twelve-run tile testbench, the full-size RTL at three PEs a cluster, constraints by mode, RTL freeze with the tile's outline, every level taken to GDS, the sign-off of the base revision (runs 10 and 12) and its closure (runs 11 and 12), the B1 stepping as metal-only ECOs (runs 13 and 16), the hand-off of both revisions (`make handoff`, [doc/integration.rst](doc/integration.rst)), release 1.0 (run 14), release 1.1 (run 16), the 1,200 MHz grade (runs 17 to 21), release 1.2 (run 22), the crosstalk bound at every level of the base, B1 and the grade (runs 23 to 25), release 1.3 (run 26), and the three RTL mends of commit ebe28f7 with a unit-bench test of each that failed on the RTL before them (`make unit`), a second tile bench for a START inside a `core_clk` reset, and the base, B1 and grade laid out again from them with every own check passing (run 28), rebuilt byte for byte from a clean checkout (run 29), the locked axi case as corrected with no open row left for it, the queue words of one coordinate and four deltas that bring the cluster back to 51.0% of its rows at the floorplan, where `make check-floorplan` now measures it, and the sign-off of all eight configurations on their layouts (run 30), and the crosstalk bound at the grade tile, mended by the route ECO's reading, with every configuration signed off again with the record (run 31), and release 1.4 (run 32), and tests for the survivors of sign-off's mutants, which catch the cluster's 23, the router's 6 and the top's 23 in an extra bench of every configuration, with all eight configurations signed off again (run 33). Release 1.1 recovered the layout's added cells at their causes (run 15): the place-and-route tool's blanket noise cures are off at the top, placement keeps no repair buffers, the scan enable is a designed tree, hold repair may use delay cells, the partitions' chains are stitched again in clock-tree order, the SRAMs stay on the tree as sinks, the top's clock gates get a copy for each region round the router, the partitions' balancing buffers are sized at both corners and again on the global routes, and a scripted stage after detailed routing mends the last setup misses by threshold alone. Every final netlist of both revisions is proved equal to its RTL (`make eq-final-all`), the path behind every hold buffer is named (`make hold-paths`), and the B1 frozen exceptions are written from the ECO by the script alone (`make b1-frozen-nets-write`), which `make b1-frozen-nets-check` holds them to. For the grade, the pin budgets come from the flat paths (`make grade-timing`, `scripts/grade_budgets.py`), the partitions' clock branches and `cfg_clk`'s root buffers take their thresholds again on the extracted wires, the setup swaps after routing go by each cell's gain, and the scan enable's tree keeps room for one load at every leaf. For the crosstalk bound (plan, Crosstalk), the flow's wire estimates carry the coupling at SS and FF, repair limits the router's wires to 50 um, the chains end at the flops nearest their ports, clock gate enables get a copy of their driver at the gate, every clock net takes the tree's double-spacing rule, and the swaps after routing are judged at the bound; the bound runs in `make signoff` as an own check of every level, and a level short of it would stand in `tb/pending` (`make own-check`). The base's top takes the grade's clock corrections after routing. The B1 tile's frozen exceptions come from the script alone, which judges the V0 and M1 shapes by geometry (`make b1-frozen-nets-check`).
 
 Open:
 
 * The tile places 139,273 cells against the requirements' figure of about 112,000, at the smallest size the architecture allows (three PEs a cluster); synthesized logic alone is 113,605 placed cells (run 31).
 * The cluster's mutant 30 (bit 14 of an activation coordinate held at 0 in the PE's compare) survives every bench, because no activation list that the registers allow reaches coordinate 16,384 (the longest reaches 10,239).
-* Every level keeps surviving mutants that no test was written for (run 30's record lists the cluster's, and the router's are mutants 1, 6, 12, 22 and 99); the cluster's mutant 30 cannot be caught, as above.
+* Survivors of sign-off's mutants that no run catches (run 33): cluster 8 (A0 only), 25, 91 and 106, router 1, 12, 22 and 99, top 95, and in B1 and the grade the top's 97. Run 33's record gives the reason for each. Most change no output under the interface's inputs: resets of registers that are written before they are read, with reset pulses of the 8 cycles or more that the interface requires, a PE's clock gate held on, and a queue word that A0's two-credit rule never fills. Two can show, and no run shows them: the router's 12 (an output staging SRAM that ignores `test_mode`) would need a layer run with `test_mode` high, and B1's 97 (129 empty grants instead of 1 for an activation list of no words) only lengthens the pass, for which the interface gives no latency. The cluster's 23, the router's 6 and the top's 23 are caught by the extra bench alone, which a release does not count.
 * Power did not fall with the cells: the tile drew 92.21 mW in release 1.0 with 146,906 placed cells and draws 94.72 mW in run 31 with 139,273 (grade 108.66 mW), on the workload at TT.
 * Sign-off times no crosstalk, and the tool's blanket noise cures are off at the top. The project's bound (`make crosstalk`) passes at every level of the three products, but it is a bound on the extracted coupling, not a noise analysis: it leaves out glitch noise, the neighbours' timing windows and, at the top, the partitions' own wires beside the top's. Its reading with the launch clock's nets late and the capture clock's early is reported and not judged; in run 25 it read -21.46 ps of hold on 270 ends at the base top and -19.33 ps of setup in the grade router (plan, Crosstalk), and it was not read again on the layouts of run 28 or later.
 * The top's chains keep the location order. Its hold buffers on scan hops rose from 19 to 129 (grade 39 to 182) with run 24's mends, and to 229 in run 28, while those on functional paths fell from 618 to 577 (511 to 476); which mend adds them, the chains' new end flops or hold repair on the estimates' lower FF capacitance, was not separated. On the grade's tile, run 27's nominal clock estimates left 103 on scan hops and 213 on functional register paths, so the partitions' late clock accounts for part of them.
@@ -119,7 +119,7 @@ The project needs these installed tools: the sign-off command `signoff`, which i
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL, one module per file; `pec_pkg.sv` holds the sizes |
-| `tb/` | the tile testbench, a second tile bench for a START inside a `core_clk` reset, the simulation models of the SRAMs and the clock gate, and the list of open items (`tb/pending`) |
+| `tb/` | the tile testbench, a second tile bench for a START inside a `core_clk` reset, an extra bench that runs the testbench with checks and cases of its own, the simulation models of the SRAMs and the clock gate, and the list of open items (`tb/pending`) |
 | `model/` | the Python reference model and the Murphi protocol models |
 | `tests/` | model tests, generated cases with their generator, unit benches, bad inputs of the own checks |
 | `constraints/` | constraints by level, for the func and shift modes and for the flow |
